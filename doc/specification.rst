@@ -1,0 +1,396 @@
+Specification of the ROI engine
+===============================
+
+The ROI engine reduces the pixel data of one detector sector of the vertex
+detector. It serves eight sensors of 768 rows by 250 columns, four on each of
+two layers, through four DDR lanes, and keeps only the hits that fall inside a
+region of interest predicted from the outer tracker's tracks. Each frame is
+rebuilt with a new CRC-32, and each event leaves in trigger order behind a
+header frame. The detector uses 40 concentrators, each with one engine.
+
+The block is flat: one level, ``roi_engine``, in IHP SG13G2, with eight SRAM
+macros and a planned 32,000 instances. The ports, formats, registers and the
+behaviour seen at the ports are given in *Interface of the ROI engine*. This
+document gives the structure, clocking, derived sizes and floorplan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - chip clock tree, north pin
+     - engine, SRAM read ports, bypass stages
+   * - ``rx_clk0`` .. ``rx_clk3``
+     - 20 ns, both edges
+     - forwarded with each lane, south pins
+     - lane capture, frame delineation, FIFO write port
+
+The lane clocks are asynchronous to ``core_clk`` and to each other. There are
+two modes: ``func``, and ``shift`` (scan shift with ``scan_en`` = 1, every clock
+at 50 ns). Timing targets are setup and hold at the slow corner
+(1.08 V, 125 C) with 5% OCV and hold at the fast corner, with 0.26 ns setup and
+0.05 ns hold uncertainty.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Storage
+     - Function
+   * - ``lane_rx`` (x4)
+     - ``rx_clk<i>``, FIFO read side on ``core_clk``
+     - 2P 512x32 FIFO
+     - DDR capture, frame delineation, CRC-32 check, word assembly, descriptor, Gray frame count, reset handshake
+   * - ``track_in``
+     - core
+     - registers
+     - packet parser, configuration registers, status request
+   * - ``track_extrap``
+     - core
+     - pipeline
+     - helix to intercept on both layers, ROI half-size, one track a cycle
+   * - ``roi_merge``
+     - core
+     - 2 x 1P 256x48
+     - two layer engines with a working set of four sensors by ``ROIS_PER_SENSOR`` rectangles, ping-pong ROI banks
+   * - ``hit_sorter``
+     - core
+     - FIFO read side
+     - event control, frame choice, FIFO reads, lane reset control
+   * - ``hit_match``
+     - core
+     - registers
+     - active and shadow ROI sets, two hits a cycle against every ROI
+   * - ``frame_rebuild``
+     - core
+     - pipeline
+     - drops outside hits and empty rows, new CRC-32, packs 64-bit words
+   * - ``reassembly``
+     - core
+     - 2 x 1P 512x64
+     - event banks, frame table, ROI list copy, header, list and status frames, output stream
+   * - ``bypass_pipe``
+     - core
+     - 192 flops
+     - two register stages
+
+Wrappers hold every kit cell and macro: ``sram_2p_512x32``, ``sram_1p_256x48``,
+``sram_1p_512x64`` (``A_DLY`` and ``B_DLY`` tied to 1, BIST inputs tied off),
+``clock_gate`` (``sg13g2_slgcp_1``), ``sync_bits`` (two-flop synchronizer) and
+``reset_sync`` (asynchronous assertion, synchronous release).
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``ROIS_PER_SENSOR`` (16 to 32) sets the rectangles held per sensor in the
+merger's working set and in the matcher's ROI sets. The ROI bank always has 32
+entries per sensor. The value is chosen at the first synthesis so that the
+logic cells come nearest 32,000 (runs/ records the count).
+
+Data path
+---------
+
+A lane receiver captures the rising-edge byte and the falling-edge byte of each
+``rx_clk`` period, forms the halfword and writes two halfwords a word into its
+FIFO. It writes a frame after one reserved word, and at frame end writes the
+descriptor into that word and then increments a Gray count of complete frames.
+The count, not the write pointer, crosses into the core domain, so each change
+moves one bit. The core locates frames by the lengths in their descriptors.
+
+Descriptor word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:16]
+     - trigger number (H1)
+   * - [15:6]
+     - halfwords stored, 0 to 1020
+   * - [5]
+     - format error
+   * - [4]
+     - layer (sensor bit 2)
+   * - [3]
+     - CRC good
+   * - [2]
+     - truncated (the stored halfwords hold no CRC)
+   * - [1]
+     - frame has at least one hit word
+   * - [0]
+     - a frame before this one was lost
+
+The core returns a release pointer of 10 bits (9 address bits and a wrap bit),
+in Gray code. It advances by one word a core cycle towards the start of the
+next unread frame, including when a frame is skipped, so that the lane never
+sees a multi-bit change. The lane compares it with its write pointer and keeps
+one word free.
+
+The sorter keeps the next descriptor of each lane. It chooses the next frame of
+the filling event among the lane heads, lowest sensor first, and reads it one
+word a cycle. It announces the frame to the matcher one frame ahead, and the
+matcher loads that sensor's ROIs into its shadow set, one a cycle. The frame
+starts when its shadow set is loaded (or no load is needed), and the shadow set
+becomes active as the frame's first word enters the compare stage.
+
+Stages from FIFO read to event bank write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Unit
+   * - 0
+     - FIFO read address
+     - ``hit_sorter``
+   * - 1
+     - FIFO data register
+     - ``hit_sorter``
+   * - 2
+     - decode
+     - ``hit_match``
+   * - 3
+     - compare
+     - ``hit_match``
+   * - 4
+     - keep flags and row reduction
+     - ``frame_rebuild``
+   * - 5
+     - compaction and CRC
+     - ``frame_rebuild``
+   * - 6
+     - packing
+     - ``frame_rebuild``
+   * - 7
+     - bank write
+     - ``reassembly``
+
+The latency is 7 cycles against the limit of 8, which the back-pressure
+threshold sets. A start-of-row word is written at once and taken back (write
+pointer, halfword mask and CRC state restored) when its row ends with no kept
+hit, so no word waits for a later one.
+
+Internal interfaces
+-------------------
+
+The units meet at the interfaces below, all on ``core_clk`` except where noted.
+
+Lane to sorter (one set a lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (lane)
+     - Function
+   * - ``frames_ready[8:0]``
+     - out
+     - complete frames published by the lane, binary, after the synchronizer
+   * - ``rd_en``, ``rd_addr[8:0]``
+     - in
+     - FIFO read, data on ``rd_data[31:0]`` one cycle later
+   * - ``release_ptr[9:0]``
+     - in
+     - binary release pointer, steps by at most one a cycle
+   * - ``lane_rst_req``
+     - in
+     - level; resets the lane domain asynchronously
+   * - ``lane_rst_ack``
+     - out
+     - the lane domain is in reset, after the synchronizer
+
+Sorter to matcher
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Function
+   * - ``hs_valid``
+     - a word of the current frame
+   * - ``hs_data[31:0]``
+     - two halfwords, the first in [31:16]
+   * - ``hs_keep[1:0]``
+     - halfword valid, bit 1 for [31:16]; CRC halfwords and padding are cleared
+   * - ``hs_first``, ``hs_last``
+     - first word (H0, H1) and last word of the frame
+   * - ``hs_trunc``
+     - with ``hs_last``: the frame was cut, in the lane or by bank space
+   * - ``hs_sensor[2:0]``, ``hs_bank``, ``hs_crc_ok``
+     - the frame's sensor, event bank and CRC status, steady over the frame
+   * - ``next_valid``, ``next_sensor[2:0]``, ``next_bank``, ``next_load``
+     - the next frame, its bank, and whether its ROIs must be loaded (held until ``next_ready``)
+   * - ``next_ready`` (from matcher)
+     - the shadow set holds the next frame's ROIs; the frame may start
+
+Matcher to rebuild
+~~~~~~~~~~~~~~~~~~
+
+The matcher passes the sorter's word two cycles later as ``hm_valid``,
+``hm_data``, ``hm_keep``, ``hm_first``, ``hm_last``, ``hm_trunc``,
+``hm_sensor``, ``hm_bank`` and ``hm_crc_ok``, with two more bits a halfword:
+``hm_sor`` (a start-of-row word) and ``hm_inroi`` (a hit word inside an ROI of
+its sensor, or any hit word of a sensor over the limit). Header halfwords have
+neither bit set.
+
+Rebuild to reassembly
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Function
+   * - ``frame_base[b][8:0]``
+     - first entry for frames in event bank b, after the ROI list reservation; steady while the event fills
+   * - ``fr_wr_en``, ``fr_wr_bank``, ``fr_wr_addr[8:0]``, ``fr_wr_data[63:0]``, ``fr_wr_mask[3:0]``
+     - bank write, one enable a halfword, halfword 0 in [63:48]
+   * - ``fr_done``, ``fr_sensor[2:0]``, ``fr_bank``, ``fr_length[10:0]``, ``fr_trunc``, ``fr_crc_ok``
+     - pulse after the frame's last write: its sensor, bank, rebuilt length in halfwords (CRC included) and flags
+
+Every frame starts on a new entry. The rebuild keeps its own write pointer,
+loaded from ``frame_base`` at the first frame of each event and advanced frame
+by frame.
+
+Event control
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Function
+   * - ``ev_open``, ``ev_bank``
+     - sorter
+     - pulse: the next event begins filling ROI bank and event bank ``ev_bank``
+   * - ``ev_close``, ``ev_missing[7:0]``, ``ev_flags[3:0]``
+     - sorter
+     - pulse after the event's last word has left the sorter; missing sensors and event flags
+   * - ``asm_ready[1:0]``
+     - reassembly
+     - event bank free for a new event
+   * - ``space_low``
+     - reassembly
+     - the admitted space of the filling event is used up; the sorter ends the frame as truncated
+   * - ``bank_done[1:0]``
+     - reassembly
+     - pulse: the ROI bank is released (last frame matched, list copied)
+
+ROI banks
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Function
+   * - ``bank_full[1:0]``
+     - the merger has written bank b, and it is not released yet
+   * - ``bank_trigger[b][15:0]``, ``bank_list[b]``
+     - the event's trigger number and ROI list request
+   * - ``bank_count[b][s][5:0]``, ``bank_over[b][7:0]``, ``bank_total[b][8:0]``
+     - valid entries per sensor, sensors over the limit, entries in total
+   * - ``match_rd_en``, ``match_rd_bank``, ``match_rd_addr[7:0]``
+     - shadow load read, data on ``roi_rd_data[47:0]`` one cycle later
+   * - ``copy_rd_en``, ``copy_rd_bank``, ``copy_rd_addr[7:0]``, ``copy_rd_grant``
+     - list copy read, taken in a cycle without a shadow load read
+
+Bank entry ``{sensor, index}`` holds ``{12'h0, row_min[9:0], row_max[9:0],
+col_min[7:0], col_max[7:0]}``. Entries 0 to count-1 of a sensor are valid.
+Events use the banks in turn, 0, 1, 0, and so on.
+
+Throughput
+----------
+
+Each lane delivers one halfword every 20 ns, so the four lanes offer 200 M
+halfwords/s. The hit path takes two halfwords a core cycle, 230 M halfwords/s,
+so it is busy 87% of the time at the full line rate.
+
+Frame-length limit at the full line rate. Let the four lanes send frames of L
+halfwords in phase, sensor ``i`` and then sensor ``i + 4``. Each frame takes 20L
+ns on its lane and 4.35L ns in the core. Lane 3's first frame is complete at
+20L and is read last of the four, so it leaves at 20L + 4 x 4.35L = 37.4L, by
+which time 0.87L of its next frame has arrived. The same holds for the second
+frame. A lane therefore holds up to 1.87L halfwords plus two descriptors. With
+1,022 halfwords usable, L <= 1,018 / 1.87 = 544, and we state 540 halfwords.
+
+Shadow load bound: loading n ROIs takes n cycles, and the swap and the first
+compare take two more, while a frame of L halfwords takes L / 2 cycles. The
+frame therefore runs at the full rate when L >= 2 (n + 2).
+
+Reset and crossings
+-------------------
+
+The only crossings are the Gray frame counts into the core, the Gray release
+pointers into the lanes, the lane reset requests and acknowledgements, and
+the frame data inside the FIFO macros. Each Gray bus passes a two-flop
+synchronizer with a bit-to-bit skew of at most 2 ns.
+
+A lane reset is a handshake. The sorter stops reading the lane at a frame
+boundary, or truncates the frame in progress, and asserts ``lane_rst_req``. The
+lane domain is reset asynchronously and released synchronously to its own
+clock, with ``scan_en`` holding the reset off in shift. Once the lane's reset
+state has returned through a synchronizer as ``lane_rst_ack``, the core clears
+its read pointer, release pointer and frame count. The lane counts as empty
+until two cycles after the acknowledgement. ``rst`` asserts every
+``lane_rst_req`` and keeps them until all four acknowledgements have returned.
+
+Floorplan
+---------
+
+The die is a rectangle with an aspect of 2:1, long edge south, sized so that
+cells and macros fill 53% of the core. Signals route on Metal1 to Metal5. The
+grid uses the Metal1 rails, TopMetal1 vertical straps (the block's supply
+pins) and Metal5 horizontal straps over the SRAMs to reach their Metal4 supply
+pins. TopMetal2 is the chip's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 4
+     - 0.603
+   * - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - 2
+     - 0.142
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 2
+     - 0.300
+
+The macros take 1.045 mm2. The placement follows the data flow:
+
+- The four FIFOs stand in two stacks of two at the south-west and south-east
+  corners, the lower one flipped so that the pins of both face the channel
+  between them.
+- Lanes 0 and 1 have their pins on the south edge east of the south-west stack,
+  lanes 2 and 3 west of the south-east stack, with the capture flops beside the
+  pins.
+- The ROI banks stack above the south-west FIFOs, with the track pins, the
+  extrapolator and the merger north of them on the west edge.
+- The event banks stack at the north-east, with their channel facing the output
+  pins on the east edge.
+- The sorter sits between the FIFO stacks and the match array in the middle.
+- The bypass bus crosses the north band, which holds no macro.
