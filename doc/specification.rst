@@ -236,7 +236,16 @@ Sorter to matcher
    * - ``next_valid``, ``next_sensor[2:0]``, ``next_bank``, ``next_load``
      - the next frame, its bank, and whether its ROIs must be loaded (held until ``next_ready``)
    * - ``next_ready`` (from matcher)
-     - the shadow set holds the next frame's ROIs; the frame may start
+     - the shadow set holds the announced frame's ROIs; the frame may start
+
+The announcement is a level. The sorter raises ``next_valid`` with
+``next_sensor``, ``next_bank`` and ``next_load`` and keeps all four steady
+until it issues the announced frame's first word, which it may do in any cycle
+in which ``next_valid`` and ``next_ready`` are both high. ``next_ready`` rises
+once the shadow set holds the announced sensor's ROIs (at once when
+``next_load`` is low and no swap is pending) and stays high until that first
+word (``hs_first``) reaches the matcher, where the shadow set becomes the
+active set. The matcher begins the next load only after that swap.
 
 Matcher to rebuild
 ~~~~~~~~~~~~~~~~~~
@@ -264,8 +273,9 @@ Rebuild to reassembly
      - pulse after the frame's last write: its sensor, bank, rebuilt length in halfwords (CRC included) and flags
 
 Every frame starts on a new entry. The rebuild keeps its own write pointer,
-loaded from ``frame_base`` at the first frame of each event and advanced frame
-by frame.
+loaded from ``frame_base`` at the first frame after each ``ev_open`` of that
+bank and advanced frame by frame. The reassembly reads ``bank_count`` to copy
+the ROI list sensor by sensor.
 
 Event control
 ~~~~~~~~~~~~~

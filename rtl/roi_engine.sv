@@ -391,6 +391,8 @@ module roi_engine #(
   frame_rebuild u_frame_rebuild (
     .clk        (core_clk),
     .rst        (core_rst),
+    .ev_open    (ev_open),
+    .ev_bank    (ev_bank),
     .hm_valid   (hm_valid),
     .hm_data    (hm_data),
     .hm_keep    (hm_keep),
@@ -429,6 +431,7 @@ module roi_engine #(
     .bank_done     (bank_done),
     .bank_trigger  (bank_trigger),
     .bank_list     (bank_list),
+    .bank_count    (bank_count),
     .bank_over     (bank_over),
     .bank_total    (bank_total),
     .copy_rd_en    (copy_rd_en),

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below came with a
+failing case. The plan was changed as stated, and the last column names the
+testbench run or flow run that covers the case. A second set of cases, found by
+reading the plan and the requirements, follows in the same form.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Frames tied to events by their position in the lane: one lost frame or
+       one trigger without a track packet shifts the lane against every later
+       event.
+     - serious
+     - Frames are assigned by the trigger number in their descriptor. Older
+       frames are discarded and counted, a newer frame closes the lane's slot
+       as missing. The receiver keeps one FIFO word free for a descriptor. One
+       track packet per trigger, also with no track.
+     - bench runs ``errors`` and ``overflow``
+   * - Admission to the event bank by raw length: a later frame that would
+       reduce to a few words is refused, and the sorter stalls to the timeout.
+     - serious
+     - Admission on the space actually written; reads stop at the admitted
+       space, and the frame in progress is closed as truncated and flagged.
+     - bench run ``overlimit``
+   * - Lane resets crossed domains without a handshake: a one-cycle ``rst`` can
+       be missed, a ghost frame appears, the Gray pointer jumps, and a stopped
+       ``rx_clk`` never clears a synchronous reset.
+     - serious
+     - Reset handshake per lane, asynchronous assertion and synchronous
+       release (held off by ``scan_en``), acknowledgement before the read side
+       is cleared, ``rst`` held until every lane has acknowledged.
+     - bench runs ``reset`` and ``lanereset``
+   * - Frames over about 600 halfwords overflow the 1,024-halfword lane FIFOs
+       at the full line rate, and the throughput window hides it.
+     - serious
+     - The frame-length limit at the full line rate is derived and stated (540
+       halfwords). A longer frame is truncated with its descriptor.
+     - bench run ``linerate``
+   * - The event timeout could fire while a frame of the event was being
+       written, so the output read a half-written bank.
+     - serious
+     - The timeout only stops new frames of the event; the frame in progress
+       drains first. Missing sensors are flagged, a late frame is discarded and
+       counted.
+     - bench run ``timeout``
+   * - The ROI bank was freed only after the ROI list had been sent, so list
+       reads, the next merge and the first shadow load ran one after another.
+     - serious
+     - The ROI list is copied into the event bank in free write cycles, and the
+       ROI bank is released once the event's last frame has been matched.
+     - bench runs ``workload`` and ``config`` (ROI list on)
+   * - Frames shorter than twice the ROI count stalled the hit path during the
+       shadow load.
+     - serious
+     - Only valid entries are loaded, and the load is skipped for frames
+       without hit words and for sensors over the limit. The bound
+       L >= 2 (n + 2) is stated.
+     - bench run ``short``
+   * - A start-of-row word waited for a later kept hit and broke the eight-cycle
+       latency.
+     - minor
+     - The start-of-row word is written at once and taken back if its row ends
+       with no kept hit.
+     - latency assertion in the rebuild RTL, bench runs
+   * - The Metal1 rails were to be fed through Metal5 straps, but both layers
+       are horizontal.
+     - serious
+     - Rails reach the TopMetal1 straps through stacked vias at every crossing.
+       Metal5 straps only cross the SRAMs' Metal4 supply pins.
+     - sign-off grid check, and the early check in CI
+   * - The chip's TopMetal2 drop adds to the block's 3%.
+     - minor
+     - No change: the block is one level, and 3% is its own target from its
+       supply pins. The integration notes state the assumed TopMetal2 feed.
+     - sign-off IR run
+   * - The count after the clock tree and repair is higher than at synthesis.
+     - minor
+     - The rule stands. The count is the first synthesis' logic cells, buffers
+       and ties aside.
+     - first synthesis count in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A write pointer published only at frame end jumps by many words, so
+       several Gray bits change at once and the core can decode a value that
+       was never written. The release pointer has the same fault when a frame
+       is skipped.
+     - serious
+     - The lane publishes a Gray count of complete frames, which moves by one
+       a frame, and the core locates frames by their descriptor lengths. The
+       release pointer steps one word a cycle through skipped words.
+     - bench run ``errors`` (long frame skipped while the lane writes), the
+       2 ns bound on every Gray bit in the constraints
+   * - A bit error in a frame's trigger number makes it look newer than the
+       filling event, so it closes the lane's slots and blocks the lane for
+       many events.
+     - serious
+     - A newer frame waits and closes slots only if its CRC is good and it
+       lies within ``WINDOW`` triggers ahead. Otherwise it is discarded,
+       counted and flagged.
+     - bench run ``errors``
+   * - Hit data of over-limit sensors can fill the event bank and leave no room
+       for the ROI list or the remaining frames' headers and CRCs.
+     - serious
+     - When an event opens, entries are reserved for its whole ROI list and for
+       a header and a trailer of each of its eight frames. Hit words are
+       admitted only into the remaining space.
+     - bench run ``overlimit``
