@@ -13,6 +13,7 @@
     "rtl/bypass_pipe.sv",
     "rtl/track_in.sv",
     "rtl/track_extrap.sv",
+    "rtl/merge_layer.sv",
     "rtl/roi_merge.sv",
     "rtl/hit_match.sv",
     "rtl/frame_rebuild.sv",
@@ -21,20 +22,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "rx_clk0", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "rx_clk1", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "rx_clk2", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "rx_clk3", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "roi_engine_tb",
-    "files": ["tb/roi_engine_tb.sv"],
+    "files": [
+      "tb/roi_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/roi_model.py",
@@ -44,7 +75,20 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/roi_engine_func.sdc"]},
-  "goal": {"figure": "bench_lane_words_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["ROI Selection Core v1.16 components"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/roi_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ROI Selection Core v1.16 components"
+    ]
+  }
 }
