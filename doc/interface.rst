@@ -466,7 +466,7 @@ Each lane buffers whole frames in a FIFO of 512 words of 32 bits. A frame takes
 one descriptor word and one word for every two halfwords. One word is always
 kept free. A frame that meets a full FIFO is cut: the halfwords received so far
 are kept, the rest is dropped, and the frame is flagged truncated. A frame that
-finds no room even for its descriptor is lost; the next frame stored carries the
+finds no room for its descriptor and its first word is lost; the next frame stored carries the
 lost flag, which sets event flag bit 3 and counts in ``lost_frames``.
 
 At the full line rate with the four lanes in phase and equal frames, a lane
@@ -500,9 +500,11 @@ Resets
 ``rst`` resets the whole engine, including the four lane domains. It may be a
 pulse of a single cycle. The engine holds every lane domain in reset until each
 lane has acknowledged it, and the track input and the output accept no transfer
-until the reset has completed: ``trk_ready`` and ``out_valid`` stay low from the
-first cycle of ``rst`` until the cycle after every lane acknowledgement has
-returned and been released.
+while the engine is in reset: ``trk_ready`` and ``out_valid`` are low from the
+cycle after the clock edge that first samples ``rst`` high until the reset has
+completed. A word transferred at that first edge is discarded with the rest of
+the state. The first transfer after the reset can take place in the first cycle
+in which ``trk_ready`` or ``out_valid`` is high again.
 
 A lane is reset alone by setting its bit of ``LANE_RESET``. The engine stops
 reading that lane at a frame boundary (or truncates the frame being read, which

@@ -157,28 +157,27 @@ Stages from FIFO read to event bank write:
      - FIFO read address
      - ``hit_sorter``
    * - 1
-     - FIFO data register
-     - ``hit_sorter``
+     - macro read data
+     - ``lane_rx``
    * - 2
+     - read register beside the macro, lane select
+     - ``lane_rx``, ``hit_sorter``
+   * - 3
      - decode
      - ``hit_match``
-   * - 3
+   * - 4
      - compare
      - ``hit_match``
-   * - 4
-     - keep flags and row reduction
+   * - 5 to 7
+     - keep flags and row reduction, compaction and CRC, packing
      - ``frame_rebuild``
-   * - 5
-     - compaction and CRC
-     - ``frame_rebuild``
-   * - 6
-     - packing
-     - ``frame_rebuild``
-   * - 7
+   * - 8
      - bank write
      - ``reassembly``
 
-The latency is 7 cycles against the limit of 8, which the back-pressure
+The FIFO macro's read data settles about 6.5 ns after the clock at the slow
+corner, so it is registered beside the macro before it crosses the die. The
+latency is therefore 8 cycles, equal to the limit of 8 that the back-pressure
 threshold sets. A start-of-row word is written at once and taken back (write
 pointer, halfword mask and CRC state restored) when its row ends with no kept
 hit, so no word waits for a later one.

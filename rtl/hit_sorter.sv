@@ -1,0 +1,579 @@
+// Event control, frame choice and lane FIFO reads of the hit path.
+module hit_sorter (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // LANES
+  input  logic [3:0][8:0]      frames_ready,
+  output logic [3:0]           rd_en,
+  output logic [3:0][8:0]      rd_addr,
+  input  logic [3:0][31:0]     rd_data,
+  output logic [3:0][9:0]      release_ptr,
+  input  logic [3:0]           lane_stop,
+  output logic [3:0]           lane_idle,
+  input  logic [3:0]           lane_clear,
+  input  logic [3:0]           lane_held,
+
+  // CONFIGURATION
+  input  logic [15:0]          cfg_timeout,
+  input  logic [7:0]           cfg_window,
+
+  // ROI BANKS
+  input  logic [1:0]           bank_full,
+  input  logic [1:0][15:0]     bank_trigger,
+  input  logic [1:0][7:0][5:0] bank_count,
+  input  logic [1:0][7:0]      bank_over,
+
+  // EVENT CONTROL
+  input  logic [1:0]           asm_ready,
+  input  logic                 space_low,
+  output logic                 ev_open,
+  output logic                 ev_bank,
+  output logic                 ev_close,
+  output logic [7:0]           ev_missing,
+  output logic [3:0]           ev_flags,
+
+  // HIT PATH
+  output logic                 hs_valid,
+  output logic [31:0]          hs_data,
+  output logic [1:0]           hs_keep,
+  output logic                 hs_first,
+  output logic                 hs_last,
+  output logic                 hs_trunc,
+  output logic [2:0]           hs_sensor,
+  output logic                 hs_bank,
+  output logic                 hs_crc_ok,
+  output logic                 next_valid,
+  output logic [2:0]           next_sensor,
+  output logic                 next_bank,
+  output logic                 next_load,
+  input  logic                 next_ready,
+
+  // STATUS
+  output logic [15:0]          st_late,
+  output logic [15:0]          st_bad,
+  output logic [15:0]          st_lost,
+  output logic [15:0]          st_timeouts
+);
+
+  // Descriptor flags
+  localparam int FORMAT    = 5;
+  localparam int LAYER     = 4;
+  localparam int CRC_GOOD  = 3;
+  localparam int TRUNCATED = 2;
+  localparam int HAS_HIT   = 1;
+  localparam int LOST      = 0;
+
+  function automatic logic [8:0] word_count(input logic [9:0] length);
+    return length[9:1] + {8'd0, length[0]};
+  endfunction
+
+  function automatic logic [1:0] lowest(input logic [3:0] bits);
+    logic [1:0] index;
+    index = 2'd3;
+    for (int i = 3; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = i[1:0];
+      end
+    end
+    return index;
+  endfunction
+
+  // LANE HEADS
+  logic [3:0]       head_valid;
+  logic [3:0]       head_pending;   // descriptor read issued
+  logic [3:0]       head_arrive;    // descriptor in the lane's read register
+  logic [3:0][31:0] head;
+  logic [3:0][9:0]  head_addr;
+  logic [3:0][8:0]  consumed;
+
+  // HEAD CLASSES
+  logic [3:0]       class_valid;
+  logic             class_bank;     // bank whose trigger the classes were taken against
+  logic [3:0]       class_zero;     // head belongs to the event
+  logic [3:0]       class_late;
+  logic [3:0]       class_wait;     // inside the window with a good CRC
+  logic [3:0]       class_load;
+  logic [3:0][9:0]  class_next;     // descriptor address of the frame behind
+
+  // FILLING EVENT
+  logic             fill_active;
+  logic             fill_open;      // announced to reassembly
+  logic             fill_bank;
+  logic             turn;
+  logic [7:0]       got;
+  logic [7:0]       closed;
+  logic             fill_mismatch;
+  logic             fill_lost;
+  logic [15:0]      timer;
+  logic             expired;
+
+  // CLOSING EVENT
+  logic             close_pending;
+  logic             close_word;     // close, aligned with the macro's read data
+  logic             close_bank;
+  logic [7:0]       close_missing;
+  logic [3:0]       close_flags;
+  logic             open_recent;
+
+  // ANNOUNCED FRAME
+  logic [1:0]       next_lane;
+  logic [9:0]       next_addr;
+  logic [9:0]       next_length;
+  logic             next_truncated;
+  logic             next_crc_ok;
+  logic [1:0]       next_age;
+
+  // FRAME BEING READ
+  logic             read_valid;
+  logic [1:0]       read_lane;
+  logic [9:0]       read_addr;
+  logic [8:0]       read_words;
+  logic [9:0]       read_halves;    // data halfwords left, CRC excluded
+  logic             read_first;
+  logic             read_truncated;
+  logic [2:0]       read_sensor;
+  logic             read_bank;
+  logic             read_crc_ok;
+  logic [1:0]       hs_select;
+
+  // EVENT DECISIONS
+  logic             class_source;
+  logic [7:0]       done;
+  logic             all_done;
+  logic             timed_out;
+  logic             taking;
+  logic             close_now;
+  logic             open_now;
+  logic             finish;
+  logic             activate;
+
+  assign done          = got | closed;
+  assign all_done      = &done;
+  assign timed_out     = fill_open & expired;
+  assign taking        = fill_active & ~all_done & ~timed_out;
+
+  // Once the filling event takes no more frames the heads are classified
+  // against the next event in turn, so that its first frame can be chosen in
+  // the cycle it is activated.
+  assign class_source  = taking ? fill_bank : turn;
+  assign close_now     = close_pending
+                       & ~(read_valid & (read_bank == close_bank))
+                       & ~(next_valid & (next_bank == close_bank));
+  assign open_now      = fill_active & ~fill_open & (~close_pending | close_now);
+  assign finish        = fill_active & fill_open & (all_done | timed_out);
+  assign activate      = (~fill_active | finish) & bank_full[turn] & asm_ready[turn];
+
+  // HEAD CHOICE
+  logic [3:0][2:0]  head_sensor;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head_sensor[lane] = {head[lane][LAYER], lane[1:0]};
+    end
+  end
+
+  logic [3:0] layers;
+  logic [3:0] usable;
+  logic [3:0] own_done;
+  logic [3:0] candidate;
+  logic [3:0] reject;
+  logic [3:0] waiting;
+  logic [3:0] mismatch;
+  logic [3:0] first_layer;
+  logic [1:0] pick;
+  logic [1:0] reject_pick;
+  logic [1:0] taken;
+  logic       commit;
+  logic       discard;
+  logic [3:0] take;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      layers[lane]    = head[lane][LAYER];
+      usable[lane]    = class_valid[lane] & (class_bank == fill_bank) & fill_active
+                      & ~lane_stop[lane] & ~lane_held[lane];
+      own_done[lane]  = done[head_sensor[lane]];
+      candidate[lane] = usable[lane] & ~head[lane][FORMAT] & class_zero[lane] & ~own_done[lane];
+      waiting[lane]   = usable[lane] & ~head[lane][FORMAT] & class_wait[lane];
+      mismatch[lane]  = ~head[lane][FORMAT] & (class_late[lane] | (~class_zero[lane] & ~class_wait[lane]));
+      reject[lane]    = usable[lane] & (head[lane][FORMAT] | mismatch[lane] | (class_zero[lane] & own_done[lane]));
+    end
+  end
+
+  assign first_layer = candidate & ~layers;
+  assign pick        = lowest(|first_layer ? first_layer : candidate);
+  assign reject_pick = lowest(reject);
+
+  // READ DECISIONS
+  logic next_settled;
+  logic promote;
+  logic read_last;
+  logic space_apply;
+  logic read_cut;
+  logic read_end;
+
+  // A new announcement is trusted only from its second cycle, or its third
+  // when ROIs are loaded, so that a next_ready left over from the frame just
+  // started is never taken for it.
+  assign next_settled = next_load ? next_age[1] : |next_age;
+  assign read_last    = read_words == 9'd1;
+
+  // Reassembly switches its space count to a new event one or two cycles
+  // after ev_open, so space_low is ignored for that long.
+  assign space_apply  = space_low & (read_bank == ev_bank) & ~ev_open & ~open_recent;
+  assign read_cut     = space_apply & ~read_last;
+  assign read_end     = read_valid & (read_last | space_apply);
+  assign promote      = next_valid & next_ready & next_settled & (~read_valid | read_end);
+
+  assign commit  = taking & (~next_valid | promote) & |candidate;
+  assign discard = taking & ~commit & |reject;
+  assign taken   = commit ? pick : reject_pick;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      take[lane] = (commit | discard) & (taken == lane[1:0]);
+    end
+  end
+
+  // FIFO PORTS
+  logic [3:0]      reading;
+  logic [3:0]      fetch;
+  logic [3:0][9:0] target;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      reading[lane]   = read_valid & (read_lane == lane[1:0]);
+      fetch[lane]     = ~reading[lane] & ~head_valid[lane] & ~head_pending[lane] & ~head_arrive[lane]
+                      & ~lane_stop[lane]
+                      & (frames_ready[lane] != consumed[lane]);
+      rd_en[lane]     = reading[lane] | fetch[lane];
+      rd_addr[lane]   = reading[lane] ? read_addr[8:0] : head_addr[lane][8:0];
+      lane_idle[lane] = ~reading[lane] & ~(next_valid & (next_lane == lane[1:0])) & ~head_pending[lane]
+                      & ~head_arrive[lane];
+      if (reading[lane]) begin
+        target[lane] = read_addr;
+      end else if (next_valid & (next_lane == lane[1:0])) begin
+        target[lane] = next_addr;
+      end else begin
+        target[lane] = head_addr[lane];
+      end
+    end
+  end
+
+  // LANE STATE
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (head_arrive[lane]) begin
+        head[lane] <= rd_data[lane];
+      end
+
+      if (rst | lane_clear[lane]) begin
+        head_valid[lane]   <= 1'b0;
+        head_pending[lane] <= 1'b0;
+        head_arrive[lane]  <= 1'b0;
+        head_addr[lane]    <= '0;
+        consumed[lane]     <= '0;
+        release_ptr[lane]  <= '0;
+      end else begin
+        head_pending[lane] <= fetch[lane];
+        head_arrive[lane]  <= head_pending[lane];
+        if (head_arrive[lane]) begin
+          head_valid[lane] <= 1'b1;
+        end
+        if (take[lane]) begin
+          head_valid[lane] <= 1'b0;
+          head_addr[lane]  <= class_next[lane];
+          consumed[lane]   <= consumed[lane] + 9'd1;
+        end
+
+        // One word a cycle, so the Gray copy in the lane changes one bit at a time
+        if (release_ptr[lane] != target[lane]) begin
+          release_ptr[lane] <= release_ptr[lane] + 10'd1;
+        end
+      end
+    end
+  end
+
+  // HEAD CLASSIFICATION
+  // Both banks are compared and the result selected afterwards, to keep the
+  // subtractors off the path from the event state.
+  logic [3:0][1:0][15:0] distance;  // head trigger minus bank trigger
+  logic [3:0][1:0]       zero;
+  logic [3:0][1:0]       late;
+  logic [3:0][1:0]       in_window;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        distance[lane][bank]  = head[lane][31:16] - bank_trigger[bank];
+        zero[lane][bank]      = distance[lane][bank] == 16'd0;
+        late[lane][bank]      = distance[lane][bank][15];
+        in_window[lane][bank] = distance[lane][bank] <= {8'd0, cfg_window};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      class_zero[lane] <= zero[lane][class_source];
+      class_late[lane] <= late[lane][class_source];
+      class_wait[lane] <= ~zero[lane][class_source] & in_window[lane][class_source] & head[lane][CRC_GOOD];
+      class_load[lane] <= head[lane][HAS_HIT] & ~bank_over[class_source][head_sensor[lane]]
+                        & (bank_count[class_source][head_sensor[lane]] != 6'd0);
+      class_next[lane] <= head_addr[lane] + 10'd1 + {1'b0, word_count(head[lane][15:6])};
+
+      if (rst) begin
+        class_valid[lane] <= 1'b0;
+      end else begin
+        class_valid[lane] <= head_valid[lane] & ~take[lane] & ~lane_clear[lane];
+      end
+    end
+    class_bank <= class_source;
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_active   <= 1'b0;
+      fill_open     <= 1'b0;
+      fill_bank     <= 1'b0;
+      turn          <= 1'b0;
+      got           <= '0;
+      closed        <= '0;
+      fill_mismatch <= 1'b0;
+      fill_lost     <= 1'b0;
+      timer         <= '0;
+      expired       <= 1'b0;
+      close_pending <= 1'b0;
+      close_bank    <= 1'b0;
+      close_missing <= '0;
+      close_flags   <= '0;
+      ev_open       <= 1'b0;
+      ev_bank       <= 1'b0;
+      close_word    <= 1'b0;
+      open_recent   <= 1'b0;
+    end else begin
+      ev_open     <= open_now;
+      close_word  <= close_now;
+      open_recent <= ev_open;
+      if (open_now) begin
+        ev_bank <= fill_bank;
+      end
+
+      if (activate) begin
+        fill_active   <= 1'b1;
+        fill_open     <= 1'b0;
+        fill_bank     <= turn;
+        turn          <= ~turn;
+        got           <= '0;
+        closed        <= '0;
+        fill_mismatch <= 1'b0;
+        fill_lost     <= 1'b0;
+        timer         <= '0;
+        expired       <= 1'b0;
+      end else if (finish) begin
+        fill_active <= 1'b0;
+      end else if (fill_active) begin
+        if (open_now) begin
+          fill_open <= 1'b1;
+        end
+        if (fill_open & ~expired) begin
+          timer <= timer + 16'd1;
+        end
+        expired <= timer >= cfg_timeout;
+        if (commit) begin
+          got[head_sensor[pick]] <= 1'b1;
+        end
+        closed <= closed | {2{lane_held | waiting}};
+        if (discard & mismatch[reject_pick]) begin
+          fill_mismatch <= 1'b1;
+        end
+        if ((commit | discard) & head[taken][LOST]) begin
+          fill_lost <= 1'b1;
+        end
+      end
+
+      if (finish) begin
+        close_pending <= 1'b1;
+        close_bank    <= fill_bank;
+        close_missing <= ~got;
+        close_flags   <= {fill_lost, 1'b0, fill_mismatch, timed_out & ~all_done};
+      end else if (close_now) begin
+        close_pending <= 1'b0;
+      end
+    end
+  end
+
+  // The close waits one more cycle for the last word to leave through the
+  // lane's read register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_close <= 1'b0;
+    end else begin
+      ev_close <= close_word;
+    end
+    if (close_word) begin
+      ev_missing <= close_missing;
+      ev_flags   <= close_flags;
+    end
+  end
+
+  // ANNOUNCED FRAME
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      next_lane      <= pick;
+      next_sensor    <= head_sensor[pick];
+      next_bank      <= fill_bank;
+      next_load      <= class_load[pick];
+      next_addr      <= head_addr[pick];
+      next_length    <= head[pick][15:6];
+      next_truncated <= head[pick][TRUNCATED];
+      next_crc_ok    <= head[pick][CRC_GOOD];
+    end
+
+    if (rst) begin
+      next_valid <= 1'b0;
+      next_age   <= '0;
+    end else if (commit) begin
+      next_valid <= 1'b1;
+      next_age   <= '0;
+    end else if (promote) begin
+      next_valid <= 1'b0;
+    end else if (next_valid & ~next_age[1]) begin
+      next_age <= next_age + 2'd1;
+    end
+  end
+
+  // FRAME READ
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      read_lane      <= next_lane;
+      read_addr      <= next_addr + 10'd1;
+      read_words     <= word_count(next_length);
+      read_halves    <= next_truncated ? next_length : next_length - 10'd2;
+      read_truncated <= next_truncated;
+      read_sensor    <= next_sensor;
+      read_bank      <= next_bank;
+      read_crc_ok    <= next_crc_ok;
+    end else if (read_valid) begin
+      read_addr   <= read_addr + 10'd1;
+      read_words  <= read_words - 9'd1;
+      read_halves <= read_halves > 10'd1 ? read_halves - 10'd2 : 10'd0;
+    end
+
+    if (rst) begin
+      read_valid <= 1'b0;
+      read_first <= 1'b0;
+    end else if (promote) begin
+      read_valid <= 1'b1;
+      read_first <= 1'b1;
+    end else if (read_valid) begin
+      read_valid <= ~read_end;
+      read_first <= 1'b0;
+    end
+  end
+
+  // HIT PATH OUTPUT
+  // The word's controls follow it through the macro (cycle 1) and the lane's
+  // read register (cycle 2).
+  logic       word_valid;
+  logic [1:0] word_keep;
+  logic       word_first;
+  logic       word_last;
+  logic       word_trunc;
+  logic [1:0] word_select;
+  logic [2:0] word_sensor;
+  logic       word_bank;
+  logic       word_crc_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid  <= 1'b0;
+      word_keep   <= '0;
+      word_first  <= 1'b0;
+      word_last   <= 1'b0;
+      word_trunc  <= 1'b0;
+      word_select <= '0;
+      word_sensor <= '0;
+      word_bank   <= 1'b0;
+      word_crc_ok <= 1'b0;
+    end else begin
+      word_valid <= read_valid;
+      word_keep  <= {2{read_valid}} & {read_halves != 10'd0, read_halves > 10'd1};
+      word_first <= read_valid & read_first;
+      word_last  <= read_end;
+      word_trunc <= read_end & (read_truncated | read_cut);
+      if (read_valid) begin
+        word_select <= read_lane;
+        word_sensor <= read_sensor;
+        word_bank   <= read_bank;
+        word_crc_ok <= read_crc_ok;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hs_valid  <= 1'b0;
+      hs_keep   <= '0;
+      hs_first  <= 1'b0;
+      hs_last   <= 1'b0;
+      hs_trunc  <= 1'b0;
+      hs_select <= '0;
+      hs_sensor <= '0;
+      hs_bank   <= 1'b0;
+      hs_crc_ok <= 1'b0;
+    end else begin
+      hs_valid  <= word_valid;
+      hs_keep   <= word_keep;
+      hs_first  <= word_first;
+      hs_last   <= word_last;
+      hs_trunc  <= word_trunc;
+      hs_select <= word_select;
+      hs_sensor <= word_sensor;
+      hs_bank   <= word_bank;
+      hs_crc_ok <= word_crc_ok;
+    end
+  end
+
+  assign hs_data = rd_data[hs_select];
+
+  // STATUS COUNTERS
+  // The increments are registered first to keep the frame choice off the
+  // counter carry chains.
+  logic count_late;
+  logic count_bad;
+  logic count_lost;
+  logic count_timeout;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_late    <= 1'b0;
+      count_bad     <= 1'b0;
+      count_lost    <= 1'b0;
+      count_timeout <= 1'b0;
+      st_late       <= '0;
+      st_bad        <= '0;
+      st_lost       <= '0;
+      st_timeouts   <= '0;
+    end else begin
+      count_late    <= discard & ~head[reject_pick][FORMAT] & class_late[reject_pick];
+      count_bad     <= discard & (head[reject_pick][FORMAT] | ~class_late[reject_pick]);
+      count_lost    <= (commit | discard) & head[taken][LOST];
+      count_timeout <= finish & timed_out & ~all_done;
+      st_late       <= st_late + {15'd0, count_late};
+      st_bad        <= st_bad + {15'd0, count_bad};
+      st_lost       <= st_lost + {15'd0, count_lost};
+      st_timeouts   <= st_timeouts + {15'd0, count_timeout};
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst && commit) begin
+      assert (head[pick][15:6] >= (head[pick][TRUNCATED] ? 10'd2 : 10'd4));
+    end
+  end
+
+endmodule
