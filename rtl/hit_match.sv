@@ -78,18 +78,25 @@ module hit_match #(
   assign load_end   = ({1'b0, load_index} == load_count - 6'd1);
   assign ready_match = (next_sensor == ready_sensor) && (next_bank == ready_bank);
 
-  // The next load reads its first entry in the swap cycle to hold a frame of
-  // n ROIs to n + 2 cycles. Its data reaches the shadow set only after the
-  // swap edge. While a loaded set waits for its first word, the sorter may
-  // already announce the following frame, so ready is given only for the
-  // announcement the set was loaded for.
+  // The next load reads its first entry in the swap cycle. Ready is given
+  // two reads before the end of the load: the frame's first word reaches the
+  // swap three cycles after the sorter issues it, by which time the last entry
+  // is in the shadow set. While a loaded set waits for its first word, the
+  // sorter may already announce the following frame, so ready is given only
+  // for the announcement the set was loaded for.
+  logic load_early;
+
+  assign load_early = (load_start && (announced_count <= 6'd2))
+                   || ((load_state == LOAD_READ) && ({1'b0, load_index} >= load_count - 6'd2) && ready_match);
+
   assign next_ready = load_skip
-                   || (load_state == LOAD_LAST)
+                   || load_early
+                   || ((load_state == LOAD_LAST) && ready_match)
                    || ((load_state == LOAD_READY) && !swap && ready_match);
 
   assign match_rd_en   = load_start || (load_state == LOAD_READ);
-  assign match_rd_bank = next_bank;
-  assign match_rd_addr = {next_sensor, load_index};
+  assign match_rd_bank = load_start ? next_bank : ready_bank;
+  assign match_rd_addr = {load_start ? next_sensor : ready_sensor, load_index};
 
   always_ff @(posedge clk) begin
     if (rst) begin
