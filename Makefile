@@ -1,0 +1,171 @@
+include tools/tools.mk
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.ONESHELL:
+.SUFFIXES:
+
+TOP      := roi_engine
+BUILD    ?= build
+THREADS  ?= 4
+PYTHON   ?= python3
+SIGNOFF  ?= signoff
+OPENROAD ?= openroad
+PDK_ROOT ?= /opt/pdk
+KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SDC_DIR  := /opt/signoff
+CONFIG   := signoff/$(TOP).toml
+
+RTL       := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC  := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+CLOCKS    := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
+MACROS    := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+LIBS      := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Top-level parameters for a trial synthesis, such as PARAMS=ROIS_PER_SENSOR=24.
+PARAMS ?=
+
+export ROI_BUILD     := $(BUILD)
+export ROI_THREADS   := $(THREADS)
+export ROI_TOP       := $(TOP)
+export ROI_KIT       := $(KIT)
+export ROI_RTL       := $(RTL)
+export ROI_PARAMS    := $(PARAMS)
+export ROI_SDC       := $(SDC_FUNC)
+export ROI_SDC_SHIFT := $(SDC_SHIFT)
+export ROI_SDC_DIR   := $(SDC_DIR)
+export ROI_NETLIST   := $(BUILD)/synth/$(TOP).v
+export PDK_ROOT
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all synth bench equiv early check-place check-floorplan picture ci signoff clean FORCE
+all: place
+
+# STAMPS
+# A stage reruns when the hash of its inputs changes. The stamp file is rewritten only then,
+# so its date moves with the content of the inputs and never with their dates.
+define stamp
+	@mkdir -p $(dir $(1))
+	{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+SYNTH_VERSION  = $(shell $(SYNTH) --version 2>&1 | head -1)
+ROUTER_VERSION = $(shell $(ROUTER) -version 2>&1 | head -1)
+
+# SYNTHESIS
+SYNTH_INPUTS := design.json $(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT)
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),$(PARAMS) $(SYNTH_VERSION))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|^cells|^registers|^area|slack' $(BUILD)/synth/synth.log
+	$(PYTHON) $(LOG_CHECK) $(BUILD)/synth/synth.log
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# LAYOUT
+# Each stage reads the database of the one before it from build/<previous>/ and writes its own.
+LAYOUT_STAGES := floorplan macros pins scan_insert pdn place
+
+define layout_stage
+$(BUILD)/$(1)/inputs.sha: $(2) FORCE
+	$$(call stamp,$$@,$(2) flow/settings.tcl flow/$(1).tcl $(SDC_FUNC) $(SDC_SHIFT),$$(ROUTER_VERSION))
+
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
+	$$(ROUTER_RUN) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+	$$(PYTHON) $$(LOG_CHECK) $(BUILD)/$(1)/$(1).log
+
+.PHONY: $(1)
+$(1): $(BUILD)/$(1)/$(TOP).odb
+endef
+
+previous = $(if $(filter 1,$(1)),$(BUILD)/synth/$(TOP).v,$(BUILD)/$(word $(shell expr $(1) - 1),$(LAYOUT_STAGES))/$(TOP).odb)
+$(foreach index,$(shell seq $(words $(LAYOUT_STAGES))),\
+  $(eval $(call layout_stage,$(word $(index),$(LAYOUT_STAGES)),$(call previous,$(index)))))
+
+# Constraints, macros and supplies of the placed database, read back on their own.
+$(BUILD)/place/checks.log: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) tools/stage_checks.tcl
+	ROI_DB=$< $(ROUTER_RUN) tools/stage_checks.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	$(PYTHON) $(LOG_CHECK) --require 'CHECK DONE' $@.new
+	mv $@.new $@
+
+check-place: $(BUILD)/place/checks.log
+
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def
+
+# Picture of a stage's DEF, by default the placed one.
+picture: $(BUILD)/place/$(TOP).odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+
+# BENCH
+bench:
+	bash tb/run.sh
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one level down.
+EQUIV_DIR = $(BUILD)/equivalence
+
+$(EQUIV_DIR)/in/$(TOP).v: $(BUILD)/place/$(TOP).odb $(EQUIV_EXPORT)
+	mkdir -p $(@D)
+	ROI_DB=$< ROI_NETLIST_OUT=$@ $(ROUTER_RUN) $(EQUIV_EXPORT) > $(EQUIV_DIR)/export.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/export.log; exit 1; }
+
+$(EQUIV_DIR)/in/reference.v: $(BUILD)/synth/inputs.sha
+	mkdir -p $(@D)
+	$(EQUIV_REF) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+
+$(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/in/$(TOP).v $(EQUIV_DIR)/in/reference.v $(EQUIV_JOB)
+	$(PYTHON) $(EQUIV_JOB) --netlist $< --reference $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt --folder $(EQUIV_DIR) --top $(TOP) \
+	  $(foreach lib,$(LIBS),--lib $(lib)) $(foreach clock,$(CLOCKS),--clock $(clock)) --hints $(BUILD)/synth/stages \
+	  --remove-port scan_out --hold scan_en=0 --threads $(THREADS)
+
+# Only exit code 0 passes, and 2 (no answer) fails like 1.
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/job.yaml
+	rm -f $@
+	( cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 ) \
+	  || { tail -5 $(EQUIV_DIR)/run.log; exit 1; }
+	tail -1 $(EQUIV_DIR)/run.log | tee $@
+
+equiv: $(EQUIV_DIR)/passed
+
+# SIGN-OFF
+EARLY_DIR = $(BUILD)/signoff_early_place
+
+$(EARLY_DIR).passed: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) $(SDC_SHIFT) $(CONFIG)
+	rm -f $@
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(EARLY_DIR)
+	touch $@
+
+early: $(EARLY_DIR).passed
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+# CI
+CI_STEPS := function synth place check-place equiv early check-floorplan
+SUBMAKE  := $(MAKE) --no-print-directory
+
+ci:
+	@passed=0
+	for step in $(CI_STEPS); do
+	  echo "== $$step"
+	  if [ $$step = function ]; then
+	    $(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_function || { echo "$$passed passed, 1 failed"; exit 1; }
+	  else
+	    $(SUBMAKE) $$step || { echo "$$passed passed, 1 failed"; exit 1; }
+	  fi
+	  passed=$$((passed + 1))
+	done
+	echo "$$passed passed, 0 failed"
+
+clean:
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(EQUIV_DIR) $(BUILD)/signoff_*
