@@ -64,7 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=config",
+      "+test=errors",
+      "+test=lanereset",
+      "+test=linerate",
+      "+test=overflow",
+      "+test=overlimit",
+      "+test=random",
+      "+test=reset",
+      "+test=short",
+      "+test=timeout"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Usage: tb/run.sh [RUN ...]   (from the project root; no argument runs every case)
+set -euo pipefail
+
+OUT=build/bench
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+PERIOD_NS=8.695
+mkdir -p "$OUT/logs"
+
+# SOURCES
+if [ -z "${RTL_FILES:-}" ]; then
+  RTL_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+fi
+
+# The clock gate cell needs a behavioural model outside sign-off.
+if [ -z "${CELL_MODELS:-}" ]; then
+  CELL_MODELS=$OUT/cells.sv
+  cat > "$CELL_MODELS" <<'EOF'
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+  reg enable_latch;
+  always @(CLK or GATE or SCE) if (!CLK) enable_latch = GATE | SCE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF
+fi
+
+{
+  echo "+define+FUNCTIONAL"
+  echo "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  echo "$SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  echo "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  for file in $CELL_MODELS $RTL_FILES; do echo "$file"; done
+  echo "tb/roi_engine_tb.sv"
+} > "$OUT/files.f"
+
+# BUILD
+verilator --binary --timing --timescale 1ns/1ps --top-module roi_engine_tb \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+  --x-initial unique --x-assign unique -O1 --build-jobs 4 \
+  -y rtl --Mdir "$OUT/obj" -o bench -f "$OUT/files.f" > "$OUT/logs/build.log" 2>&1 \
+  || { grep -m5 '%Error' "$OUT/logs/build.log"; echo "bench build failed, see $OUT/logs/build.log"; exit 1; }
+
+# RUNS
+if [ $# -eq 0 ]; then
+  set -- $(ls tests/cases/*_control.hex | sed 's|.*/||; s|_control.hex||')
+fi
+
+failed=0
+for run in "$@"; do
+  log=$OUT/logs/$run.log
+  start=$(date +%s.%N)
+  "$OUT/obj/bench" +verilator+seed+1 "+test=$run" "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  # Verilator reports after $finish, so the verdict is the last line before that.
+  if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+    verdict=pass
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-13s %-4s %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -m1 'BENCH FAIL\|FIGURE' "$log" || true)"
+done
+exit $((failed > 0))
