@@ -24,6 +24,7 @@ module hit_match #(
   input  logic [2:0]           hs_sensor,
   input  logic                 hs_bank,
   input  logic                 hs_crc_ok,
+  input  logic                 hs_load,
   input  logic                 next_valid,
   input  logic [2:0]           next_sensor,
   input  logic                 next_bank,
@@ -63,7 +64,6 @@ module hit_match #(
   logic [5:0]      announced_count;
   logic            load_free;      // the shadow set can take the next announcement
   logic            load_start;
-  logic            load_skip;
   logic            load_end;
   logic            swap;
   logic [2:0]      ready_sensor;   // announcement the shadow set was loaded for
@@ -71,10 +71,9 @@ module hit_match #(
   logic            ready_match;
 
   assign announced_count = bank_count[next_bank][next_sensor];
-  assign swap       = hs_valid && hs_first;
+  assign swap       = hs_valid && hs_first && hs_load;
   assign load_free  = (load_state == LOAD_IDLE) || ((load_state == LOAD_READY) && swap);
   assign load_start = load_free && next_valid && next_load;
-  assign load_skip  = load_free && next_valid && !next_load;
   assign load_end   = ({1'b0, load_index} == load_count - 6'd1);
   assign ready_match = (next_sensor == ready_sensor) && (next_bank == ready_bank);
 
@@ -89,8 +88,7 @@ module hit_match #(
   assign load_early = (load_start && (announced_count <= 6'd2))
                    || ((load_state == LOAD_READ) && ({1'b0, load_index} >= load_count - 6'd2) && ready_match);
 
-  assign next_ready = load_skip
-                   || load_early
+  assign next_ready = load_early
                    || ((load_state == LOAD_LAST) && ready_match)
                    || ((load_state == LOAD_READY) && !swap && ready_match);
 
@@ -103,9 +101,9 @@ module hit_match #(
       shadow_valid <= '0;
       ready_sensor <= '0;
       ready_bank   <= 1'b0;
-    end else if (load_start || load_skip) begin
+    end else if (load_start) begin
       for (int i = 0; i < ROIS; i++) begin
-        shadow_valid[i] <= load_start && (6'(i) < announced_count);
+        shadow_valid[i] <= 6'(i) < announced_count;
       end
       ready_sensor <= next_sensor;
       ready_bank   <= next_bank;
@@ -134,8 +132,6 @@ module hit_match #(
               load_state <= LOAD_READ;
               load_index <= 5'd1;
             end
-          end else if (load_skip) begin
-            load_state <= LOAD_READY;
           end else if (swap) begin
             load_state <= LOAD_IDLE;
           end
@@ -222,6 +218,16 @@ module hit_match #(
   assign word_hit[0] = hs_valid && hs_keep[0] && !hs_first && !lower_half[15];
   assign row_known   = row_seen && !hs_first;
 
+  // A frame that was not loaded (no hit words, no ROIs, or over the limit)
+  // leaves the active set to the frame that owns it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_loaded <= 1'b0;
+    end else if (hs_valid && hs_first) begin
+      frame_loaded <= hs_load;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       row_seen <= 1'b0;
@@ -248,6 +254,8 @@ module hit_match #(
   logic             dec_bank;
   logic             dec_crc_ok;
   logic             dec_over;
+  logic             dec_loaded;
+  logic             frame_loaded;   // the frame compares against the active set
   logic [1:0]       dec_sor;
   logic [1:0]       dec_hit;
   logic [1:0][9:0]  dec_row;
@@ -277,6 +285,7 @@ module hit_match #(
     dec_bank   <= hs_bank;
     dec_crc_ok <= hs_crc_ok;
     dec_over   <= bank_over[hs_bank][hs_sensor];
+    dec_loaded <= hs_first ? hs_load : frame_loaded;
     dec_row[1] <= row_current;
     dec_row[0] <= word_sor[1] ? upper_half[9:0] : row_current;
   end
@@ -311,7 +320,7 @@ module hit_match #(
     end else begin
       hm_valid <= dec_valid;
       hm_sor   <= dec_sor;
-      hm_inroi <= dec_hit & (in_rect | {2{dec_over}});
+      hm_inroi <= dec_hit & ((in_rect & {2{dec_loaded}}) | {2{dec_over}});
     end
   end
 

@@ -43,6 +43,7 @@ module hit_sorter (
   output logic [2:0]           hs_sensor,
   output logic                 hs_bank,
   output logic                 hs_crc_ok,
+  output logic                 hs_load,
   output logic                 next_valid,
   output logic [2:0]           next_sensor,
   output logic                 next_bank,
@@ -122,7 +123,6 @@ module hit_sorter (
   logic [9:0]       next_length;
   logic             next_truncated;
   logic             next_crc_ok;
-  logic [1:0]       next_age;
 
   // FRAME BEING READ
   logic             read_valid;
@@ -135,6 +135,7 @@ module hit_sorter (
   logic [2:0]       read_sensor;
   logic             read_bank;
   logic             read_crc_ok;
+  logic             read_load;
   logic [1:0]       hs_select;
 
   // EVENT DECISIONS
@@ -206,17 +207,15 @@ module hit_sorter (
   assign reject_pick = lowest(reject);
 
   // READ DECISIONS
-  logic next_settled;
   logic promote;
   logic read_last;
   logic space_apply;
   logic read_cut;
   logic read_end;
 
-  // A new announcement is trusted only from its second cycle, or its third
-  // when ROIs are loaded, so that a next_ready left over from the frame just
-  // started is never taken for it.
-  assign next_settled = next_load ? next_age[1] : |next_age;
+  // A frame without an ROI load starts without the matcher. For a loaded one
+  // the matcher gives ready only for the sensor and bank it loaded, so a ready
+  // left over from the frame just started is never taken for the next one.
   assign read_last    = read_words == 9'd1;
 
   // Reassembly switches its space count to a new event one or two cycles
@@ -224,7 +223,7 @@ module hit_sorter (
   assign space_apply  = space_low & (read_bank == ev_bank) & ~ev_open & ~open_recent;
   assign read_cut     = space_apply & ~read_last;
   assign read_end     = read_valid & (read_last | space_apply);
-  assign promote      = next_valid & next_ready & next_settled & (~read_valid | read_end);
+  assign promote      = next_valid & (next_ready | ~next_load) & (~read_valid | read_end);
 
   assign commit  = taking & (~next_valid | promote) & |candidate;
   assign discard = taking & ~commit & |reject;
@@ -434,14 +433,10 @@ module hit_sorter (
 
     if (rst) begin
       next_valid <= 1'b0;
-      next_age   <= '0;
     end else if (commit) begin
       next_valid <= 1'b1;
-      next_age   <= '0;
     end else if (promote) begin
       next_valid <= 1'b0;
-    end else if (next_valid & ~next_age[1]) begin
-      next_age <= next_age + 2'd1;
     end
   end
 
@@ -456,6 +451,7 @@ module hit_sorter (
       read_sensor    <= next_sensor;
       read_bank      <= next_bank;
       read_crc_ok    <= next_crc_ok;
+      read_load      <= next_load;
     end else if (read_valid) begin
       read_addr   <= read_addr + 10'd1;
       read_words  <= read_words - 9'd1;
@@ -486,6 +482,7 @@ module hit_sorter (
   logic [2:0] word_sensor;
   logic       word_bank;
   logic       word_crc_ok;
+  logic       word_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -498,6 +495,7 @@ module hit_sorter (
       word_sensor <= '0;
       word_bank   <= 1'b0;
       word_crc_ok <= 1'b0;
+      word_load   <= 1'b0;
     end else begin
       word_valid <= read_valid;
       word_keep  <= {2{read_valid}} & {read_halves != 10'd0, read_halves > 10'd1};
@@ -509,6 +507,7 @@ module hit_sorter (
         word_sensor <= read_sensor;
         word_bank   <= read_bank;
         word_crc_ok <= read_crc_ok;
+        word_load   <= read_load;
       end
     end
   end
@@ -524,6 +523,7 @@ module hit_sorter (
       hs_sensor <= '0;
       hs_bank   <= 1'b0;
       hs_crc_ok <= 1'b0;
+      hs_load   <= 1'b0;
     end else begin
       hs_valid  <= word_valid;
       hs_keep   <= word_keep;
@@ -534,6 +534,7 @@ module hit_sorter (
       hs_sensor <= word_sensor;
       hs_bank   <= word_bank;
       hs_crc_ok <= word_crc_ok;
+      hs_load   <= word_load;
     end
   end
 

@@ -1,6 +1,6 @@
 // Region-of-interest pixel reduction engine of one detector sector.
 module roi_engine #(
-  parameter int ROIS_PER_SENSOR = 20
+  parameter int ROIS_PER_SENSOR = 16
 ) (
   // CORE
   input  logic        core_clk,
@@ -50,6 +50,12 @@ module roi_engine #(
 
   // Chains are stitched in the layout
   assign scan_out = '0;
+
+  // The track input takes no word in a cycle in which rst is high, although
+  // the units see the reset one cycle later through core_rst.
+  logic track_ready;
+
+  assign trk_ready = track_ready & ~rst;
 
   // RESET
   logic       core_rst;
@@ -141,6 +147,7 @@ module roi_engine #(
   logic [2:0]  hs_sensor;
   logic        hs_bank;
   logic        hs_crc_ok;
+  logic        hs_load;
   logic        next_valid;
   logic [2:0]  next_sensor;
   logic        next_bank;
@@ -220,7 +227,7 @@ module roi_engine #(
     .rst            (core_rst),
     .trk_data       (trk_data),
     .trk_valid      (trk_valid),
-    .trk_ready      (trk_ready),
+    .trk_ready      (track_ready),
     .accept_packet  (accept_packet),
     .tk_valid       (tk_valid),
     .tk_word        (tk_word),
@@ -338,6 +345,7 @@ module roi_engine #(
     .hs_sensor    (hs_sensor),
     .hs_bank      (hs_bank),
     .hs_crc_ok    (hs_crc_ok),
+    .hs_load      (hs_load),
     .next_valid   (next_valid),
     .next_sensor  (next_sensor),
     .next_bank    (next_bank),
@@ -370,6 +378,7 @@ module roi_engine #(
     .hs_sensor     (hs_sensor),
     .hs_bank       (hs_bank),
     .hs_crc_ok     (hs_crc_ok),
+    .hs_load       (hs_load),
     .next_valid    (next_valid),
     .next_sensor   (next_sensor),
     .next_bank     (next_bank),
