@@ -499,12 +499,14 @@ Resets
 
 ``rst`` resets the whole engine, including the four lane domains. It may be a
 pulse of a single cycle. The engine holds every lane domain in reset until each
-lane has acknowledged it, and the track input and the output accept no transfer
-while the engine is in reset: ``trk_ready`` and ``out_valid`` are low from the
+lane has acknowledged it, and no port accepts a transfer while the logic behind
+it is in reset. ``trk_ready`` is low in every cycle in which ``rst`` is high,
+and stays low until the reset has completed. ``out_valid`` is low from the
 cycle after the clock edge that first samples ``rst`` high until the reset has
-completed. A word transferred at that first edge is discarded with the rest of
-the state. The first transfer after the reset can take place in the first cycle
-in which ``trk_ready`` or ``out_valid`` is high again.
+completed, so a word on the output in the first cycle of ``rst`` is still a
+complete transfer. An output frame cut by the reset has no ``out_eof``. The
+first transfer after the reset can take place in the first cycle in which
+``trk_ready`` or ``out_valid`` is high again.
 
 A lane is reset alone by setting its bit of ``LANE_RESET``. The engine stops
 reading that lane at a frame boundary (or truncates the frame being read, which
