@@ -492,7 +492,23 @@ The hit path takes two halfwords a core cycle from the lane FIFOs. The next
 sensor's ROIs are loaded one a cycle while the current frame is reduced, so a
 frame of L halfwords whose sensor holds n ROIs runs at the full rate when
 L >= 2 (n + 2). A shorter frame costs the difference in cycles. A frame without
-hit words, and a sensor over the limit, need no load.
+hit words, a sensor without ROIs, and a sensor over the limit need no load, and
+such a frame starts without waiting for one.
+
+Three limits at the level of events come on top of the hit path. They do not
+bind at the full line rate with frames of more than about 40 halfwords, but
+they can bind with short frames:
+
+- ROI preparation. A track packet of N tracks that gives R ROIs takes about
+  N + R + 12 core cycles from its header to a full ROI bank, and the next
+  packet is taken only after that. With two ROI banks, an event cannot start
+  before its ROIs are ready.
+- Output. The output sends one word a cycle. An event bank is free for the
+  event after next only once its own event has been sent, so an event whose
+  frames reduce little can hold back the event after next.
+- Event change. The first frame of an event is chosen once the event opens,
+  which is when the previous event has taken its last frame, its ROI bank is
+  full and its event bank is free.
 
 Resets
 ------
