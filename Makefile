@@ -41,8 +41,8 @@ export ROI_NETLIST   := $(BUILD)/synth/$(TOP).v
 export PDK_ROOT
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth bench equiv early check-place check-floorplan picture ci signoff clean FORCE
-all: place
+.PHONY: all synth bench equiv early check-place check-floorplan picture gds views ci signoff clean FORCE
+all: final
 
 # STAMPS
 # A stage reruns when the hash of its inputs changes. The stamp file is rewritten only then,
@@ -71,7 +71,7 @@ synth: $(BUILD)/synth/$(TOP).v
 
 # LAYOUT
 # Each stage reads the database of the one before it from build/<previous>/ and writes its own.
-LAYOUT_STAGES := floorplan macros pins scan_insert pdn place
+LAYOUT_STAGES := floorplan macros pins scan_insert pdn place cts route eco final
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(2) FORCE
@@ -103,6 +103,32 @@ check-floorplan: $(BUILD)/place/$(TOP).odb
 # Picture of a stage's DEF, by default the placed one.
 picture: $(BUILD)/place/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+
+# FINAL VIEWS
+# final.tcl writes these beside its database.
+$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb ;
+
+$(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
+	ROI_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+
+gds: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
+
+# Each timing model is written in a session of its own, with one corner loaded.
+VIEW_CORNERS := slow fast
+VIEWS := $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+
+$(BUILD)/views/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	mkdir -p $(@D)
+	$(ROUTER_RUN) flow/views.tcl > $(BUILD)/views/views.log 2>&1 || { tail -20 $(BUILD)/views/views.log; exit 1; }
+	$(PYTHON) $(LOG_CHECK) $(BUILD)/views/views.log
+
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(SDC_FUNC)
+	mkdir -p $(@D)
+	ROI_VIEW_CORNER=$* $(ROUTER_RUN) flow/views.tcl > $(BUILD)/views/views_$*.log 2>&1 || { tail -20 $(BUILD)/views/views_$*.log; exit 1; }
+	$(PYTHON) $(LOG_CHECK) $(BUILD)/views/views_$*.log
+
+views: $(VIEWS)
 
 # BENCH
 bench:
@@ -147,7 +173,7 @@ $(EARLY_DIR).passed: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) $(SDC_SHIFT) $(CONFIG
 
 early: $(EARLY_DIR).passed
 
-signoff:
+signoff: gds views
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
 
 # CI
@@ -168,4 +194,4 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 clean:
-	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(EQUIV_DIR) $(BUILD)/signoff_*
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(BUILD)/views $(EQUIV_DIR) $(BUILD)/signoff_*

@@ -107,7 +107,224 @@ set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 
+# TIMING CORNERS
+# Repair and reports after placement run at both corners in one session. The SRAMs have no
+# fast view at -40 C, so the fast corner takes their -55 C view.
+set fast_corner fast_1p32V_m40C
+set fast_sram_corner fast_1p32V_m55C
+set corner_libs [dict create \
+  slow [concat $cell_libs $macro_libs] \
+  fast [concat [list $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib] \
+    [lmap master $sram_masters { string cat $sram_dir/lib/${master}_$fast_sram_corner.lib }]]]
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+
+# The extraction rules are nominal. Sign-off scales their capacitance by 1.12 at the slow
+# corner and by 0.88 at the fast one, and so do the estimates and the SPEF files here.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
+proc read_corner_libraries {} {
+  define_corners {*}[dict keys $::corner_libs]
+  dict for {corner libs} $::corner_libs {
+    foreach lib $libs { read_liberty -corner $corner $lib }
+  }
+}
+
+proc set_corner_rc {} {
+  set file [open $::rc_script]
+  set lines [split [read $file] \n]
+  close $file
+  foreach {corner scale} $::corner_cap_scale {
+    foreach line $lines {
+      if {![regexp {^set_(layer|wire)_rc\s} $line]} continue
+      if {[regexp {\-capacitance\s+(\S+)} $line -> cap]} {
+        regsub {\-capacitance\s+\S+} $line "-capacitance [expr {$cap * $scale}]" line
+      }
+      eval $line -corner $corner
+    }
+  }
+}
+
+# Extracts the routed wires once and reads them back at each corner with its capacitance scale.
+proc read_corner_parasitics {folder} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $folder/$::top.spef
+  set file [open $folder/$::top.spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} $::corner_cap_scale {
+    set spef $folder/${::top}_$corner.spef
+    set file [open $spef w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $file
+    read_spef -corner $corner $spef
+  }
+  file delete $folder/$::top.spef
+}
+
+# Setup and hold at each corner, one line a corner, then the worst paths.
+proc report_corners {file title} {
+  set report [open $file w]
+  puts $report $title
+  puts $report [format "%-6s %12s %12s %12s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner [dict keys $::corner_libs] {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {1e9 * [sta::worst_slack_scene $scene $side]}]
+      lappend figures [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    puts $report [format "%-6s %12.3f %12.3f %12.3f %12.3f" $corner {*}$figures]
+  }
+  close $report
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# CLOCK TREE
+# Clusters of 8 at most, because the Liberty fanout limit of 8 binds the tree too.
+set cts_cluster_size 8
+set cts_max_skew_core 0.6
+set cts_max_insertion 2.7
+set lane_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+set early_clock_macros {*u_fifo.u_macro}  ;# FIFO read ports, clocked ahead of the tree
+set early_clock_pin B_CLK
+set early_clock_levels 2
+set lane_capture_skew 0.5              ;# across the DDR capture flops of one lane
+
+# Port registers must lie within 3% of the period or 0.5 ns of their clock's mean arrival,
+# whichever is larger, because the block holds macros.
+set core_port_spread 0.5
+set lane_port_spread 0.6
+
+# REPAIR
+# Hold is repaired with 0.1 ns in hand, which the SRAM inputs need at the fast corner.
+set setup_margin 0.0
+set hold_margin 0.1
+
+# CLOCK TREE REPORTS
+# Clock latency of a register or SRAM clock pin at its active (rising) edge, midway between
+# early and late, as sign-off measures it. A flop behind an inverter counts from the falling
+# edge of the source.
+proc sink_latency {pin clock corner} {
+  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  foreach line [split $text \n] {
+    if {[regexp {^\((\S+) ([\^v])\) r (-?[\d.]+):(-?[\d.]+)} $line -> name edge early late] && $name eq $clock} {
+      return [expr {($early + $late) / 2.0 - ($edge eq "v" ? $half : 0.0)}]
+    }
+  }
+  return {}
+}
+
+# Register clock pins that meet a port: behind an input, or in front of an output.
+proc port_register_pins {} {
+  set skipped [concat core_clk $::lane_clocks scan_en]
+  set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $skipped} continue; set port }]
+  set pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"] {
+      dict set pins [get_full_name $clock_pin] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  return $pins
+}
+
+# Insertion and skew of every clock at every corner. The mean is over the registers alone, and
+# the spread takes in the SRAM clock pins too. Targets that are missed are written as
+# CHECK FAIL lines.
+proc report_clock_tree {file} {
+  set port_pins [port_register_pins]
+  set report [open $file w]
+  puts $report [format "%-9s %-5s %6s %9s %9s %9s %7s %6s %10s %10s" \
+    clock corner sinks first mean last skew ports port_skew port_offset]
+  set failures {}
+  set extremes {}
+  foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
+    set targets [expr {$clock eq "core_clk" ? \
+      [list $::cts_max_insertion $::cts_max_skew_core {} $::core_port_spread] : \
+      [list {} {} $::lane_capture_skew $::lane_port_spread]}]
+    lassign $targets insertion_limit skew_limit port_skew_limit port_offset_limit
+    foreach corner [dict keys $::corner_libs] {
+      set registers {}
+      set all {}
+      set ports {}
+      set first_pin {}
+      set last_pin {}
+      foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_clock_gate]} continue
+        set latency [sink_latency $pin $clock $corner]
+        if {$latency eq ""} continue
+        if {![llength $all] || $latency < [tcl::mathfunc::min {*}$all]} { set first_pin [get_full_name $pin] }
+        if {![llength $all] || $latency > [tcl::mathfunc::max {*}$all]} { set last_pin [get_full_name $pin] }
+        lappend all $latency
+        if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+        lappend registers $latency
+        if {[dict exists $port_pins [get_full_name $pin]]} {
+          lappend ports $latency
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+      set first [tcl::mathfunc::min {*}$all]
+      set last [tcl::mathfunc::max {*}$all]
+      set port_skew 0.0
+      set port_offset 0.0
+      if {[llength $ports]} {
+        set port_skew [expr {[tcl::mathfunc::max {*}$ports] - [tcl::mathfunc::min {*}$ports]}]
+        set port_offset [tcl::mathfunc::max {*}[lmap latency $ports { expr {abs($latency - $mean)} }]]
+      }
+      puts $report [format "%-9s %-5s %6d %9.3f %9.3f %9.3f %7.3f %6d %10.3f %10.3f" $clock $corner \
+        [llength $all] $first $mean $last [expr {$last - $first}] [llength $ports] $port_skew $port_offset]
+      lappend extremes [format "%-9s %-5s first %s, last %s" $clock $corner $first_pin $last_pin]
+      foreach {name value limit} [list insertion $last $insertion_limit skew [expr {$last - $first}] $skew_limit \
+          port_skew $port_skew $port_skew_limit port_offset $port_offset $port_offset_limit] {
+        if {$limit ne "" && $value > $limit} {
+          lappend failures [format "CHECK FAIL %s %s %s %.3f ns over %.3f ns" $clock $corner $name $value $limit]
+        }
+      }
+    }
+  }
+  puts $report ""
+  foreach line [concat $extremes $failures] { puts $report $line }
+  close $report
+}
+
+proc check_clock_tree {file} {
+  set report [open $file]
+  set text [read $report]
+  close $report
+  puts $text
+  if {[string match "*CHECK FAIL*" $text]} {
+    error "clock tree targets missed, see $file"
+  }
+}
+
 # ROUTING
 set route_layers Metal2-Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set detail_bottom_layer Metal1
+set detail_top_layer Metal5
+set diode_cell sg13g2_antennanp
+set antenna_margin 10                  ;# percent below the LEF's ratios
 
+# Plain fill only. The decap cells break rule M1.b of the kit's deck.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Supply pins of the cells and SRAMs, again after fill and any new cell.
+proc connect_supplies {} {
+  add_global_connection -net $::power_net -pin_pattern {^VDD$} -power
+  add_global_connection -net $::power_net -pin_pattern {^VDD!$}
+  add_global_connection -net $::power_net -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net $::ground_net -pin_pattern {^VSS$} -ground
+  add_global_connection -net $::ground_net -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# VIEWS
+set shift_sdc [expr {[info exists ::env(ROI_SDC_SHIFT)] ? $::env(ROI_SDC_SHIFT) : "constraints/roi_engine_shift.sdc"}]

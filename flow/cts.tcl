@@ -1,0 +1,83 @@
+source flow/settings.tcl
+set stage cts
+set out $build_dir/$stage
+file mkdir $out
+
+read_corner_libraries
+read_db $build_dir/place/$top.odb
+read_sdc $func_sdc
+source $rc_script
+set_corner_rc
+set_dont_use $dont_use_cells
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+
+# CLOCK TREES
+# One call builds all five trees. The lanes hold no clock gate, and their capture flops share
+# leaf buffers beside the lane pins, so the skew limit of the core serves them too.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew_core
+report_cts -out_file $out/cts.rpt
+
+# FIFO READ CLOCKS
+# The FIFO read data leaves the macro about 7 ns after B_CLK at the slow corner, which leaves
+# the match stage barely 1 ns. Each B_CLK is moved up its branch by a few levels to clock the
+# read port earlier, and the buffers that are left without a load are removed.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match $early_clock_macros [$inst getName]]} continue
+  set pin [$inst findITerm $early_clock_pin]
+  set net [$pin getNet]
+  for {set level 0} {$level < $early_clock_levels} {incr level} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  $pin disconnect
+  $pin connect $net
+}
+
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+    if {![string match clknet_* [$output getName]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+
+# PORT BUDGETS
+# The port delays count from the mean clock arrival, which exists only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# REPAIR
+# The last gasp of setup repair is left out, because it moves clock arrivals and the tree must
+# keep its skew.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_corners $out/timing.rpt "constraints $func_sdc, clocks propagated, placement parasitics"
+report_clock_tree $out/clocks.rpt
+report_design_area > $out/area.rpt
+
+write_db $out/$top.odb
+write_def $out/$top.def
+
+check_clock_tree $out/clocks.rpt
