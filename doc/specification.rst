@@ -96,7 +96,11 @@ Sizing parameter
 ``ROIS_PER_SENSOR`` (16 to 32) sets the rectangles held per sensor in the
 merger's working set and in the matcher's ROI sets. The ROI bank always has 32
 entries per sensor. The value is chosen at the first synthesis so that the
-logic cells come nearest 32,000 (runs/ records the count).
+logic cells come nearest 32,000. The first synthesis gave 41,350 logic cells
+at 16 and 60,058 at 32, about 1,100 cells for each ROI, so we set 16. The
+design is therefore 29% over the planned count, within the specification's
+ceiling of 64,000 cells (run record *First synthesis and the choice of
+ROIS_PER_SENSOR*).
 
 Data path
 ---------

@@ -45,6 +45,5 @@ read_corner_parasitics $out
 report_corners $out/timing.rpt "constraints $func_sdc, extracted parasitics, from $source_db"
 report_clock_tree $out/clocks.rpt
 report_design_area > $out/area.rpt
-# Misses here are reported, not fatal: the clock report among the project's
-# own checks fails on them, and sign-off still runs on the layout.
-puts [read [open $out/clocks.rpt]]
+# A missed clock target stays in clocks.rpt and fails the clock report among
+# the project's own checks, so the rest of the flow still reaches sign-off.

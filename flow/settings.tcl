@@ -295,16 +295,6 @@ proc report_clock_tree {file} {
   close $report
 }
 
-proc check_clock_tree {file} {
-  set report [open $file]
-  set text [read $report]
-  close $report
-  puts $text
-  if {[string match "*CHECK FAIL*" $text]} {
-    error "clock tree targets missed, see $file"
-  }
-}
-
 # ROUTING
 set route_layers Metal2-Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -1,4 +1,4 @@
-include = "signoff/roi_engine.limits.toml"
+include = ["signoff/roi_engine.limits.toml", "signoff/roi_engine_power.toml"]
 design = "design.json"
 
 [files]
@@ -53,3 +53,8 @@ scheme = "reset"
 from = ["u_reset_ctrl.lane_rst_req"]
 to = ["g_lane[*].u_lane_rx.u_reset_sync.stage*"]
 reason = "lane reset request, asserted asynchronously and released in step with the lane clock"
+
+[[coverage.exclude]]
+module = "reassembly"
+text = ["if (copy_fill == 2'd1) begin"]
+reason = "the list copy reads the ROI bank only while its two-word buffer is empty, or holds one word with no read in flight, so no word arrives while both places are full and the branch for a push and a pop at a fill of two is never taken"
