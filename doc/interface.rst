@@ -488,10 +488,13 @@ the lane.
 Throughput
 ~~~~~~~~~~
 
-The hit path takes two halfwords a core cycle from the lane FIFOs. The next
-sensor's ROIs are loaded one a cycle while the current frame is reduced, so a
-frame of L halfwords whose sensor holds n ROIs runs at the full rate when
-L >= 2 (n + 2). A shorter frame costs the difference in cycles. A frame without
+The hit path takes two halfwords a core cycle from the lane FIFOs. A frame's
+ROIs are loaded one a cycle while the frames before it are reduced. The load
+starts when the previous frame that needed a load begins, so a frame whose
+sensor holds n ROIs follows without a stall when the frames since that start
+have taken at least n + 2 cycles. For a frame that follows a loaded frame of L
+halfwords, this is L >= 2 (n + 2), and a shorter frame costs the difference in
+cycles. A frame without
 hit words, a sensor without ROIs, and a sensor over the limit need no load, and
 such a frame starts without waiting for one.
 
@@ -508,7 +511,8 @@ they can bind with short frames:
   frames reduce little can hold back the event after next.
 - Event change. The first frame of an event is chosen once the event opens,
   which is when the previous event has taken its last frame, its ROI bank is
-  full and its event bank is free.
+  full and its event bank is free. With both banks ready in time, the change
+  costs no cycle.
 
 Resets
 ------

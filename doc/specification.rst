@@ -343,9 +343,13 @@ which time 0.87L of its next frame has arrived. The same holds for the second
 frame. A lane therefore holds up to 1.87L halfwords plus two descriptors. With
 1,022 halfwords usable, L <= 1,018 / 1.87 = 544, and we state 540 halfwords.
 
-Shadow load bound: loading n ROIs takes n cycles, and the swap and the first
-compare take two more, while a frame of L halfwords takes L / 2 cycles. The
-frame therefore runs at the full rate when L >= 2 (n + 2).
+Shadow load bound: the matcher loads the next loaded frame's n ROIs one a
+cycle from the swap of the previous loaded frame, and gives ready two reads
+before the end, because the frame's first word reaches the swap three cycles
+after the sorter issues it. The next frame therefore follows without a stall
+after n + 1 cycles, which is within the stated n + 2, that is L >= 2 (n + 2)
+for the loaded frame before it. A frame that needs no load (no hit words, no
+ROIs, or over the limit) starts without waiting for the matcher.
 
 Reset and crossings
 -------------------
