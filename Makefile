@@ -185,7 +185,7 @@ ci:
 	for step in $(CI_STEPS); do
 	  echo "== $$step"
 	  if [ $$step = function ]; then
-	    $(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_function || { echo "$$passed passed, 1 failed"; exit 1; }
+	    $(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_function || { echo "$$passed passed, 1 failed"; exit 1; }
 	  else
 	    $(SUBMAKE) $$step || { echo "$$passed passed, 1 failed"; exit 1; }
 	  fi
