@@ -18,6 +18,7 @@ ROUTER_RUN    = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit
 
 # SIMULATOR
 SIMULATOR    ?= poppy
+SIM_FOUR_STATE := tools/sim_four_state.sh
 
 # LOG CHECKS
 LOG_CHECK    := tools/check_log.py
