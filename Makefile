@@ -41,7 +41,7 @@ export ROI_NETLIST   := $(BUILD)/synth/$(TOP).v
 export PDK_ROOT
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth bench equiv early check-place check-floorplan picture gds views ci signoff clean FORCE
+.PHONY: all synth bench equiv early check-place check-floorplan picture gds views ci signoff checks clean FORCE
 all: final
 
 # STAMPS
@@ -173,8 +173,13 @@ $(EARLY_DIR).passed: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) $(SDC_SHIFT) $(CONFIG
 
 early: $(EARLY_DIR).passed
 
+# The whole sign-off: the layout and its views, the sign-off command, then the
+# project's own checks. Every part runs, and the target fails if any failed.
 signoff: gds views
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+	@status=0
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1
+	$(SUBMAKE) checks || status=1
+	exit $$status
 
 # CI
 CI_STEPS := function synth place check-place equiv early check-floorplan
@@ -193,5 +198,51 @@ ci:
 	done
 	echo "$$passed passed, 0 failed"
 
+# PROJECT CHECKS
+# Figures that sign-off does not measure, taken from the routed layout and the sign-off run.
+# Every check runs, and the target fails at the end if any of them failed.
+FINAL_DEF    := $(BUILD)/final/$(TOP).def
+FINAL_NET    := $(BUILD)/final/$(TOP).v
+SIGNOFF_DIR  := $(BUILD)/signoff/$(TOP)
+REPORTS      := $(BUILD)/reports
+STA_CORNERS   = $(PYTHON) scripts/sta_corners.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) --spef-dir $(SIGNOFF_DIR)/parasitics
+CHECK_STEPS  := lane-capture clock-report pointer-skew latency-check current-density reset-xcheck scan-shift
+
+.PHONY: checks $(CHECK_STEPS)
+
+lane-capture:
+	$(STA_CORNERS) --report $(REPORTS)/lane_capture.rpt scripts/lane_capture.tcl
+
+clock-report:
+	$(STA_CORNERS) --report $(REPORTS)/clock_report.rpt scripts/clock_report.tcl
+
+pointer-skew:
+	$(STA_CORNERS) --report $(REPORTS)/pointer_skew.rpt scripts/pointer_skew.tcl
+
+latency-check:
+	$(PYTHON) scripts/latency_check.py --netlist $(BUILD)/synth/$(TOP).v $(foreach lib,$(LIBS),--lib $(lib))
+
+current-density:
+	$(PYTHON) scripts/current_density.py --def $(FINAL_DEF) \
+	  --current $(SIGNOFF_DIR)/ir/VDD.current.csv --current $(SIGNOFF_DIR)/ir/VSS.current.csv \
+	  --tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --cell-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(MACROS),--cell-lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+reset-xcheck:
+	ROI_SIM_FOUR_STATE=$(SIM_FOUR_STATE) bash scripts/reset_xcheck.sh
+
+scan-shift:
+	bash scripts/scan_shift.sh $(FINAL_NET) $(BUILD)/place/scan_chains.txt
+
+checks:
+	@passed=0
+	failed=0
+	for step in $(CHECK_STEPS); do
+	  echo "== $$step"
+	  if $(SUBMAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi
+	done
+	echo "$$passed passed, $$failed failed"
+	[ $$failed -eq 0 ]
+
 clean:
-	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(BUILD)/views $(EQUIV_DIR) $(BUILD)/signoff_*
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(BUILD)/views $(BUILD)/reports $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/signoff_*

@@ -521,10 +521,10 @@ Resets
 pulse of a single cycle. The engine holds every lane domain in reset until each
 lane has acknowledged it, and no port accepts a transfer while the logic behind
 it is in reset. ``trk_ready`` is low in every cycle in which ``rst`` is high,
-and stays low until the reset has completed. ``out_valid`` is low from the
-cycle after the clock edge that first samples ``rst`` high until the reset has
-completed, so a word on the output in the first cycle of ``rst`` is still a
-complete transfer. An output frame cut by the reset has no ``out_eof``. The
+and stays low until the reset has completed. ``out_valid``, ``out_sof`` and
+``out_eof`` are low from the second cycle after the clock edge that first
+samples ``rst`` high until the reset has completed, so a word on the output in
+the two cycles before is still a complete transfer. An output frame cut by the reset has no ``out_eof``. The
 first transfer after the reset can take place in the first cycle in which
 ``trk_ready`` or ``out_valid`` is high again.
 

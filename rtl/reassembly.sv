@@ -762,10 +762,14 @@ module reassembly (
       out_valid <= 1'b0;
       out_word  <= 1'b0;
       out_flags <= '0;
+      out_sof   <= 1'b0;
+      out_eof   <= 1'b0;
     end else if (out_load) begin
       out_valid <= 1'b1;
       out_word  <= !head_last_word;
       out_flags <= out_word ? 4'h0 : fifo_flags[fifo_head];
+      out_sof   <= head_sof && !out_word;
+      out_eof   <= head_eof && head_last_word;
     end else if (out_ready) begin
       out_valid <= 1'b0;
       out_flags <= '0;
@@ -776,8 +780,6 @@ module reassembly (
     if (out_load) begin
       out_data[31:16] <= next_word[31:16];
       out_data[15:0]  <= (head_last_word && head_zero_tail) ? 16'h0000 : next_word[15:0];
-      out_sof         <= head_sof && !out_word;
-      out_eof         <= head_eof && head_last_word;
     end
   end
 

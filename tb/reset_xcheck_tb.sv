@@ -109,8 +109,13 @@ module reset_xcheck_tb;
       @(negedge core_clk);
       waited++;
     end
-    result(trk_ready === 1'b1, "reset_complete",
-           $sformatf("trk_ready high %0d cycles after rst fell (rst for %0d cycles)", waited, rst_cycles));
+    if (trk_ready === 1'b1) begin
+      result(1'b1, "reset_complete",
+             $sformatf("trk_ready high %0d cycles after rst fell (rst for %0d cycles)", waited, rst_cycles));
+    end else begin
+      result(1'b0, "reset_complete",
+             $sformatf("trk_ready is %b %0d cycles after rst fell (rst for %0d cycles)", trk_ready, waited, rst_cycles));
+    end
 
     // Watch, with one status request so that the output stream moves
     frame_words = 0;
@@ -122,7 +127,10 @@ module reset_xcheck_tb;
         #1;
         trk_data = 32'h3000_0000;
         trk_valid = 1'b1;
-        do @(posedge core_clk); while (trk_ready !== 1'b1);
+        for (int wait_cycle = 0; wait_cycle < WATCH_CYCLES; wait_cycle++) begin
+          @(posedge core_clk);
+          if (trk_ready === 1'b1) break;
+        end
         #1;
         trk_valid = 1'b0;
         trk_data = '0;

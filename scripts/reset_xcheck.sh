@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Usage: scripts/reset_xcheck.sh [RUN_LIST]   (from the project root)
+set -euo pipefail
+
+OUT=${ROI_BUILD:-build}/checks/reset_xcheck
+SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RUN_LIST=${1:-}
+mkdir -p "$OUT"
+
+give_up() {
+  echo "FAIL xcheck/$1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+# The four-state simulator is reached through the hook that tools.mk exports. It takes a file
+# list, the top module and plusargs, and exits non-zero on $error.
+[ -n "${ROI_SIM_FOUR_STATE:-}" ] || give_up "simulator: ROI_SIM_FOUR_STATE is not set"
+
+# RUNS
+# A long reset and a pulse of one cycle, which the interface allows.
+if [ -n "$RUN_LIST" ]; then
+  [ -f "$RUN_LIST" ] || give_up "runs: no file $RUN_LIST"
+  mapfile -t RUNS < <(grep -v '^\s*$' "$RUN_LIST")
+else
+  RUNS=("+rst_cycles=20" "+rst_cycles=1")
+fi
+
+# SOURCES
+RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  || give_up "sources: design.json not read"
+{
+  echo "+define+FUNCTIONAL"
+  echo "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  echo "$SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  echo "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  echo "tb/clock_gate_cell.sv"
+  for file in $RTL; do echo "$file"; done
+  echo "tb/reset_xcheck_tb.sv"
+} > "$OUT/files.f"
+
+# SIMULATION
+passed=0
+failed=0
+for run in "${RUNS[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
+  log=$OUT/$name.log
+  code=0
+  timeout 900 $ROI_SIM_FOUR_STATE "$OUT/files.f" reset_xcheck_tb $run > "$log" 2>&1 || code=$?
+  while read -r status item text; do
+    echo "$status xcheck/$name/$item $text"
+    if [ "$status" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  done < <(sed -n 's/^XCHECK \(pass\|FAIL\) /\1 /p' "$log")
+  done_line=$(grep -m1 '^XCHECK DONE' "$log" || true)
+  if [ -z "$done_line" ]; then
+    echo "FAIL xcheck/$name/run exit code $code without a result, see $log"
+    failed=$((failed + 1))
+  elif [ "$done_line" = "XCHECK DONE 0 failures" ] && [ "$code" -ne 0 ]; then
+    echo "FAIL xcheck/$name/run exit code $code, see $log"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
