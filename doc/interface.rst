@@ -133,12 +133,16 @@ Ports
      - out
      - 16
      - 
-     - Scan chain outputs, driven low in the RTL
+     - Scan chain outputs, not specified outside shift (see below)
 
 A transfer on a valid/ready stream takes place in a cycle in which both valid
 and ready are high. A sender never withdraws a valid word. ``out_valid`` never
 depends combinationally on ``out_ready``, and ``trk_ready`` never depends on
 ``trk_valid``.
+
+The RTL drives ``scan_out`` low, and the layout connects each bit to the
+last flop of its chain, so outside shift its value is not specified and must
+not be used.
 
 Each flag is a pulse of one ``core_clk`` cycle, asserted in the cycle in which
 the first word of the event's header frame is transferred on the output.
