@@ -41,7 +41,7 @@ export ROI_NETLIST   := $(BUILD)/synth/$(TOP).v
 export PDK_ROOT
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth bench equiv early check-place check-floorplan picture gds views ci signoff checks clean FORCE
+.PHONY: all synth bench bench-four-state equiv early check-place check-floorplan picture gds views ci signoff checks clean FORCE
 all: final
 
 # STAMPS
@@ -133,6 +133,20 @@ views: $(VIEWS)
 # BENCH
 bench:
 	bash tb/run.sh
+
+# The same runs in the four-state simulator, from the file list that tb/run.sh writes.
+BENCH_RUNS = $(patsubst tests/cases/%_control.hex,%,$(wildcard tests/cases/*_control.hex))
+
+bench-four-state: bench
+	@passed=0
+	failed=0
+	for run in $(BENCH_RUNS); do
+	  log=$(BUILD)/bench/logs/$$run.four_state.log
+	  $(SIM_FOUR_STATE) $(BUILD)/bench/files.f roi_engine_tb +test=$$run +period_ns=8.695 > $$log 2>&1 || true
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$run failed, see $$log"; fi
+	done
+	echo "$$passed passed, $$failed failed"
+	[ $$failed -eq 0 ]
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
