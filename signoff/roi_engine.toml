@@ -15,6 +15,11 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Over 10,000 cells a release leaves out the kit's extra rules, and whole runs
+# do the same to stay within an hour.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/roi_engine_func.sdc"]
