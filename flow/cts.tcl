@@ -14,15 +14,19 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 # CLOCK TREES
 # One call builds all five trees. The lanes hold no clock gate, and their capture flops share
 # leaf buffers beside the lane pins, so the skew limit of the core serves them too.
+set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew_core
 report_cts -out_file $out/cts.rpt
 
 # FIFO READ CLOCKS
-# The FIFO read data leaves the macro about 7 ns after B_CLK at the slow corner, which leaves
-# the match stage barely 1 ns. Each B_CLK is moved up its branch by a few levels to clock the
-# read port earlier, and the buffers that are left without a load are removed.
+# The FIFO read data leaves the macro about 7 ns after B_CLK at the slow corner, so each B_CLK
+# is moved up its branch by a few levels to clock the read port earlier, and the buffers that
+# are left without a load are removed. The pin then gets a buffer of its own beside the driver
+# of its new net. Hung on that net directly, the long wire to the macro slowed the net and made
+# the FIFO read registers under it up to 0.37 ns late.
 set block [ord::get_db_block]
+set read_clocks {}
 foreach inst [$block getInsts] {
   if {![string match $early_clock_macros [$inst getName]]} continue
   set pin [$inst findITerm $early_clock_pin]
@@ -37,6 +41,13 @@ foreach inst [$block getInsts] {
   }
   $pin disconnect
   $pin connect $net
+  set place {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set place [list -location [lmap coordinate [[$iterm getInst] getLocation] { $block dbuToMicrons $coordinate }]]
+    }
+  }
+  lappend read_clocks [$inst getName]/$early_clock_pin $place
 }
 
 set removed 1
@@ -52,6 +63,19 @@ while {$removed} {
     incr removed
   }
 }
+
+foreach {pin place} $read_clocks {
+  insert_buffer -buffer_cell $early_clock_buffer -load_pins [get_pins $pin] {*}$place \
+    -buffer_name fifo_read_clock -net_name fifo_read_clock
+}
+
+# SRAM CLOCK PINS
+# The tree builder gives each single-port SRAM clock pin a leaf buffer of its own, hung several
+# levels above the leaves of the registers, and keeps the pin there as long as the whole tree
+# stays within -max_skew, which leaves it about 0.5 ns ahead of the registers. Delay cells
+# bring these pins and the moved read clocks into the window of the registers.
+estimate_parasitics -placement
+balance_sram_clocks {estimate_parasitics -placement}
 
 # PORT BUDGETS
 # The port delays count from the mean clock arrival, which exists only once the tree is built.

@@ -16,7 +16,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal $route_layers
+set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 
 # TIMING BEFORE
 read_corner_parasitics $out

@@ -16,11 +16,27 @@ set_dont_use $dont_use_cells
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal $route_layers
+set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corners $out/global_route.rpt "constraints $func_sdc, global route parasitics"
+
+# SRAM CLOCK PINS
+# On the global routes the FIFO read clocks arrive up to 0.2 ns earlier than the placement
+# estimate of the clock-tree stage said. The SRAM clock pins are balanced again here, and each
+# new delay cell is legalized and routed before the next measurement.
+global_route -start_incremental
+balance_sram_clocks {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_tree $out/clocks_global.rpt
 
 # ANTENNAS
 repair_antennas $diode_cell -ratio_margin $antenna_margin
