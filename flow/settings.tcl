@@ -41,9 +41,9 @@ set route_pitch_x 0.48
 set route_pitch_y 0.42
 set signal_layers Metal1-Metal5
 
-# Width and height of the die once the RTL is frozen. While empty, the die is sized from the
-# netlist at every run.
-set frozen_die {}
+# Width and height of the die, frozen with the RTL. They were sized from the netlist at 53%
+# of the core for cells and macros; empty, the die is sized again at every run.
+set frozen_die {2699.04 1349.46}
 
 # MACROS
 # Every SRAM has its signal pins on the south edge of its LEF (Metal2) and its supply pins on
@@ -189,8 +189,21 @@ set cts_max_insertion 2.7
 set lane_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set early_clock_macros {*u_fifo.u_macro}  ;# FIFO read ports, clocked ahead of the tree
 set early_clock_pin B_CLK
-set early_clock_levels 2
+set early_clock_levels 4
+set early_clock_buffer sg13g2_buf_8
+
+# Nets of the tree above the leaves route on Metal4 and Metal5. Left to the signal layers, the
+# long nets of the gated merger branches came out of routing with 60% more capacitance than the
+# tree had planned, and their registers up to 0.19 ns late.
+set clock_trunk_layers Metal4-Metal5
 set lane_capture_skew 0.5              ;# across the DDR capture flops of one lane
+
+# Every SRAM clock pin of core_clk must lie within this window of the latest register at the
+# slow corner, after the tree and again on the global routes. It keeps 0.15 ns of the skew
+# limit for detailed routing.
+set sram_clock_window 0.45
+set sram_clock_delay_cell sg13g2_buf_1
+set sram_clock_delay_limit 6           ;# delay cells in front of one pin
 
 # Port registers must lie within 3% of the period or 0.5 ns of their clock's mean arrival,
 # whichever is larger, because the block holds macros.
@@ -215,6 +228,40 @@ proc sink_latency {pin clock corner} {
     }
   }
   return {}
+}
+
+# Puts delay cells in front of each SRAM clock pin of core_clk that lies more than
+# sram_clock_window ahead of the latest register at the slow corner. The script update runs
+# after each cell and must bring the parasitics up to date.
+proc balance_sram_clocks {update} {
+  set block [ord::get_db_block]
+  set latest 0.0
+  set pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    set latency [sink_latency $pin core_clk slow]
+    if {$latency eq "" || [get_property $cell is_clock_gate]} continue
+    set inst [$block findInst [get_full_name $cell]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [$inst getName]/[get_property $pin lib_pin_name]
+    } else {
+      set latest [expr {max($latest, $latency)}]
+    }
+  }
+  set earliest [expr {$latest - $::sram_clock_window}]
+
+  foreach pin $pins {
+    for {set count 0} {$count < $::sram_clock_delay_limit} {incr count} {
+      set latency [sink_latency [get_pins $pin] core_clk slow]
+      if {$latency eq ""} { error "no core_clk arrival at $pin" }
+      if {$latency >= $earliest} break
+      insert_buffer -buffer_cell $::sram_clock_delay_cell -load_pins [get_pins $pin] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+      uplevel #0 $update
+    }
+    puts [format "%s at %.3f ns after %d delay cells, earliest allowed %.3f ns" $pin \
+      [sink_latency [get_pins $pin] core_clk slow] $count $earliest]
+  }
 }
 
 # Register clock pins that meet a port: behind an input, or in front of an output.
