@@ -109,8 +109,11 @@ Second review
      - The lane publishes a Gray count of complete frames, which moves by one
        a frame, and the core locates frames by their descriptor lengths. The
        release pointer steps one word a cycle through skipped words.
-     - bench run ``errors`` (long frame skipped while the lane writes), the
-       2 ns bound on every Gray bit in the constraints
+     - the 2 ns bound on every Gray bit in the constraints and the project's
+       pointer skew check; bench runs ``errors`` and ``overflow``, which skip
+       frames while the lanes write. Zero-delay simulation cannot show a
+       torn Gray value, so the single-step rule rests on the RTL structure
+       (frame count and release pointer move by one)
    * - A bit error in a frame's trigger number makes it look newer than the
        filling event, so it closes the lane's slots and blocks the lane for
        many events.
