@@ -220,6 +220,8 @@ module hit_match #(
 
   // A frame that was not loaded (no hit words, no ROIs, or over the limit)
   // leaves the active set to the frame that owns it.
+  logic frame_loaded;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_loaded <= 1'b0;
@@ -255,7 +257,6 @@ module hit_match #(
   logic             dec_crc_ok;
   logic             dec_over;
   logic             dec_loaded;
-  logic             frame_loaded;   // the frame compares against the active set
   logic [1:0]       dec_sor;
   logic [1:0]       dec_hit;
   logic [1:0][9:0]  dec_row;

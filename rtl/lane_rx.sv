@@ -301,7 +301,8 @@ module lane_rx #(
         end
       end
 
-      assert (used <= 10'd511);
+      // Before the first reset the counts are unknown, and the check waits for it
+      assert (lane_rst !== 1'b0 || used <= 10'd511);
     end
   end
 

@@ -219,10 +219,10 @@ module merge_layer #(
   assign busy = update_write | update_over;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) {update_merge, update_append, update_over} inside {3'b000, 3'b001, 3'b010, 3'b100});
-  assert property (@(posedge clk) disable iff (rst) (update_select[update_sensor] & (update_select[update_sensor] - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) !update_write || update_select[update_sensor] != '0);
-  assert property (@(posedge clk) disable iff (rst) !(read_enable || clear) || !busy);
-  assert property (@(posedge clk) disable iff (rst) !(read_enable && roi_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) {update_merge, update_append, update_over} inside {3'b000, 3'b001, 3'b010, 3'b100});
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (update_select[update_sensor] & (update_select[update_sensor] - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !update_write || update_select[update_sensor] != '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_enable || clear) || !busy);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_enable && roi_valid));
 
 endmodule

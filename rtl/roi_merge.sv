@@ -290,7 +290,7 @@ module roi_merge #(
     .rd_data (bank_data[1])
   );
 
-  assert property (@(posedge clk) disable iff (rst) !(|(bank_write & bank_read)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(|(bank_write & bank_read)));
 
   always_ff @(posedge clk) begin
     if (match_read || copy_read) begin

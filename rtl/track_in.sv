@@ -229,7 +229,7 @@ module track_in (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !tk_end || tk_valid || tk_begin);
-  assert property (@(posedge clk) disable iff (rst) !(tk_valid && tk_begin));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !tk_end || tk_valid || tk_begin);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tk_valid && tk_begin));
 
 endmodule
