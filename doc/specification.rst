@@ -371,7 +371,7 @@ until two cycles after the acknowledgement. ``rst`` asserts every
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 397652e, and the die outline with it. The die
+The RTL is frozen as of commit d9db8e3, and the die outline with it. The die
 is 2,699.04 um by 1,349.46 um (3.642 mm2), with a core of 2,678.88 um by
 1,326.78 um inside margins of 10.08 um and 11.34 um. It was sized from the
 synthesized netlist so that cells and macros fill 53% of the core, and stays
