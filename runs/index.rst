@@ -36,8 +36,22 @@ short of real tracks. Area is standard-cell area with utilization of the core.
      - 0
      - 2,148,473 (60%)
 
+   * - final-2
+     - 51c091a
+     - routed, filled, GDS
+     - +0.110 / 0 (extracted)
+     - +0.164 / +0.011
+     - 921 on 783 edges (0)
+     - 0
+     - 2,155,292 (61%)
+
 Records
 -------
 
 - *First synthesis and the choice of ROIS_PER_SENSOR* (``first_synthesis.rst``)
 - *First whole sign-off* (``signoff_1.rst``)
+- *Second whole sign-off: the clock tree balanced* (``signoff_2.rst``)
+- *Third whole sign-off: SIGNOFF PASS* (``signoff_3.rst``)
+
+``signoff.csv`` holds the main figures of the third run. The sign-off command
+writes it with ``--record`` and compares every later run with it.
