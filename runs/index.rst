@@ -35,7 +35,6 @@ short of real tracks. Area is standard-cell area with utilization of the core.
      - 1,952 on 1,611 edges (0)
      - 0
      - 2,148,473 (60%)
-
    * - final-2
      - 51c091a
      - routed, filled, GDS
@@ -44,6 +43,14 @@ short of real tracks. Area is standard-cell area with utilization of the core.
      - 921 on 783 edges (0)
      - 0
      - 2,155,292 (61%)
+   * - place-2 (CI)
+     - 0abf9c7
+     - placement
+     - +0.002 / 0 (placement estimate)
+     - not timed
+     - 444 on 405 edges (0)
+     - not routed
+     - 2,092,386 (59%)
 
 Records
 -------
