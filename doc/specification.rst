@@ -236,6 +236,8 @@ Sorter to matcher
      - with ``hs_last``: the frame was cut, in the lane or by bank space
    * - ``hs_sensor[2:0]``, ``hs_bank``, ``hs_crc_ok``
      - the frame's sensor, event bank and CRC status, steady over the frame
+   * - ``hs_load``
+     - the frame was announced with a load; only such a frame swaps the ROI sets
    * - ``next_valid``, ``next_sensor[2:0]``, ``next_bank``, ``next_load``
      - the next frame, its bank, and whether its ROIs must be loaded (held until ``next_ready``)
    * - ``next_ready`` (from matcher)
@@ -243,12 +245,15 @@ Sorter to matcher
 
 The announcement is a level. The sorter raises ``next_valid`` with
 ``next_sensor``, ``next_bank`` and ``next_load`` and keeps all four steady
-until it issues the announced frame's first word, which it may do in any cycle
-in which ``next_valid`` and ``next_ready`` are both high. ``next_ready`` rises
-once the shadow set holds the announced sensor's ROIs (at once when
-``next_load`` is low and no swap is pending) and stays high until that first
-word (``hs_first``) reaches the matcher, where the shadow set becomes the
-active set. The matcher begins the next load only after that swap.
+until it issues the announced frame's first word. A frame without a load is
+issued without waiting for the matcher. A loaded frame is issued in a cycle in
+which ``next_valid`` and ``next_ready`` are both high. ``next_ready`` rises two
+reads before the shadow load ends, because the frame's first word reaches the
+swap three cycles after it is issued, and it answers only for the sensor and
+bank that were loaded, so a ready left over from one frame is never taken for
+the next. The shadow set becomes the active set when the loaded frame's first
+word (``hs_first`` with ``hs_load``) reaches the matcher, and the next load
+starts in that cycle.
 
 Matcher to rebuild
 ~~~~~~~~~~~~~~~~~~
