@@ -172,17 +172,20 @@ Stages from FIFO read to event bank write:
    * - 4
      - compare
      - ``hit_match``
-   * - 5 to 7
+   * - 5 and 6
      - keep flags and row reduction, compaction and CRC, packing
      - ``frame_rebuild``
-   * - 8
-     - bank write
+   * - 7
+     - bank write, straight from the rebuild's output register
      - ``reassembly``
 
 The FIFO macro's read data settles about 6.5 ns after the clock at the slow
 corner, so it is registered beside the macro before it crosses the die. The
-latency is therefore 8 cycles, equal to the limit of 8 that the back-pressure
-threshold sets. A start-of-row word is written at once and taken back (write
+latency is therefore 7 cycles, and 8 when a write that spans two entries, or a
+frame start meeting the previous frame's last entry, waits one cycle in the
+rebuild's hold entry. The limit of 8, which the back-pressure threshold sets,
+is met, and an assertion in the rebuild checks that no write waits longer.
+A start-of-row word is written at once and taken back (write
 pointer, halfword mask and CRC state restored) when its row ends with no kept
 hit, so no word waits for a later one.
 
