@@ -55,3 +55,13 @@ What stays thin or unchecked:
   cells does. A first run with them found nothing in five of their six
   groups before it was stopped.
 - ``runs/signoff.csv`` is written by the sign-off command with ``--record``.
+
+Release bars
+------------
+
+The same layout was then run with the release bars
+(``signoff run signoff/roi_engine.toml -j 12 --release``, 18 minutes). The
+record check now compares with ``runs/signoff.csv``::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS roi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
