@@ -19,7 +19,7 @@ def run_corner(args, corner):
         env["ROI_PARASITICS"] = "estimate"
         env.pop("ROI_SPEF", None)
     else:
-        spef = args.spef_dir / f"{CORNERS[corner]}.spef"
+        spef = Path(args.spef.format(corner=corner)) if args.spef else args.spef_dir / f"{CORNERS[corner]}.spef"
         if not spef.is_file():
             return [], [], [f"no parasitics {spef}"], ""
         env["ROI_SPEF"] = str(spef)
@@ -74,6 +74,7 @@ def main():
     parser.add_argument("--layout", type=Path, required=True, help="DEF of the placed or routed design")
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--spef-dir", type=Path, help="folder with one SPEF per corner from the sign-off run")
+    source.add_argument("--spef", help="path of each corner's SPEF, with {corner} for slow or fast")
     source.add_argument("--estimate", action="store_true", help="placement estimates, for a layout that is not routed")
     parser.add_argument("--report", type=Path)
     parser.add_argument("--timeout", type=int, default=1800)
