@@ -114,21 +114,61 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 
 gds: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
-# Each timing model is written in a session of its own, with one corner loaded.
+# VIEWS
+# The plain SDC of each mode is written with both corners loaded, each timing model in a
+# session of its own with one corner, from the plain functional SDC.
 VIEW_CORNERS := slow fast
-VIEWS := $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+VIEW_MODES   := func shift
+VIEW_DIR     := $(BUILD)/views
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEWS        := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/abstract_check.log $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_DIR)/lane_capture.rpt
 
-$(BUILD)/views/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(VIEW_DIR)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl
 	mkdir -p $(@D)
-	$(ROUTER_RUN) flow/views.tcl > $(BUILD)/views/views.log 2>&1 || { tail -20 $(BUILD)/views/views.log; exit 1; }
-	$(PYTHON) $(LOG_CHECK) $(BUILD)/views/views.log
+	$(ROUTER_RUN) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail -20 $(VIEW_DIR)/views.log; exit 1; }
+	$(PYTHON) $(LOG_CHECK) $(VIEW_DIR)/views.log
 
-$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(SDC_FUNC)
+$(VIEW_DIR)/abstract_check.log: $(VIEW_DIR)/$(TOP).lef $(BUILD)/final/$(TOP).def scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py --lef $< --def $(BUILD)/final/$(TOP).def > $@.new || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl constraints/$(TOP)_%.sdc
 	mkdir -p $(@D)
-	ROI_VIEW_CORNER=$* $(ROUTER_RUN) flow/views.tcl > $(BUILD)/views/views_$*.log 2>&1 || { tail -20 $(BUILD)/views/views_$*.log; exit 1; }
-	$(PYTHON) $(LOG_CHECK) $(BUILD)/views/views_$*.log
+	ROI_VIEW_MODE=$* $(ROUTER_RUN) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	$(PYTHON) $(LOG_CHECK) $(VIEW_DIR)/views_$*.log
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(VIEW_DIR)/$(TOP)_func.sdc
+	mkdir -p $(@D)
+	ROI_VIEW_CORNER=$* $(ROUTER_RUN) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	$(PYTHON) $(LOG_CHECK) $(VIEW_DIR)/views_$*.log
+
+# Lane capture at both corners, from the SPEF and the plain SDC that are handed off.
+$(VIEW_DIR)/lane_capture.rpt: $(VIEW_LIBS) $(VIEW_DIR)/$(TOP)_func.sdc scripts/lane_capture.tcl scripts/sta_load.tcl
+	ROI_SDC=$(VIEW_DIR)/$(TOP)_func.sdc $(PYTHON) scripts/sta_corners.py --tool "$(ROUTER_RUN)" --layout $(BUILD)/final/$(TOP).def \
+	  --spef '$(VIEW_DIR)/$(TOP)_{corner}.spef' --report $@.new scripts/lane_capture.tcl
+	mv $@.new $@
 
 views: $(VIEWS)
+
+# The plain SDCs against the figures of the sign-off run, in the sign-off timer, which credits
+# the common clock path of a reference pin as sign-off does.
+.PHONY: views-timing views-models
+views-timing: $(VIEW_SDCS)
+	@status=0
+	for mode in $(VIEW_MODES); do
+	  ROI_SDC=$(VIEW_DIR)/$(TOP)_$$mode.sdc ROI_VIEW_MODE=$$mode ROI_SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json \
+	    $(PYTHON) scripts/sta_corners.py --tool "$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit" \
+	    --layout $(FINAL_DEF) --spef-dir $(SIGNOFF_DIR)/parasitics --report $(REPORTS)/views_timing_$$mode.rpt \
+	    scripts/views_timing.tcl || status=1
+	done
+	exit $$status
+
+# Port timing of each Liberty model against flat timing of the routed block at its corner.
+views-models: $(VIEW_LIBS)
+	$(PYTHON) scripts/model_compare.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) --views $(VIEW_DIR) \
+	  --report $(REPORTS)/views_models.rpt
 
 # BENCH
 bench:
