@@ -2,64 +2,338 @@ Integration notes
 =================
 
 The ROI engine is one hard block for the data concentrator top. These notes
-give what the chip integration needs beyond the interface document.
+give what the chip integration needs beyond the interface document: the views,
+the pins, the clock and port timing, scan, reset and supply.
+
+Every figure names the run that made it. The block has been signed off on the
+layout of run final-2 (commit 51c091a), so the figures describe that layout.
+Those marked with a dagger (†) will be refreshed from the release run, together
+with the views.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database:
+``make views`` writes the views from the routed database in ``build/final``.
+The set described here was made by ``make views`` at commit 6cfc97e on the
+layout of run final-2 (run record *Hand-off views of the signed-off layout*).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Notes
    * - Layout
      - ``build/final/roi_engine.gds``
+     - with the cells and SRAMs merged in
    * - Abstract
      - ``build/views/roi_engine.lef``
-   * - Timing, one file a corner
-     - ``build/views/roi_engine_<corner>.lib``
+     - read back against the DEF by ``make views``
    * - Netlist
-     - ``build/final/roi_engine.v``
-   * - Parasitics
-     - ``build/final/roi_engine_<corner>.spef``
-   * - Constraints
-     - ``constraints/roi_engine_func.sdc``, ``constraints/roi_engine_shift.sdc``
+     - ``build/views/roi_engine.v``
+     - flat, without fill cells
+   * - Parasitics, one file a corner
+     - ``build/views/roi_engine_<corner>.spef``
+     - extracted by the flow; sign-off extracts its own
+   * - Timing models, one file a corner
+     - ``build/views/roi_engine_<corner>.lib``
+     - each written in a session with that corner alone
+   * - Constraints, one file a mode
+     - ``build/views/roi_engine_func.sdc``, ``build/views/roi_engine_shift.sdc``
+     - plain SDC with every reference resolved
+   * - Lane capture report
+     - ``build/views/lane_capture.rpt``
+     - from the handed-off SPEF and functional SDC
 
-Each timing view is written in a session of its own, with one corner loaded, so
-that the fast view does not take the slow corner's clock-to-output delays.
+The corners are slow (1.08 V, 125 C) and fast (1.32 V, -40 C). The SRAMs have
+no view at -40 C, so their -55 C view stands in at the fast corner.
+
+The constraints in ``constraints/`` source a helper of the sign-off command and
+cannot be read without it. The written SDCs carry the same constraints, with
+the reasons of the exceptions as comments, and read in any timer session once
+the netlist is linked. ``make views-timing`` times the routed block with them
+and reproduces the sign-off setup and hold WNS of both modes at both corners
+(difference below 0.1 ps, tolerance 5 ps).
+
+Pins
+----
+
+Signal pins lie on the die edge, two routing tracks apart: Metal2 on the north
+and south edges (0.96 um pitch), Metal3 on the east and west edges (0.84 um
+pitch). Positions are the pin centres in um from the die's lower left corner,
+along the edge. The abstract gives the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - West
+     - Metal3
+     - ``trk_valid``, ``trk_ready``, ``trk_data[31:0]``
+     - y 911.40 to 939.12
+   * - West
+     - Metal3
+     - ``byp_in[95:0]``
+     - y 1224.72 to 1304.52
+   * - East
+     - Metal3
+     - ``out_ready``, ``out_valid``, ``out_sof``, ``out_eof``, ``out_data[31:0]``
+     - y 958.44 to 987.84
+   * - East
+     - Metal3
+     - ``byp_out[95:0]``
+     - y 1224.72 to 1304.52
+   * - North
+     - Metal2
+     - ``rst``, ``flag_crc``, ``flag_mismatch``, ``flag_overflow``, ``flag_timeout``
+     - x 1335.36 to 1339.20
+   * - North
+     - Metal2
+     - ``core_clk``
+     - x 1349.76
+   * - North
+     - Metal2
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x 1361.28 to 1392.00
+   * - South
+     - Metal2
+     - ``rx_data0[7:0]``, ``rx_clk0``, ``rx_frame0``
+     - x 726.72 to 735.36
+   * - South
+     - Metal2
+     - ``rx_data1[7:0]``, ``rx_clk1``, ``rx_frame1``
+     - x 775.68 to 784.32
+   * - South
+     - Metal2
+     - ``rx_data2[7:0]``, ``rx_clk2``, ``rx_frame2``
+     - x 1914.24 to 1922.88
+   * - South
+     - Metal2
+     - ``rx_data3[7:0]``, ``rx_clk3``, ``rx_frame3``
+     - x 1973.76 to 1982.40
+
+Each lane clock pin sits among its lane's data pins. There are 341 signal pins
+and the two supply pins.
+
+The abstract blocks Metal1 to TopMetal1 over the whole die, so the chip routes
+nothing across the block below TopMetal2. The pin shapes lie inside the
+obstruction of their layer, as OpenROAD writes abstracts, and a router must
+reach each pin on its own shape from outside the die edge.
 
 Clocks
 ------
 
-- ``core_clk`` enters at the middle of the north edge. The block's tree has an
-  insertion delay of at most 2.7 ns and a skew of at most 0.6 ns, SRAM clock
-  pins included. The chip tree must balance against that insertion delay.
-- ``rx_clk0`` to ``rx_clk3`` enter on the south edge with their lanes and are
-  not balanced with ``core_clk`` or with each other. The lane data must arrive
-  at the block pins within the window of the interface (valid at least 2.5 ns
-  before and after each edge).
-- In scan shift every clock runs at 50 ns from its own pin, and ``scan_en`` is
-  held at 1. The sixteen chains are listed in ``build/place/scan_chains.txt``.
+``core_clk`` enters at the middle of the north edge. The block's tree was
+measured with the sign-off parasitics of the third whole sign-off run, by the
+sign-off command (mean) and by the clock report of the project's checks
+(range, SRAM clock pins included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` insertion (ns)
+     - Slow
+     - Fast
+   * - Mean over the registers †
+     - 1.619
+     - 0.700
+   * - Earliest (FIFO read clock pin) †
+     - 1.323
+     - 0.567
+   * - Latest register †
+     - 1.828
+     - 0.830
+
+The chip tree must balance against the mean. The flops of the chip that talk to
+the block should be clocked one mean insertion after the block's ``core_clk``
+pin. Port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin: in the written SDCs each core port delay
+has ``-reference_pin`` on the register whose clock arrival is closest to that
+mean at both corners. With the Liberty model, which holds the tree inside its
+arcs, a chip balanced in this way sees the same budgets.
+
+``rx_clk0`` to ``rx_clk3`` are not balanced with ``core_clk`` or with each
+other. Their insertion to the capture flops is 0.699 to 0.939 ns at the slow
+corner and 0.285 to 0.377 ns at the fast one (lane capture report of the views †).
+
+Port timing
+-----------
+
+The budgets outside the block, counted from the mean clock arrival at the port
+registers, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Outside delay, max (ns)
+     - min (ns)
+   * - Track stream, west
+     - ``trk_data``, ``trk_valid``, ``trk_ready``
+     - 4.3
+     - 0.0
+   * - Output stream, east
+     - ``out_*``
+     - 3.9
+     - 0.0
+   * - Reset and flags, north
+     - ``rst``, ``flag_*``
+     - 3.1
+     - 0.0
+   * - Bypass bus
+     - ``byp_in``, ``byp_out``
+     - 3.5
+     - 0.0
+
+Inputs are driven by an ``sg13g2_buf_4`` and outputs drive 10 fF in these
+budgets. Note that ``trk_ready`` depends combinationally on ``rst``, because
+it must be low in every cycle in which ``rst`` is high. This path through the
+block takes the whole cycle left by the two outside budgets and is the worst
+setup path of the block, +0.230 ns at the slow corner (third whole sign-off).
+A chip timer that credits no common clock path at a reference pin reads it
+0.162 ns worse.
+
+Lanes
+-----
+
+Each lane is source-synchronous: the data and frame bit are launched on one
+edge of ``rx_clk<i>`` and captured on the next. At the pins, the data must be
+stable from 2.5 ns before each edge of ``rx_clk<i>`` to 2.5 ns after it. The
+routed block measures as follows at its pins (lane capture report of the views
+†):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Capture-flop skew, slow / fast (ns)
+     - Pin-to-flop spread, slow / fast (ns)
+     - Window slack setup, slow / fast (ns)
+     - Window slack hold, slow / fast (ns)
+   * - 0
+     - 0.016 / 0.011
+     - 0.017 / 0.004
+     - 2.377 / 2.307
+     - 2.092 / 2.300
+   * - 1
+     - 0.007 / 0.010
+     - 0.034 / 0.012
+     - 2.475 / 2.352
+     - 1.947 / 2.237
+   * - 2
+     - 0.005 / 0.010
+     - 0.019 / 0.007
+     - 2.395 / 2.312
+     - 2.082 / 2.293
+   * - 3
+     - 0.018 / 0.015
+     - 0.029 / 0.011
+     - 2.502 / 2.348
+     - 1.929 / 2.238
+
+A lane can therefore lose about 1.9 ns of its window on the chip (board, pads
+and wires) before the block fails to capture it.
+
+Timing models
+-------------
+
+The chip must derate the block's instance as it derates its own cells (5%,
+early and late, on cell delays). The clock-to-output arcs of the models are
+written without a derate, while the setup and hold times already hold the
+block's derated paths. Timed so, each model agrees with flat timing of the
+routed block at its corner within 8 ps at every port, never on the optimistic
+side (``make views-models``, run record *Hand-off views of the signed-off
+layout*). Without the derate on the instance, the late clock-to-output times
+are up to 0.209 ns too short and the early ones up to 0.143 ns too long at the
+slow corner.
+
+Use one model a corner. The fast model was written with the fast corner alone,
+so it does not carry the slow clock-to-output times.
+
+Scan
+----
+
+The block has 16 scan chains, stitched by location. ``scan_en`` is active high:
+1 shifts, 0 is the functional mode, in which ``scan_en`` must be held low.
+Shift runs every clock at 50 ns (20 MHz), from its own pin, and each scan port
+has a fifth of that period outside the block. ``build/place/scan_chains.txt``
+lists every flop in chain order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Notes
+   * - 0 to 3
+     - ``rx_clk0`` to ``rx_clk3``, one chain each
+     - 250 each
+     - 9 falling-edge flops first, then 241 rising-edge ones
+   * - 4, 6, 8, 10, 12, 14
+     - ``core_clk``
+     - 804 each
+     -
+   * - 5, 7, 9, 11, 13, 15
+     - ``core_clk``
+     - 803 each
+     -
+
+A chain of length L shows its first bit at ``scan_out`` after L periods, or
+L - 1 for chains 0 to 3, which start with falling-edge flops. In shift the
+lane reset synchronizers are held off and the clock gates are open.
+
+Reset
+-----
+
+``rst`` is synchronous to ``core_clk`` and active high. The sequence is:
+
+1. ``core_clk`` runs and ``scan_en`` is low.
+2. ``rst`` is high for at least one ``core_clk`` cycle.
+3. The block asserts the reset of every lane domain asynchronously and holds
+   it until each lane has acknowledged through a synchronizer. This works with
+   a lane clock stopped.
+4. ``trk_ready`` rises when the reset has completed. ``trk_ready`` and
+   ``out_valid`` stay low until then, and the first transfer can take place in
+   the first cycle in which ``trk_ready`` or ``out_valid`` is high.
+
+A lane leaves reset on the edges of its own clock. The testbench keeps each
+lane idle (frame bit low) for eight ``rx_clk`` periods after the reset, and
+that is the sequence that was verified.
 
 Power
 -----
 
-The supply pins are the TopMetal1 vertical straps (``VDD`` and ``VSS``).
-TopMetal2 belongs to the chip. The block's static IR drop of at most 3% per
-rail is met with the feed points at the crossings of the chip's TopMetal2
-straps, assumed at a 200 um pitch. A wider pitch, or a drop in the chip's own
-grid, adds to the block's figure, and the chip budget must allow for it.
+The supply pins are the TopMetal1 vertical straps, 2.2 um wide and running the
+full height of the die:
 
-Resets
-------
+.. list-table::
+   :header-rows: 1
 
-``rst`` is synchronous to ``core_clk``. The block keeps itself in reset after a
-pulse of ``rst`` until all four lane domains have acknowledged, which takes a
-few ``rx_clk`` periods. With a lane clock stopped, the lane domain is still
-reset, because its reset is asserted asynchronously. ``trk_ready`` and
-``out_valid`` stay low until the reset has completed.
+   * - Net
+     - Straps
+     - Position (x, um)
+   * - ``VDD``
+     - 45
+     - 30.08 + 60 k, k = 0 to 44
+   * - ``VSS``
+     - 44 full height, 2 short
+     - 60.08 + 60 k, k = 0 to 43; short straps at 2662.40 from y 706.23 to 926.73 and from 1008.63 to 1229.13
+
+TopMetal2 belongs to the chip, which joins the straps from its own TopMetal2
+grid. The static IR drop of the block was computed with feed points where an
+assumed 200 um TopMetal2 grid (y = 100, 300 to 1300 um) crosses the straps. It is 0.070% on ``VDD`` and 0.066% on ``VSS`` at 1.2 V, about
+0.84 mV (third whole sign-off †). This is the block's share of the 3% static
+budget, and the chip's grid and package take the rest. A wider TopMetal2 pitch
+raises the block's share.
+
+The power at the typical corner (1.2 V, 25 C) in the workload run of the
+testbench is 38.9 mW, of which the clock network takes 10.2 mW and the SRAMs
+5.3 mW, with 0.016 mW of leakage (third whole sign-off †).
 
 Bypass bus
 ----------
