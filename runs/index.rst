@@ -59,6 +59,7 @@ Records
 - *First whole sign-off* (``signoff_1.rst``)
 - *Second whole sign-off: the clock tree balanced* (``signoff_2.rst``)
 - *Third whole sign-off: SIGNOFF PASS* (``signoff_3.rst``)
+- *Hand-off views of the signed-off layout* (``views_1.rst``)
 
 ``signoff.csv`` holds the main figures of the third run. The sign-off command
 writes it with ``--record`` and compares every later run with it.
