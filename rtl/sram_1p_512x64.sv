@@ -29,4 +29,8 @@ module sram_1p_512x64 (
     .A_BIST_BM   ('0)
   );
 
+  // CHECKS
+  assert property (@(posedge clk) (u_macro.A_MEN & u_macro.A_WEN & u_macro.A_REN) !== 1'b1)
+    else $error("single-port SRAM read and written in one cycle");
+
 endmodule
