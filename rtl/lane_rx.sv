@@ -358,4 +358,25 @@ module lane_rx #(
     .sync_out (lane_rst_ack)
   );
 
+  // CHECKS
+  function automatic logic [9:0] gray_to_binary(input logic [9:0] gray);
+    for (int i = 0; i < 10; i++) begin
+      gray_to_binary[i] = ^(gray >> i);
+    end
+  endfunction
+
+  // Each Gray bus into the other domain stays or moves one code forward in a
+  // cycle of its own clock. It may fall back to zero only when cleared, by the
+  // lane reset for the frame count, and by rst or the acknowledged lane reset
+  // for the release pointer. Only a known violation fires. In a four-state
+  // run the lane reset settles low before the first reset arrives, while the
+  // counts are still unknown.
+  assert property (@(posedge rx_clk) disable iff (lane_rst !== 1'b0)
+    1'b1 |=> (9'(gray_to_binary({1'b0, frame_gray}) - gray_to_binary({1'b0, $past(frame_gray)})) <= 9'd1) !== 1'b0)
+    else $error("lane %0d: frame count Gray code moved back or by more than one step", LANE);
+
+  assert property (@(posedge core_clk) core_clear === 1'b0
+    |=> (10'(gray_to_binary(release_gray) - gray_to_binary($past(release_gray))) <= 10'd1) !== 1'b0)
+    else $error("lane %0d: release pointer Gray code moved back or by more than one step", LANE);
+
 endmodule
