@@ -387,6 +387,31 @@ fixed from here on (``frozen_die`` in the flow settings). A later change of
 function is made as an ECO on the frozen design's database, with its RTL
 change kept as a patch.
 
+Assertions after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Assertions were added to the frozen RTL at commit 6ac8974. They state rules
+that the design already relies on and change no logic. Synthesis ignores them.
+``make synth`` at that commit gave a netlist byte for byte equal to the one of
+the frozen RTL (44,198 cells, 10,642 registers), and ``make equiv`` passed
+against the RTL at that commit, on the placed database built from the same
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Rule
+   * - ``sram_1p_512x64``, ``sram_1p_256x48``
+     - the macro is never read and written in the same cycle
+   * - ``lane_rx``
+     - the Gray frame count stays or moves one code forward in each ``rx_clk``
+       cycle, and falls to zero only in the lane reset
+   * - ``lane_rx``
+     - the Gray release pointer stays or moves one code forward in each
+       ``core_clk`` cycle, and falls to zero only when the core reset or
+       ``lane_rst_ack`` clears it
+
 Floorplan
 ---------
 
