@@ -50,7 +50,15 @@ foreach lef $macro_lefs { read_lef $lef }
 read_liberty $platform_dir/lib/$cell_view.lib
 foreach master $sram_masters { read_liberty $sram_dir/lib/${master}_$sram_view.lib }
 read_def $::env(ROI_DEF)
-read_sdc $func_sdc
+
+# MODE
+set mode [expr {[info exists ::env(ROI_MODE)] ? $::env(ROI_MODE) : "func"}]
+switch $mode {
+  func { set mode_sdc $func_sdc }
+  shift { set mode_sdc $shift_sdc }
+  default { error "unknown mode $mode, expected func or shift" }
+}
+read_sdc $mode_sdc
 
 # PARASITICS
 # Placement estimates serve only while the layout is not routed, and every report says so.
@@ -105,7 +113,7 @@ if {$spef ne ""} {
   error "no parasitics: set ROI_SPEF, or ROI_PARASITICS=estimate on a placed layout"
 }
 set_propagated_clock [all_clocks]
-puts "INFO corner $corner, layout [file tail $::env(ROI_DEF)], parasitics $parasitics"
+puts "INFO mode $mode, corner $corner, layout [file tail $::env(ROI_DEF)], parasitics $parasitics"
 
 # NAMES
 # Instances are looked up through the database by the plain name, since the timer's patterns
