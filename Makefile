@@ -41,7 +41,7 @@ export ROI_NETLIST   := $(BUILD)/synth/$(TOP).v
 export PDK_ROOT
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth bench bench-four-state equiv early check-place check-floorplan picture gds views ci signoff checks clean FORCE
+.PHONY: all synth bench bench-four-state equiv early check-place check-floorplan picture gds views ci signoff drc-extra checks reports clean FORCE
 all: final
 
 # STAMPS
@@ -232,8 +232,14 @@ early: $(EARLY_DIR).passed
 signoff: gds views
 	@status=0
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1
-	$(SUBMAKE) checks || status=1
+	for step in checks views-timing views-models reports; do
+	  $(SUBMAKE) $$step || status=1
+	done
 	exit $$status
+
+# The kit's extra DRC rules, which whole runs leave out, in a run of their own (over an hour).
+drc-extra: gds
+	$(SIGNOFF) run signoff/$(TOP)_extra_drc.toml -j $(THREADS) --only drc --out $(BUILD)/signoff_extra_drc
 
 # CI
 CI_STEPS := function synth place check-place equiv early check-floorplan
@@ -297,6 +303,22 @@ checks:
 	done
 	echo "$$passed passed, $$failed failed"
 	[ $$failed -eq 0 ]
+
+# RECORDS
+# The worst paths of each mode at both corners, in the sign-off timer and on the sign-off
+# parasitics, and a picture of the global-route overflow over the floorplan.
+SIGNOFF_TIMER = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+SRAM_LEFS     = $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+reports:
+	@status=0
+	for mode in func shift; do
+	  ROI_MODE=$$mode $(PYTHON) scripts/sta_corners.py --tool "$(SIGNOFF_TIMER)" --layout $(FINAL_DEF) \
+	    --spef-dir $(SIGNOFF_DIR)/parasitics --report $(REPORTS)/worst_paths_$$mode.rpt scripts/worst_paths.tcl || status=1
+	done
+	$(PYTHON) scripts/congestion_map.py --report $(BUILD)/route/congestion.rpt --def $(BUILD)/cts/$(TOP).def \
+	  $(SRAM_LEFS) --width 600 --out $(REPORTS)/congestion.png || status=1
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(BUILD)/views $(BUILD)/reports $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/signoff_*

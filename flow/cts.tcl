@@ -89,7 +89,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -22,30 +22,22 @@ set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 read_corner_parasitics $out
 report_corners $out/before.rpt "constraints $func_sdc, extracted parasitics of the routed database"
 
-proc corner_misses {} {
-  set misses {}
-  foreach corner [dict keys $::corner_libs] {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      if {[sta::worst_slack_scene $scene $side] < 0} {
-        lappend misses $corner $side
-      }
-    }
-  }
-  return $misses
+# Hold is judged here on extracted wires, because the estimates before routing can still read it
+# late on single nets.
+set report [open $out/eco.rpt w]
+close $report
+proc note {text} {
+  set report [open $::out/eco.rpt a]
+  puts $report $text
+  close $report
 }
 
-set misses [corner_misses]
-set report [open $out/eco.rpt w]
-puts $report "misses before: [expr {[llength $misses] ? $misses : "none"}]"
-close $report
-
-# REPAIR
+# REPAIR ROUNDS
 # Each repair runs only where its side misses, so a clean side gets no new padding. Hold goes
-# first, because setup repair may size the hold buffers but adds no delay. Cells that
-# kept their master are then locked around legalization, so only new and resized cells move
-# and the incremental route takes only the nets whose pins changed.
-if {[llength $misses]} {
+# first, because setup repair may size the hold buffers but adds no delay. Cells that kept
+# their master are then locked around legalization, so only new and resized cells move and the
+# incremental route takes only the nets whose pins changed.
+proc eco_round {name misses} {
   set block [ord::get_db_block]
   set masters {}
   foreach inst [$block getInsts] {
@@ -55,17 +47,17 @@ if {[llength $misses]} {
   remove_fillers
   global_route -start_incremental
   if {"min" in $misses} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
   }
   if {"max" in $misses} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp
+    repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_last_gasp
   }
 
   set locked {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    set inst_name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $inst_name]
+        && [dict get $masters $inst_name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -75,24 +67,41 @@ if {[llength $misses]} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer \
-    -output_drc $out/drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer $::detail_bottom_layer -top_routing_layer $::detail_top_layer \
+    -output_drc $::out/drc.rpt -verbose 1
 
-  filler_placement $fill_cells
+  filler_placement $::fill_cells
   connect_supplies
   check_placement -verbose
+
+  read_corner_parasitics $::out
+  report_corners $::out/$name.rpt "constraints of $name, extracted parasitics after the round"
+  set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+  note [format "%s: %d cells more after repair and fill" $name $added]
+}
+
+# The functional mode first, then scan shift, whose lane inputs have no minimum delay at the
+# pins and whose chains are not timed in the functional mode. The shift constraints replace the
+# functional ones in the same scenes, so the shift rounds no longer see functional setup; their
+# buffers sit on scan data and on lane inputs, whose functional setup has over 1.9 ns to spare.
+set eco_rounds 2
+foreach mode {func shift} {
+  if {$mode eq "shift"} {
+    set_mode shift
+    read_sdc $shift_sdc
+    set_propagated_clock [all_clocks]
+    report_corners $out/before_shift.rpt "constraints $shift_sdc, extracted parasitics before the shift rounds"
+  }
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set misses [corner_misses 0.0]
+    note "$mode round $round, misses before: [expr {[llength $misses] ? $misses : "none"}]"
+    if {![llength $misses]} break
+    eco_round ${mode}_round_$round $misses
+  }
+  set left [corner_misses 0.0]
+  note "$mode misses after: [expr {[llength $left] ? $left : "none"}]"
 }
 
 write_db $out/$top.odb
 write_def $out/$top.def
-
-# TIMING AFTER
-if {[llength $misses]} {
-  read_corner_parasitics $out
-}
-report_corners $out/after.rpt "constraints $func_sdc, extracted parasitics after the ECO"
-set report [open $out/eco.rpt a]
-set left [corner_misses]
-puts $report "misses after: [expr {[llength $left] ? $left : "none"}]"
-close $report
 puts [read [open $out/eco.rpt]]

@@ -7,6 +7,7 @@ foreach lib [concat $cell_libs $macro_libs] { read_liberty $lib }
 read_db $build_dir/pdn/$top.odb
 read_sdc $func_sdc
 source $rc_script
+set_cut_resistance {}
 set_dont_use $dont_use_cells
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
@@ -288,7 +289,16 @@ close $report
 puts [read [open $out/scan.rpt]]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Routability-driven, against the reduced capacity that global routing plans for. Cells swell
+# until demand is within 90% of it, because the clock tree and the hold buffers of later stages
+# still come on top: aimed at the full capacity, the route stage overflowed in the ROI merge
+# array.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $route_layers
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target \
+  -density $place_density -random_seed $place_seed
 
 # REPAIR
 # scan_en is held at 0 by case analysis in the functional constraints, so its net is
@@ -320,10 +330,6 @@ write_def $out/$top.def
 # CONGESTION ESTIMATE
 # A global route on the placed design, with the capacity cuts that the router stage uses, to
 # judge the floorplan. Its routes are not saved.
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $route_layers
 file delete -force $out/congestion.rpt
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 

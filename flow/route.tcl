@@ -43,21 +43,19 @@ repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_antennas -report_file $out/antenna_global.rpt
 
 # REPAIR AT GLOBAL ROUTE
-# Only where the global routes miss setup or hold, because each round reroutes the touched nets.
+# Only where the global routes miss a margin, because each round reroutes the touched nets.
 # The last gasp of setup repair is left out, because it moves clock arrivals and the tree must
 # keep its skew.
 estimate_parasitics -global_routing
-set misses 0
-foreach corner [dict keys $corner_libs] {
-  set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
-    incr misses
-  }
-}
-if {$misses} {
+set misses [corner_misses]
+if {[llength $misses]} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin
+  if {"max" in $misses} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp
+  }
+  if {"min" in $misses} {
+    repair_hold
+  }
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

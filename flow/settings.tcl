@@ -101,6 +101,7 @@ set scan_band 200.0                    ;# height of a serpentine band when stitc
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+set place_routing_target 0.9           ;# routing demand over planned capacity
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set dont_use_cells {
   sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold
@@ -129,6 +130,50 @@ proc read_corner_libraries {} {
   }
 }
 
+# Resistance of each cut layer in ohms, as the technology LEF states it.
+proc lef_cut_resistance {} {
+  set file [open $::tech_lef]
+  set lines [split [read $file] \n]
+  close $file
+  set values {}
+  set layer {}
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+      lappend values $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer {}
+      set cut 0
+    }
+  }
+  if {![llength $values]} { error "no cut resistance in $::tech_lef" }
+  return $values
+}
+
+# The platform's RC script gives each via a tenth of the resistance in the technology LEF (2
+# against 20 ohm on Via1 to Via4) and writes it into the database, where extraction reads it.
+# Sign-off extracts with the LEF's values, so the database and the estimates take them back:
+# the database alone by default, estimates of one corner with an empty list, else of each
+# corner named.
+proc set_cut_resistance {{corners database}} {
+  foreach {layer ohms} [lef_cut_resistance] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    if {$corners eq "database"} continue
+    set kilohms [expr {$ohms / 1000.0}]
+    if {![llength $corners]} {
+      set_layer_rc -via $layer -resistance $kilohms
+    }
+    foreach corner $corners {
+      set_layer_rc -via $layer -resistance $kilohms -corner $corner
+    }
+  }
+}
+
+# Estimates at each corner, from the platform's RC script with the corner's capacitance scale.
 proc set_corner_rc {} {
   set file [open $::rc_script]
   set lines [split [read $file] \n]
@@ -142,10 +187,12 @@ proc set_corner_rc {} {
       eval $line -corner $corner
     }
   }
+  set_cut_resistance [dict keys $::corner_cap_scale]
 }
 
 # Extracts the routed wires once and reads them back at each corner with its capacitance scale.
 proc read_corner_parasitics {folder} {
+  set_cut_resistance
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $folder/$::top.spef
   set file [open $folder/$::top.spef]
@@ -211,20 +258,56 @@ set core_port_spread 0.5
 set lane_port_spread 0.6
 
 # REPAIR
-# Hold is repaired with 0.1 ns in hand, which the SRAM inputs need at the fast corner.
-set setup_margin 0.0
+# Hold is repaired with 0.1 ns in hand, which the SRAM inputs need at the fast corner. Setup is
+# repaired before routing with 0.2 ns in hand: at 0 the layout of run trial-2 kept a weak
+# gate on an event bank read path (nand3_1 driving 80 fF), and setup at sign-off fell from
+# +0.230 to +0.107 ns. After routing only a real miss is repaired. The estimates before routing
+# read hold at the SRAM data inputs 0.08 to 0.12 ns high, so the ECO stage repairs hold again on
+# extracted wires, in both modes.
+set setup_margin 0.2
 set hold_margin 0.1
 
+# Corners and sides that miss: setup under the floor (the setup margin unless given), or hold
+# short of the margin that repair aims at, as a list of corner and max or min.
+proc corner_misses {{setup_floor {}}} {
+  if {$setup_floor eq ""} {
+    set setup_floor $::setup_margin
+  }
+  set misses {}
+  foreach corner [dict keys $::corner_libs] {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 1e-9 * $setup_floor} {
+      lappend misses $corner max
+    }
+    if {[sta::worst_slack_scene $scene min] < 1e-9 * $::hold_margin} {
+      lappend misses $corner min
+    }
+  }
+  return $misses
+}
+
+# Hold repair may not take setup below the worst slack that it finds, or below 0, so no hold
+# buffer costs the block setup slack.
+proc repair_hold {} {
+  set worst {}
+  foreach corner [dict keys $::corner_libs] {
+    lappend worst [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]
+  }
+  set guard [expr {max(0.0, [tcl::mathfunc::min {*}$worst])}]
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $guard
+}
+
 # CLOCK TREE REPORTS
-# Clock latency of a register or SRAM clock pin at its active (rising) edge, midway between
-# early and late, as sign-off measures it. A flop behind an inverter counts from the falling
-# edge of the source.
+# Clock latency of a register or SRAM clock pin at its active (rising) edge: the late arrival,
+# with the 5% derate, as the project's clock check on the sign-off parasitics measures it. The
+# midpoint of early and late, used before, read the skew 5% low. A flop behind an inverter
+# counts from the falling edge of the source.
 proc sink_latency {pin clock corner} {
   set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
   with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
   foreach line [split $text \n] {
     if {[regexp {^\((\S+) ([\^v])\) r (-?[\d.]+):(-?[\d.]+)} $line -> name edge early late] && $name eq $clock} {
-      return [expr {($early + $late) / 2.0 - ($edge eq "v" ? $half : 0.0)}]
+      return [expr {$late - ($edge eq "v" ? $half : 0.0)}]
     }
   }
   return {}
