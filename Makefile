@@ -229,9 +229,13 @@ early: $(EARLY_DIR).passed
 
 # The whole sign-off: the layout and its views, the sign-off command, then the
 # project's own checks. Every part runs, and the target fails if any failed.
+# The sign-off command's cores do not change its results, so they may differ from the flow's.
+SIGNOFF_JOBS  ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+
 signoff: gds views
 	@status=0
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1
 	for step in checks views-timing views-models reports; do
 	  $(SUBMAKE) $$step || status=1
 	done

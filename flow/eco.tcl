@@ -46,6 +46,9 @@ proc eco_round {name misses} {
 
   remove_fillers
   global_route -start_incremental
+  if {"design" in $misses} {
+    repair_design
+  }
   if {"min" in $misses} {
     repair_hold
   }
@@ -80,6 +83,14 @@ proc eco_round {name misses} {
   note [format "%s: %d cells more after repair and fill" $name $added]
 }
 
+# Slew, capacitance and fanout limits, which extraction can break where the estimates kept
+# them, as a miss of the design rules.
+proc electrical_misses {} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + [sta::max_fanout_violation_count]}]
+  expr {$count ? [list all design] : {}}
+}
+
 # The functional mode first, then scan shift, whose lane inputs have no minimum delay at the
 # pins and whose chains are not timed in the functional mode. The shift constraints replace the
 # functional ones in the same scenes, so the shift rounds no longer see functional setup; their
@@ -93,12 +104,12 @@ foreach mode {func shift} {
     report_corners $out/before_shift.rpt "constraints $shift_sdc, extracted parasitics before the shift rounds"
   }
   for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set misses [corner_misses 0.0]
+    set misses [concat [corner_misses 0.0] [electrical_misses]]
     note "$mode round $round, misses before: [expr {[llength $misses] ? $misses : "none"}]"
     if {![llength $misses]} break
     eco_round ${mode}_round_$round $misses
   }
-  set left [corner_misses 0.0]
+  set left [concat [corner_misses 0.0] [electrical_misses]]
   note "$mode misses after: [expr {[llength $left] ? $left : "none"}]"
 }
 
