@@ -572,4 +572,6 @@ Requests on one resource
      - in the order of the stream
    * - Output stream
      - event frames, status frame
-     - the status frame waits until the event being sent has ended
+     - the status frame waits until the event being sent has ended. An event
+       that is still filling is not being sent, so the status frame leaves
+       ahead of it.
