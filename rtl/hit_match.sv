@@ -29,6 +29,9 @@ module hit_match #(
   input  logic [2:0]           next_sensor,
   input  logic                 next_bank,
   input  logic                 next_load,
+  input  logic                 after_valid,
+  input  logic [2:0]           after_sensor,
+  input  logic                 after_bank,
   output logic                 next_ready,
 
   // REBUILD
@@ -63,6 +66,10 @@ module hit_match #(
   logic [4:0]      fill_index;
   logic [5:0]      announced_count;
   logic            load_free;      // the shadow set can take the next announcement
+  logic            load_next;      // the next frame needs a load
+  logic            load_valid;
+  logic [2:0]      load_sensor;
+  logic            load_bank;
   logic            load_start;
   logic            load_end;
   logic            swap;
@@ -70,10 +77,17 @@ module hit_match #(
   logic            ready_bank;
   logic            ready_match;
 
-  assign announced_count = bank_count[next_bank][next_sensor];
+  // The first announced frame that needs a load is loaded. A frame announced
+  // behind the next one always needs a load.
+  assign load_next   = next_valid && next_load;
+  assign load_valid  = load_next || after_valid;
+  assign load_sensor = load_next ? next_sensor : after_sensor;
+  assign load_bank   = load_next ? next_bank : after_bank;
+
+  assign announced_count = bank_count[load_bank][load_sensor];
   assign swap       = hs_valid && hs_first && hs_load;
   assign load_free  = (load_state == LOAD_IDLE) || ((load_state == LOAD_READY) && swap);
-  assign load_start = load_free && next_valid && next_load;
+  assign load_start = load_free && load_valid;
   assign load_end   = ({1'b0, load_index} == load_count - 6'd1);
   assign ready_match = (next_sensor == ready_sensor) && (next_bank == ready_bank);
 
@@ -85,7 +99,7 @@ module hit_match #(
   // for the announcement the set was loaded for.
   logic load_early;
 
-  assign load_early = (load_start && (announced_count <= 6'd2))
+  assign load_early = (load_start && load_next && (announced_count <= 6'd2))
                    || ((load_state == LOAD_READ) && ({1'b0, load_index} >= load_count - 6'd2) && ready_match);
 
   assign next_ready = load_early
@@ -93,8 +107,8 @@ module hit_match #(
                    || ((load_state == LOAD_READY) && !swap && ready_match);
 
   assign match_rd_en   = load_start || (load_state == LOAD_READ);
-  assign match_rd_bank = load_start ? next_bank : ready_bank;
-  assign match_rd_addr = {load_start ? next_sensor : ready_sensor, load_index};
+  assign match_rd_bank = load_start ? load_bank : ready_bank;
+  assign match_rd_addr = {load_start ? load_sensor : ready_sensor, load_index};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,8 +119,8 @@ module hit_match #(
       for (int i = 0; i < ROIS; i++) begin
         shadow_valid[i] <= 6'(i) < announced_count;
       end
-      ready_sensor <= next_sensor;
-      ready_bank   <= next_bank;
+      ready_sensor <= load_sensor;
+      ready_bank   <= load_bank;
     end
   end
 

@@ -48,6 +48,9 @@ module hit_sorter (
   output logic [2:0]           next_sensor,
   output logic                 next_bank,
   output logic                 next_load,
+  output logic                 after_valid,
+  output logic [2:0]           after_sensor,
+  output logic                 after_bank,
   input  logic                 next_ready,
 
   // STATUS
@@ -124,6 +127,14 @@ module hit_sorter (
   logic             next_truncated;
   logic             next_crc_ok;
 
+  // FRAME ANNOUNCED BEHIND IT
+  // Holds only a loaded frame behind an unloaded next frame.
+  logic [1:0]       after_lane;
+  logic [9:0]       after_addr;
+  logic [9:0]       after_length;
+  logic             after_truncated;
+  logic             after_crc_ok;
+
   // FRAME BEING READ
   logic             read_valid;
   logic [1:0]       read_lane;
@@ -186,6 +197,8 @@ module hit_sorter (
   logic [1:0] reject_pick;
   logic [1:0] taken;
   logic       commit;
+  logic       fill_next;
+  logic       fill_after;
   logic       discard;
   logic [3:0] take;
 
@@ -225,7 +238,12 @@ module hit_sorter (
   assign read_end     = read_valid & (read_last | space_apply);
   assign promote      = next_valid & (next_ready | ~next_load) & (~read_valid | read_end);
 
-  assign commit  = taking & (~next_valid | promote) & |candidate;
+  // A loaded frame is announced behind an unloaded one, so that its ROIs can
+  // load while the frames in front are read.
+  assign fill_next  = ~next_valid | (promote & ~after_valid);
+  assign fill_after = next_valid & ~next_load & ~after_valid & ~promote & class_load[pick];
+
+  assign commit  = taking & (fill_next | fill_after) & |candidate;
   assign discard = taking & ~commit & |reject;
   assign taken   = commit ? pick : reject_pick;
 
@@ -248,12 +266,15 @@ module hit_sorter (
                       & (frames_ready[lane] != consumed[lane]);
       rd_en[lane]     = reading[lane] | fetch[lane];
       rd_addr[lane]   = reading[lane] ? read_addr[8:0] : head_addr[lane][8:0];
-      lane_idle[lane] = ~reading[lane] & ~(next_valid & (next_lane == lane[1:0])) & ~head_pending[lane]
+      lane_idle[lane] = ~reading[lane] & ~(next_valid & (next_lane == lane[1:0]))
+                      & ~(after_valid & (after_lane == lane[1:0])) & ~head_pending[lane]
                       & ~head_arrive[lane];
       if (reading[lane]) begin
         target[lane] = read_addr;
       end else if (next_valid & (next_lane == lane[1:0])) begin
         target[lane] = next_addr;
+      end else if (after_valid & (after_lane == lane[1:0])) begin
+        target[lane] = after_addr;
       end else begin
         target[lane] = head_addr[lane];
       end
@@ -418,9 +439,18 @@ module hit_sorter (
     end
   end
 
-  // ANNOUNCED FRAME
+  // ANNOUNCED FRAMES
   always_ff @(posedge clk) begin
-    if (commit) begin
+    if (promote & after_valid) begin
+      next_lane      <= after_lane;
+      next_sensor    <= after_sensor;
+      next_bank      <= after_bank;
+      next_load      <= 1'b1;
+      next_addr      <= after_addr;
+      next_length    <= after_length;
+      next_truncated <= after_truncated;
+      next_crc_ok    <= after_crc_ok;
+    end else if (commit & fill_next) begin
       next_lane      <= pick;
       next_sensor    <= head_sensor[pick];
       next_bank      <= fill_bank;
@@ -431,12 +461,31 @@ module hit_sorter (
       next_crc_ok    <= head[pick][CRC_GOOD];
     end
 
+    if (commit & fill_after) begin
+      after_lane      <= pick;
+      after_sensor    <= head_sensor[pick];
+      after_bank      <= fill_bank;
+      after_addr      <= head_addr[pick];
+      after_length    <= head[pick][15:6];
+      after_truncated <= head[pick][TRUNCATED];
+      after_crc_ok    <= head[pick][CRC_GOOD];
+    end
+
     if (rst) begin
-      next_valid <= 1'b0;
-    end else if (commit) begin
-      next_valid <= 1'b1;
-    end else if (promote) begin
-      next_valid <= 1'b0;
+      next_valid  <= 1'b0;
+      after_valid <= 1'b0;
+    end else begin
+      if (commit) begin
+        next_valid <= 1'b1;
+      end else if (promote) begin
+        next_valid <= after_valid;
+      end
+
+      if (commit & fill_after) begin
+        after_valid <= 1'b1;
+      end else if (promote) begin
+        after_valid <= 1'b0;
+      end
     end
   end
 

@@ -152,6 +152,9 @@ module roi_engine #(
   logic [2:0]  next_sensor;
   logic        next_bank;
   logic        next_load;
+  logic        after_valid;
+  logic [2:0]  after_sensor;
+  logic        after_bank;
   logic        next_ready;
 
   logic        hm_valid;
@@ -350,6 +353,9 @@ module roi_engine #(
     .next_sensor  (next_sensor),
     .next_bank    (next_bank),
     .next_load    (next_load),
+    .after_valid  (after_valid),
+    .after_sensor (after_sensor),
+    .after_bank   (after_bank),
     .next_ready   (next_ready),
     .st_late      (st_late),
     .st_bad       (st_bad),
@@ -383,6 +389,9 @@ module roi_engine #(
     .next_sensor   (next_sensor),
     .next_bank     (next_bank),
     .next_load     (next_load),
+    .after_valid   (after_valid),
+    .after_sensor  (after_sensor),
+    .after_bank    (after_bank),
     .next_ready    (next_ready),
     .hm_valid      (hm_valid),
     .hm_data       (hm_data),
