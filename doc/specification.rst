@@ -145,9 +145,12 @@ one word free.
 The sorter keeps the next descriptor of each lane. It chooses the next frame of
 the filling event among the lane heads, lowest sensor first, and reads it one
 word a cycle. It announces the frame to the matcher one frame ahead, and the
-matcher loads that sensor's ROIs into its shadow set, one a cycle. The frame
-starts when its shadow set is loaded (or no load is needed), and the shadow set
-becomes active as the frame's first word enters the compare stage.
+matcher loads that sensor's ROIs into its shadow set, one a cycle. When the
+announced frame needs no load, the sorter also announces the frame behind it
+if that one needs a load, so the load can run while the unloaded frame waits
+and is read. The frame starts when its shadow set is loaded (or no load is
+needed), and the shadow set becomes active as the frame's first word enters
+the compare stage.
 
 Stages from FIFO read to event bank write:
 
@@ -243,20 +246,35 @@ Sorter to matcher
      - the frame was announced with a load; only such a frame swaps the ROI sets
    * - ``next_valid``, ``next_sensor[2:0]``, ``next_bank``, ``next_load``
      - the next frame, its bank, and whether its ROIs must be loaded (held until ``next_ready``)
+   * - ``after_valid``, ``after_sensor[2:0]``, ``after_bank``
+     - a loaded frame behind an unloaded next frame (held until the next frame is issued)
    * - ``next_ready`` (from matcher)
      - the shadow set holds the announced frame's ROIs; the frame may start
 
 The announcement is a level. The sorter raises ``next_valid`` with
 ``next_sensor``, ``next_bank`` and ``next_load`` and keeps all four steady
-until it issues the announced frame's first word. A frame without a load is
-issued without waiting for the matcher. A loaded frame is issued in a cycle in
-which ``next_valid`` and ``next_ready`` are both high. ``next_ready`` rises two
-reads before the shadow load ends, because the frame's first word reaches the
-swap three cycles after it is issued, and it answers only for the sensor and
-bank that were loaded, so a ready left over from one frame is never taken for
-the next. The shadow set becomes the active set when the loaded frame's first
-word (``hs_first`` with ``hs_load``) reaches the matcher, and the next load
-starts in that cycle.
+until it issues the announced frame's first word. While the next frame needs
+no load, the sorter chooses the frame behind it as usual, but announces it on
+``after_valid``, ``after_sensor`` and ``after_bank`` only if it needs a load.
+Otherwise it waits, as before, until the next frame is issued. When the next
+frame is issued, the frame behind it moves to ``next_valid``, ``next_sensor``
+and ``next_bank`` with ``next_load`` high. The choice itself is unchanged
+(lowest sensor among the lane heads of the filling event), so only its time
+moves forward.
+
+The matcher loads the first announced frame that needs a load, which is the
+next frame when ``next_load`` is high and otherwise the frame behind it. A
+frame without a load is issued without waiting for the matcher. A loaded frame
+is issued in a cycle in which ``next_valid`` and ``next_ready`` are both high.
+``next_ready`` rises two reads before the shadow load ends, because the frame's
+first word reaches the swap three cycles after it is issued. It answers only
+when the loaded sensor and bank are those of ``next_sensor`` and
+``next_bank``, so a ready left over from one frame, or given for the frame
+behind, is never taken for the next. The two announced frames never share
+both sensor and bank, because an event takes each sensor once and the events
+in the hit path use different banks. The shadow set becomes the active set
+when the loaded frame's first word (``hs_first`` with ``hs_load``) reaches the
+matcher, and the next load starts in that cycle.
 
 Matcher to rebuild
 ~~~~~~~~~~~~~~~~~~
@@ -359,6 +377,14 @@ after n + 1 cycles, which is within the stated n + 2, that is L >= 2 (n + 2)
 for the loaded frame before it. A frame that needs no load (no hit words, no
 ROIs, or over the limit) starts without waiting for the matcher.
 
+A loaded frame behind one unloaded frame is announced behind it, so its load
+also starts at the swap of the previous loaded frame, provided that it is a
+lane head by then. Behind two or more unloaded frames, it is announced only
+once the first of them is issued, and its load starts in the cycle after that.
+It then stalls by the amount by which the unloaded frames after the first take
+fewer than n cycles, which falls short of the interface's statement. This
+case was derived by reading the RTL, not from a run.
+
 Reset and crossings
 -------------------
 
@@ -386,6 +412,16 @@ synthesized netlist so that cells and macros fill 53% of the core, and stays
 fixed from here on (``frozen_die`` in the flow settings). A later change of
 function is made as an ECO on the frozen design's database, with its RTL
 change kept as a patch.
+
+One change was made to the RTL after the freeze, in ``hit_sorter`` and
+``hit_match``: the announcement of a loaded frame behind an unloaded one
+(``after_valid``, ``after_sensor``, ``after_bank``) and the matcher's load of
+the first announced frame that needs a load. Its reason is the ``short`` run of
+the testbench, which failed on the frozen RTL with ``short frames took 463
+cycles, bound 451``, because a frame of 14 ROIs behind an unloaded frame of 4
+halfwords loaded only once that frame started. With the change the run takes
+447 cycles (``tb/run.sh short``). The layout, the sign-off runs and the figures in the README are
+those of the frozen RTL and predate the change.
 
 Floorplan
 ---------
