@@ -420,8 +420,8 @@ the first announced frame that needs a load. Its reason is the ``short`` run of
 the testbench, which failed on the frozen RTL with ``short frames took 463
 cycles, bound 451``, because a frame of 14 ROIs behind an unloaded frame of 4
 halfwords loaded only once that frame started. With the change the run takes
-447 cycles (``tb/run.sh short``). The layout, the sign-off runs and the figures in the README are
-those of the frozen RTL and predate the change.
+447 cycles (``tb/run.sh short``). The layout, the sign-off runs and the
+figures in the README are those of the frozen RTL and predate the change.
 
 Floorplan
 ---------
