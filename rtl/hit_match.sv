@@ -65,6 +65,7 @@ module hit_match #(
   logic            fill_valid;     // roi_rd_data holds entry fill_index
   logic [4:0]      fill_index;
   logic [5:0]      announced_count;
+  logic [5:0]      next_count;
   logic            load_free;      // the shadow set can take the next announcement
   logic            load_next;      // the next frame needs a load
   logic            load_valid;
@@ -96,10 +97,13 @@ module hit_match #(
   // swap three cycles after the sorter issues it, by which time the last entry
   // is in the shadow set. While a loaded set waits for its first word, the
   // sorter may already announce the following frame, so ready is given only
-  // for the announcement the set was loaded for.
+  // for the announcement the set was loaded for. The first term reads the next
+  // frame's count straight from the bank, which keeps the load choice off the
+  // path from the sorter's state to its read start.
   logic load_early;
 
-  assign load_early = (load_start && load_next && (announced_count <= 6'd2))
+  assign next_count = bank_count[next_bank][next_sensor];
+  assign load_early = (load_free && load_next && (next_count <= 6'd2))
                    || ((load_state == LOAD_READ) && ({1'b0, load_index} >= load_count - 6'd2) && ready_match);
 
   assign next_ready = load_early
