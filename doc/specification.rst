@@ -380,10 +380,10 @@ ROIs, or over the limit) starts without waiting for the matcher.
 A loaded frame behind one unloaded frame is announced behind it, so its load
 also starts at the swap of the previous loaded frame, provided that it is a
 lane head by then. Behind two or more unloaded frames, it is announced only
-once the first of them is issued, and its load starts in the cycle after that.
-It then stalls by the amount by which the unloaded frames after the first take
-fewer than n cycles, which falls short of the interface's statement. This
-case was derived by reading the RTL, not from a run.
+when the unloaded frame two places in front of it is issued, and its load
+starts two cycles later. It then stalls by the amount by which the last two
+unloaded frames take fewer than n cycles, which falls short of the interface's
+statement. This case was derived by reading the RTL, not from a run.
 
 Reset and crossings
 -------------------
