@@ -538,7 +538,10 @@ is then flagged), resets the lane domain, and empties the lane. While the bit
 is set, the lane is held in reset, its frames are ignored, and its sensors are
 closed as missing in every event. A lane reset works with ``rx_clk<i>`` stopped.
 When the bit is cleared, the lane accepts the first frame that starts at least
-four ``rx_clk<i>`` periods later. The core clock domain and the other lanes are
+four ``rx_clk<i>`` periods later. A bit that is cleared before the lane's
+frame in progress has been read still resets the lane once that frame ends, and
+an event that opens after the bit was cleared never counts the lane's sensors as
+missing because of it. The core clock domain and the other lanes are
 not affected.
 
 Requests on one resource

@@ -401,6 +401,11 @@ state has returned through a synchronizer as ``lane_rst_ack``, the core clears
 its read pointer, release pointer and frame count. The lane counts as empty
 until two cycles after the acknowledgement. ``rst`` asserts every
 ``lane_rst_req`` and keeps them until all four acknowledgements have returned.
+While a lane is held, the sorter closes its two sensors as missing in the
+filling event, but only in an event that was filling at some time while the
+lane's ``LANE_RESET`` bit was set. A reset that waits for a frame past the
+clearing of its bit therefore leaves the next event's frames of that lane to
+arrive.
 
 RTL freeze
 ----------
@@ -427,6 +432,14 @@ the testbench, which failed on the frozen RTL with ``short frames took 463
 cycles, bound 451``, because a frame of 14 ROIs behind an unloaded frame of 4
 halfwords loaded only once that frame started. With the change the run takes
 447 cycles (``tb/run.sh short``).
+
+A second change, in ``hit_sorter``, closes a held lane's sensors only in an
+event that was filling while the lane's ``LANE_RESET`` bit was set
+(``reset_marked``). Its reason is the last case of the ``lanereset`` run, which
+failed with ``output word 1142 is 11000000``: a reset that waited for an
+announced frame past the clearing of its bit held the lane into the next event,
+whose sensors 0 and 4 the sorter then closed as missing, although the lane's
+frames for that event started 400 cycles after the bit was cleared.
 
 Assertions after the freeze
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -13,6 +13,7 @@ module hit_sorter (
   output logic [3:0]           lane_idle,
   input  logic [3:0]           lane_clear,
   input  logic [3:0]           lane_held,
+  input  logic [3:0]           cfg_lane_reset,
 
   // CONFIGURATION
   input  logic [15:0]          cfg_timeout,
@@ -352,6 +353,21 @@ module hit_sorter (
     class_bank <= class_source;
   end
 
+  // LANE RESET MARKS
+  // A held lane's sensors are closed only in an event that was filling while
+  // its LANE_RESET bit was set. A reset that waits for a frame boundary past
+  // the clearing of the bit and into the next event leaves that event's frames
+  // to arrive.
+  logic [3:0] reset_marked;
+
+  always_ff @(posedge clk) begin
+    if (rst | activate) begin
+      reset_marked <= cfg_lane_reset;
+    end else begin
+      reset_marked <= reset_marked | cfg_lane_reset;
+    end
+  end
+
   // EVENTS
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -405,7 +421,7 @@ module hit_sorter (
         if (commit) begin
           got[head_sensor[pick]] <= 1'b1;
         end
-        closed <= closed | {2{lane_held | waiting}};
+        closed <= closed | {2{(lane_held & reset_marked) | waiting}};
         if (discard & mismatch[reject_pick]) begin
           fill_mismatch <= 1'b1;
         end

@@ -326,6 +326,7 @@ module roi_engine #(
     .lane_idle    (lane_idle),
     .lane_clear   (lane_clear),
     .lane_held    (lane_held),
+    .cfg_lane_reset (cfg_lane_reset),
     .cfg_timeout  (cfg_timeout),
     .cfg_window   (cfg_window),
     .bank_full    (bank_full),
