@@ -43,7 +43,8 @@ proc is_macro_pin {name} {
 
 # One path from the text of report_checks: clock latencies, then the data path pin by pin. An
 # input pin's increment is the wire before it, an output pin's is its cell. A path from or to a
-# port has no clock latency on that side.
+# port has no clock latency on that side, and one under set_max_delay -ignore_clock_latency none.
+# Only the first path of the text is read.
 proc path_figures {text} {
   set latencies {}
   set cell 0.0
@@ -53,15 +54,13 @@ proc path_figures {text} {
   set wire_max 0.0
   set start {}
   set end {}
-  set section launch
+  set section data
   foreach line [split $text \n] {
     if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock network delay} $line -> delay]} {
       lappend latencies $delay
-      if {$section eq "launch"} { set section data }
       continue
     }
-    if {[regexp {input external delay} $line]} {
-      set section data
+    if {[regexp {external delay} $line]} {
       continue
     }
     if {[regexp {data arrival time} $line]} {
@@ -93,13 +92,16 @@ proc path_figures {text} {
   if {$start eq "" || $end eq ""} {
     error "path report not parsed: start '$start', end '$end', text begins [string range $text 0 400]"
   }
-  set launch [expr {[string match */* $start] ? [lindex $latencies 0] : "port"}]
-  set capture [expr {[string match */* $end] ? [lindex $latencies end] : "port"}]
+  set launch [expr {![string match */* $start] ? "port" : [llength $latencies] ? [lindex $latencies 0] : "ignored"}]
+  set capture [expr {![string match */* $end] ? "port" : [llength $latencies] ? [lindex $latencies end] : "ignored"}]
   list start $start end $end launch $launch capture $capture \
     cell $cell wire $wire cells $cells fanout $fanout_max wire_max $wire_max
 }
 
-proc limit_of {figures} {
+proc limit_of {figures side} {
+  if {$side eq "min"} {
+    return [hold_limit_of $figures]
+  }
   set reasons {}
   set ports [expr {![string match */* [dict get $figures start]] && ![string match */* [dict get $figures end]]}]
   if {$ports} {
@@ -118,6 +120,25 @@ proc limit_of {figures} {
   if {![llength $reasons]} {
     lappend reasons "logic depth"
   }
+  join $reasons ", "
+}
+
+# A hold path is short by nature: what limits it is the SRAM's hold time, an input with no
+# minimum delay outside, or a capture clock that comes later than the launch clock.
+proc hold_limit_of {figures} {
+  set reasons {}
+  if {[is_macro_pin [dict get $figures end]]} {
+    lappend reasons "SRAM hold time"
+  }
+  if {![string match */* [dict get $figures start]]} {
+    lappend reasons "input with no minimum delay outside"
+  }
+  set launch [dict get $figures launch]
+  set capture [dict get $figures capture]
+  if {[string is double -strict $launch] && [string is double -strict $capture] && $capture > $launch} {
+    lappend reasons [format "capture clock %.3f ns after the launch clock" [expr {$capture - $launch}]]
+  }
+  lappend reasons "[dict get $figures cells] cells on the data path"
   join $reasons ", "
 }
 
@@ -153,7 +174,7 @@ foreach side {max min} {
       [expr {max(0, [dict get $figures cells] - ([string match */* [dict get $figures start]] ? 1 : 0))}] [dict get $figures cell] [dict get $figures wire] \
       [dict get $figures wire_max] [dict get $figures fanout] $distance \
       [dict get $figures launch] [dict get $figures capture]]
-    row "  limited by [limit_of $figures]"
+    row "  limited by [limit_of $figures $side]"
   }
 }
 finish
