@@ -7,6 +7,8 @@ on the commit named. Setup and hold are the worst slack at the slow corner
 specification's uncertainties. Overflow counts global-route tracks over the
 reduced capacity that the flow gives each layer, and in brackets the edges
 short of real tracks. Area is standard-cell area with utilization of the core.
+The trial runs ran on scratch copies of the working tree, whose state the
+Commit column gives, and reused its synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +53,63 @@ short of real tracks. Area is standard-cell area with utilization of the core.
      - 444 on 405 edges (0)
      - not routed
      - 2,092,386 (59%)
+   * - trial-1
+     - 7935490 with the flow changes of 46d3786 in progress
+     - routed
+     - -0.040 / -0.124 (extracted)
+     - +0.214 / +0.050
+     - 77 (not measured)
+     - 0
+     - 2,155,312 (61%)
+   * - trial-2
+     - as trial-1, routability-driven placement at full capacity
+     - routed, ECO, GDS; sign-off timing only
+     - +0.078 / 0 (extracted); +0.107 at sign-off
+     - +0.347 / +0.126; shift +0.056 at sign-off
+     - 49 (not measured)
+     - 0
+     - 2,167,071 (61%)
+   * - trial-3
+     - as trial-2, routability target 0.9
+     - routed
+     - +0.070 / 0 (extracted)
+     - +0.059 / +0.001
+     - 3 (not measured)
+     - 0
+     - 2,156,034 (61%)
+   * - trial-4
+     - stopped at the ECO stage, replaced by trial-5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - trial-5
+     - as trial-3, repair to margins at global route, hold ECO in both modes
+     - routed, ECO, GDS; sign-off timing only
+     - +0.194 / 0 (extracted); +0.240 at sign-off
+     - +0.342 / +0.128; shift +0.124, +0.127 at sign-off
+     - 6 (not measured)
+     - 0
+     - 2,174,737 (61%)
+   * - trial-6
+     - as trial-5, forecast estimates for hold
+     - routed, ECO, GDS
+     - +0.190 / 0 (extracted)
+     - +0.337 / +0.129; shift +0.129
+     - 3 (not measured)
+     - 0
+     - 2,174,486 (61%)
+   * - final-3
+     - 1f58d5c, clean clone
+     - routed, ECO, filled, GDS, whole sign-off
+     - +0.083 / 0 (extracted; the router's timer credits no common clock path on
+       the port-to-port path); +0.252 at sign-off
+     - +0.361 / +0.134; sign-off +0.353 / +0.139, shift +0.124
+     - 189 (0 against all tracks)
+     - 0
+     - 2,186,610 (62%)
 
 Records
 -------
@@ -59,7 +118,12 @@ Records
 - *First whole sign-off* (``signoff_1.rst``)
 - *Second whole sign-off: the clock tree balanced* (``signoff_2.rst``)
 - *Third whole sign-off: SIGNOFF PASS* (``signoff_3.rst``)
+- *Hold margin and clock skew against sign-off* (``hold_and_skew.rst``)
+- *Congestion of final-2 and routability-driven placement* (``congestion.rst``)
+- *The kit's extra DRC rules* (``extra_drc.rst``)
+- *Fourth whole sign-off: clean rebuild of final-3* (``signoff_4.rst``)
 - *Hand-off views of the signed-off layout* (``views_1.rst``)
 
-``signoff.csv`` holds the main figures of the third run. The sign-off command
-writes it with ``--record`` and compares every later run with it.
+``signoff.csv`` holds the main figures of the fourth run (final-3). The
+sign-off command writes it with ``--record`` and compares every later run with
+it.

@@ -1,15 +1,15 @@
 name,figure,value
 roi_engine,bench_lane_words_per_cycle,2
-roi_engine,cell_area_um2,1.11079e+06
+roi_engine,cell_area_um2,1.1421e+06
 roi_engine,core_area_um2,3.55428e+06
 roi_engine,die_area_um2,3.64225e+06
 roi_engine,excepted_endpoints,328
 roi_engine,exceptions,10
-roi_engine,hold_slack_ns,0.014892
+roi_engine,hold_slack_ns,0.12446
 roi_engine,max_delays_ns,2
 roi_engine,period_ns,8.695
-roi_engine,power_mw,38.9462
-roi_engine,setup_slack_ns,0.229946
-roi_engine,synth_cells,44190
-roi_engine,timed_endpoints,45352
-roi_engine,wire_length_um,4.61893e+06
+roi_engine,power_mw,39.2737
+roi_engine,setup_slack_ns,0.251502
+roi_engine,synth_cells,44447
+roi_engine,timed_endpoints,45484
+roi_engine,wire_length_um,4.5371e+06

@@ -1,0 +1,22 @@
+The kit's extra DRC rules
+=========================
+
+Whole sign-off runs leave out the kit's extra DRC rules, as a release over
+10,000 cells does, because they take over an hour on this die. They run on
+their own with ``make drc-extra``, which calls the sign-off command's DRC check
+alone (``--only drc``) with ``signoff/roi_engine_extra_drc.toml``, the same
+files and macros as the main configuration with ``extra_rules = true``.
+
+final-2
+-------
+
+On the GDS of final-2 (copied aside first, since the flow was being rerun),
+with three cores, the check took 5,070 s and found nothing::
+
+   PASS  drc          3 of 3 items passed, 5070 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck item reads ``ran 862 KLayout rules``. Each of the six groups of the
+maximal rule set ended with ``Number of DRC errors for maximum rule set: 0``;
+the longest took 4,058 s on one core.
