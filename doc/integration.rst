@@ -5,17 +5,18 @@ The ROI engine is one hard block for the data concentrator top. These notes
 give what the chip integration needs beyond the interface document: the views,
 the pins, the clock and port timing, scan, reset and supply.
 
-Every figure names the run that made it. The block has been signed off on the
-layout of run final-2 (commit 51c091a), so the figures describe that layout.
-Those marked with a dagger (†) will be refreshed from the release run, together
-with the views.
+Every figure names the run that made it. The block is released on the layout
+of run final-3 (clean rebuild of commit 1f58d5c), so the figures describe that
+layout.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the routed database in ``build/final``.
-The set described here was made by ``make views`` at commit 6cfc97e on the
-layout of run final-2 (run record *Hand-off views of the signed-off layout*).
+The set described here was made by ``make views`` at commit 37c3659 on the
+layout of run final-3, in the build of the release run (run record *Release
+1.0*). The checks of the views are described in the run record *Hand-off views
+of the signed-off layout*, which made them first on final-2.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,8 @@ Pins
 Signal pins lie on the die edge, two routing tracks apart: Metal2 on the north
 and south edges (0.96 um pitch), Metal3 on the east and west edges (0.84 um
 pitch). Positions are the pin centres in um from the die's lower left corner,
-along the edge. The abstract gives the exact shapes.
+along the edge. The abstract gives the exact shapes. The positions are those of final-3; the
+flow places the pins again in every run, inside the same edge ranges.
 
 .. list-table::
    :header-rows: 1
@@ -73,19 +75,19 @@ along the edge. The abstract gives the exact shapes.
    * - West
      - Metal3
      - ``trk_valid``, ``trk_ready``, ``trk_data[31:0]``
-     - y 911.40 to 939.12
+     - y 918.12 to 945.84
    * - West
      - Metal3
      - ``byp_in[95:0]``
-     - y 1224.72 to 1304.52
+     - y 1218.84 to 1298.64
    * - East
      - Metal3
      - ``out_ready``, ``out_valid``, ``out_sof``, ``out_eof``, ``out_data[31:0]``
-     - y 958.44 to 987.84
+     - y 913.92 to 943.32
    * - East
      - Metal3
      - ``byp_out[95:0]``
-     - y 1224.72 to 1304.52
+     - y 1218.84 to 1298.64
    * - North
      - Metal2
      - ``rst``, ``flag_crc``, ``flag_mismatch``, ``flag_overflow``, ``flag_timeout``
@@ -101,7 +103,7 @@ along the edge. The abstract gives the exact shapes.
    * - South
      - Metal2
      - ``rx_data0[7:0]``, ``rx_clk0``, ``rx_frame0``
-     - x 726.72 to 735.36
+     - x 718.08 to 726.72
    * - South
      - Metal2
      - ``rx_data1[7:0]``, ``rx_clk1``, ``rx_frame1``
@@ -113,7 +115,7 @@ along the edge. The abstract gives the exact shapes.
    * - South
      - Metal2
      - ``rx_data3[7:0]``, ``rx_clk3``, ``rx_frame3``
-     - x 1973.76 to 1982.40
+     - x 1944.96 to 1953.60
 
 Each lane clock pin sits among its lane's data pins. There are 341 signal pins
 and the two supply pins.
@@ -127,7 +129,7 @@ Clocks
 ------
 
 ``core_clk`` enters at the middle of the north edge. The block's tree was
-measured with the sign-off parasitics of the third whole sign-off run, by the
+measured with the sign-off parasitics of the fourth whole sign-off run, by the
 sign-off command (mean) and by the clock report of the project's checks
 (range, SRAM clock pins included):
 
@@ -137,15 +139,15 @@ sign-off command (mean) and by the clock report of the project's checks
    * - ``core_clk`` insertion (ns)
      - Slow
      - Fast
-   * - Mean over the registers †
-     - 1.619
-     - 0.700
-   * - Earliest (FIFO read clock pin) †
-     - 1.323
-     - 0.567
-   * - Latest register †
-     - 1.828
-     - 0.830
+   * - Mean over the registers
+     - 1.653
+     - 0.719
+   * - Earliest (ROI bank clock pin)
+     - 1.346
+     - 0.594
+   * - Latest register
+     - 1.842
+     - 0.811
 
 The chip tree must balance against the mean. The flops of the chip that talk to
 the block should be clocked one mean insertion after the block's ``core_clk``
@@ -156,8 +158,8 @@ mean at both corners. With the Liberty model, which holds the tree inside its
 arcs, a chip balanced in this way sees the same budgets.
 
 ``rx_clk0`` to ``rx_clk3`` are not balanced with ``core_clk`` or with each
-other. Their insertion to the capture flops is 0.699 to 0.939 ns at the slow
-corner and 0.285 to 0.377 ns at the fast one (lane capture report of the views †).
+other. Their insertion to the capture flops is 0.752 to 0.979 ns at the slow
+corner and 0.316 to 0.406 ns at the fast one (lane capture report of the views).
 
 Port timing
 -----------
@@ -193,7 +195,7 @@ Inputs are driven by an ``sg13g2_buf_4`` and outputs drive 10 fF in these
 budgets. Note that ``trk_ready`` depends combinationally on ``rst``, because
 it must be low in every cycle in which ``rst`` is high. This path through the
 block takes the whole cycle left by the two outside budgets and is the worst
-setup path of the block, +0.230 ns at the slow corner (third whole sign-off).
+setup path of the block, +0.252 ns at the slow corner (fourth whole sign-off).
 A chip timer that credits no common clock path at a reference pin reads it
 0.162 ns worse.
 
@@ -203,8 +205,8 @@ Lanes
 Each lane is source-synchronous: the data and frame bit are launched on one
 edge of ``rx_clk<i>`` and captured on the next. At the pins, the data must be
 stable from 2.5 ns before each edge of ``rx_clk<i>`` to 2.5 ns after it. The
-routed block measures as follows at its pins (lane capture report of the views
-†):
+routed block measures as follows at its pins (lane capture report of the
+views):
 
 .. list-table::
    :header-rows: 1
@@ -215,25 +217,25 @@ routed block measures as follows at its pins (lane capture report of the views
      - Window slack setup, slow / fast (ns)
      - Window slack hold, slow / fast (ns)
    * - 0
-     - 0.016 / 0.011
-     - 0.017 / 0.004
-     - 2.377 / 2.307
-     - 2.092 / 2.300
+     - 0.005 / 0.013
+     - 0.048 / 0.015
+     - 2.173 / 2.234
+     - 2.049 / 2.264
    * - 1
-     - 0.007 / 0.010
-     - 0.034 / 0.012
-     - 2.475 / 2.352
-     - 1.947 / 2.237
+     - 0.007 / 0.017
+     - 0.185 / 0.064
+     - 2.189 / 2.242
+     - 2.027 / 2.254
    * - 2
-     - 0.005 / 0.010
-     - 0.019 / 0.007
-     - 2.395 / 2.312
-     - 2.082 / 2.293
+     - 0.009 / 0.013
+     - 0.059 / 0.018
+     - 2.200 / 2.237
+     - 2.023 / 2.263
    * - 3
-     - 0.018 / 0.015
-     - 0.029 / 0.011
-     - 2.502 / 2.348
-     - 1.929 / 2.238
+     - 0.021 / 0.012
+     - 0.123 / 0.049
+     - 2.298 / 2.280
+     - 1.924 / 2.212
 
 A lane can therefore lose about 1.9 ns of its window on the chip (board, pads
 and wires) before the block fails to capture it.
@@ -261,7 +263,7 @@ The block has 16 scan chains, stitched by location. ``scan_en`` is active high:
 1 shifts, 0 is the functional mode, in which ``scan_en`` must be held low.
 Shift runs every clock at 50 ns (20 MHz), from its own pin, and each scan port
 has a fifth of that period outside the block. ``build/place/scan_chains.txt``
-lists every flop in chain order.
+lists every flop in chain order (10,675 scan flops on final-3).
 
 .. list-table::
    :header-rows: 1
@@ -274,13 +276,13 @@ lists every flop in chain order.
      - ``rx_clk0`` to ``rx_clk3``, one chain each
      - 250 each
      - 9 falling-edge flops first, then 241 rising-edge ones
-   * - 4, 6, 8, 10, 12, 14
+   * - 4, 8, 12
      - ``core_clk``
-     - 804 each
+     - 807 each
      -
-   * - 5, 7, 9, 11, 13, 15
+   * - 5 to 7, 9 to 11, 13 to 15
      - ``core_clk``
-     - 803 each
+     - 806 each
      -
 
 A chain of length L shows its first bit at ``scan_out`` after L periods, or
@@ -326,14 +328,15 @@ full height of the die:
 
 TopMetal2 belongs to the chip, which joins the straps from its own TopMetal2
 grid. The static IR drop of the block was computed with feed points where an
-assumed 200 um TopMetal2 grid (y = 100, 300 to 1300 um) crosses the straps. It is 0.070% on ``VDD`` and 0.066% on ``VSS`` at 1.2 V, about
-0.84 mV (third whole sign-off †). This is the block's share of the 3% static
+assumed 200 um TopMetal2 grid (y = 100, 300 to 1300 um) crosses the straps. It is
+0.099% on ``VDD`` and 0.162% on ``VSS`` at 1.2 V, at most 1.9 mV, worst at
+the input buffers on the west edge (fourth whole sign-off). This is the block's share of the 3% static
 budget, and the chip's grid and package take the rest. A wider TopMetal2 pitch
 raises the block's share.
 
 The power at the typical corner (1.2 V, 25 C) in the workload run of the
-testbench is 38.9 mW, of which the clock network takes 10.2 mW and the SRAMs
-5.3 mW, with 0.016 mW of leakage (third whole sign-off †).
+testbench is 39.3 mW, of which the clock network takes 10.0 mW and the SRAMs
+5.3 mW, with 0.017 mW of leakage (fourth whole sign-off).
 
 Bypass bus
 ----------
