@@ -122,6 +122,7 @@ Records
 - *Congestion of final-2 and routability-driven placement* (``congestion.rst``)
 - *The kit's extra DRC rules* (``extra_drc.rst``)
 - *Fourth whole sign-off: clean rebuild of final-3* (``signoff_4.rst``)
+- *Release 1.0* (``release_1.rst``)
 - *Hand-off views of the signed-off layout* (``views_1.rst``)
 
 ``signoff.csv`` holds the main figures of the fourth run (final-3). The
