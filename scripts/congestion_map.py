@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draws the global-route overflow of a layout over its die, macros and pins as a PNG."""
 import argparse
 import re
 import struct
