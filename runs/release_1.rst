@@ -70,6 +70,11 @@ Then the project's checks, the view checks and the records::
    views-models 50 passed, 0 failed
    reports: worst paths func 6 passed, shift 6 passed; congestion picture written
 
+The written SDCs reproduced the sign-off setup and hold WNS of both modes at
+both corners, and the Liberty models differed from flat timing of the routed
+block by at most +0.007 ns (setup of ``trk_data[2]``, pessimistic), with no
+port more than 0.0001 ns optimistic.
+
 Lane capture report
 -------------------
 
