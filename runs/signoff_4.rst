@@ -51,6 +51,16 @@ worst-path record, could not parse a path under ``set_max_delay
 has no clock lines. The parser was mended at commit e0f6146 and ``make
 reports`` then passed in the same build folder for both modes.
 
+Repeatability
+-------------
+
+A second clean clone of 1f58d5c, rebuilt with ``make final THREADS=4`` into
+another empty folder (277 s), gave a synthesized netlist and DEF files of the
+placement, clock-tree, route, ECO and final stages byte for byte equal to those
+of this run, and the same timing and clock reports. The two GDS files have the
+same size and differ only in 3,198 bytes, the time stamps of the library and
+its cell records.
+
 Against the record of final-2
 -----------------------------
 
