@@ -41,7 +41,7 @@ export ROI_NETLIST   := $(BUILD)/synth/$(TOP).v
 export PDK_ROOT
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth bench bench-four-state equiv early check-place check-floorplan picture gds views ci signoff drc-extra checks reports clean FORCE
+.PHONY: all synth bench bench-four-state equiv early check-place check-floorplan picture floorplan-picture gds views ci signoff drc-extra checks reports clean FORCE
 all: final
 
 # STAMPS
@@ -103,6 +103,20 @@ check-floorplan: $(BUILD)/place/$(TOP).odb
 # Picture of a stage's DEF, by default the placed one.
 picture: $(BUILD)/place/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+
+# Floorplan picture of a stage's DEF: SRAMs, cells shaded by unit and pins, without wires. It
+# draws the DEF that the folder holds and rebuilds nothing. The folder is given below the build
+# folder, for example PICTURE_STAGE=eco1/final. Highlights and labels need the GUI, which runs
+# off screen.
+PICTURE_STAGE ?= final
+PICTURE_DIR    = $(BUILD)/$(PICTURE_STAGE)
+
+floorplan-picture:
+	[ -f $(PICTURE_DIR)/$(TOP).def ] || { echo "$(PICTURE_DIR)/$(TOP).def not found"; exit 1; }
+	ROI_PICTURE_DEF=$(PICTURE_DIR)/$(TOP).def ROI_PICTURE_FILE=$(PICTURE_DIR)/$(TOP)_floorplan.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit scripts/floorplan_picture.tcl > $(PICTURE_DIR)/floorplan_picture.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/floorplan_picture.log; exit 1; }
+	grep '^units:' $(PICTURE_DIR)/floorplan_picture.log
 
 # FINAL VIEWS
 # final.tcl writes these beside its database.
