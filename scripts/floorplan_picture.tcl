@@ -112,12 +112,14 @@ foreach {name unit} [array get owner] {
 }
 
 # DISPLAY
-# Pins are drawn only on visible layers and for visible nets, so layers and signal nets stay on
-# while every wire is hidden.
+# Pins are drawn only on visible layers and for visible nets, so the pin layers and signal nets
+# stay on while every signal wire is hidden. Of the supply grid only the TopMetal1 straps are
+# drawn, dimmed, and the layers of the rails and the SRAM straps are hidden.
 gui::set_display_controls {Shape Types/Routing/*} visible false
-gui::set_display_controls {Shape Types/Special Routing/*} visible false
-gui::set_display_controls {Nets/Power} visible false
-gui::set_display_controls {Nets/Ground} visible false
+foreach layer {Metal1 Metal4 Metal5 TopMetal2} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+gui::set_display_controls {Layers/TopMetal1} color #383838
 gui::set_display_controls {Instances/Physical/*} visible false
 gui::set_display_controls {Misc/Instances/*} visible false
 gui::set_display_controls {Blockages/*} visible false
