@@ -217,6 +217,126 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/job.yaml
 
 equiv: $(EQUIV_DIR)/passed
 
+# ECO 1
+# The RTL of release 1.0 with every patch in eco/ applied in name order, resynthesized and
+# patched into the routed database of the release. The copy holds the RTL, bench, model and
+# test cases, and its design.json points into it. Release 1.0 itself is left as it is.
+ECO_DIR     := $(BUILD)/eco1
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FOLDERS := rtl tb model tests
+ECO_COPIED   = design.json $(shell find $(ECO_FOLDERS) -type f -not -path '*/__pycache__/*' | sort)
+ECO_SYNTH   := $(ECO_DIR)/synth/$(TOP).v
+
+.PHONY: eco1-src eco1-synth
+
+$(ECO_DIR)/src.sha: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(ECO_COPIED),$(ECO_PATCHES))
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_FOLDERS) design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do
+	  patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch --quiet < $$patch
+	done
+	$(PYTHON) scripts/eco_design.py $@ --prefix $(ECO_SRC) $(addprefix --folder ,$(ECO_FOLDERS))
+
+eco1-src: $(ECO_SRC)/design.json
+
+$(ECO_DIR)/synth/inputs.sha: $(ECO_SRC)/design.json FORCE
+	$(call stamp,$@,$(ECO_DIR)/src.sha $(SDC_FUNC) $(SYNTH_SCRIPT),$(PARAMS) $(SYNTH_VERSION))
+
+$(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha
+	export ROI_BUILD=$(ECO_DIR)
+	export ROI_RTL="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)"
+	$(SYNTH_RUN) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|^cells|^registers|^area|slack' $(ECO_DIR)/synth/synth.log
+	$(PYTHON) $(LOG_CHECK) $(ECO_DIR)/synth/synth.log
+
+eco1-synth: $(ECO_SYNTH)
+
+# Functional patch of the routed release database: the difference of the two synthesized
+# netlists, mapped onto the layout's own netlist, its cells' places and its scan chains.
+ECO_PATCH  := $(ECO_DIR)/patch/patch.txt
+ECO_FINAL  := $(ECO_DIR)/final/$(TOP)
+ECO_CHAINS := $(ECO_DIR)/scan_chains.txt
+CELL_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: eco1 eco1-patch eco1-scan-shift
+
+$(ECO_DIR)/patch/inputs.sha: $(ECO_SYNTH) $(BUILD)/final/$(TOP).odb FORCE
+	$(call stamp,$@,$(ECO_SYNTH) $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def \
+	  $(BUILD)/place/scan_chains.txt scripts/eco_patch.py scripts/eco_proof.py scripts/netlist.py,)
+
+$(ECO_PATCH): $(ECO_DIR)/patch/inputs.sha
+	$(PYTHON) scripts/eco_patch.py --old $(BUILD)/synth/$(TOP).v --new $(ECO_SYNTH) \
+	  --layout $(BUILD)/final/$(TOP).v --def $(BUILD)/final/$(TOP).def --chains $(BUILD)/place/scan_chains.txt \
+	  $(foreach lib,$(LIBS),--lib $(lib)) --lef $(CELL_LEF) $(foreach clock,$(CLOCKS),--clock $(clock)) \
+	  --chains-out $(ECO_CHAINS) --out $(@D) > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	cat $(@D)/patch.log
+
+eco1-patch: $(ECO_PATCH)
+
+$(ECO_DIR)/final/inputs.sha: $(ECO_PATCH) FORCE
+	$(call stamp,$@,$(ECO_PATCH) $(BUILD)/final/$(TOP).odb flow/settings.tcl flow/eco1.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+
+$(ECO_FINAL).odb: $(ECO_DIR)/final/inputs.sha
+	$(ROUTER_RUN) flow/eco1.tcl > $(ECO_DIR)/final/eco1.log 2>&1 || { tail -20 $(ECO_DIR)/final/eco1.log; exit 1; }
+	$(PYTHON) $(LOG_CHECK) $(ECO_DIR)/final/eco1.log
+
+$(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).gds: $(ECO_FINAL).odb ;
+
+# Timing of both modes at both corners on extracted wires, before and after the ECO.
+$(ECO_DIR)/timing_before/func.rpt: $(BUILD)/final/$(TOP).odb flow/eco1_timing.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	mkdir -p $(@D)
+	ROI_DB=$< ROI_TIMING_DIR=$(@D) $(ROUTER_RUN) flow/eco1_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+	$(PYTHON) $(LOG_CHECK) $(@D)/timing.log
+
+$(ECO_DIR)/timing_after/func.rpt: $(ECO_FINAL).odb flow/eco1_timing.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	mkdir -p $(@D)
+	ROI_DB=$< ROI_TIMING_DIR=$(@D) $(ROUTER_RUN) flow/eco1_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+	$(PYTHON) $(LOG_CHECK) $(@D)/timing.log
+
+$(ECO_DIR)/eco1.rpt: $(ECO_FINAL).def $(ECO_DIR)/timing_before/func.rpt $(ECO_DIR)/timing_after/func.rpt scripts/eco_report.py
+	$(PYTHON) scripts/eco_report.py --start $(BUILD)/final/$(TOP).def --final $(ECO_FINAL).def \
+	  --difference $(ECO_DIR)/patch/difference.rpt --preroute $(ECO_DIR)/final/preroute.rpt \
+	  --stage-report $(ECO_DIR)/final/eco1.rpt --eco-nets $(ECO_DIR)/final/eco_nets.txt --log $(ECO_DIR)/final/eco1.log \
+	  --before $(ECO_DIR)/timing_before --after $(ECO_DIR)/timing_after \
+	  --except-list $(ECO_DIR)/patch/frozen_except.txt --signoff-include $(ECO_DIR)/signoff.toml > $@.new
+	mv $@.new $@
+	cat $@
+
+eco1: $(ECO_DIR)/eco1.rpt
+
+eco1-scan-shift: $(ECO_FINAL).v
+	ROI_BUILD=$(ECO_DIR) bash scripts/scan_shift.sh $(ECO_FINAL).v $(ECO_CHAINS)
+
+# The ECO netlist against the patched RTL, as the equivalence step above does for the release.
+ECO_EQUIV := $(ECO_DIR)/equivalence
+ECO_RTL    = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
+
+.PHONY: eco1-equiv
+
+$(ECO_EQUIV)/in/reference.v: EQUIV_DIR = $(ECO_EQUIV)
+$(ECO_EQUIV)/in/reference.v: RTL = $(ECO_RTL)
+$(ECO_EQUIV)/in/reference.v: $(ECO_DIR)/synth/inputs.sha
+	mkdir -p $(@D)
+	$(EQUIV_REF) > $(ECO_EQUIV)/reference.log 2>&1 || { tail -20 $(ECO_EQUIV)/reference.log; exit 1; }
+
+$(ECO_EQUIV)/job.yaml: $(ECO_FINAL).v $(ECO_EQUIV)/in/reference.v $(EQUIV_JOB)
+	$(PYTHON) $(EQUIV_JOB) --netlist $< --reference $(ECO_EQUIV)/in/reference.v --findings $(ECO_EQUIV)/in/findings.txt \
+	  --folder $(ECO_EQUIV) --top $(TOP) $(foreach lib,$(LIBS),--lib $(lib)) $(foreach clock,$(CLOCKS),--clock $(clock)) \
+	  --hints $(ECO_DIR)/synth/stages --remove-port scan_out --hold scan_en=0 --threads $(THREADS)
+
+$(ECO_EQUIV)/passed: $(ECO_EQUIV)/job.yaml
+	rm -f $@
+	( cd $$(realpath $(ECO_EQUIV)) && $(EQUIV_RUN) > run.log 2>&1 ) \
+	  || { tail -5 $(ECO_EQUIV)/run.log; exit 1; }
+	tail -1 $(ECO_EQUIV)/run.log | tee $@
+
+eco1-equiv: $(ECO_EQUIV)/passed
+
 # SIGN-OFF
 EARLY_DIR = $(BUILD)/signoff_early_place
 
@@ -325,4 +445,5 @@ reports:
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(BUILD)/views $(BUILD)/reports $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/signoff_*
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(BUILD)/views $(BUILD)/reports $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/signoff_* \
+	  $(ECO_DIR)

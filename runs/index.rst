@@ -124,6 +124,7 @@ Records
 - *Fourth whole sign-off: clean rebuild of final-3* (``signoff_4.rst``)
 - *Release 1.0* (``release_1.rst``)
 - *Hand-off views of the signed-off layout* (``views_1.rst``)
+- *ECO 1 on the routed release* (``eco1.rst``)
 
 ``signoff.csv`` holds the main figures of the fourth run (final-3). The
 sign-off command writes it with ``--record`` and compares every later run with
