@@ -150,14 +150,13 @@ foreach inst $new_cells {
 
 # PLACEMENT
 # New cells start at the middle of what they connect to, which heaps whole cones on one spot.
-# An incremental global placement spreads them into the free sites nearby, with every
-# release cell locked, before legalization.
+# Legalized from there, over 800 of them moved more than 12 rows (up to 190 um) and setup
+# missed by 1.6 ns after routing. An incremental global placement among the locked release
+# cells spreads them first. Only a density of 0.8 was tried.
 proc legalize {} {
   detailed_placement
 }
 
-# At the flow's placement density the new cells drift far from their logic, because the rows
-# around it are fuller than that already.
 set eco_place_density 0.8
 global_placement -incremental -density $eco_place_density
 legalize

@@ -103,9 +103,9 @@ locks every release cell until the database is written. Then it:
 
 #. applies the patch and connects the supplies.
 #. spreads the new cells by an incremental global placement among the locked
-   cells at a density of 0.8, then legalizes them. At the flow's placement
-   density the new cells drifted up to 190 um from their logic, and setup
-   missed by 1.6 ns after routing.
+   cells at a density of 0.8 (the only value tried), then legalizes them.
+   Legalized straight from their start places, over 800 new cells moved more
+   than 12 rows (up to 190 um) and setup missed by 1.6 ns after routing.
 #. repairs design rules, setup and hold (0.1 ns) with every release cell and
    every net outside the ECO set dont_touch. Clock nets and the new leaf
    buffers stay dont_touch too.
@@ -138,8 +138,8 @@ Figures of ``make eco1`` at four threads, in ``build/eco1/eco1.rpt``:
      - 868 / 0 / 0
    * - Nets touched before routing (new nets)
      - 4,251 (3,311)
-   * - Nets rerouted, by the DEF (existing / untouched among them)
-     - 4,819 (1,508 / 568)
+   * - Nets rerouted, by the DEF: existing nets (untouched among them), new, removed
+     - 5,687: 1,508 (568), 3,311, 868
    * - Router violations after the last detailed route
      - 0
    * - Repair rounds after routing
@@ -178,20 +178,66 @@ flops and the core chains at 806 or 807.
 Sign-off
 --------
 
-``signoff run signoff/roi_engine_eco1.toml --only equiv,rtl,structure,frozen``
-passed structure, equiv and frozen; the frozen check allows the 868 removed
-cells under placement and the 174 new flops and 22 leaf buffers under
-clock_tree. (SIGN-OFF RESULTS FOLLOW)
+The logic checks ran on their own first::
+
+   signoff run signoff/roi_engine_eco1.toml --only equiv,rtl,structure,frozen --out build/signoff_eco1_logic
+
+structure, equiv, rtl and frozen passed. The rtl check rests 45 of 34,935
+compare points (``u_track_extrap.bend_product``) on 20,000 random cycles, as
+for the release. The frozen check allows the 868 removed cells under
+placement and the 174 new flops and 22 leaf buffers under clock_tree.
+
+The whole run, ``signoff run signoff/roi_engine_eco1.toml -j 7 --out
+build/signoff_eco1_trial`` (1,947 s), ended SIGNOFF FAIL with 24 checks
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing, drc, lvs, antenna, grid, placement, macros, ir
+     - pass, no router or DRC violation
+   * - slack, clocks, electrical, corners, parasitics, sdc, constrained, exceptions
+     - pass; setup +0.252 ns (func, slow), hold +0.124 ns (shift, fast), clock
+       skew 0.268 ns
+   * - equiv, rtl, structure, crossings, frozen, power, design, size
+     - pass
+   * - bench, coverage, mutants, gatesim
+     - fail: the test ``lanereset`` fails on the patched RTL and on both netlists
+       (flags 1000 where 0000 is expected, cycle 27,214); the cases and the model
+       are those of release 1.0
+   * - goals
+     - fail: ``nets_rerouted`` 5,687 against 4,251. That goal counted the nets
+       touched before routing but not the 868 removed nets, which sign-off counts
+       too. It is now their sum, 5,119, and ``--only frozen,goals`` fails it with
+       the same 5,687 (``build/signoff_eco1_goals``)
+   * - record
+     - error: ``runs/signoff.csv`` has no row for the ECO configuration
+
+The project's clock, lane capture and pointer skew checks, run on this layout
+with the parasitics of that run, pass. The ``core_clk`` skew at the slow
+corner is 0.560 ns against 0.6 (0.495 ns in the release): the latest clock
+pin is now a new flop (``u_hit_sorter.wait_sensor[0]``, 1.906 ns).
 
 Still open
 ----------
 
-- The router reroutes 568 nets that the ECO did not touch, so ``nets_rerouted``
-  exceeds the goal set from the figures before routing. Holding them would
-  take a scratch routing session with the other nets made special.
+- The bench fails its ``lanereset`` test on the patched RTL, before any
+  layout, so bench, coverage, mutants and gatesim fail. The test cases and the
+  reference model have not been changed with the RTL.
+- The router reroutes 568 nets that the ECO did not touch, so
+  ``nets_rerouted`` exceeds its goal of 5,119. Holding them would take a
+  scratch routing session from the DEF with the other nets made special, and
+  their wires spliced back. Because the ECO adds cells, every layer changes
+  anyway.
 - The patch is larger than the change needs. Where the proof fails, the whole
   cone is copied, because a net that random patterns pair with the new one
   cannot be trusted there. Proving candidate nets one by one would let more
   old gates serve.
 - The 22 new leaf buffers are additions to the clock tree, which the sign-off
-  configuration lists as exceptions.
+  configuration lists as exceptions, and they bring the slow-corner skew of
+  ``core_clk`` within 0.04 ns of its limit.
+- The goals and exceptions of the sign-off configuration are written by the
+  ECO report from the figures before routing, so a new patch updates them
+  without a hand edit.

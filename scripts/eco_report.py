@@ -69,7 +69,7 @@ def write_include(path, preroute, except_list):
         fields = line.split()
         if len(fields) == 2:
             figures[fields[0]] = int(fields[1])
-    for key in ("cells_added", "cells_moved", "nets_touched"):
+    for key in ("cells_added", "cells_moved", "nets_touched", "nets_removed"):
         if key not in figures:
             raise SystemExit(f"{preroute} lacks {key}")
     names = [line.split(" ", 1)[1] for line in except_list.read_text().splitlines() if line.strip()]
@@ -80,8 +80,10 @@ def write_include(path, preroute, except_list):
     lines.append("]")
     lines.append('reason = "cells of the old logic that the functional patch removed, and the new scan flops '
                  'with the new leaf buffers that clock them"')
+    # Sign-off counts a net that the patch removed as rerouted too.
+    rerouted = figures["nets_touched"] + figures["nets_removed"]
     for figure, value in (("cells_added", figures["cells_added"]), ("cells_moved", figures["cells_moved"]),
-                          ("nets_rerouted", figures["nets_touched"])):
+                          ("nets_rerouted", rerouted)):
         lines.extend(["", "[[goal]]", f'figure = "{figure}"', f"max = {value}"])
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -114,6 +116,7 @@ def main():
     eco_nets = set(args.eco_nets.read_text().split())
     rerouted = [net for net in final_routes if net in start_routes and final_routes[net] != start_routes[net]]
     new_nets = [net for net in final_routes if net not in start_routes]
+    gone = [net for net in start_routes if net not in final_routes]
     neighbours = [net for net in rerouted if net not in eco_nets]
     unrouted = [net for net in new_nets if not final_routes[net]]
 
@@ -134,9 +137,10 @@ def main():
     lines.append(f"Final layout against the release, from {args.start} and {args.final}, fill aside")
     for key, value in (("cells_added", len(added)), ("cells_removed", len(removed)), ("cells_resized", len(resized)),
                        ("cells_moved", len(moved)), ("nets_touched", len(eco_nets)), ("nets_new", len(new_nets)),
-                       ("nets_rerouted", len(rerouted) + len(new_nets)),
+                       ("nets_rerouted", len(rerouted) + len(new_nets) + len(gone)),
                        ("  existing nets rerouted", len(rerouted)),
-                       ("  of them not touched by the ECO", len(neighbours)),
+                       ("    of them not touched by the ECO", len(neighbours)),
+                       ("  nets removed", len(gone)),
                        ("new nets without wires", len(unrouted))):
         lines.append(f"  {key:34s} {value:7d}")
     lines.append("")
