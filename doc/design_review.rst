@@ -129,3 +129,61 @@ Second review
        a header and a trailer of each of its eight frames. Hit words are
        admitted only into the remaining space.
      - bench run ``overlimit``
+
+Release 1.1 change
+------------------
+
+The RTL change of release 1.1 (the queue of unloaded frames in ``hit_sorter``
+and the cancelled lane reset in ``reset_ctrl``) was reviewed by a reviewer who
+had no part in it and was given only the specification, the interface and the
+change. The cases were worked through a small bench of the two changed modules
+against models of the lanes, the matcher and the ROI banks written from the
+specification. Each row below came with a failing case. The covering cases
+were then added to the testbench and seen to fail on the RTL before the fix
+(``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The lane reset marks were reloaded when an event was activated, and a
+       held lane's sensors were closed while the event was active but not yet
+       open. The queue lets an event be activated up to nine frames before it
+       opens, so an event that opened after the bit was cleared closed the
+       lane's sensors as missing and discarded its frames as bad.
+     - serious
+     - The marks are taken when an event opens, and a held lane's sensors are
+       closed only in an open event.
+     - bench run ``lanereset``, last case (event 0x0E41), which fails on the
+       RTL before the fix with ``output word 2822 is 44000000``
+   * - A lane shows its next frame about five cycles after the one in front of
+       it was chosen, so a loaded frame behind an unloaded frame of its own
+       lane is announced up to five cycles after the previous loaded frame
+       started, and the interface's throughput statement is missed by as
+       much.
+     - moderate
+     - The interface and the specification state the lane-head delay as a
+       condition of the statement. A second descriptor register in each lane
+       would remove it, which is more than this ECO changes, so it stays open.
+     - bench run ``short``, case 19, against a bound that adds the delay
+       (92 cycles against 96)
+   * - Frames already chosen when the timeout expires are still read into the
+       event, up to nine of them against two before the change, where the
+       interface said that the timeout stops new frames from starting.
+     - minor
+     - The interface states that frames chosen before the timeout are read
+       into the event.
+     - bench run ``timeout``, last case (event 0x0810)
+   * - The documents did not match the change in several places: the sorter
+       still chooses a loaded frame while the queue is full; six, not seven,
+       unloaded frames stand between two loaded frames of one event; the
+       specification and the interface gave different events for the lane
+       reset marks; a cancelled reset keeps the frames but not their timing;
+       the 5,000-cycle figure for a sure lane reset was not derived.
+     - minor
+     - The specification and the interface were corrected as listed.
+     - review of the documents only

@@ -456,9 +456,11 @@ The frames of an event are reduced oldest event first and then lowest sensor
 first among the lane heads that belong to it. An event ends when each of its
 eight sensors has been received or closed as missing, or when ``TIMEOUT`` core
 cycles have passed since it began filling. The timeout only stops new frames of
-the event from starting: a frame in progress is completed first. Sensors not
-received by then are flagged missing, and a frame of the event that arrives
-later is discarded as late.
+the event from being chosen. A frame in progress is completed first, and frames
+that were already chosen when the timeout expired (at most nine, against two in
+release 1.0) are still read into the event. Sensors not received by then are
+flagged missing, and a frame of the event that arrives later is discarded as
+late.
 
 A frame is reduced against the ROIs of its own sensor in its own event. A frame
 with a bad CRC is still reduced, and its sensor is flagged in the CRC error mask.
@@ -498,7 +500,15 @@ starts when the previous frame that needed a load begins, so a frame whose
 sensor holds n ROIs follows without a stall when the frames since that start
 have taken at least n + 2 cycles. For a frame that follows a loaded frame of L
 halfwords, this is L >= 2 (n + 2), and a shorter frame costs the difference in
-cycles. A frame without
+cycles. This holds with up to seven frames that need no load in between,
+provided that the loaded frame has reached the head of its lane FIFO in time.
+A lane shows its next frame five core cycles after the frame in front of it was
+chosen, but not while a frame of its own is being read, because the FIFO's read
+port serves the frame words first. A loaded frame that waits in its lane behind
+one of those unloaded frames can therefore be chosen five cycles after that
+frame was chosen, or five cycles after its read ended, later than the statement
+allows.
+Release 1.0 held the statement with at most one unloaded frame in between. A frame without
 hit words, a sensor without ROIs, and a sensor over the limit need no load, and
 such a frame starts without waiting for one.
 
@@ -533,16 +543,25 @@ first transfer after the reset can take place in the first cycle in which
 ``trk_ready`` or ``out_valid`` is high again.
 
 A lane is reset alone by setting its bit of ``LANE_RESET``. The engine stops
-reading that lane at a frame boundary (or truncates the frame being read, which
-is then flagged), resets the lane domain, and empties the lane. While the bit
-is set, the lane is held in reset, its frames are ignored, and its sensors are
-closed as missing in every event. A lane reset works with ``rx_clk<i>`` stopped.
-When the bit is cleared, the lane accepts the first frame that starts at least
-four ``rx_clk<i>`` periods later. A bit that is cleared before the lane's
-frame in progress has been read still resets the lane once that frame ends, and
-an event that opens after the bit was cleared never counts the lane's sensors as
-missing because of it. The core clock domain and the other lanes are
-not affected.
+choosing frames from that lane, and the reset starts once it has read the
+lane's frames that it had already chosen (the frame in progress and those
+chosen behind it). The engine then resets the lane domain and empties the
+lane. From then on, while the bit is set, the lane is held in reset, its
+frames are ignored, and its sensors are closed as missing in every event. A
+lane reset works with ``rx_clk<i>`` stopped. When the bit is cleared after the
+reset has started, the lane accepts the first frame that starts at least four
+``rx_clk<i>`` periods later. An event that opens after the bit was cleared
+never counts the lane's sensors as missing because of it.
+
+A bit that is cleared before the reset has started cancels it. The lane is
+then not reset, loses no frame, and its frames are read as if the bit had
+never been set, only later. At most nine frames are
+chosen ahead of the reset, and each takes at most 512 cycles to read and 18 to
+load, so a bit that stays set for 5,000 core cycles (43.5 us) always resets the
+lane. The core
+clock domain and the other lanes are not affected by a lane reset. Release 1.0
+reset the lane even when the bit was cleared before the reset had started, and
+lost a frame that started between the clear and that reset.
 
 Requests on one resource
 ------------------------

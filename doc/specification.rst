@@ -146,9 +146,9 @@ The sorter keeps the next descriptor of each lane. It chooses the next frame of
 the filling event among the lane heads, lowest sensor first, and reads it one
 word a cycle. It announces the frame to the matcher one frame ahead, and the
 matcher loads that sensor's ROIs into its shadow set, one a cycle. When the
-announced frame needs no load, the sorter also announces the frame behind it
-if that one needs a load, so the load can run while the unloaded frame waits
-and is read. The frame starts when its shadow set is loaded (or no load is
+announced frame needs no load, the sorter goes on choosing frames, holds those
+that need no load in a queue of six, and announces the first loaded frame
+behind them, so the load can run while the unloaded frames wait and are read. The frame starts when its shadow set is loaded (or no load is
 needed), and the shadow set becomes active as the frame's first word enters
 the compare stage.
 
@@ -247,20 +247,25 @@ Sorter to matcher
    * - ``next_valid``, ``next_sensor[2:0]``, ``next_bank``, ``next_load``
      - the next frame, its bank, and whether its ROIs must be loaded (held until ``next_ready``)
    * - ``after_valid``, ``after_sensor[2:0]``, ``after_bank``
-     - a loaded frame behind an unloaded next frame (held until the next frame is issued)
+     - a loaded frame behind an unloaded next frame and the unloaded frames queued behind it (held until the last of them is issued)
    * - ``next_ready`` (from matcher)
      - the shadow set holds the announced frame's ROIs; the frame may start
 
 The announcement is a level. The sorter raises ``next_valid`` with
 ``next_sensor``, ``next_bank`` and ``next_load`` and keeps all four steady
 until it issues the announced frame's first word. While the next frame needs
-no load, the sorter chooses the frame behind it as usual, but announces it on
-``after_valid``, ``after_sensor`` and ``after_bank`` only if it needs a load.
-Otherwise it waits, as before, until the next frame is issued. When the next
-frame is issued, the frame behind it moves to ``next_valid``, ``next_sensor``
-and ``next_bank`` with ``next_load`` high. The choice itself is unchanged
-(lowest sensor among the lane heads of the filling event), so only its time
-moves forward.
+no load, the sorter goes on choosing frames as usual. A chosen frame that
+needs no load enters a queue of six entries behind the next frame. The first
+chosen frame that needs a load is announced on ``after_valid``,
+``after_sensor`` and ``after_bank``, and the sorter then chooses no more
+frames until that frame is the next one. While the queue is full it still
+chooses a loaded frame into that place, but no unloaded one. When the next frame is issued, the oldest queued frame becomes the next
+frame with ``next_load`` low. Once the queue is empty, issuing the next frame
+moves the announced loaded frame to ``next_valid``, ``next_sensor`` and
+``next_bank`` with ``next_load`` high. The choice itself is unchanged (lowest
+sensor among the lane heads of the filling event), so only its time moves
+forward. A lane counts as busy, and its release pointer stays at its oldest
+chosen frame, while any of its frames is queued.
 
 The matcher loads the first announced frame that needs a load, which is the
 next frame when ``next_load`` is high and otherwise the frame behind it. A
@@ -377,13 +382,19 @@ after n + 1 cycles, which is within the stated n + 2, that is L >= 2 (n + 2)
 for the loaded frame before it. A frame that needs no load (no hit words, no
 ROIs, or over the limit) starts without waiting for the matcher.
 
-A loaded frame behind one unloaded frame is announced behind it, so its load
-also starts at the swap of the previous loaded frame, provided that it is a
-lane head by then. Behind two or more unloaded frames, it is announced only
-when the unloaded frame two places in front of it is issued, and its load
-starts two cycles later. It then stalls by the amount by which the last two
-unloaded frames take fewer than n cycles, which falls short of the interface's
-statement. This case was derived by reading the RTL, not from a run.
+A loaded frame behind up to seven unloaded frames is announced behind them, so
+its load also starts at the swap of the previous loaded frame, provided that it
+is a lane head by then. A lane shows its next frame five cycles after the one
+in front of it was chosen, so a loaded frame behind an unloaded frame of its
+own lane can start up to five cycles late. One event has eight sensors, so up
+to seven unloaded frames of an event can stand in front of its first loaded
+frame, and six between two loaded frames of one event. Across an event change
+there can be up to fourteen. A loaded frame behind more than seven is
+announced when the eighth unloaded frame in front of it is issued, and its
+load then runs while the last seven are read. An unloaded frame of at least
+four halfwords takes two cycles or more, so that load overlaps at least 14
+cycles, and the frame stalls by at most n - 12 cycles beyond the interface's
+statement, which only a sensor with more than 12 ROIs can reach.
 
 Reset and crossings
 -------------------
@@ -393,19 +404,20 @@ pointers into the lanes, the lane reset requests and acknowledgements, and
 the frame data inside the FIFO macros. Each Gray bus passes a two-flop
 synchronizer with a bit-to-bit skew of at most 2 ns.
 
-A lane reset is a handshake. The sorter stops reading the lane at a frame
-boundary, or truncates the frame in progress, and asserts ``lane_rst_req``. The
-lane domain is reset asynchronously and released synchronously to its own
+A lane reset is a handshake. The sorter stops choosing frames of the lane,
+reads those it has already chosen, and then ``reset_ctrl`` asserts
+``lane_rst_req``. A ``LANE_RESET`` bit cleared before that cancels the reset.
+The lane domain is reset asynchronously and released synchronously to its own
 clock, with ``scan_en`` holding the reset off in shift. Once the lane's reset
 state has returned through a synchronizer as ``lane_rst_ack``, the core clears
 its read pointer, release pointer and frame count. The lane counts as empty
 until two cycles after the acknowledgement. ``rst`` asserts every
 ``lane_rst_req`` and keeps them until all four acknowledgements have returned.
 While a lane is held, the sorter closes its two sensors as missing in the
-filling event, but only in an event that was filling at some time while the
-lane's ``LANE_RESET`` bit was set. A reset that waits for a frame past the
-clearing of its bit therefore leaves the next event's frames of that lane to
-arrive.
+filling event, but only once that event has opened, and only if it was open
+at some time while the lane's ``LANE_RESET`` bit was set. An event can be
+activated up to nine frames before it opens, so an event that opens after the
+bit was cleared keeps the lane's frames.
 
 RTL freeze
 ----------
@@ -440,6 +452,33 @@ failed with ``output word 1142 is 11000000``: a reset that waited for an
 announced frame past the clearing of its bit held the lane into the next event,
 whose sensors 0 and 4 the sorter then closed as missing, although the lane's
 frames for that event started 400 cycles after the bit was cleared.
+
+Functional ECO 1 (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 had two faults against the interface, found by reading the RTL.
+Release 1.1 mends both as a functional ECO on release 1.0's routed database.
+The RTL change is kept as a patch (``eco/``), and release 1.0's RTL stays as
+it was.
+
+- In ``reset_ctrl``, a ``LANE_RESET`` bit that is cleared while the lane is
+  still stopping (its chosen frames not yet read) returns the lane to normal
+  operation, so the reset is cancelled. Release 1.0 still reset the lane once
+  those frames had been read, and lost a frame that started in between.
+- In ``hit_sorter``, the queue of six unloaded frames behind the next frame
+  described in section Sorter to matcher. Release 1.0 held only one unloaded
+  frame ahead of the announced loaded frame, so a loaded frame behind two or
+  more unloaded frames was announced late and stalled.
+- In ``hit_sorter``, the lane reset marks are taken when an event opens
+  instead of when it is activated, and a held lane's sensors are closed only
+  in an open event (section Reset and crossings). The queue lets an event be
+  activated up to nine frames before it opens, and the design review of the
+  change showed an event that opened after the bit was cleared losing the
+  lane's frames (*Design review*, section Release 1.1 change).
+
+The ``lanereset``, ``short`` and ``timeout`` runs of the testbench carry the
+cases of these faults and of the review. Each case fails on the RTL before its
+fix and passes on that of release 1.1 (``tb/README.rst``).
 
 Assertions after the freeze
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
