@@ -128,39 +128,70 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 
 gds: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
+# LAYOUTS
+# Views, the project's checks and the records judge release 1.0's layout, or with LAYOUT=eco1
+# the layout of ECO 1 with its patched RTL and its own sign-off run.
+ECO_DIR    := $(BUILD)/eco1
+ECO_SRC    := $(ECO_DIR)/src
+ECO_SYNTH  := $(ECO_DIR)/synth/$(TOP).v
+ECO_CHAINS := $(ECO_DIR)/scan_chains.txt
+ECO_CONFIG := signoff/$(TOP)_eco1.toml
+LAYOUT     ?= release
+
+ifeq ($(LAYOUT),eco1)
+LAYOUT_DIR    := $(ECO_DIR)
+LAYOUT_SYNTH  := $(ECO_SYNTH)
+LAYOUT_DESIGN := $(ECO_SRC)/design.json
+LAYOUT_CHAINS := $(ECO_CHAINS)
+SIGNOFF_DIR   := $(BUILD)/signoff/$(TOP)_eco1
+else ifeq ($(LAYOUT),release)
+LAYOUT_DIR    := $(BUILD)
+LAYOUT_SYNTH  := $(BUILD)/synth/$(TOP).v
+LAYOUT_DESIGN := design.json
+LAYOUT_CHAINS := $(BUILD)/place/scan_chains.txt
+SIGNOFF_DIR   := $(BUILD)/signoff/$(TOP)
+else
+$(error LAYOUT is release or eco1, not $(LAYOUT))
+endif
+
+FINAL_DEF := $(LAYOUT_DIR)/final/$(TOP).def
+FINAL_NET := $(LAYOUT_DIR)/final/$(TOP).v
+REPORTS   := $(LAYOUT_DIR)/reports
+
 # VIEWS
 # The plain SDC of each mode is written with both corners loaded, each timing model in a
 # session of its own with one corner, from the plain functional SDC.
 VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift
-VIEW_DIR     := $(BUILD)/views
+VIEW_DIR     := $(LAYOUT_DIR)/views
+VIEW_RUN      = ROI_BUILD=$(LAYOUT_DIR) $(ROUTER_RUN)
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 VIEWS        := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/abstract_check.log $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_DIR)/lane_capture.rpt
 
-$(VIEW_DIR)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl
+$(VIEW_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final/$(TOP).odb flow/views.tcl flow/settings.tcl
 	mkdir -p $(@D)
-	$(ROUTER_RUN) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail -20 $(VIEW_DIR)/views.log; exit 1; }
+	$(VIEW_RUN) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail -20 $(VIEW_DIR)/views.log; exit 1; }
 	$(PYTHON) $(LOG_CHECK) $(VIEW_DIR)/views.log
 
-$(VIEW_DIR)/abstract_check.log: $(VIEW_DIR)/$(TOP).lef $(BUILD)/final/$(TOP).def scripts/check_abstract.py
-	$(PYTHON) scripts/check_abstract.py --lef $< --def $(BUILD)/final/$(TOP).def > $@.new || { cat $@.new; exit 1; }
+$(VIEW_DIR)/abstract_check.log: $(VIEW_DIR)/$(TOP).lef $(FINAL_DEF) scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py --lef $< --def $(FINAL_DEF) > $@.new || { cat $@.new; exit 1; }
 	cat $@.new
 	mv $@.new $@
 
-$(VIEW_DIR)/$(TOP)_%.sdc: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl constraints/$(TOP)_%.sdc
+$(VIEW_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final/$(TOP).odb flow/views.tcl flow/settings.tcl constraints/$(TOP)_%.sdc
 	mkdir -p $(@D)
-	ROI_VIEW_MODE=$* $(ROUTER_RUN) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	ROI_VIEW_MODE=$* $(VIEW_RUN) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
 	$(PYTHON) $(LOG_CHECK) $(VIEW_DIR)/views_$*.log
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(VIEW_DIR)/$(TOP)_func.sdc
+$(VIEW_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(VIEW_DIR)/$(TOP)_func.sdc
 	mkdir -p $(@D)
-	ROI_VIEW_CORNER=$* $(ROUTER_RUN) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	ROI_VIEW_CORNER=$* $(VIEW_RUN) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
 	$(PYTHON) $(LOG_CHECK) $(VIEW_DIR)/views_$*.log
 
 # Lane capture at both corners, from the SPEF and the plain SDC that are handed off.
 $(VIEW_DIR)/lane_capture.rpt: $(VIEW_LIBS) $(VIEW_DIR)/$(TOP)_func.sdc scripts/lane_capture.tcl scripts/sta_load.tcl
-	ROI_SDC=$(VIEW_DIR)/$(TOP)_func.sdc $(PYTHON) scripts/sta_corners.py --tool "$(ROUTER_RUN)" --layout $(BUILD)/final/$(TOP).def \
+	ROI_SDC=$(VIEW_DIR)/$(TOP)_func.sdc $(PYTHON) scripts/sta_corners.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) \
 	  --spef '$(VIEW_DIR)/$(TOP)_{corner}.spef' --report $@.new scripts/lane_capture.tcl
 	mv $@.new $@
 
@@ -235,12 +266,9 @@ equiv: $(EQUIV_DIR)/passed
 # The RTL of release 1.0 with every patch in eco/ applied in name order, resynthesized and
 # patched into the routed database of the release. The copy holds the RTL, bench, model and
 # test cases, and its design.json points into it. Release 1.0 itself is left as it is.
-ECO_DIR     := $(BUILD)/eco1
-ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_FOLDERS := rtl tb model tests
 ECO_COPIED   = design.json $(shell find $(ECO_FOLDERS) -type f -not -path '*/__pycache__/*' | sort)
-ECO_SYNTH   := $(ECO_DIR)/synth/$(TOP).v
 
 .PHONY: eco1-src eco1-synth
 
@@ -274,10 +302,9 @@ eco1-synth: $(ECO_SYNTH)
 # netlists, mapped onto the layout's own netlist, its cells' places and its scan chains.
 ECO_PATCH  := $(ECO_DIR)/patch/patch.txt
 ECO_FINAL  := $(ECO_DIR)/final/$(TOP)
-ECO_CHAINS := $(ECO_DIR)/scan_chains.txt
 CELL_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
-.PHONY: eco1 eco1-patch eco1-scan-shift
+.PHONY: eco1 eco1-patch eco1-scan-shift eco1-frozen-check
 
 $(ECO_DIR)/patch/inputs.sha: $(ECO_SYNTH) $(BUILD)/final/$(TOP).odb FORCE
 	$(call stamp,$@,$(ECO_SYNTH) $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def \
@@ -324,7 +351,13 @@ $(ECO_DIR)/eco1.rpt: $(ECO_FINAL).def $(ECO_DIR)/timing_before/func.rpt $(ECO_DI
 eco1: $(ECO_DIR)/eco1.rpt
 
 eco1-scan-shift: $(ECO_FINAL).v
-	ROI_BUILD=$(ECO_DIR) bash scripts/scan_shift.sh $(ECO_FINAL).v $(ECO_CHAINS)
+	$(SUBMAKE) LAYOUT=eco1 scan-shift
+
+# The sign-off exceptions and goals of ECO 1 are committed, so that the configuration reads
+# without a layout. The stage writes them afresh, and they must not differ.
+eco1-frozen-check: $(ECO_DIR)/eco1.rpt
+	cmp $(ECO_DIR)/signoff.toml signoff/$(TOP)_eco1_frozen.toml \
+	  || { echo "signoff/$(TOP)_eco1_frozen.toml differs from $(ECO_DIR)/signoff.toml, which the ECO stage wrote"; exit 1; }
 
 # The ECO netlist against the patched RTL, as the equivalence step above does for the release.
 ECO_EQUIV := $(ECO_DIR)/equivalence
@@ -361,18 +394,35 @@ $(EARLY_DIR).passed: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) $(SDC_SHIFT) $(CONFIG
 
 early: $(EARLY_DIR).passed
 
-# The whole sign-off: the layout and its views, the sign-off command, then the
-# project's own checks. Every part runs, and the target fails if any failed.
-# The sign-off command's cores do not change its results, so they may differ from the flow's.
+# The whole sign-off of release 1.0 and of ECO 1: both layouts and their views, the sign-off
+# command on both configurations side by side, then the project's own checks, the view checks
+# and the records of each layout, and the ECO netlist against its RTL. Every part runs, and the
+# target fails if any failed. The sign-off command's cores do not change its results, so they
+# may differ from the flow's.
 SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 
 signoff: gds views
 	@status=0
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1
-	for step in checks views-timing views-models reports; do
-	  $(SUBMAKE) $$step || status=1
+	$(SUBMAKE) eco1 eco1-frozen-check || status=1
+	$(SUBMAKE) LAYOUT=eco1 views || status=1
+	$(SUBMAKE) floorplan-picture PICTURE_STAGE=eco1/final || status=1
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 &
+	release=$$!
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_eco1.log 2>&1 &
+	eco=$$!
+	wait $$release || status=1
+	wait $$eco || status=1
+	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco1.log
+	for layout in release eco1; do
+	  for step in checks views-timing views-models reports; do
+	    echo "== $$layout $$step"
+	    $(SUBMAKE) LAYOUT=$$layout $$step || status=1
+	  done
 	done
+	$(SUBMAKE) eco1-equiv || status=1
 	exit $$status
 
 # The kit's extra DRC rules, which whole runs leave out, in a run of their own (over an hour).
@@ -380,7 +430,9 @@ drc-extra: gds
 	$(SIGNOFF) run signoff/$(TOP)_extra_drc.toml -j $(THREADS) --only drc --out $(BUILD)/signoff_extra_drc
 
 # CI
-CI_STEPS := function synth place check-place equiv early check-floorplan
+# The function checks run on release 1.0's sources and on the patched copy of ECO 1.
+CI_STEPS := function eco1-function synth place check-place equiv early check-floorplan
+CI_ONLY  := lock,design,bench,coverage,mutants
 SUBMAKE  := $(MAKE) --no-print-directory
 
 ci:
@@ -388,7 +440,10 @@ ci:
 	for step in $(CI_STEPS); do
 	  echo "== $$step"
 	  if [ $$step = function ]; then
-	    $(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_function || { echo "$$passed passed, 1 failed"; exit 1; }
+	    $(SIGNOFF) run $(CONFIG) -j $(THREADS) --only $(CI_ONLY) --out $(BUILD)/signoff_ci_function || { echo "$$passed passed, 1 failed"; exit 1; }
+	  elif [ $$step = eco1-function ]; then
+	    { $(SUBMAKE) eco1-src && $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only $(CI_ONLY) --out $(BUILD)/signoff_ci_eco1_function; } \
+	      || { echo "$$passed passed, 1 failed"; exit 1; }
 	  else
 	    $(SUBMAKE) $$step || { echo "$$passed passed, 1 failed"; exit 1; }
 	  fi
@@ -397,12 +452,8 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 # PROJECT CHECKS
-# Figures that sign-off does not measure, taken from the routed layout and the sign-off run.
-# Every check runs, and the target fails at the end if any of them failed.
-FINAL_DEF    := $(BUILD)/final/$(TOP).def
-FINAL_NET    := $(BUILD)/final/$(TOP).v
-SIGNOFF_DIR  := $(BUILD)/signoff/$(TOP)
-REPORTS      := $(BUILD)/reports
+# Figures that sign-off does not measure, taken from the routed layout of LAYOUT and its
+# sign-off run. Every check runs, and the target fails at the end if any of them failed.
 STA_CORNERS   = $(PYTHON) scripts/sta_corners.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) --spef-dir $(SIGNOFF_DIR)/parasitics
 CHECK_STEPS  := lane-capture clock-report pointer-skew latency-check current-density reset-xcheck scan-shift
 
@@ -418,7 +469,7 @@ pointer-skew:
 	$(STA_CORNERS) --report $(REPORTS)/pointer_skew.rpt scripts/pointer_skew.tcl
 
 latency-check:
-	$(PYTHON) scripts/latency_check.py --netlist $(BUILD)/synth/$(TOP).v $(foreach lib,$(LIBS),--lib $(lib))
+	$(PYTHON) scripts/latency_check.py --netlist $(LAYOUT_SYNTH) $(foreach lib,$(LIBS),--lib $(lib))
 
 current-density:
 	$(PYTHON) scripts/current_density.py --def $(FINAL_DEF) \
@@ -427,10 +478,10 @@ current-density:
 	  $(foreach macro,$(MACROS),--cell-lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
 
 reset-xcheck:
-	ROI_SIM_FOUR_STATE=$(SIM_FOUR_STATE) bash scripts/reset_xcheck.sh
+	ROI_SIM_FOUR_STATE=$(SIM_FOUR_STATE) ROI_DESIGN=$(LAYOUT_DESIGN) ROI_BUILD=$(LAYOUT_DIR) bash scripts/reset_xcheck.sh
 
 scan-shift:
-	bash scripts/scan_shift.sh $(FINAL_NET) $(BUILD)/place/scan_chains.txt
+	ROI_BUILD=$(LAYOUT_DIR) bash scripts/scan_shift.sh $(FINAL_NET) $(LAYOUT_CHAINS)
 
 checks:
 	@passed=0
@@ -444,7 +495,8 @@ checks:
 
 # RECORDS
 # The worst paths of each mode at both corners, in the sign-off timer and on the sign-off
-# parasitics, and a picture of the global-route overflow over the floorplan.
+# parasitics, and for release 1.0 a picture of the global-route overflow over the floorplan.
+# ECO 1 routes incrementally, so it has no congestion report of its own.
 SIGNOFF_TIMER = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 SRAM_LEFS     = $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
 
@@ -454,8 +506,10 @@ reports:
 	  ROI_MODE=$$mode $(PYTHON) scripts/sta_corners.py --tool "$(SIGNOFF_TIMER)" --layout $(FINAL_DEF) \
 	    --spef-dir $(SIGNOFF_DIR)/parasitics --report $(REPORTS)/worst_paths_$$mode.rpt scripts/worst_paths.tcl || status=1
 	done
-	$(PYTHON) scripts/congestion_map.py --report $(BUILD)/route/congestion.rpt --def $(BUILD)/cts/$(TOP).def \
-	  $(SRAM_LEFS) --width 600 --out $(REPORTS)/congestion.png || status=1
+	if [ $(LAYOUT) = release ]; then
+	  $(PYTHON) scripts/congestion_map.py --report $(BUILD)/route/congestion.rpt --def $(BUILD)/cts/$(TOP).def \
+	    $(SRAM_LEFS) --width 600 --out $(REPORTS)/congestion.png || status=1
+	fi
 	exit $$status
 
 clean:

@@ -24,6 +24,10 @@ def main():
     for key in ("files", "inc", "data"):
         if key in bench:
             bench[key] = [moved(path, folders, args.prefix) for path in bench[key]]
+    # The bench runs from the project's root, so it is told where the copy's cases lie.
+    if "data" in bench:
+        cases = next(path for path in bench["data"] if path.endswith("tests/cases"))
+        bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench.get("plusargs", [])]
     if "model" in design:
         design["model"] = moved(design["model"], folders, args.prefix)
     args.design.write_text(json.dumps(design, indent=2) + "\n")

@@ -27,7 +27,7 @@ else
 fi
 
 # SOURCES
-RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${ROI_DESIGN:-design.json}") \
   || give_up "sources: design.json not read"
 {
   echo "+define+FUNCTIONAL"

@@ -1,6 +1,7 @@
-# The frozen exceptions and the ECO's goals come from the ECO stage's figures before routing
-# (make eco1), since they follow the patch.
-include = ["signoff/roi_engine.limits.toml", "signoff/roi_engine_power.toml", "build/eco1/signoff.toml"]
+# ECO 1 on the routed database of release 1.0. The frozen exceptions and the goals follow the
+# patch, so the ECO stage writes them (make eco1) and a committed copy is included here.
+include = ["signoff/roi_engine.limits.toml", "signoff/roi_engine_power.toml", "signoff/roi_engine_design.toml",
+           "signoff/roi_engine_eco1_frozen.toml"]
 design = "build/eco1/src/design.json"
 
 [files]
@@ -8,63 +9,10 @@ synth = "build/eco1/synth/roi_engine.v"
 def = "build/eco1/final/roi_engine.def"
 gds = "build/eco1/final/roi_engine.gds"
 
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
 # Over 10,000 cells a release leaves out the kit's extra rules, and whole runs
 # do the same to stay within an hour.
 [decks]
 extra_rules = false
-
-[[mode]]
-name = "func"
-sdc = ["constraints/roi_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/roi_engine_shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["g_lane[*].u_lane_rx.frame_gray"]
-to = ["g_lane[*].u_lane_rx.u_count_sync.stage1"]
-gated_by = ["u_reset_ctrl.core_rst", "g_lane[*].u_lane_rx.u_ack_sync.stage2"]
-reason = "Gray count of complete frames, which changes one bit at a time and is cleared by the core reset and the lane reset acknowledgement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["g_lane[*].u_lane_rx.release_gray"]
-to = ["g_lane[*].u_lane_rx.u_release_sync.stage1"]
-reason = "Gray release pointer, which steps by at most one word a core cycle"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["g_lane[*].u_lane_rx.u_reset_sync.stage2"]
-to = ["g_lane[*].u_lane_rx.u_ack_sync.stage1"]
-reason = "lane reset state returned to the core as the reset acknowledgement level"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_ctrl.lane_rst_req"]
-to = ["g_lane[*].u_lane_rx.u_reset_sync.stage*"]
-reason = "lane reset request, asserted asynchronously and released in step with the lane clock"
-
-[[coverage.exclude]]
-module = "reassembly"
-text = ["if (copy_fill == 2'd1) begin"]
-reason = "the list copy reads the ROI bank only while its two-word buffer is empty, or holds one word with no read in flight, so no word arrives while both places are full and the branch for a push and a pop at a fill of two is never taken"
 
 [frozen]
 start = "build/final/roi_engine.def"
