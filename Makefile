@@ -215,6 +215,12 @@ views-models: $(VIEW_LIBS)
 	$(PYTHON) scripts/model_compare.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) --views $(VIEW_DIR) \
 	  --report $(REPORTS)/views_models.rpt
 
+# Port slack of the ECO's timing models against release 1.0's, from both model comparisons.
+.PHONY: views-diff
+views-diff:
+	$(PYTHON) scripts/views_diff.py --before $(BUILD)/reports/views_models.rpt --after $(ECO_DIR)/reports/views_models.rpt \
+	  --report $(ECO_DIR)/reports/views_diff.rpt
+
 # BENCH
 bench:
 	bash tb/run.sh
@@ -422,6 +428,7 @@ signoff: gds views
 	    $(SUBMAKE) LAYOUT=$$layout $$step || status=1
 	  done
 	done
+	$(SUBMAKE) views-diff || status=1
 	$(SUBMAKE) eco1-equiv || status=1
 	exit $$status
 

@@ -1,0 +1,1 @@
+/^slow  track        setup                trk_data\[3\] /d
