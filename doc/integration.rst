@@ -5,9 +5,65 @@ The ROI engine is one hard block for the data concentrator top. These notes
 give what the chip integration needs beyond the interface document: the views,
 the pins, the clock and port timing, scan, reset and supply.
 
-Every figure names the run that made it. The block is released on the layout
-of run final-3 (clean rebuild of commit 1f58d5c), so the figures describe that
-layout.
+Every figure names the run that made it. Release 1.0 is the layout of run
+final-3 (clean rebuild of commit 1f58d5c), and the sections after Release 1.1
+describe that layout. Release 1.1 differs from it as its own section states.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed layout with functional ECO 1 (run record
+*Functional ECO 1 and release 1.1*). For the chip, it changes:
+
+- Ports, pins and outline: nothing. The sign-off frozen check found the ports,
+  the pin shapes, the pin order on each edge and the die and core outline of
+  the ECO layout equal to release 1.0's, and the LEF abstract of release 1.1
+  is byte for byte that of release 1.0 (clean run of commit 148b5ad).
+- Function: a ``LANE_RESET`` bit cleared before the lane reset has started
+  cancels it, and a loaded frame behind up to seven unloaded frames no longer
+  stalls (*Interface of the ROI engine*, sections Resets and Throughput).
+- Scan: 174 new scan flops joined chains 4 and 6, which now hold 978 and 809
+  flops. The longest chain, and with it the shift time, grew from 807 to 978
+  flops. ``build/eco1/scan_chains.txt`` lists the chains of release 1.1.
+- Clock: ``core_clk`` insertion at the slow corner is 1.906 ns (1.842 in
+  release 1.0), and the skew 0.560 ns (0.495), because the new flops hang on
+  22 new leaf buffers.
+- Power at the typical corner in the workload run is 40.5 mW (39.3).
+
+The views of release 1.1 are written by ``make views LAYOUT=eco1`` into
+``build/eco1/views``, with the same files as below, from the ECO layout. In
+the clean run of commit 148b5ad they passed the same checks as release 1.0's:
+the abstract read back against the DEF, the plain SDCs against the sign-off
+figures of the ECO (6 of 6 for each mode) and the Liberty models against flat
+timing of the ECO layout (50 of 50).
+
+The port slack of the timing models moved against release 1.0's as below
+(``make views-diff``; model slack of release 1.1 minus that of release 1.0, so
+a negative figure is time that the chip loses). Every other port group moved
+by less than 0.01 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, figure
+     - Slow
+     - Fast
+   * - ``rst``, setup
+     - -0.276 ns
+     - 0.000 ns
+   * - ``rst``, hold
+     - -0.079 ns
+     - -0.036 ns
+   * - ``trk_ready``, latest clock to output
+     - -0.260 ns
+     - -0.093 ns
+   * - ``trk_data``, setup
+     - -0.008 to +0.039 ns
+     - -0.000 to +0.024 ns
+
+``rst`` and ``trk_ready`` meet through the reset control, whose logic the ECO
+changed. The block's own worst setup path, from ``rst`` to ``trk_ready``, kept
+its +0.252 ns at sign-off.
 
 Hand-off views
 --------------

@@ -110,6 +110,15 @@ Commit column gives, and reused its synthesized netlist.
      - 189 (0 against all tracks)
      - 0
      - 2,186,610 (62%)
+   * - eco1
+     - 148b5ad, clean clone
+     - final-3 rebuilt, then ECO 1 patched, rerouted incrementally, filled, GDS,
+       whole sign-off of both layouts
+     - +0.081 / 0 (extracted, router's timer); +0.252 at sign-off
+     - sign-off +0.353 / +0.132, shift +0.124
+     - not global-routed anew
+     - 0
+     - 2,218,008 (62.4%)
 
 Records
 -------
@@ -124,8 +133,9 @@ Records
 - *Fourth whole sign-off: clean rebuild of final-3* (``signoff_4.rst``)
 - *Release 1.0* (``release_1.rst``)
 - *Hand-off views of the signed-off layout* (``views_1.rst``)
-- *ECO 1 on the routed release* (``eco1.rst``)
+- *Functional ECO 1 and release 1.1* (``eco_1.rst``)
 
-``signoff.csv`` holds the main figures of the fourth run (final-3). The
+``signoff.csv`` holds the main figures of the fourth run (final-3) under
+``roi_engine`` and those of ECO 1 from run eco1 under ``roi_engine_eco1``. The
 sign-off command writes it with ``--record`` and compares every later run with
 it.
