@@ -274,6 +274,29 @@ project check passed on both layouts (lane capture 42, clock report 8,
 pointer skew 18, latency 11, current density 20, four-state reset 20, scan
 shift 16 chains), as did the view checks.
 
+Release run
+-----------
+
+After the records of this run were committed (commit 7755365, which adds only
+records and the bench patch's last cases to 148b5ad, so no layout stage was
+rebuilt and the ECO's synthesized netlist came out equal), the release run on
+the same build was::
+
+   signoff run signoff/roi_engine_eco1.toml -j 8 --release
+
+It passed 30 checks, among them the lock and the record (16 of 16 figures
+within bounds of ``runs/signoff.csv``), with the bench, coverage, mutants and
+gate-level checks on the final bench patch. A release accepts no pending item,
+so the goal fails there too::
+
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail nets_rerouted: 5687 (at most 5119) [open: ...]
+   SIGNOFF FAIL roi_engine_eco1 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+CI (``.ci/run``) on a clean clone of commit 7755365, with an empty ``HOME``
+and environment, passed its eight steps in 912 s, among them the function
+checks of the patched copy.
+
 Holding the other nets
 ----------------------
 
