@@ -38,9 +38,10 @@ figures of the ECO (6 of 6 for each mode) and the Liberty models against flat
 timing of the ECO layout (50 of 50).
 
 The port slack of the timing models moved against release 1.0's as below
-(``make views-diff``; model slack of release 1.1 minus that of release 1.0, so
-a negative figure is time that the chip loses). Every other port group moved
-by less than 0.01 ns.
+(``scripts/views_diff.py``, which ``make views-diff`` runs, on the two model
+comparison reports of that run; model slack of release 1.1 minus that of
+release 1.0, so a negative figure is time that the chip loses). Every other
+port group moved by less than 0.01 ns.
 
 .. list-table::
    :header-rows: 1

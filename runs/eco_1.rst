@@ -277,10 +277,10 @@ shift 16 chains), as did the view checks.
 Release run
 -----------
 
-After the records of this run were committed (commit 7755365, which adds only
-records and the bench patch's last cases to 148b5ad, so no layout stage was
-rebuilt and the ECO's synthesized netlist came out equal), the release run on
-the same build was::
+After the records of this run were committed (commit 7755365, which adds to
+148b5ad the records, the last cases of the bench patch and the comparison of
+the views, so no layout stage was rebuilt and the ECO's synthesized netlist
+came out equal), the release run on the same build was::
 
    signoff run signoff/roi_engine_eco1.toml -j 8 --release
 
