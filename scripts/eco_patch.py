@@ -5,11 +5,12 @@ import math
 import random
 import re
 import sys
+import time
 from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_proof import prove  # noqa: E402
+from eco_proof import prove, prove_pairs  # noqa: E402
 from netlist import (Library, Netlist, View, is_buffer, is_clock_gate, is_delay, is_diode, is_inverter,  # noqa: E402
                      is_macro, is_register, is_tie, register_name)
 
@@ -25,6 +26,7 @@ DELAY_PENALTY = 20.0             # um added to a net behind a hold delay cell
 WEAK_PENALTY = 100.0             # um added to a clock net driven by a buffer of strength 1 or 2
 LEAF_REACH = 60.0                # um from a new flop to an existing clock leaf it may join
 TIE_REACH = 150.0                # um within which a new constant load takes an existing tie net
+RARE_CLASS = 16                  # most nets of a class with too few ones or zeros that the proof tries
 
 
 def pattern(key):
@@ -190,6 +192,7 @@ class Patch:
 
         self.point_cache = {}
         self.clock_cache = {}
+        self.pair_status = {}            # layout net, new net, inverted -> proven
         self.reset()
 
     def reset(self):
@@ -351,18 +354,19 @@ class Patch:
             value = self.new_values[current]
             master = None if instance == "port" else self.new.master(instance)
             anchored = master is None or is_register(master) or is_macro(master) or is_clock_gate(master)
-            reuse = trusted(value) and (anchored or not plain)
-            if master and is_tie(master):
+            tie = master is not None and is_tie(master)
+            found = None if plain or tie else self.match(current, anchored)
+            if tie:
                 realized[current] = ("constant", 1 if master == "sg13g2_tiehi" else 0)
-            elif reuse and anchored and plain and value in self.signature_nets:
+            elif plain and anchored and trusted(value) and value in self.signature_nets:
                 realized[current] = ("copies", value)
-            elif reuse and value in self.signature_nets:
-                realized[current] = ("class", value)
-            elif reuse and not anchored and (MASK ^ value) in self.signature_nets:
+            elif found == value:
+                realized[current] = ("class", value, current)
+            elif found is not None:
                 name = self.fresh("cell")
                 output = self.fresh("net")
                 self.new_nets.add(output)
-                self.cells[name] = {"master": "sg13g2_inv_1", "pins": {"A": ("class", MASK ^ value), "Y": ("net", output)},
+                self.cells[name] = {"master": "sg13g2_inv_1", "pins": {"A": ("class", found, current), "Y": ("net", output)},
                                     "kind": "inverter"}
                 realized[current] = ("net", output)
             elif instance == "port":
@@ -398,11 +402,58 @@ class Patch:
                         pins[output_pin] = ("net", new_net)
                         outputs[output_net] = ("net", new_net)
                 self.cells[name] = {"master": master, "pins": pins, "kind": "logic", "source": instance}
+                if current in self.unmatched:
+                    self.figures["cells copied where no candidate proved"] += 1
                 realized.update(outputs)
                 if current not in realized:
                     raise SystemExit(f"{instance} does not drive {current}")
             stack.pop()
         return realized[net]
+
+    def candidates(self, net, value):
+        """Layout nets of a signature class that no proof has refuted as the signal of a new
+        net. Pairs not yet proven are queued for the next proof."""
+        nets = self.signature_nets.get(value)
+        if not nets or not (trusted(value) or len(nets) <= RARE_CLASS):
+            return []
+        inverted = value != self.new_values[net]
+        kept = []
+        for each in nets:
+            status = self.pair_status.get((each, net, inverted))
+            if status is None:
+                self.pending.add((each, net, inverted))
+            if status is not False:
+                kept.append(each)
+        if not kept:
+            self.unmatched.add(net)
+        return kept
+
+    def match(self, net, anchored):
+        """The signature class that can carry a new net, its own or the inverted one, or None.
+        Both are queued at once, so that a refuted class does not cost another proof round."""
+        value = self.new_values[net]
+        direct = self.candidates(net, value)
+        opposite = [] if anchored else self.candidates(net, MASK ^ value)
+        if direct:
+            return value
+        if opposite:
+            return MASK ^ value
+        return None
+
+    def proven_nets(self, reference):
+        _, value, net = reference
+        inverted = value != self.new_values[net]
+        nets = [each for each in self.signature_nets[value] if self.pair_status.get((each, net, inverted))]
+        if not nets:
+            raise SystemExit(f"no proven layout net carries {net}")
+        return nets
+
+    def check_pairs(self, folder, cell_lib):
+        pairs = sorted(self.pending)
+        proven = prove_pairs(self.layout, self.new, pairs, folder, cell_lib)
+        for pair, result in zip(pairs, proven):
+            self.pair_status[pair] = result
+        return sum(proven), len(pairs) - sum(proven)
 
     def layout_register(self, instance):
         if instance in self.layout.instances:
@@ -425,6 +476,8 @@ class Patch:
     def build(self, forced=(), plain=()):
         self.realized = {}
         self.realized_plain = {}
+        self.pending = set()
+        self.unmatched = set()
         self.flop_nets = {}
         self.hookups = []
         self.forced = sorted(key for key in forced if key not in self.changed and key not in self.added_ends)
@@ -584,7 +637,7 @@ class Patch:
                 net, _ = choose(nets, point, delay_penalty)
                 return ("existing", net)
             if kind == "class":
-                net, cost = choose(self.signature_nets[reference[1]], point, delay_penalty)
+                net, cost = choose(self.proven_nets(reference), point, delay_penalty)
                 if cost >= FULL_PENALTY:
                     self.figures["loads on nets without room"] += 1
                 return ("existing", net)
@@ -959,6 +1012,10 @@ class Patch:
         for key in ("flops on existing clock leaves", "flops on new clock leaves", "new clock leaf buffers",
                     "loads on nets without room", "scan enable loads on nets without room"):
             report.append(f"{key:40s} {self.figures[key]:6d}")
+        proven = sum(1 for status in self.pair_status.values() if status)
+        report.append(f"{'candidate pairs proven':40s} {proven:6d}")
+        report.append(f"{'candidate pairs refuted':40s} {len(self.pair_status) - proven:6d}")
+        report.append(f"{'cells copied where no candidate proved':40s} {self.figures['cells copied where no candidate proved']:6d}")
         report.append("")
         report.append("Changed endpoints")
         for key in self.changed:
@@ -986,25 +1043,45 @@ def main():
     patch.classify_layout()
     patch.compare()
 
-    # Random patterns can miss a change that only rare states show, and can pair a new net
-    # with an existing one that differs in such states. Endpoints that the proof does not close
-    # are patched again with their whole cone copied back to registers, macros and ports.
+    # Every layout net that stands for a new net is proven by its own pair before it is used.
+    # Where a class is refuted, the driver is copied and its inputs bring new pairs, so the
+    # rounds go on until every pair in use is proven. Random patterns can still pass an endpoint
+    # that rare states change, which the endpoint proof then finds and the next attempt patches.
+    # An endpoint that fails although it was patched gets its whole cone copied back to
+    # registers, macros and ports.
     forced = set()
     plain = set()
+    rounds = 0
+    proof_time = 0.0
     for attempt in range(3):
-        patch.reset()
-        patch.build(forced, plain)
+        while True:
+            patch.reset()
+            patch.build(forced, plain)
+            if not patch.pending:
+                break
+            rounds += 1
+            started = time.monotonic()
+            proven, refuted = patch.check_pairs(args.out / f"pairs_{rounds}", args.lib[0])
+            proof_time += time.monotonic() - started
+            print(f"pair proof {rounds}: {proven} proven, {refuted} refuted, {time.monotonic() - started:.0f} s")
         patch.place()
         patch.assign()
         patch.sweep()
+        started = time.monotonic()
         failed = patch.verify(args.out / f"proof_{attempt + 1}", args.lib[0])
-        print(f"proof {attempt + 1}: {len(failed)} of {len(patch.new_ends)} endpoints not proven")
+        proof_time += time.monotonic() - started
+        print(f"proof {attempt + 1}: {len(failed)} of {len(patch.new_ends)} endpoints not proven, "
+              f"{time.monotonic() - started:.0f} s")
         if not failed:
             break
+        patched = set(patch.changed) | set(patch.forced) | set(patch.added_ends)
+        plain |= {key for key in failed if key in patched}
         forced |= set(failed)
-        plain |= set(failed)
     else:
         raise SystemExit(f"{len(failed)} endpoints are not proven equal after the patch, such as {failed[0]}")
+    print(f"pair proof rounds {rounds}, proof time {proof_time:.0f} s")
+    for key in sorted(plain):
+        print("whole cone copied at " + " ".join(str(part) for part in key))
     patch.figures["endpoints patched after the proof"] = len(patch.forced)
     patch.figures["endpoints with copied cones"] = len(plain)
     patch.write(args.out)

@@ -35,7 +35,31 @@ def source_key(netlist, net):
     return None
 
 
-def cut_module(name, netlist, prefix, inputs, ends):
+def cone(netlist, ends):
+    """Instances between the free inputs and the given nets."""
+    instances = set()
+    seen = set()
+    stack = list(ends)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if source_key(netlist, net) is not None:
+            continue
+        driver = netlist.driver.get(net)
+        if driver is None:
+            continue
+        instance, _ = driver
+        if instance in instances:
+            continue
+        instances.add(instance)
+        master, pins = netlist.instances[instance]
+        stack.extend(each for pin, each in pins.items() if not netlist.library.is_output(master, pin) and not each[0].isdigit())
+    return instances
+
+
+def cut_module(name, netlist, prefix, inputs, ends, instances):
     """The logic between the free inputs and the endpoints, as a module with fixed ports."""
     def wire(net):
         return f"\\{prefix}{net} "
@@ -43,17 +67,18 @@ def cut_module(name, netlist, prefix, inputs, ends):
     lines = [f"module {name}(" + ", ".join([f"\\{key} " for key in inputs] + [f"\\e_{index} " for index in range(len(ends))]) + ");"]
     lines.extend(f"  input \\{key} ;" for key in inputs)
     lines.extend(f"  output \\e_{index} ;" for index in range(len(ends)))
-    nets = set(netlist.driver) | set(netlist.loads)
+    nets = set(ends)
+    for instance in instances:
+        nets.update(net for net in netlist.pins(instance).values() if not net[0].isdigit())
     lines.extend(f"  wire {wire(net)};" for net in sorted(nets))
-    for net in sorted(netlist.driver):
+    for net in sorted(nets):
         key = source_key(netlist, net)
         if key is not None:
             lines.append(f"  assign {wire(net)} = \\{key} ;")
     for index, net in enumerate(ends):
         lines.append(f"  assign \\e_{index}  = {wire(net)};")
-    for instance, (master, pins) in netlist.instances.items():
-        if is_register(master) or is_macro(master) or is_clock_gate(master):
-            continue
+    for instance in sorted(instances):
+        master, pins = netlist.instances[instance]
         connections = ", ".join(f".{pin}({wire(net)})" for pin, net in pins.items() if not net[0].isdigit())
         lines.append(f"  {master} \\{prefix}{instance}  ({connections});")
     lines.append("endmodule")
@@ -63,24 +88,46 @@ def cut_module(name, netlist, prefix, inputs, ends):
 def prove(left, left_ends, right, right_ends, keys, folder, cell_lib):
     """Endpoints (keys) whose logic is not proven equal in the two netlists, by a combinational
     miter with registers, macros and ports as shared free inputs, swept with ABC's fraig."""
-    folder = Path(folder)
-    folder.mkdir(parents=True, exist_ok=True)
-    inputs = sorted({key for netlist in (left, right) for key in map(lambda net: source_key(netlist, net), netlist.driver)
-                     if key is not None})
     left_nets = [left_ends[key] for key in keys]
     right_nets = [right_ends[key] for key in keys]
-    (folder / "left.v").write_text(cut_module("left", left, "l_", inputs, left_nets))
-    (folder / "right.v").write_text(cut_module("right", right, "r_", inputs, right_nets))
+    proven = miter(left, left_nets, right, right_nets, [False] * len(keys), folder, cell_lib)
+    return [key for key, result in zip(keys, proven) if not result]
 
-    lines = ["module miter(" + ", ".join([f"\\{key} " for key in inputs] + [f"\\x_{index} " for index in range(len(keys))]) + ");"]
+
+def prove_pairs(left, right, pairs, folder, cell_lib):
+    """For each pair (left net, right net, inverted), whether the two nets are proven equal,
+    or complementary where inverted, over the shared free inputs."""
+    return miter(left, [pair[0] for pair in pairs], right, [pair[1] for pair in pairs],
+                 [pair[2] for pair in pairs], folder, cell_lib)
+
+
+def miter(left, left_nets, right, right_nets, inverted, folder, cell_lib):
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    left_cone = cone(left, left_nets)
+    right_cone = cone(right, right_nets)
+    inputs = set()
+    for netlist, instances, ends in ((left, left_cone, left_nets), (right, right_cone, right_nets)):
+        nets = set(ends)
+        for instance in instances:
+            nets.update(netlist.pins(instance).values())
+        inputs.update(key for key in map(lambda net: source_key(netlist, net), nets) if key is not None)
+    inputs = sorted(inputs)
+    count = len(left_nets)
+    (folder / "left.v").write_text(cut_module("left", left, "l_", inputs, left_nets, left_cone))
+    (folder / "right.v").write_text(cut_module("right", right, "r_", inputs, right_nets, right_cone))
+
+    lines = ["module miter(" + ", ".join([f"\\{key} " for key in inputs] + [f"\\x_{index} " for index in range(count)]) + ");"]
     lines.extend(f"  input \\{key} ;" for key in inputs)
-    for index in range(len(keys)):
+    for index in range(count):
         lines.append(f"  output \\x_{index} ;")
         lines.append(f"  wire \\a_{index} , \\b_{index} ;")
     for module, side in (("left", "a"), ("right", "b")):
-        connections = [f".\\{key} (\\{key} )" for key in inputs] + [f".\\e_{index} (\\{side}_{index} )" for index in range(len(keys))]
+        connections = [f".\\{key} (\\{key} )" for key in inputs] + [f".\\e_{index} (\\{side}_{index} )" for index in range(count)]
         lines.append(f"  {module} u_{module} (" + ", ".join(connections) + ");")
-    lines.extend(f"  assign \\x_{index}  = \\a_{index}  ^ \\b_{index} ;" for index in range(len(keys)))
+    for index in range(count):
+        operator = "~^" if inverted[index] else "^"
+        lines.append(f"  assign \\x_{index}  = \\a_{index}  {operator} \\b_{index} ;")
     lines.append("endmodule")
     (folder / "miter.v").write_text("\n".join(lines) + "\n")
     (folder / "miter.ys").write_text(YOSYS_SCRIPT.format(cell_lib=cell_lib))
@@ -129,8 +176,8 @@ def prove(left, left_ends, right, right_ends, keys, folder, cell_lib):
             return zero(inputs[0], depth + 1)
         return False
 
-    outputs = [f"x_{index}" for index in range(len(keys))]
+    outputs = [f"x_{index}" for index in range(count)]
     missing = [name for name in outputs if name not in tables]
     if missing:
         raise SystemExit(f"the swept miter in {folder} lacks {len(missing)} outputs, such as {missing[0]}")
-    return [key for key, name in zip(keys, outputs) if not zero(name)]
+    return [zero(name) for name in outputs]
