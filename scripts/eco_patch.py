@@ -22,8 +22,8 @@ TRUSTED = 64                     # ones and zeros a signature needs before it st
 FANOUT_LIMIT = 8                 # Liberty default_max_fanout of the cell library
 FULL_PENALTY = 1000.0            # um added to a net without room
 DELAY_PENALTY = 20.0             # um added to a net behind a hold delay cell
-WEAK_PENALTY = 100.0             # um added to a clock net driven by a buffer of strength 1 or 2
 LEAF_REACH = 60.0                # um from a new flop to an existing clock leaf it may join
+CHAIN_GROWTH = 0.05              # share by which the longest chain of a clock may grow
 TIE_REACH = 150.0                # um within which a new constant load takes an existing tie net
 
 
@@ -652,6 +652,12 @@ class Patch:
                 self.figures["flops on existing clock leaves"] += 1
             else:
                 waiting[domain].append(name)
+        # Every new leaf buffer and its wire slow the upper net's driver for all the leaves it
+        # drives. In release 1.1, three or four of them on one net, some behind a buffer of
+        # strength 2 and up to 300 um from it, made the release flops below up to 0.18 ns late.
+        # So each upper net takes at most one, and only from a driver of strength 4 or more,
+        # the nearest driver first. The layout stage chooses again once the flops are placed.
+        hung = set()
         for domain, names in waiting.items():
             leaves, upper = self.clock_nets_of(domain)
             masters = Counter(self.layout.master(self.layout.driver[net][0]) for net in leaves)
@@ -659,9 +665,12 @@ class Patch:
             for group in self.groups(names, FANOUT_LIMIT):
                 points = [self.cell_places[name] for name in group]
                 middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-                net, cost = choose(upper, middle, self.weak_driver)
-                if cost >= FULL_PENALTY:
+                free = [net for net in upper if net not in hung and room(net) > 0 and not self.weak_driver(net)]
+                if not free:
                     raise SystemExit(f"no clock net with room for a new leaf buffer at {middle}")
+                net = min(free, key=lambda each: (self.distance(middle, [self.center(self.layout.driver[each][0])]), each))
+                hung.add(net)
+                extra[net] += 1
                 buffer = self.fresh("clock")
                 leaf = self.fresh("clknet")
                 self.new_nets.add(leaf)
@@ -677,7 +686,7 @@ class Patch:
 
     def weak_driver(self, net):
         master = self.layout.master(self.layout.driver[net][0])
-        return WEAK_PENALTY if re.match(r"sg13g2_buf_[12]$", master) else 0.0
+        return bool(re.match(r"sg13g2_buf_[12]$", master))
 
     def groups(self, names, size):
         """Names cut in halves along the longer side of their spread until each part fits."""
@@ -766,22 +775,61 @@ class Patch:
                 span = abs(first[0] - second[0]) + abs(first[1] - second[1])
                 openings[before[1:]].append((chain, before[0], first, second, span))
 
-        gaps = defaultdict(list)
+        # The shift time follows the longest chain. In release 1.1 every new flop took the
+        # nearest opening, so the one chain passing the sorter grew from 807 to 978 flops.
+        # Each chain of a clock may therefore grow to the longest chain of that clock plus
+        # CHAIN_GROWTH, and the new flops that share a clock net go in as one group, into the
+        # opening with the smallest detour among the chains with room. The group with the
+        # cheapest such opening goes first, so that the near chains fill before far ones.
+        lengths = {chain: len(items) for chain, items in chains.items()}
+        limits = {}
+        for chain, items in chains.items():
+            key = items[0][1:]
+            longest = max(len(other) for other in chains.values() if other[0][1:] == key)
+            limits[chain] = math.floor(longest * (1 + CHAIN_GROWTH))
+
+        parts = defaultdict(list)
         for name in flops:
             port, gate, edge = self.cells[name]["clock"]
             clock = port if port else self.gate_clock(gate)
-            x, y = self.cell_places[name]
-            best = None
-            best_cost = math.inf
+            parts[(clock, edge, self.cells[name]["nets"]["CLK"])].append(name)
+
+        options = {}
+        for key, names in parts.items():
+            clock, edge, _ = key
+            if not openings[(clock, edge)]:
+                raise SystemExit(f"no scan chain of clock {clock} ({edge}) for {names[0]}")
+            points = [self.cell_places[name] for name in names]
+            middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            inner = sum(abs(x - middle[0]) + abs(y - middle[1]) for x, y in points)
+            costs = []
             for chain, before, first, second, span in openings[(clock, edge)]:
-                cost = abs(x - first[0]) + abs(y - first[1]) + abs(x - second[0]) + abs(y - second[1]) - span
-                if cost < best_cost:
-                    best_cost = cost
-                    best = (chain, before)
+                detour = (abs(middle[0] - first[0]) + abs(middle[1] - first[1]) + abs(middle[0] - second[0])
+                          + abs(middle[1] - second[1]) - span + inner)
+                costs.append((detour, chain, before))
+            options[key] = sorted(costs)
+
+        gaps = defaultdict(list)
+        waiting = sorted(parts)
+        while waiting:
+            best = None
+            for key in waiting:
+                size = len(parts[key])
+                for detour, chain, before in options[key]:
+                    if lengths[chain] + size <= limits[chain]:
+                        if best is None or (detour, key) < best[:2]:
+                            best = (detour, key, chain, before)
+                        break
             if best is None:
-                raise SystemExit(f"no scan chain of clock {clock} ({edge}) for {name}")
-            gaps[best].append(name)
-            self.cells[name]["chain"] = best[0]
+                key = waiting[0]
+                raise SystemExit(f"no scan chain of clock {key[0]} ({key[1]}) has room for {len(parts[key])} "
+                                 f"flops such as {parts[key][0]}")
+            _, key, chain, before = best
+            waiting.remove(key)
+            lengths[chain] += len(parts[key])
+            for name in parts[key]:
+                gaps[(chain, before)].append(name)
+                self.cells[name]["chain"] = chain
 
         for (chain, before), names in gaps.items():
             items = chains[chain]
