@@ -326,7 +326,7 @@ $(ECO_PATCH): $(ECO_DIR)/patch/inputs.sha
 eco1-patch: $(ECO_PATCH)
 
 $(ECO_DIR)/final/inputs.sha: $(ECO_PATCH) FORCE
-	$(call stamp,$@,$(ECO_PATCH) $(BUILD)/final/$(TOP).odb flow/settings.tcl flow/eco1.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+	$(call stamp,$@,$(ECO_PATCH) $(BUILD)/final/$(TOP).odb flow/settings.tcl flow/eco1.tcl flow/eco1_clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
 
 $(ECO_FINAL).odb: $(ECO_DIR)/final/inputs.sha
 	$(ROUTER_RUN) flow/eco1.tcl > $(ECO_DIR)/final/eco1.log 2>&1 || { tail -20 $(ECO_DIR)/final/eco1.log; exit 1; }

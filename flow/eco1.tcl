@@ -160,6 +160,7 @@ proc legalize {} {
 set eco_place_density 0.8
 global_placement -incremental -density $eco_place_density
 legalize
+source flow/eco1_clock.tcl
 
 # ECO NETS
 # Nets of the patch and of any cell that is not in the release. Repairs may only change these,
