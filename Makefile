@@ -348,7 +348,7 @@ $(ECO_DIR)/timing_after/func.rpt: $(ECO_FINAL).odb flow/eco1_timing.tcl flow/set
 $(ECO_DIR)/eco1.rpt: $(ECO_FINAL).def $(ECO_DIR)/timing_before/func.rpt $(ECO_DIR)/timing_after/func.rpt scripts/eco_report.py
 	$(PYTHON) scripts/eco_report.py --start $(BUILD)/final/$(TOP).def --final $(ECO_FINAL).def \
 	  --difference $(ECO_DIR)/patch/difference.rpt --preroute $(ECO_DIR)/final/preroute.rpt \
-	  --stage-report $(ECO_DIR)/final/eco1.rpt --eco-nets $(ECO_DIR)/final/eco_nets.txt --log $(ECO_DIR)/final/eco1.log \
+	  --stage-report $(ECO_DIR)/final/eco1.rpt --eco-nets $(ECO_DIR)/final/eco_nets.txt --released $(ECO_DIR)/final/released_nets.txt --log $(ECO_DIR)/final/eco1.log \
 	  --before $(ECO_DIR)/timing_before --after $(ECO_DIR)/timing_after \
 	  --except-list $(ECO_DIR)/patch/frozen_except.txt --signoff-include $(ECO_DIR)/signoff.toml > $@.new
 	mv $@.new $@

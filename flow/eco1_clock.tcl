@@ -96,8 +96,11 @@ if {[llength $leaf_buffers]} {
   # CANDIDATE UPPER NETS
   # Nets at the level of the patch's choice, driven by a release buffer of strength 4 or more.
   # Release 1.1 put three new buffers behind each of three buffers of strength 2, which made
-  # their release leaves up to 0.18 ns late.
+  # their release leaves up to 0.18 ns late. The leaves of a candidate must also arrive a guard
+  # ahead of the latest register of the tree, since a new load delays them and the new flops
+  # arrive about as late as their siblings.
   set fanout_limit 8
+  set leaf_guard {slow 0.08 fast 0.03}
   set candidates {}
   dict for {name depth} $depths {
     if {$depth != $upper_depth} continue
@@ -108,6 +111,20 @@ if {[llength $leaf_buffers]} {
     set release_loads [llength [lmap iterm [net_loads $net] {
       if {[string match eco1_* [[$iterm getInst] getName]]} continue; set iterm }]]
     if {$release_loads >= $fanout_limit} continue
+    set early 1
+    foreach corner [dict keys $tree_latest] {
+      set latest 0.0
+      foreach iterm [net_loads $net] {
+        set output [[$iterm getInst] findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set leaf [[$output getNet] getName]
+        if {[dict exists $leaf_latest $corner $leaf]} {
+          set latest [expr {max($latest, [dict get $leaf_latest $corner $leaf])}]
+        }
+      }
+      if {$latest > [dict get $tree_latest $corner] - [dict get $leaf_guard $corner]} { set early 0 }
+    }
+    if {!$early} continue
     lappend candidates $name
   }
   set candidates [lsort $candidates]

@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 FILL = re.compile(r"sg13g2_(fill|decap)_")
+NEIGHBOUR_SHARE = 0.05
 
 
 def read_def(path):
@@ -80,8 +81,11 @@ def write_include(path, preroute, except_list):
     lines.append("]")
     lines.append('reason = "cells of the old logic that the functional patch removed, and the new scan flops '
                  'with the new leaf buffers that clock them"')
-    # Sign-off counts a net that the patch removed as rerouted too.
-    rerouted = figures["nets_touched"] + figures["nets_removed"]
+    # Sign-off counts a net that the patch removed as rerouted too. The router may also have to
+    # move held release wiring where a new net joins a release pin that such wiring encloses, so
+    # the goal allows a share of neighbours on top of the netlist difference.
+    difference = figures["nets_touched"] + figures["nets_removed"]
+    rerouted = difference + int(NEIGHBOUR_SHARE * difference)
     for figure, value in (("cells_added", figures["cells_added"]), ("cells_moved", figures["cells_moved"]),
                           ("nets_rerouted", rerouted)):
         lines.extend(["", "[[goal]]", f'figure = "{figure}"', f"max = {value}"])
@@ -96,6 +100,7 @@ def main():
     parser.add_argument("--preroute", required=True, type=Path)
     parser.add_argument("--stage-report", required=True, type=Path)
     parser.add_argument("--eco-nets", required=True, type=Path, help="nets that the ECO stage rerouted on purpose")
+    parser.add_argument("--released", required=True, type=Path, help="held release nets that the ECO stage released")
     parser.add_argument("--log", required=True, type=Path)
     parser.add_argument("--before", required=True, type=Path)
     parser.add_argument("--after", required=True, type=Path)
@@ -117,7 +122,8 @@ def main():
     rerouted = [net for net in final_routes if net in start_routes and final_routes[net] != start_routes[net]]
     new_nets = [net for net in final_routes if net not in start_routes]
     gone = [net for net in start_routes if net not in final_routes]
-    neighbours = [net for net in rerouted if net not in eco_nets]
+    released = args.released.read_text().split()
+    neighbours = [net for net in rerouted if net not in eco_nets or net in released]
     unrouted = [net for net in new_nets if not final_routes[net]]
 
     log = args.log.read_text(errors="replace")
@@ -140,6 +146,7 @@ def main():
                        ("nets_rerouted", len(rerouted) + len(new_nets) + len(gone)),
                        ("  existing nets rerouted", len(rerouted)),
                        ("    of them not touched by the ECO", len(neighbours)),
+                       ("    of them released from held wiring", len(released)),
                        ("  nets removed", len(gone)),
                        ("new nets without wires", len(unrouted))):
         lines.append(f"  {key:34s} {value:7d}")
@@ -156,6 +163,10 @@ def main():
     lines.append(f"  router violations after the last detailed route: {violations[-1]}")
     lines.append(f"  placement errors in the stage log: {placement_errors}")
     lines.append("")
+    if released:
+        lines.append("Release nets released from held wiring")
+        lines.extend("  " + " ".join(released[index:index + 6]) for index in range(0, len(released), 6))
+        lines.append("")
     lines.append("Stage notes")
     lines.extend("  " + line for line in args.stage_report.read_text().splitlines() if line.strip())
     print("\n".join(lines))
