@@ -350,7 +350,7 @@ $(ECO_DIR)/eco1.rpt: $(ECO_FINAL).def $(ECO_DIR)/timing_before/func.rpt $(ECO_DI
 	  --difference $(ECO_DIR)/patch/difference.rpt --preroute $(ECO_DIR)/final/preroute.rpt \
 	  --stage-report $(ECO_DIR)/final/eco1.rpt --eco-nets $(ECO_DIR)/final/eco_nets.txt --released $(ECO_DIR)/final/released_nets.txt --log $(ECO_DIR)/final/eco1.log \
 	  --before $(ECO_DIR)/timing_before --after $(ECO_DIR)/timing_after \
-	  --except-list $(ECO_DIR)/patch/frozen_except.txt --signoff-include $(ECO_DIR)/signoff.toml > $@.new
+	  --except-list $(ECO_DIR)/patch/frozen_except.txt --except-list $(ECO_DIR)/final/clock_cells.txt --signoff-include $(ECO_DIR)/signoff.toml > $@.new
 	mv $@.new $@
 	cat $@
 

@@ -63,7 +63,7 @@ def timing(folder, mode):
     return rows
 
 
-def write_include(path, preroute, except_list):
+def write_include(path, preroute, except_lists):
     """Exceptions and goals of the ECO's sign-off, from the figures before routing."""
     figures = {}
     for line in preroute.read_text().splitlines()[1:]:
@@ -73,14 +73,16 @@ def write_include(path, preroute, except_list):
     for key in ("cells_added", "cells_moved", "nets_touched", "nets_removed"):
         if key not in figures:
             raise SystemExit(f"{preroute} lacks {key}")
-    names = [line.split(" ", 1)[1] for line in except_list.read_text().splitlines() if line.strip()]
-    lines = [f"# Written by scripts/eco_report.py from {preroute} and {except_list}; do not edit.", ""]
+    names = [line.split(" ", 1)[1] for each in except_lists for line in each.read_text().splitlines() if line.strip()]
+    sources = " and ".join(str(each) for each in [preroute] + except_lists)
+    lines = [f"# Written by scripts/eco_report.py from {sources}; do not edit.", ""]
     lines.append("[frozen]")
     lines.append("except = [")
     lines.extend(f"  {json.dumps(name)}," for name in names)
     lines.append("]")
-    lines.append('reason = "cells of the old logic that the functional patch removed, and the new scan flops '
-                 'with the new leaf buffers that clock them"')
+    lines.append('reason = "cells of the old logic that the functional patch removed, the new scan flops, and the new '
+                 'leaf and graft buffers that clock them, hung where their flops arrive within the release tree\'s '
+                 'insertion range"')
     # Sign-off counts a net that the patch removed as rerouted too. The router may also have to
     # move held release wiring where a new net joins a release pin that such wiring encloses, so
     # the goal allows a share of neighbours on top of the netlist difference.
@@ -104,7 +106,8 @@ def main():
     parser.add_argument("--log", required=True, type=Path)
     parser.add_argument("--before", required=True, type=Path)
     parser.add_argument("--after", required=True, type=Path)
-    parser.add_argument("--except-list", type=Path, help="cells that the patch removed or added to the clock tree")
+    parser.add_argument("--except-list", type=Path, action="append", default=[],
+                        help="cells that the patch removed or added to the clock tree, one file each time given")
     parser.add_argument("--signoff-include", type=Path, help="sign-off file to write with exceptions and goals")
     args = parser.parse_args()
 
