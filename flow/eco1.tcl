@@ -514,6 +514,7 @@ proc nets_at_violations {file held} {
         if {[info exists ::held_bins($x,$y)]} { foreach name $::held_bins($x,$y) { dict set candidates $name 1 } }
       }
     }
+    set found {}
     foreach name [dict keys $candidates] {
       if {![dict exists $held $name] || [dict exists $names $name]} continue
       foreach swire [[$::block findNet $name] getSWires] {
@@ -526,10 +527,15 @@ proc nets_at_violations {file held} {
           } else {
             set box_layers [list [[$box getTechLayer] getName]]
           }
-          if {[llength [lmap each $box_layers { expr {$each in $layers ? 1 : [continue]} }]]} { dict set names $name 1 }
+          if {[llength [lmap each $box_layers { expr {$each in $layers ? 1 : [continue]} }]]} {
+            dict set names $name 1
+            dict set found $name 1
+          }
         }
       }
     }
+    note [format "  site %s, reach %.1f um: %s" $key [expr {$reach / double($units)}] \
+      [expr {[dict size $found] ? [join [dict keys $found]] : "no held net"}]]
   }
   return [dict keys $names]
 }
