@@ -675,6 +675,24 @@ foreach inst [$block getInsts] {
 }
 set figures [change_figures]
 note "after routing and repair: $figures"
+
+# New cells on sites under release wiring, from the marks taken before placement.
+lassign $grid x0 y0 width height
+set under {1 0 2 0}
+set placed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] || [string match *fill* [[$inst getMaster] getName]]} continue
+  incr placed
+  set box [$inst getBBox]
+  set level 0
+  for {set row [expr {([$box yMin] - $y0) / $height}]} {$row <= ([$box yMax] - 1 - $y0) / $height} {incr row} {
+    for {set site [expr {([$box xMin] - $x0) / $width}]} {$site <= ([$box xMax] - 1 - $x0) / $width} {incr site} {
+      if {[info exists dirty_sites($row,$site)]} { set level [expr {max($level, $dirty_sites($row,$site))}] }
+    }
+  }
+  if {$level} { dict incr under $level }
+}
+note "new cells: $placed, under release Metal2: [dict get $under 1], under release Metal1 or Via1: [dict get $under 2]"
 write_db $out/$top.odb
 write_def $out/$top.def
 set file [open $out/eco_nets.txt w]
