@@ -1,60 +1,25 @@
-# Written by scripts/eco_report.py from build/eco1/final/preroute.rpt and build/eco1/patch/frozen_except.txt; do not edit.
+# Written by scripts/eco_report.py from build/eco1/final/preroute.rpt and build/eco1/patch/frozen_except.txt and build/eco1/final/clock_cells.txt; do not edit.
 
 [frozen]
 except = [
-  "_39666_",
-  "_39667_",
-  "_39668_",
-  "_39669_",
-  "_39672_",
-  "_39677_",
-  "_39678_",
-  "_39679_",
-  "_39681_",
-  "_39682_",
   "_39685_",
   "_39723_",
   "_39724_",
   "_39725_",
-  "_39726_",
-  "_39729_",
   "_39730_",
   "_39731_",
   "_39732_",
   "_39733_",
-  "_39734_",
-  "_39735_",
-  "_39736_",
-  "_39737_",
-  "_39738_",
-  "_39739_",
-  "_39740_",
-  "_39741_",
-  "_39742_",
-  "_39743_",
-  "_39744_",
-  "_39745_",
   "_39746_",
-  "_39747_",
   "_39749_",
   "_39750_",
   "_39751_",
   "_39752_",
   "_39761_",
   "_39762_",
-  "_39763_",
-  "_39764_",
-  "_39765_",
-  "_39766_",
-  "_39767_",
-  "_39768_",
-  "_39769_",
-  "_39770_",
-  "_39771_",
   "_39774_",
   "_39775_",
   "_39776_",
-  "_40560_",
   "_41558_",
   "_41559_",
   "_41560_",
@@ -164,7 +129,6 @@ except = [
   "_55227_",
   "_55228_",
   "_55229_",
-  "_55546_",
   "_55547_",
   "_55548_",
   "_55549_",
@@ -241,15 +205,6 @@ except = [
   "_55959_",
   "_55966_",
   "_55967_",
-  "_55968_",
-  "_55969_",
-  "_55970_",
-  "_55971_",
-  "_55972_",
-  "_55973_",
-  "_55974_",
-  "_55975_",
-  "_55977_",
   "_55978_",
   "_55979_",
   "_55980_",
@@ -355,118 +310,74 @@ except = [
   "_60903_",
   "_60904_",
   "_60905_",
-  "_60906_",
   "_60907_",
   "_60908_",
-  "_60909_",
   "_60910_",
   "_60911_",
-  "_60912_",
   "_60913_",
   "_60914_",
-  "_60915_",
   "_60916_",
   "_60917_",
-  "_60918_",
   "_60919_",
   "_60920_",
-  "_60921_",
   "_60922_",
   "_60923_",
   "_60924_",
-  "_60925_",
   "_60926_",
   "_60927_",
   "_60928_",
   "_60929_",
-  "_60930_",
   "_60931_",
   "_60932_",
-  "_60933_",
   "_60934_",
   "_60935_",
-  "_60936_",
   "_60937_",
   "_60938_",
-  "_60939_",
   "_60940_",
   "_60941_",
-  "_60942_",
   "_60943_",
   "_60944_",
-  "_60945_",
   "_60946_",
   "_60947_",
-  "_60948_",
   "_60949_",
   "_60950_",
   "_60951_",
   "_60952_",
   "_60953_",
   "_60954_",
-  "_60955_",
-  "_60956_",
   "_60957_",
   "_60958_",
-  "_60959_",
   "_60960_",
   "_60961_",
-  "_60962_",
-  "_60963_",
-  "_60964_",
   "_60965_",
   "_60966_",
-  "_60967_",
-  "_60968_",
   "_60969_",
   "_60970_",
-  "_60971_",
   "_60972_",
   "_60973_",
-  "_60974_",
-  "_60975_",
-  "_60976_",
   "_60977_",
   "_60978_",
-  "_60979_",
   "_60980_",
   "_60981_",
-  "_60982_",
-  "_60983_",
   "_60984_",
   "_60985_",
   "_60986_",
   "_60987_",
-  "_60988_",
-  "_60989_",
   "_60990_",
   "_60991_",
   "_60992_",
-  "_60993_",
   "_60994_",
   "_60995_",
-  "_60996_",
-  "_60997_",
-  "_60998_",
   "_60999_",
   "_61000_",
-  "_61001_",
-  "_61002_",
   "_61003_",
   "_61004_",
-  "_61005_",
   "_61006_",
   "_61007_",
-  "_61008_",
-  "_61009_",
-  "_61010_",
   "_61011_",
   "_61012_",
-  "_61013_",
-  "_61014_",
   "_61015_",
   "_61016_",
-  "_61017_",
   "_61018_",
   "_61019_",
   "_61678_",
@@ -728,23 +639,16 @@ except = [
   "_67000_",
   "_67001_",
   "_67002_",
-  "_67003_",
   "_67005_",
   "_67006_",
   "_67007_",
-  "_67008_",
   "_67009_",
   "_67010_",
   "_67011_",
-  "_67012_",
   "_67013_",
-  "_67014_",
   "_67015_",
-  "_67016_",
   "_67017_",
-  "_67018_",
   "_67019_",
-  "_67020_",
   "_67021_",
   "_67354_",
   "_67355_",
@@ -756,14 +660,6 @@ except = [
   "_67361_",
   "_67365_",
   "_67366_",
-  "_67367_",
-  "_67368_",
-  "_67369_",
-  "_67370_",
-  "_67371_",
-  "_67372_",
-  "_67373_",
-  "_67374_",
   "_67375_",
   "_67376_",
   "_67381_",
@@ -804,12 +700,6 @@ except = [
   "_67526_",
   "_67565_",
   "_67566_",
-  "_67569_",
-  "_67570_",
-  "_67571_",
-  "_67572_",
-  "_67573_",
-  "_67574_",
   "_67575_",
   "_67576_",
   "_67577_",
@@ -846,7 +736,6 @@ except = [
   "fanout20283",
   "rebuffer10994",
   "rebuffer12559",
-  "rebuffer13185",
   "rebuffer13268",
   "rebuffer13315",
   "rebuffer13320",
@@ -1044,34 +933,37 @@ except = [
   "u_hit_sorter.wait_valid\\[3\\]$_SDFF_PP0_",
   "u_hit_sorter.wait_valid\\[4\\]$_SDFF_PP0_",
   "u_hit_sorter.wait_valid\\[5\\]$_SDFF_PP0_",
-  "eco1_clock_5749",
-  "eco1_clock_5751",
-  "eco1_clock_5753",
-  "eco1_clock_5755",
-  "eco1_clock_5757",
-  "eco1_clock_5759",
-  "eco1_clock_5761",
-  "eco1_clock_5763",
-  "eco1_clock_5765",
-  "eco1_clock_5767",
-  "eco1_clock_5769",
-  "eco1_clock_5771",
-  "eco1_clock_5773",
-  "eco1_clock_5775",
-  "eco1_clock_5777",
-  "eco1_clock_5779",
-  "eco1_clock_5781",
-  "eco1_clock_5783",
-  "eco1_clock_5785",
-  "eco1_clock_5787",
-  "eco1_clock_5789",
-  "eco1_clock_5791",
+  "eco1_clock_3523",
+  "eco1_clock_3525",
+  "eco1_clock_3527",
+  "eco1_clock_3529",
+  "eco1_clock_3531",
+  "eco1_clock_3533",
+  "eco1_clock_3535",
+  "eco1_clock_3537",
+  "eco1_clock_3539",
+  "eco1_clock_3541",
+  "eco1_clock_3543",
+  "eco1_clock_3545",
+  "eco1_clock_3547",
+  "eco1_clock_3549",
+  "eco1_clock_3551",
+  "eco1_clock_3553",
+  "eco1_clock_3555",
+  "eco1_clock_3557",
+  "eco1_clock_3559",
+  "eco1_clock_3561",
+  "eco1_clock_3563",
+  "eco1_clock_3565",
+  "eco1_clock_graft_1",
+  "eco1_clock_graft_2",
+  "eco1_clock_graft_3",
 ]
-reason = "cells of the old logic that the functional patch removed, and the new scan flops with the new leaf buffers that clock them"
+reason = "cells of the old logic that the functional patch removed, the new scan flops, and the new leaf and graft buffers that clock them, hung where their flops arrive within the release tree's insertion range"
 
 [[goal]]
 figure = "cells_added"
-max = 3311
+max = 2172
 
 [[goal]]
 figure = "cells_moved"
@@ -1079,4 +971,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5119
+max = 3848
