@@ -7,13 +7,70 @@ the pins, the clock and port timing, scan, reset and supply.
 
 Every figure names the run that made it. Release 1.0 is the layout of run
 final-3 (clean rebuild of commit 1f58d5c), and the sections after Release 1.1
-describe that layout. Release 1.1 differs from it as its own section states.
+describe that layout. Releases 1.1 and 1.2 differ from it as their own
+sections state. Release 1.2 supersedes release 1.1, which was not signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 in a reworked layout of ECO 1
+(run record *ECO 1 reworked and release 1.2*). Against release 1.0, in the
+clean run of commit 96fb8f6:
+
+- Ports, pins and outline: nothing changed. The sign-off frozen check found
+  the ports, the pin shapes, the pin order on each edge and the die and core
+  outline equal to release 1.0's, and the LEF abstract is byte for byte that
+  of release 1.0.
+- Function: as release 1.1, below.
+- Scan: 174 new scan flops joined chains 4 to 8, which now hold 847, 822, 844,
+  846 and 847 flops. The longest chain, and with it the shift time, grew from
+  807 to 847 flops. ``build/eco1/scan_chains.txt`` lists the chains.
+- Clock: ``core_clk`` insertion (1.842 ns slow, 0.811 ns fast) and skew
+  (0.495 ns slow, 0.217 ns fast) are those of release 1.0, since the new flops
+  arrive within release 1.0's range at both corners.
+- Power at the typical corner in the workload run is 40.5 mW (39.3).
+
+The views of release 1.2 are written by ``make views LAYOUT=eco1`` into
+``build/eco1/views``, with the same files as below, from the ECO layout. In
+the clean run they passed the same checks as release 1.0's: the abstract read
+back against the DEF, the plain SDCs against the sign-off figures of the ECO
+(6 of 6 for each mode) and the Liberty models against flat timing of the ECO
+layout (50 of 50).
+
+The port slack of the timing models moved against release 1.0's as below
+(``make views-diff`` on the two model comparison reports of that run; model
+slack of release 1.2 minus that of release 1.0, so a negative figure is time
+that the chip loses). Every other port group moved by less than 0.01 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, figure
+     - Slow
+     - Fast
+   * - ``rst``, setup
+     - -0.359 ns
+     - 0.000 ns
+   * - ``rst``, hold
+     - +0.047 ns
+     - +0.011 ns
+   * - ``trk_ready``, latest clock to output
+     - -0.110 ns
+     - -0.036 ns
+   * - ``trk_data``, setup
+     - -0.012 to +0.034 ns
+     - -0.003 to +0.012 ns
+
+``rst`` and ``trk_ready`` meet through the reset control, whose logic the ECO
+changed. The block's own worst path from ``rst`` to ``trk_ready`` kept its
++0.252 ns at sign-off.
 
 Release 1.1
 -----------
 
 Release 1.1 is release 1.0's routed layout with functional ECO 1 (run record
-*Functional ECO 1 and release 1.1*). For the chip, it changes:
+*Functional ECO 1 and release 1.1*). It was not signed off, and release 1.2
+replaces its layout. For the chip, it changed:
 
 - Ports, pins and outline: nothing. The sign-off frozen check found the ports,
   the pin shapes, the pin order on each edge and the die and core outline of

@@ -119,6 +119,16 @@ Commit column gives, and reused its synthesized netlist.
      - not global-routed anew
      - 0
      - 2,218,008 (62.4%)
+   * - eco1-2
+     - 96fb8f6, clean clone
+     - final-3 rebuilt, then ECO 1 reworked: patched, placed off release
+       wiring, routed with release wiring held, filled, GDS, whole sign-off of
+       both layouts
+     - +0.084 / 0 (extracted, router's timer); +0.195 at sign-off
+     - sign-off +0.353 / +0.125, shift +0.124
+     - ECO nets only, release wiring held
+     - 0
+     - 2,208,419 (62.1%)
 
 Records
 -------
@@ -134,8 +144,10 @@ Records
 - *Release 1.0* (``release_1.rst``)
 - *Hand-off views of the signed-off layout* (``views_1.rst``)
 - *Functional ECO 1 and release 1.1* (``eco_1.rst``)
+- *ECO 1 reworked and release 1.2* (``eco_1_rework.rst``)
 
-``signoff.csv`` holds the main figures of the fourth run (final-3) under
-``roi_engine`` and those of ECO 1 from run eco1 under ``roi_engine_eco1``. The
+``signoff.csv`` holds the main figures of release 1.0 under ``roi_engine``
+and those of the reworked ECO 1 under ``roi_engine_eco1``, both from run
+eco1-2. The
 sign-off command writes it with ``--record`` and compares every later run with
 it.

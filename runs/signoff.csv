@@ -14,7 +14,7 @@ roi_engine,synth_cells,44447
 roi_engine,timed_endpoints,45484
 roi_engine,wire_length_um,4.5371e+06
 roi_engine_eco1,bench_lane_words_per_cycle,2
-roi_engine_eco1,cell_area_um2,1.1735e+06
+roi_engine_eco1,cell_area_um2,1.16391e+06
 roi_engine_eco1,core_area_um2,3.55428e+06
 roi_engine_eco1,die_area_um2,3.64225e+06
 roi_engine_eco1,excepted_endpoints,328
@@ -22,8 +22,8 @@ roi_engine_eco1,exceptions,10
 roi_engine_eco1,hold_slack_ns,0.12446
 roi_engine_eco1,max_delays_ns,2
 roi_engine_eco1,period_ns,8.695
-roi_engine_eco1,power_mw,40.486
-roi_engine_eco1,setup_slack_ns,0.251501
+roi_engine_eco1,power_mw,40.5168
+roi_engine_eco1,setup_slack_ns,0.195059
 roi_engine_eco1,synth_cells,45714
 roi_engine_eco1,timed_endpoints,46180
-roi_engine_eco1,wire_length_um,4.70044e+06
+roi_engine_eco1,wire_length_um,4.66364e+06
