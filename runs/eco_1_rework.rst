@@ -270,6 +270,24 @@ port slack of the models moved against release 1.0 by -0.359 ns at ``rst``
 setup and -0.110 ns at ``trk_ready`` clock to output (slow corner), and by
 at most 0.05 ns everywhere else (*Integration notes*, section Release 1.2).
 
+Release run
+-----------
+
+Commit 753a861 adds the records of this run to commit 96fb8f6, so no layout
+stage was rebuilt. The release run on the same build was::
+
+   signoff run signoff/roi_engine_eco1.toml -j 8 --release
+
+It compared the lock and the record (16 of 16 figures within bounds of
+``runs/signoff.csv``) and passed, in 28 minutes::
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS roi_engine_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (``.ci/run``) on a clean clone of commit 753a861, with an empty
+environment and ``HOME``, passed its eight steps in 865 s.
+
 Still open
 ----------
 
