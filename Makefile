@@ -15,7 +15,7 @@ OPENROAD ?= openroad
 PDK_ROOT ?= /opt/pdk
 KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SDC_DIR  := /opt/signoff
-CONFIG   := signoff/$(TOP).toml
+CONFIG   := signoff/$(TOP)_120.toml
 
 RTL       := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC  := constraints/$(TOP)_func.sdc
@@ -106,7 +106,7 @@ picture: $(BUILD)/place/$(TOP).odb
 
 # Floorplan picture of a stage's DEF: SRAMs, cells shaded by unit and pins, without wires. It
 # draws the DEF that the folder holds and rebuilds nothing. The folder is given below the build
-# folder, for example PICTURE_STAGE=eco1/final. Highlights and labels need the GUI, which runs
+# folder, for example PICTURE_STAGE=place. Highlights and labels need the GUI, which runs
 # off screen.
 PICTURE_STAGE ?= final
 PICTURE_DIR    = $(BUILD)/$(PICTURE_STAGE)
@@ -128,31 +128,13 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 
 gds: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
-# LAYOUTS
-# Views, the project's checks and the records judge release 1.0's layout, or with LAYOUT=eco1
-# the layout of ECO 1 with its patched RTL and its own sign-off run.
-ECO_DIR    := $(BUILD)/eco1
-ECO_SRC    := $(ECO_DIR)/src
-ECO_SYNTH  := $(ECO_DIR)/synth/$(TOP).v
-ECO_CHAINS := $(ECO_DIR)/scan_chains.txt
-ECO_CONFIG := signoff/$(TOP)_eco1.toml
-LAYOUT     ?= release
-
-ifeq ($(LAYOUT),eco1)
-LAYOUT_DIR    := $(ECO_DIR)
-LAYOUT_SYNTH  := $(ECO_SYNTH)
-LAYOUT_DESIGN := $(ECO_SRC)/design.json
-LAYOUT_CHAINS := $(ECO_CHAINS)
-SIGNOFF_DIR   := $(BUILD)/signoff/$(TOP)_eco1
-else ifeq ($(LAYOUT),release)
+# LAYOUT
+# Views, the project's checks and the records judge the routed layout and its sign-off run.
 LAYOUT_DIR    := $(BUILD)
 LAYOUT_SYNTH  := $(BUILD)/synth/$(TOP).v
 LAYOUT_DESIGN := design.json
 LAYOUT_CHAINS := $(BUILD)/place/scan_chains.txt
-SIGNOFF_DIR   := $(BUILD)/signoff/$(TOP)
-else
-$(error LAYOUT is release or eco1, not $(LAYOUT))
-endif
+SIGNOFF_DIR   := $(BUILD)/signoff/$(TOP)_120
 
 FINAL_DEF := $(LAYOUT_DIR)/final/$(TOP).def
 FINAL_NET := $(LAYOUT_DIR)/final/$(TOP).v
@@ -215,17 +197,21 @@ views-models: $(VIEW_LIBS)
 	$(PYTHON) scripts/model_compare.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) --views $(VIEW_DIR) \
 	  --report $(REPORTS)/views_models.rpt
 
-# Port slack of the ECO's timing models against release 1.0's, from both model comparisons.
+# Port slack of the timing models against those of release 1.2, whose model comparison report
+# is kept in runs/.
+RELEASE_MODELS := runs/views_models_1_2.rpt
+
 .PHONY: views-diff
 views-diff:
-	$(PYTHON) scripts/views_diff.py --before $(BUILD)/reports/views_models.rpt --after $(ECO_DIR)/reports/views_models.rpt \
-	  --report $(ECO_DIR)/reports/views_diff.rpt
+	$(PYTHON) scripts/views_diff.py --before $(RELEASE_MODELS) --after $(REPORTS)/views_models.rpt \
+	  --report $(REPORTS)/views_diff.rpt
 
 # BENCH
 bench:
 	bash tb/run.sh
 
 # The same runs in the four-state simulator, from the file list that tb/run.sh writes.
+CORE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_RUNS = $(patsubst tests/cases/%_control.hex,%,$(wildcard tests/cases/*_control.hex))
 
 bench-four-state: bench
@@ -233,7 +219,7 @@ bench-four-state: bench
 	failed=0
 	for run in $(BENCH_RUNS); do
 	  log=$(BUILD)/bench/logs/$$run.four_state.log
-	  $(SIM_FOUR_STATE) $(BUILD)/bench/files.f roi_engine_tb +test=$$run +period_ns=8.695 > $$log 2>&1 || true
+	  $(SIM_FOUR_STATE) $(BUILD)/bench/files.f roi_engine_tb +test=$$run +period_ns=$(CORE_PERIOD) > $$log 2>&1 || true
 	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$run failed, see $$log"; fi
 	done
 	echo "$$passed passed, $$failed failed"
@@ -268,128 +254,6 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/job.yaml
 
 equiv: $(EQUIV_DIR)/passed
 
-# ECO 1
-# The RTL of release 1.0 with every patch in eco/ applied in name order, resynthesized and
-# patched into the routed database of the release. The copy holds the RTL, bench, model and
-# test cases, and its design.json points into it. Release 1.0 itself is left as it is.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FOLDERS := rtl tb model tests
-ECO_COPIED   = design.json $(shell find $(ECO_FOLDERS) -type f -not -path '*/__pycache__/*' | sort)
-
-.PHONY: eco1-src eco1-synth
-
-$(ECO_DIR)/src.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) $(ECO_COPIED),$(ECO_PATCHES))
-
-$(ECO_SRC)/design.json: $(ECO_DIR)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_FOLDERS) design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do
-	  patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch --quiet < $$patch
-	done
-	$(PYTHON) scripts/eco_design.py $@ --prefix $(ECO_SRC) $(addprefix --folder ,$(ECO_FOLDERS))
-
-eco1-src: $(ECO_SRC)/design.json
-
-$(ECO_DIR)/synth/inputs.sha: $(ECO_SRC)/design.json FORCE
-	$(call stamp,$@,$(ECO_DIR)/src.sha $(SDC_FUNC) $(SYNTH_SCRIPT),$(PARAMS) $(SYNTH_VERSION))
-
-$(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha
-	export ROI_BUILD=$(ECO_DIR)
-	export ROI_RTL="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)"
-	$(SYNTH_RUN) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040|^cells|^registers|^area|slack' $(ECO_DIR)/synth/synth.log
-	$(PYTHON) $(LOG_CHECK) $(ECO_DIR)/synth/synth.log
-
-eco1-synth: $(ECO_SYNTH)
-
-# Functional patch of the routed release database: the difference of the two synthesized
-# netlists, mapped onto the layout's own netlist, its cells' places and its scan chains.
-ECO_PATCH  := $(ECO_DIR)/patch/patch.txt
-ECO_FINAL  := $(ECO_DIR)/final/$(TOP)
-CELL_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-
-.PHONY: eco1 eco1-patch eco1-scan-shift eco1-frozen-check
-
-$(ECO_DIR)/patch/inputs.sha: $(ECO_SYNTH) $(BUILD)/final/$(TOP).odb FORCE
-	$(call stamp,$@,$(ECO_SYNTH) $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def \
-	  $(BUILD)/place/scan_chains.txt scripts/eco_patch.py scripts/eco_proof.py scripts/netlist.py,)
-
-$(ECO_PATCH): $(ECO_DIR)/patch/inputs.sha
-	$(PYTHON) scripts/eco_patch.py --old $(BUILD)/synth/$(TOP).v --new $(ECO_SYNTH) \
-	  --layout $(BUILD)/final/$(TOP).v --def $(BUILD)/final/$(TOP).def --chains $(BUILD)/place/scan_chains.txt \
-	  $(foreach lib,$(LIBS),--lib $(lib)) --lef $(CELL_LEF) $(foreach clock,$(CLOCKS),--clock $(clock)) \
-	  --chains-out $(ECO_CHAINS) --out $(@D) > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
-	cat $(@D)/patch.log
-
-eco1-patch: $(ECO_PATCH)
-
-$(ECO_DIR)/final/inputs.sha: $(ECO_PATCH) FORCE
-	$(call stamp,$@,$(ECO_PATCH) $(BUILD)/final/$(TOP).odb flow/settings.tcl flow/eco1.tcl flow/eco1_clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
-
-$(ECO_FINAL).odb: $(ECO_DIR)/final/inputs.sha
-	$(ROUTER_RUN) flow/eco1.tcl > $(ECO_DIR)/final/eco1.log 2>&1 || { tail -20 $(ECO_DIR)/final/eco1.log; exit 1; }
-	$(PYTHON) $(LOG_CHECK) $(ECO_DIR)/final/eco1.log
-
-$(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).gds: $(ECO_FINAL).odb ;
-
-# Timing of both modes at both corners on extracted wires, before and after the ECO.
-$(ECO_DIR)/timing_before/func.rpt: $(BUILD)/final/$(TOP).odb flow/eco1_timing.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	mkdir -p $(@D)
-	ROI_DB=$< ROI_TIMING_DIR=$(@D) $(ROUTER_RUN) flow/eco1_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
-	$(PYTHON) $(LOG_CHECK) $(@D)/timing.log
-
-$(ECO_DIR)/timing_after/func.rpt: $(ECO_FINAL).odb flow/eco1_timing.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	mkdir -p $(@D)
-	ROI_DB=$< ROI_TIMING_DIR=$(@D) $(ROUTER_RUN) flow/eco1_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
-	$(PYTHON) $(LOG_CHECK) $(@D)/timing.log
-
-$(ECO_DIR)/eco1.rpt: $(ECO_FINAL).def $(ECO_DIR)/timing_before/func.rpt $(ECO_DIR)/timing_after/func.rpt scripts/eco_report.py
-	$(PYTHON) scripts/eco_report.py --start $(BUILD)/final/$(TOP).def --final $(ECO_FINAL).def \
-	  --difference $(ECO_DIR)/patch/difference.rpt --preroute $(ECO_DIR)/final/preroute.rpt \
-	  --stage-report $(ECO_DIR)/final/eco1.rpt --eco-nets $(ECO_DIR)/final/eco_nets.txt --released $(ECO_DIR)/final/released_nets.txt --log $(ECO_DIR)/final/eco1.log \
-	  --before $(ECO_DIR)/timing_before --after $(ECO_DIR)/timing_after \
-	  --except-list $(ECO_DIR)/patch/frozen_except.txt --except-list $(ECO_DIR)/final/clock_cells.txt --signoff-include $(ECO_DIR)/signoff.toml > $@.new
-	mv $@.new $@
-	cat $@
-
-eco1: $(ECO_DIR)/eco1.rpt
-
-eco1-scan-shift: $(ECO_FINAL).v
-	$(SUBMAKE) LAYOUT=eco1 scan-shift
-
-# The sign-off exceptions and goals of ECO 1 are committed, so that the configuration reads
-# without a layout. The stage writes them afresh, and they must not differ.
-eco1-frozen-check: $(ECO_DIR)/eco1.rpt
-	cmp $(ECO_DIR)/signoff.toml signoff/$(TOP)_eco1_frozen.toml \
-	  || { echo "signoff/$(TOP)_eco1_frozen.toml differs from $(ECO_DIR)/signoff.toml, which the ECO stage wrote"; exit 1; }
-
-# The ECO netlist against the patched RTL, as the equivalence step above does for the release.
-ECO_EQUIV := $(ECO_DIR)/equivalence
-ECO_RTL    = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
-
-.PHONY: eco1-equiv
-
-$(ECO_EQUIV)/in/reference.v: EQUIV_DIR = $(ECO_EQUIV)
-$(ECO_EQUIV)/in/reference.v: RTL = $(ECO_RTL)
-$(ECO_EQUIV)/in/reference.v: $(ECO_DIR)/synth/inputs.sha
-	mkdir -p $(@D)
-	$(EQUIV_REF) > $(ECO_EQUIV)/reference.log 2>&1 || { tail -20 $(ECO_EQUIV)/reference.log; exit 1; }
-
-$(ECO_EQUIV)/job.yaml: $(ECO_FINAL).v $(ECO_EQUIV)/in/reference.v $(EQUIV_JOB)
-	$(PYTHON) $(EQUIV_JOB) --netlist $< --reference $(ECO_EQUIV)/in/reference.v --findings $(ECO_EQUIV)/in/findings.txt \
-	  --folder $(ECO_EQUIV) --top $(TOP) $(foreach lib,$(LIBS),--lib $(lib)) $(foreach clock,$(CLOCKS),--clock $(clock)) \
-	  --hints $(ECO_DIR)/synth/stages --remove-port scan_out --hold scan_en=0 --threads $(THREADS)
-
-$(ECO_EQUIV)/passed: $(ECO_EQUIV)/job.yaml
-	rm -f $@
-	( cd $$(realpath $(ECO_EQUIV)) && $(EQUIV_RUN) > run.log 2>&1 ) \
-	  || { tail -5 $(ECO_EQUIV)/run.log; exit 1; }
-	tail -1 $(ECO_EQUIV)/run.log | tee $@
-
-eco1-equiv: $(ECO_EQUIV)/passed
-
 # SIGN-OFF
 EARLY_DIR = $(BUILD)/signoff_early_place
 
@@ -400,36 +264,23 @@ $(EARLY_DIR).passed: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) $(SDC_SHIFT) $(CONFIG
 
 early: $(EARLY_DIR).passed
 
-# The whole sign-off of release 1.0 and of ECO 1: both layouts and their views, the sign-off
-# command on both configurations side by side, then the project's own checks, the view checks
-# and the records of each layout, and the ECO netlist against its RTL. Every part runs, and the
-# target fails if any failed. The sign-off command's cores do not change its results, so they
-# may differ from the flow's.
+# The whole sign-off: the layout and its views, the sign-off command, then the project's own
+# checks, the view checks and the records. Every part runs, and the target fails if any failed.
+# The sign-off command's cores do not change its results, so they may differ from the flow's.
 SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 
 signoff: gds views
 	@status=0
-	$(SUBMAKE) eco1 eco1-frozen-check || status=1
-	$(SUBMAKE) LAYOUT=eco1 views || status=1
-	$(SUBMAKE) floorplan-picture PICTURE_STAGE=eco1/final || status=1
+	$(SUBMAKE) floorplan-picture || status=1
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 &
-	release=$$!
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_eco1.log 2>&1 &
-	eco=$$!
-	wait $$release || status=1
-	wait $$eco || status=1
-	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco1.log
-	for layout in release eco1; do
-	  for step in checks views-timing views-models reports; do
-	    echo "== $$layout $$step"
-	    $(SUBMAKE) LAYOUT=$$layout $$step || status=1
-	  done
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_120.log 2>&1 || status=1
+	cat $(SIGNOFF_LOGS)/$(TOP)_120.log
+	for step in checks check-floorplan views-timing views-models views-diff reports; do
+	  echo "== $$step"
+	  $(SUBMAKE) $$step || status=1
 	done
-	$(SUBMAKE) views-diff || status=1
-	$(SUBMAKE) eco1-equiv || status=1
 	exit $$status
 
 # The kit's extra DRC rules, which whole runs leave out, in a run of their own (over an hour).
@@ -437,8 +288,7 @@ drc-extra: gds
 	$(SIGNOFF) run signoff/$(TOP)_extra_drc.toml -j $(THREADS) --only drc --out $(BUILD)/signoff_extra_drc
 
 # CI
-# The function checks run on release 1.0's sources and on the patched copy of ECO 1.
-CI_STEPS := function eco1-function synth place check-place equiv early check-floorplan
+CI_STEPS := function synth place check-place equiv early check-floorplan
 CI_ONLY  := lock,design,bench,coverage,mutants
 SUBMAKE  := $(MAKE) --no-print-directory
 
@@ -448,9 +298,6 @@ ci:
 	  echo "== $$step"
 	  if [ $$step = function ]; then
 	    $(SIGNOFF) run $(CONFIG) -j $(THREADS) --only $(CI_ONLY) --out $(BUILD)/signoff_ci_function || { echo "$$passed passed, 1 failed"; exit 1; }
-	  elif [ $$step = eco1-function ]; then
-	    { $(SUBMAKE) eco1-src && $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only $(CI_ONLY) --out $(BUILD)/signoff_ci_eco1_function; } \
-	      || { echo "$$passed passed, 1 failed"; exit 1; }
 	  else
 	    $(SUBMAKE) $$step || { echo "$$passed passed, 1 failed"; exit 1; }
 	  fi
@@ -502,8 +349,7 @@ checks:
 
 # RECORDS
 # The worst paths of each mode at both corners, in the sign-off timer and on the sign-off
-# parasitics, and for release 1.0 a picture of the global-route overflow over the floorplan.
-# ECO 1 routes incrementally, so it has no congestion report of its own.
+# parasitics, and a picture of the global-route overflow over the floorplan.
 SIGNOFF_TIMER = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 SRAM_LEFS     = $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
 
@@ -513,12 +359,9 @@ reports:
 	  ROI_MODE=$$mode $(PYTHON) scripts/sta_corners.py --tool "$(SIGNOFF_TIMER)" --layout $(FINAL_DEF) \
 	    --spef-dir $(SIGNOFF_DIR)/parasitics --report $(REPORTS)/worst_paths_$$mode.rpt scripts/worst_paths.tcl || status=1
 	done
-	if [ $(LAYOUT) = release ]; then
-	  $(PYTHON) scripts/congestion_map.py --report $(BUILD)/route/congestion.rpt --def $(BUILD)/cts/$(TOP).def \
-	    $(SRAM_LEFS) --width 600 --out $(REPORTS)/congestion.png || status=1
-	fi
+	$(PYTHON) scripts/congestion_map.py --report $(BUILD)/route/congestion.rpt --def $(BUILD)/cts/$(TOP).def \
+	  $(SRAM_LEFS) --width 600 --out $(REPORTS)/congestion.png || status=1
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(BUILD)/views $(BUILD)/reports $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/signoff_* \
-	  $(ECO_DIR)
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(BUILD)/views $(BUILD)/reports $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/signoff_*

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 8.333,
+      "target_ns": 8.333
     },
     {
       "port": "rx_clk0",

@@ -1,5 +1,5 @@
 # CLOCKS
-set core_period 8.695
+set core_period 8.333
 set lane_period 20.0
 set lanes {0 1 2 3}
 

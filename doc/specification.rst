@@ -24,7 +24,7 @@ Clocks and modes
      - Source
      - Drives
    * - ``core_clk``
-     - 8.695 ns (115 MHz)
+     - 8.333 ns (120 MHz), also run at 8.695 ns (115 MHz)
      - chip clock tree, north pin
      - engine, SRAM read ports, bypass stages
    * - ``rx_clk0`` .. ``rx_clk3``
@@ -363,8 +363,10 @@ Throughput
 ----------
 
 Each lane delivers one halfword every 20 ns, so the four lanes offer 200 M
-halfwords/s. The hit path takes two halfwords a core cycle, 230 M halfwords/s,
-so it is busy 87% of the time at the full line rate.
+halfwords/s. The hit path takes two halfwords a core cycle, 240 M halfwords/s
+at 120 MHz, so it is busy 83% of the time at the full line rate. A chip that
+runs ``core_clk`` at 115 MHz gets 230 M halfwords/s and 87%, and the limits
+below are derived at that slower clock, so they hold at both.
 
 Frame-length limit at the full line rate. Let the four lanes send frames of L
 halfwords in phase, sensor ``i`` and then sensor ``i + 4``. Each frame takes 20L

@@ -14,7 +14,7 @@ module reset_ctrl (
 
   typedef enum logic [2:0] {
     RUN,
-    STOP,        // sorter finishes the frames it has taken from the lane
+    STOP,        // sorter finishes the frames it has taken from the lane, or the bit is cleared
     RESET,       // request asserted, held while the configuration asks
     RELEASE,     // request released, waiting for the lane to leave reset
     CLEAR_1,
@@ -47,8 +47,11 @@ module reset_ctrl (
             end
           end
 
+          // A bit cleared before the lane went idle cancels the reset.
           STOP: begin
-            if (lane_idle[lane]) begin
+            if (~cfg_lane_reset[lane]) begin
+              state[lane] <= RUN;
+            end else if (lane_idle[lane]) begin
               state[lane]        <= RESET;
               lane_rst_req[lane] <= 1'b1;
             end

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name core_clk -period 8.333 [get_ports core_clk]
 foreach lane {0 1 2 3} {
   create_clock -name rx_clk$lane -period 20.0 [get_ports rx_clk$lane]
 }

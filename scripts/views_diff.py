@@ -17,7 +17,7 @@ def read_report(path):
     if not path.is_file():
         return slacks, [f"no report {path}"]
     for number, line in enumerate(path.read_text().splitlines(), 1):
-        if not line.strip() or SUMMARY.match(line) or ITEM.match(line):
+        if not line.strip() or line.startswith("# ") or SUMMARY.match(line) or ITEM.match(line):
             continue
         match = ROW.match(line)
         if not match:

@@ -1,5 +1,5 @@
-include = ["signoff/roi_engine.limits.toml", "signoff/roi_engine_power.toml"]
-name = "roi_engine"
+include = ["signoff/roi_engine_120.limits.toml", "signoff/roi_engine_power.toml"]
+name = "roi_engine_120"
 design = "design.json"
 
 [files]

@@ -3,7 +3,7 @@
 
 module reset_xcheck_tb;
 
-  localparam real CORE_PERIOD = 8.695;
+  localparam real CORE_PERIOD = 8.333;
   localparam int WAIT_CYCLES = 400;     // for the reset to complete
   localparam int WATCH_CYCLES = 300;    // after it has completed
 

@@ -4,7 +4,7 @@ set -euo pipefail
 
 OUT=build/bench
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-PERIOD_NS=8.695
+PERIOD_NS=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 mkdir -p "$OUT/logs"
 
 # SOURCES
