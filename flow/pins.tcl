@@ -71,11 +71,17 @@ foreach lane {0 1 2 3} {
 }
 
 # WEST
-edge_group [ports trk_valid trk_ready {trk_data*}] left [expr {$roi_top + $macro_halo}] $band_y0
+# trk_ready is the reset gated onto the stream's ready, a path from port to port, so it sits at
+# the top of the track pins, close to rst at the west end of the north edge.
+edge_group [ports trk_valid {trk_data*}] left [expr {$roi_top + $macro_halo}] [expr {$band_y0 - 40}]
+edge_group [ports trk_ready] left [expr {$band_y0 - 20}] [expr {$band_y0 - 10}]
 edge_group [ports {byp_in*}] left $band_y0 $core_y1
 
 # EAST
-edge_group [ports out_ready out_valid out_sof out_eof {out_data*}] right $event_channel_y0 $event_channel_y1
+# out_ready reaches the flags through one gate each, so it sits at the top of the east edge
+# below the bypass pins, close to the flags at the east end of the north edge.
+edge_group [ports out_valid out_sof out_eof {out_data*}] right $event_channel_y0 $event_channel_y1
+edge_group [ports out_ready] right [expr {$band_y0 - 20}] [expr {$band_y0 - 10}]
 edge_group [ports {byp_out*}] right $band_y0 $core_y1
 
 # NORTH
@@ -83,7 +89,10 @@ edge_group [ports {byp_out*}] right $band_y0 $core_y1
 place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $die_height] \
   -force_to_die_boundary
 set middle [expr {$die_width / 2}]
-edge_group [ports rst {flag_*}] top [expr {$middle - 120}] [expr {$middle - 10}]
+# rst sits at the west end, close to trk_ready, and the flags at the east end, close to
+# out_ready, because each pair is joined by a path from port to port.
+edge_group [ports rst] top 40 60
+edge_group [ports {flag_*}] top [expr {$die_width - 120}] [expr {$die_width - 40}]
 edge_group [ports scan_en {scan_in*} {scan_out*}] top [expr {$middle + 10}] [expr {$middle + 200}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
