@@ -91,6 +91,32 @@ proc electrical_misses {} {
   expr {$count ? [list all design] : {}}
 }
 
+# PORT PATHS IN SHIFT ROUNDS
+# A path from or to a port is the same wire in both modes, and the shift rounds no longer see
+# functional setup. Its cells and nets are therefore kept as they are in the shift rounds where
+# it has under a nanosecond of functional setup slack. Without this, shift hold repair put a
+# 0.65 ns delay cell on rst to trk_ready, which then missed functional setup by 0.36 ns.
+set port_path_slack 1.0
+
+proc port_path_objects {limit} {
+  set cells {}
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {![llength [get_ports -quiet $start]] && ![llength [get_ports -quiet $end]]} continue
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+      if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  list [dict keys $cells] [dict keys $nets]
+}
+
 # The functional mode first, then scan shift, whose lane inputs have no minimum delay at the
 # pins and whose chains are not timed in the functional mode. The shift constraints replace the
 # functional ones in the same scenes, so the shift rounds no longer see functional setup; their
@@ -98,6 +124,10 @@ proc electrical_misses {} {
 set eco_rounds 2
 foreach mode {func shift} {
   if {$mode eq "shift"} {
+    lassign [port_path_objects $port_path_slack] kept_cells kept_nets
+    set_dont_touch [get_cells $kept_cells]
+    set_dont_touch [get_nets $kept_nets]
+    note "shift rounds keep [llength $kept_cells] cells and [llength $kept_nets] nets of port paths under $port_path_slack ns of functional setup slack"
     set_mode shift
     read_sdc $shift_sdc
     set_propagated_clock [all_clocks]
@@ -112,6 +142,9 @@ foreach mode {func shift} {
   set left [concat [corner_misses 0.0] [electrical_misses]]
   note "$mode misses after: [expr {[llength $left] ? $left : "none"}]"
 }
+
+unset_dont_touch [get_cells $kept_cells]
+unset_dont_touch [get_nets $kept_nets]
 
 write_db $out/$top.odb
 write_def $out/$top.def
