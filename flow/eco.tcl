@@ -125,6 +125,10 @@ set eco_rounds 2
 foreach mode {func shift} {
   if {$mode eq "shift"} {
     lassign [port_path_objects $port_path_slack] kept_cells kept_nets
+    set kept_cells [lmap name $kept_cells {
+      if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} continue
+      set name
+    }]
     set_dont_touch [get_cells $kept_cells]
     set_dont_touch [get_nets $kept_nets]
     note "shift rounds keep [llength $kept_cells] cells and [llength $kept_nets] nets of port paths under $port_path_slack ns of functional setup slack"

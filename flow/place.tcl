@@ -308,6 +308,20 @@ buffer_ports
 repair_design -case_ports
 repair_timing -setup -skip_pin_swap
 
+# PORT PATH PAD
+# trk_ready follows rst through one gate, and both pins sit side by side. The path must take
+# more than the 0.05 ns hold uncertainty at the fast corner and less than 8.333 - 3.1 - 4.3 - 0.26
+# = 0.673 ns at the slow one. Routed bare it left 0.065 ns for hold and 0.328 ns for setup at
+# sign-off, so a buffer of 0.063 ns (fast) and 0.13 ns (slow) ahead of the port buffer puts
+# about 0.12 ns on each side. Later repairs must leave it as it is.
+set pad_cell sg13g2_buf_1
+foreach port $port_path_pads {
+  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == output"]]
+  insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [get_full_name $port_buffer]/A] \
+    -buffer_name ${port}_pad -net_name ${port}_pad
+  set_dont_touch [get_cells ${port}_pad*]
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose

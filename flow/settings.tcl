@@ -102,6 +102,7 @@ set scan_band 200.0                    ;# height of a serpentine band when stitc
 set place_density 0.62
 set place_seed 1
 set place_routing_target 0.9           ;# routing demand over planned capacity
+set port_path_pads {trk_ready}         ;# outputs of short paths from port to port
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set dont_use_cells {
   sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold
