@@ -41,7 +41,7 @@ export ROI_NETLIST   := $(BUILD)/synth/$(TOP).v
 export PDK_ROOT
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth bench bench-four-state equiv early check-place check-floorplan picture floorplan-picture gds views ci signoff drc-extra checks reports clean FORCE
+.PHONY: path-classes all synth bench bench-four-state equiv early check-place check-floorplan picture floorplan-picture gds views ci signoff drc-extra checks reports clean FORCE
 all: final
 
 # STAMPS
@@ -304,6 +304,16 @@ ci:
 	  passed=$$((passed + 1))
 	done
 	echo "$$passed passed, 0 failed"
+
+# Setup paths of the functional mode under 0.5 ns of slack, grouped by the units or ports at
+# their ends, on the database of a stage (place, or final on its own SPEF files).
+CLASS_STAGE ?= place
+
+path-classes: $(BUILD)/$(CLASS_STAGE)/$(TOP).odb
+	mkdir -p $(REPORTS)
+	ROI_DB=$< ROI_REPORT=$(REPORTS)/path_classes_$(CLASS_STAGE).rpt $(ROUTER_RUN) scripts/path_classes.tcl \
+	  > $(REPORTS)/path_classes_$(CLASS_STAGE).log 2>&1 || { tail -20 $(REPORTS)/path_classes_$(CLASS_STAGE).log; exit 1; }
+	cat $(REPORTS)/path_classes_$(CLASS_STAGE).rpt
 
 # PROJECT CHECKS
 # Figures that sign-off does not measure, taken from the routed layout of LAYOUT and its
