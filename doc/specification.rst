@@ -460,8 +460,8 @@ Functional ECO 1 (release 1.1)
 
 Release 1.0 had two faults against the interface, found by reading the RTL.
 Release 1.1 mends both as a functional ECO on release 1.0's routed database.
-The RTL change is kept as a patch (``eco/``), and release 1.0's RTL stays as
-it was.
+The RTL change was kept as a patch until release 1.2, and release 1.0's RTL
+stays as it was at commit 1f58d5c.
 
 - In ``reset_ctrl``, a ``LANE_RESET`` bit that is cleared while the lane is
   still stopping (its chosen frames not yet read) returns the lane to normal
@@ -507,6 +507,19 @@ netlist.
        ``core_clk`` cycle, and falls to zero only when the core reset or
        ``lane_rst_ack`` clears it
 
+Release 2.0 (120 MHz)
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 runs ``core_clk`` at 8.333 ns. Its RTL is release 1.2's, with the
+patch of ECO 1 merged into ``rtl/`` at commit 9469401, and the testbench,
+model and cases of release 1.2 are kept unchanged. The RTL of release 2.0 is
+frozen as of that commit, after the first full pass at 8.333 ns (run speed-1,
+record *Speed grade 120 MHz*). No RTL change was needed for the faster clock:
+the two paths from port to port that missed setup were closed by moving their
+pins along their edges (*Integration notes*, section Release 2.0). A later RTL
+change needs a reason from a report, a review or a failing testbench run, and
+is listed here.
+
 Floorplan
 ---------
 
@@ -550,3 +563,8 @@ The macros take 1.045 mm2. The placement follows the data flow:
   pins on the east edge.
 - The sorter sits between the FIFO stacks and the match array in the middle.
 - The bypass bus crosses the north band, which holds no macro.
+- ``core_clk`` and the scan pins stay in the middle of the north edge. Since
+  release 2.0, ``rst`` sits at the west end of the north edge next to
+  ``trk_ready`` at the top of the track pins, and the flags at the east end
+  next to ``out_ready`` at the top of the east edge, because ``trk_ready``
+  depends combinationally on ``rst`` and each flag on ``out_ready``.
