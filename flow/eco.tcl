@@ -46,6 +46,12 @@ proc eco_round {name misses} {
 
   remove_fillers
   global_route -start_incremental
+  if {"sram" in $misses} {
+    foreach early [early_sram_clock_pins] {
+      insert_buffer -buffer_cell $::sram_clock_delay_cell -load_pins [get_pins [lindex $early 0]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+    }
+  }
   if {"design" in $misses} {
     repair_design
   }
@@ -81,6 +87,19 @@ proc eco_round {name misses} {
   report_corners $::out/$name.rpt "constraints of $name, extracted parasitics after the round"
   set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
   note [format "%s: %d cells more after repair and fill" $name $added]
+}
+
+# SRAM CLOCK PINS ON EXTRACTED WIRES
+# The global routes read the SRAM clock pins 0.16 to 0.28 ns later than extraction does, and the
+# latest registers only 0.1 ns later, so pins that the route stage put inside the window fell out
+# of it (core_clk skew 0.617 ns against the limit of 0.6 in run speed-3). Each round gives every
+# pin still ahead of the window one more delay cell, and routes and extracts it before the next.
+set sram_rounds 3
+for {set round 1} {$round <= $sram_rounds} {incr round} {
+  set early [early_sram_clock_pins]
+  note "sram round $round, pins ahead of the window: [expr {[llength $early] ? $early : "none"}]"
+  if {![llength $early]} break
+  eco_round sram_round_$round sram
 }
 
 # Slew, capacitance and fanout limits, which extraction can break where the estimates kept

@@ -348,6 +348,32 @@ proc balance_sram_clocks {update} {
   }
 }
 
+# SRAM clock pins of core_clk that lie more than sram_clock_window ahead of the latest register at
+# the slow corner, one per line with its late arrival.
+proc early_sram_clock_pins {} {
+  set block [ord::get_db_block]
+  set latest 0.0
+  set srams {}
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    set latency [sink_latency $pin core_clk slow]
+    if {$latency eq "" || [get_property $cell is_clock_gate]} continue
+    set inst [$block findInst [get_full_name $cell]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [$inst getName]/[get_property $pin lib_pin_name] $latency
+    } else {
+      set latest [expr {max($latest, $latency)}]
+    }
+  }
+  set early {}
+  foreach {pin latency} $srams {
+    if {$latency < $latest - $::sram_clock_window} {
+      lappend early [list $pin $latency]
+    }
+  }
+  return $early
+}
+
 # Register clock pins that meet a port: behind an input, or in front of an output.
 proc port_register_pins {} {
   set skipped [concat core_clk $::lane_clocks scan_en]
