@@ -187,3 +187,56 @@ were then added to the testbench and seen to fail on the RTL before the fix
      - minor
      - The specification and the interface were corrected as listed.
      - review of the documents only
+
+Release 2.0 change
+------------------
+
+Release 2.0 moved four pin groups along their edges to close the paths from
+port to port at 8.333 ns (``rst`` to the west end of the north edge, the flags
+to its east end, ``trk_ready`` and ``out_ready`` to the top of the west and
+east edges). No RTL, pipeline or latency changed. A reviewer who had no part
+in the change was given the specification, the integration notes, the
+constraints and the change, worked the moved ports' paths through static
+timing of the routed first pass at both corners, and reported these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The routed first pass failed setup on ``rst`` to ``trk_ready`` by
+       0.175 ns at sign-off. Now 210 um long, the path read as a hold miss in
+       the router's timer, and the shift hold round, which does not see
+       functional setup, replaced the port buffer with a 0.648 ns delay cell.
+     - serious
+     - The shift rounds keep the cells and nets of port paths with under 1 ns
+       of functional setup slack (commit f666433).
+     - run speed-2, setup +0.329 ns on the path at sign-off
+       (run record *Speed grade 120 MHz*)
+   * - ``rst`` to ``trk_ready`` must take more than 0.05 ns at the fast corner
+       and less than 0.673 ns at the slow one. Routed bare it left +0.065 ns
+       for hold at sign-off, and the router's timer read that as a miss it
+       could not repair.
+     - moderate
+     - One ``sg13g2_buf_1`` ahead of the port buffer, kept out of later
+       repairs (commit f724533), and port-to-port paths left out of the
+       flow's miss test.
+     - run speed-3, +0.161 ns setup and +0.133 ns hold at sign-off
+   * - The integration notes gave the pins of release 1.2 and said nothing of
+       the moves, and the interface claimed that the block serves a chip at
+       115 MHz without saying that the pins moved.
+     - moderate
+     - Integration notes, section Release 2.0, with every moved pin and its
+       reason, and the Pins table of release 2.0. The interface names the
+       pin change.
+     - review of the documents only
+   * - The flag move has no timing need: at release 1.2's places the flags
+       passed routed sign-off timing by +0.161 ns at 8.333 ns, though they
+       missed on placement estimates.
+     - minor
+     - The move is kept as a margin choice and recorded with these figures
+       (+0.204 ns after the move).
+     - run record *Speed grade 120 MHz*, section Review of the pin moves

@@ -5,10 +5,193 @@ The ROI engine is one hard block for the data concentrator top. These notes
 give what the chip integration needs beyond the interface document: the views,
 the pins, the clock and port timing, scan, reset and supply.
 
-Every figure names the run that made it. Release 1.0 is the layout of run
-final-3 (clean rebuild of commit 1f58d5c), and the sections after Release 1.1
-describe that layout. Releases 1.1 and 1.2 differ from it as their own
-sections state. Release 1.2 supersedes release 1.1, which was not signed off.
+Every figure names the run that made it. Release 2.0 is the layout of the
+clean run rel2 of commit cfbdab9. Its section below gives what changed
+for the chip against release 1.2, and the Pins section gives its pins. The
+other sections after Release 1.1 give release 1.0's figures (run final-3,
+clean rebuild of commit 1f58d5c), which releases 1.1, 1.2 and 2.0 change only
+as their own sections state. Release 1.2 supersedes release 1.1, which was
+not signed off.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``core_clk`` at 8.333 ns (120 MHz), with the RTL of release
+1.2 implemented afresh (run record *Speed grade 120 MHz*). Every other budget
+of the interface stands. For the chip:
+
+- Clock: ``core_clk`` period 8.333 ns. The block also serves a chip that runs
+  it at 8.695 ns.
+- Function, latency and throughput: release 1.2's. No RTL, pipeline stage or
+  latency changed, and the FIFO read still reaches the event bank write
+  within 7 cycles (8 when a write waits in the rebuild's hold entry).
+- Pins: four groups moved along their edges, and the pin placer moved four
+  more groups within their ranges (table below). The abstract is not pin
+  compatible with release 1.2. The outline, the pin sides and layers, and the
+  supply pins are unchanged.
+- Scan: 16 chains as before, the four lane chains of 250 flops and twelve
+  core chains of 820 or 821 flops, so the longest chain holds 821 flops (847
+  in release 1.2). ``build/place/scan_chains.txt`` lists them.
+- Clock tree: ``core_clk`` insertion 1.956 / 0.866 ns and skew with the SRAM
+  clock pins 0.456 / 0.222 ns (slow / fast; release 1.2: 1.842 / 0.811 and
+  0.495 / 0.217 ns). The mean arrival at the registers, from which
+  the port budgets count, is 1.748 / 0.747 ns (sign-off).
+- Power at the typical corner in the workload run: 42.3 mW (release 1.2:
+  40.5 mW at 8.695 ns). Static IR drop is 0.116% on VDD and 0.192% on VSS,
+  fed at the same assumed 200 um TopMetal2 grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Release 1.2 (um)
+     - Release 2.0 (um)
+     - Reason
+   * - ``rst``, north
+     - x 1335.36
+     - x 59.52
+     - ``trk_ready`` follows ``rst`` through one gate; the pair sits side by
+       side at the north-west corner
+   * - ``trk_ready``, west
+     - y 918.96
+     - y 1198.68
+     - as ``rst``
+   * - ``flag_crc`` .. ``flag_timeout``, north
+     - x 1336.32 to 1339.20
+     - x 2579.52 to 2582.40
+     - each flag follows ``out_ready`` through one gate; the pins sit side by
+       side at the north-east corner
+   * - ``out_ready``, east
+     - y 913.92
+     - y 1198.68
+     - as the flags
+   * - ``trk_valid``, ``trk_data``, west
+     - y 918.12 to 945.84
+     - y 911.40 to 938.28
+     - placed again within the range after ``trk_ready`` left the group
+   * - ``out_valid``, ``out_sof``, ``out_eof``, ``out_data``, east
+     - y 914.76 to 943.32
+     - y 938.28 to 966.84
+     - placed again within the range after ``out_ready`` left the group
+   * - lane 0 (``rx_data0``, ``rx_clk0``, ``rx_frame0``), south
+     - x 718.08 to 726.72
+     - x 720.00 to 728.64
+     - placed again within the range by the pin placer
+   * - lane 3 (``rx_data3``, ``rx_clk3``, ``rx_frame3``), south
+     - x 1944.96 to 1953.60
+     - x 1973.76 to 1982.40
+     - placed again within the range by the pin placer
+   * - ``scan_en``, ``scan_in``, ``scan_out``, north
+     - x 1361.28 to 1392.00
+     - x 1360.32 to 1391.04
+     - placed again within the range by the pin placer
+
+``rst`` to ``trk_ready`` and ``out_ready`` to the flags stay combinational.
+Across the die they missed setup at 8.333 ns (``rst`` to ``trk_ready`` by
+0.27 ns after routing). Side by side, ``rst`` to ``trk_ready`` takes more than
+the 0.05 ns hold uncertainty at the fast corner and less than the 0.673 ns
+that the budgets leave at the slow one, with a buffer in the block to hold
+both sides: +0.161 ns setup and +0.133 ns hold at sign-off. The flags have
++0.204 ns setup. The chip routes its reset to the north-west corner and takes
+the flags at the north-east corner, and the port budgets are unchanged.
+
+The views of release 2.0 are written by ``make views`` into ``build/views``,
+as described below, and passed the same checks as before in run rel2: the
+abstract read back against the DEF, the plain SDCs against the sign-off
+figures (6 of 6 for each mode) and the Liberty models against flat timing (50
+of 50, at most +0.009 ns apart, none optimistic). In the LEF, 128 pins moved
+and 134 more changed only their antenna figures. The supply pins, the
+obstructions and the size are release 1.2's.
+
+The port slack of the timing models moved against release 1.2's as below
+(``make views-diff`` against release 1.2's model comparison report, kept in
+``runs/views_models_1_2.rpt``; slack of release 2.0 minus that of release
+1.2). The models' slack counts against the period without the outside
+budgets, so -0.362 ns of every setup and latest clock-to-output change is the
+shorter period. The bypass bus moved most, because its registers were placed
+afresh: the clock-to-output delay of ``byp_out[81]`` grew by 1.23 ns at the
+slow corner, behind a weak register output and a long wire. Every bypass port
+still meets its 3.5 ns budget (``byp_out[81]`` with +2.48 ns in the flow's
+timer on the final layout), but the chip has that much less to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, figure
+     - Slow (ns)
+     - Fast (ns)
+   * - bypass, latest clock to output
+     - -1.5932 to +0.6155
+     - -0.7612 to -0.0254
+   * - bypass, earliest clock to output
+     - -0.7429 to +0.9815
+     - -0.2563 to +0.3165
+   * - bypass, hold
+     - -0.9086 to +0.3919
+     - -0.2627 to +0.1460
+   * - bypass, setup
+     - -0.9066 to +0.7624
+     - -0.5574 to -0.0365
+   * - lane0, hold
+     - -0.0031 to +0.1104
+     - -0.0030 to +0.0307
+   * - lane0, setup
+     - -0.0067 to +0.1131
+     - +0.0069 to +0.0434
+   * - lane1, hold
+     - -0.1630 to +0.0675
+     - -0.0435 to +0.0257
+   * - lane1, setup
+     - -0.1415 to -0.0086
+     - -0.0582 to -0.0063
+   * - lane2, hold
+     - -0.0812 to -0.0433
+     - -0.0388 to -0.0268
+   * - lane2, setup
+     - +0.0228 to +0.1780
+     - +0.0238 to +0.0853
+   * - lane3, hold
+     - -0.0308 to +0.1690
+     - -0.0158 to +0.0410
+   * - lane3, setup
+     - -0.0878 to +0.1097
+     - -0.0242 to +0.0444
+   * - output, latest clock to output
+     - -0.6507 to +0.0140
+     - -0.4563 to -0.2080
+   * - output, earliest clock to output
+     - -0.3243 to +0.2612
+     - -0.1322 to +0.0866
+   * - output, hold
+     - -0.2111
+     - -0.0441
+   * - output, setup
+     - -0.1658
+     - -0.3021
+   * - reset_flags, latest clock to output
+     - +0.3293 to +0.3593
+     - -0.0590 to -0.0414
+   * - reset_flags, earliest clock to output
+     - -0.3318 to -0.3041
+     - -0.1608 to -0.1412
+   * - reset_flags, hold
+     - +0.1122
+     - +0.0954
+   * - reset_flags, setup
+     - -0.1160
+     - -0.2853
+   * - track, latest clock to output
+     - -0.0877
+     - -0.3194
+   * - track, earliest clock to output
+     - -0.1582
+     - -0.0653
+   * - track, hold
+     - -0.3303 to +0.2777
+     - -0.1154 to +0.0979
+   * - track, setup
+     - -0.8498 to +0.2248
+     - -0.5004 to -0.1454
 
 Release 1.2
 -----------
@@ -30,7 +213,7 @@ clean run of commit 96fb8f6:
   arrive within release 1.0's range at both corners.
 - Power at the typical corner in the workload run is 40.5 mW (39.3).
 
-The views of release 1.2 are written by ``make views LAYOUT=eco1`` into
+The views of release 1.2 are written at commit 753a861 by ``make views LAYOUT=eco1`` into
 ``build/eco1/views``, with the same files as below, from the ECO layout. In
 the clean run they passed the same checks as release 1.0's: the abstract read
 back against the DEF, the plain SDCs against the sign-off figures of the ECO
@@ -87,7 +270,7 @@ replaces its layout. For the chip, it changed:
   22 new leaf buffers.
 - Power at the typical corner in the workload run is 40.5 mW (39.3).
 
-The views of release 1.1 are written by ``make views LAYOUT=eco1`` into
+The views of release 1.1 are written at commit 7755365 by ``make views LAYOUT=eco1`` into
 ``build/eco1/views``, with the same files as below, from the ECO layout. In
 the clean run of commit 148b5ad they passed the same checks as release 1.0's:
 the abstract read back against the DEF, the plain SDCs against the sign-off
@@ -176,8 +359,10 @@ Pins
 Signal pins lie on the die edge, two routing tracks apart: Metal2 on the north
 and south edges (0.96 um pitch), Metal3 on the east and west edges (0.84 um
 pitch). Positions are the pin centres in um from the die's lower left corner,
-along the edge. The abstract gives the exact shapes. The positions are those of final-3; the
-flow places the pins again in every run, inside the same edge ranges.
+along the edge. The abstract gives the exact shapes. The positions are those of
+release 2.0. The flow places the pins again in every run inside the ranges of
+``flow/pins.tcl``, and a pin can move within its range when the netlist or the
+placement changes (section Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -188,24 +373,32 @@ flow places the pins again in every run, inside the same edge ranges.
      - Position (um)
    * - West
      - Metal3
-     - ``trk_valid``, ``trk_ready``, ``trk_data[31:0]``
-     - y 918.12 to 945.84
+     - ``trk_valid``, ``trk_data[31:0]``
+     - y 911.40 to 938.28
+   * - West
+     - Metal3
+     - ``trk_ready``
+     - y 1198.68
    * - West
      - Metal3
      - ``byp_in[95:0]``
      - y 1218.84 to 1298.64
    * - East
      - Metal3
-     - ``out_ready``, ``out_valid``, ``out_sof``, ``out_eof``, ``out_data[31:0]``
-     - y 913.92 to 943.32
+     - ``out_valid``, ``out_sof``, ``out_eof``, ``out_data[31:0]``
+     - y 938.28 to 966.84
+   * - East
+     - Metal3
+     - ``out_ready``
+     - y 1198.68
    * - East
      - Metal3
      - ``byp_out[95:0]``
      - y 1218.84 to 1298.64
    * - North
      - Metal2
-     - ``rst``, ``flag_crc``, ``flag_mismatch``, ``flag_overflow``, ``flag_timeout``
-     - x 1335.36 to 1339.20
+     - ``rst``
+     - x 59.52
    * - North
      - Metal2
      - ``core_clk``
@@ -213,11 +406,15 @@ flow places the pins again in every run, inside the same edge ranges.
    * - North
      - Metal2
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - x 1361.28 to 1392.00
+     - x 1360.32 to 1391.04
+   * - North
+     - Metal2
+     - ``flag_crc``, ``flag_mismatch``, ``flag_overflow``, ``flag_timeout``
+     - x 2579.52 to 2582.40
    * - South
      - Metal2
      - ``rx_data0[7:0]``, ``rx_clk0``, ``rx_frame0``
-     - x 718.08 to 726.72
+     - x 720.00 to 728.64
    * - South
      - Metal2
      - ``rx_data1[7:0]``, ``rx_clk1``, ``rx_frame1``
@@ -229,7 +426,7 @@ flow places the pins again in every run, inside the same edge ranges.
    * - South
      - Metal2
      - ``rx_data3[7:0]``, ``rx_clk3``, ``rx_frame3``
-     - x 1944.96 to 1953.60
+     - x 1973.76 to 1982.40
 
 Each lane clock pin sits among its lane's data pins. There are 341 signal pins
 and the two supply pins.

@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      - 
-     - Core clock, 120 MHz (8.333 ns); the block also serves a chip at 115 MHz (8.695 ns)
+     - Core clock, 120 MHz (8.333 ns); the block also serves a chip at 115 MHz (8.695 ns), with the pins of release 2.0 (*Integration notes*, section Release 2.0)
    * - ``rst``
      - in
      - 1

@@ -129,6 +129,62 @@ Commit column gives, and reused its synthesized netlist.
      - ECO nets only, release wiring held
      - 0
      - 2,208,419 (62.1%)
+   * - speed-0
+     - 9469401 (eight threads, synthesized netlist of the same RTL copied in)
+     - routed, filled, GDS at 8.333 ns with release 1.2's pins
+     - -0.272 / -0.272 (extracted, router's timer, rst to trk_ready)
+     - +0.340 / +0.135
+     - 67 on 67 edges (0)
+     - 0
+     - 2,198,944 (62%)
+   * - speed-1
+     - ff9aae9 (eight threads)
+     - first full pass: routed, filled, GDS, whole sign-off
+     - -0.360 / -0.360 (router's timer); -0.175 at sign-off
+     - sign-off +0.126 (fast)
+     - 71 on 71 edges (0)
+     - 0
+     - 2,203,339 (62%)
+   * - speed-2
+     - f666433
+     - routed, filled, GDS, whole sign-off
+     - +0.145 / 0 (router's timer); +0.329 at sign-off
+     - sign-off +0.065 (fast, rst to trk_ready)
+     - 71 on 71 edges (0)
+     - 0
+     - 2,203,520 (62%)
+   * - speed-3
+     - f724533
+     - routed, filled, GDS, whole sign-off
+     - -0.024 / -0.024 (router's timer, rst to trk_ready); +0.161 at sign-off
+     - sign-off +0.131 (fast)
+     - 67 on 67 edges (0)
+     - 0
+     - 2,203,870 (62%)
+   * - speed-4
+     - 86b5e86
+     - routed, filled, GDS, sign-off stopped after 22 checks
+     - -0.024 / -0.024 (router's timer); +0.137 at sign-off
+     - sign-off +0.131 (fast)
+     - 67 on 67 edges (0)
+     - 0
+     - 2,204,671 (62%)
+   * - speed-5
+     - cfbdab9
+     - routed, filled, GDS, whole sign-off
+     - -0.025 / -0.025 (router's timer, rst to trk_ready); +0.161 at sign-off
+     - sign-off +0.133 func, +0.112 shift (fast)
+     - 64 on 64 edges (0)
+     - 0
+     - 2,204,335 (62%)
+   * - rel2
+     - cfbdab9, clean clone
+     - routed, filled, GDS, views, whole sign-off with every own check
+     - -0.025 / -0.025 (router's timer, rst to trk_ready); +0.161 at sign-off
+     - sign-off +0.357 / +0.133, shift +0.112
+     - 64 on 64 edges (0)
+     - 0
+     - 2,204,335 (62%)
 
 Records
 -------
@@ -145,9 +201,11 @@ Records
 - *Hand-off views of the signed-off layout* (``views_1.rst``)
 - *Functional ECO 1 and release 1.1* (``eco_1.rst``)
 - *ECO 1 reworked and release 1.2* (``eco_1_rework.rst``)
+- *Speed grade 120 MHz* (``speed_grade_120.rst``)
+- *Release 2.0* (``release_2.rst``)
 
-``signoff.csv`` holds the main figures of release 1.0 under ``roi_engine``
-and those of the reworked ECO 1 under ``roi_engine_eco1``, both from run
-eco1-2. The
-sign-off command writes it with ``--record`` and compares every later run with
-it.
+``signoff.csv`` holds the main figures of release 2.0 under
+``roi_engine_120``, from run rel2, and those of releases 1.0 and 1.2 under
+``roi_engine`` and ``roi_engine_eco1``, from run eco1-2, whose configurations
+are those of commit 753a861. The sign-off command writes it with ``--record``
+and compares every later run with it.
