@@ -5,8 +5,8 @@ The ROI engine is one hard block for the data concentrator top. These notes
 give what the chip integration needs beyond the interface document: the views,
 the pins, the clock and port timing, scan, reset and supply.
 
-Every figure names the run that made it. Release 2.0 is the layout of the
-clean run rel2 of commit cfbdab9. Its section below gives what changed
+Every figure names the run that made it. Release 2.0 (commit 9853689) is the
+layout of the clean run rel2 of commit cfbdab9. Its section below gives what changed
 for the chip against release 1.2, and the Pins section gives its pins. The
 other sections after Release 1.1 give release 1.0's figures (run final-3,
 clean rebuild of commit 1f58d5c), which releases 1.1, 1.2 and 2.0 change only

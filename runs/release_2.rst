@@ -69,6 +69,27 @@ Then the project's checks, the view checks and the records::
    == views-diff        48 groups compared, 0 failed
    == reports           worst paths func 6 passed, shift 6 passed; congestion picture written
 
+Release run
+-----------
+
+Release 2.0 is commit 9853689, which adds to cfbdab9 only records, documents,
+the floorplan picture and ``runs/signoff.csv``. The release run used the
+build folder of run rel2 in its clone, pulled to that commit::
+
+   signoff run signoff/roi_engine_120.toml -j 10 --release
+
+It took 21 minutes and compared the lock and the record::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS roi_engine_120: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It noted that the kit's extra rules were not run, as for every release of
+over 10,000 cells. CI (``.ci/run``) on a clean clone of the same commit, with
+an empty environment, passed its seven steps (function checks, synthesis,
+placement, the placed checks, equivalence, the early sign-off and the
+floorplan check) in 468 s.
+
 Worst paths
 -----------
 
