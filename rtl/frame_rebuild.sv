@@ -2,6 +2,7 @@
 module frame_rebuild (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
 
   // EVENT CONTROL
   input  logic            ev_open,

@@ -2,6 +2,7 @@
 module hit_sorter (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // LANES
   input  logic [3:0][8:0]      frames_ready,

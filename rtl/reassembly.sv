@@ -2,6 +2,7 @@
 module reassembly (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // EVENT CONTROL
   input  logic                 ev_open,

@@ -228,6 +228,7 @@ module roi_engine #(
   track_in u_track_in (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .trk_data       (trk_data),
     .trk_valid      (trk_valid),
     .trk_ready      (track_ready),
@@ -317,6 +318,7 @@ module roi_engine #(
   hit_sorter u_hit_sorter (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .frames_ready (frames_ready),
     .rd_en        (fifo_rd_en),
     .rd_addr      (fifo_rd_addr),
@@ -410,6 +412,7 @@ module roi_engine #(
   frame_rebuild u_frame_rebuild (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .ev_open    (ev_open),
     .ev_bank    (ev_bank),
     .hm_valid   (hm_valid),
@@ -440,6 +443,7 @@ module roi_engine #(
   reassembly u_reassembly (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .ev_open       (ev_open),
     .ev_bank       (ev_bank),
     .ev_close      (ev_close),

@@ -9,11 +9,13 @@ module sram_1p_256x48 (
   output logic [47:0] rd_data
 );
 
+  // Write and read enables fall with the macro enable: the macro's clock draws 0.31 to 0.52 pJ
+  // a cycle with one of them high and the macro disabled, and none with all three low.
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (en),
-    .A_WEN       (wr),
-    .A_REN       (~wr),
+    .A_WEN       (en & wr),
+    .A_REN       (en & ~wr),
     .A_ADDR      (addr),
     .A_DIN       (wr_data),
     .A_DLY       (1'b1),

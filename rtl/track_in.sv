@@ -2,6 +2,7 @@
 module track_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // TRACK INPUT
   input  logic [31:0] trk_data,

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tb/run.sh [RUN ...]   (from the project root; no argument runs every case)
+# BENCH_ARGS=+gate_share adds each clock gate's enabled and total cycles to the run's log.
 set -euo pipefail
 
 OUT=build/bench
@@ -20,6 +21,15 @@ module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
   reg enable_latch;
   always @(CLK or GATE or SCE) if (!CLK) enable_latch = GATE | SCE;
   assign GCLK = CLK & enable_latch;
+
+  // ENABLE SHARE
+  longint unsigned cycles = 0;
+  longint unsigned enabled = 0;
+  always @(posedge CLK) begin
+    cycles = cycles + 1;
+    if (enable_latch) enabled = enabled + 1;
+  end
+  final if ($test$plusargs("gate_share")) $display("- gate %m %0d %0d", enabled, cycles);
 endmodule
 EOF
 fi
@@ -51,7 +61,7 @@ failed=0
 for run in "$@"; do
   log=$OUT/logs/$run.log
   start=$(date +%s.%N)
-  "$OUT/obj/bench" +verilator+seed+1 "+test=$run" "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
+  "$OUT/obj/bench" +verilator+seed+1 "+test=$run" "+period_ns=$PERIOD_NS" ${BENCH_ARGS:-} > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator reports after $finish, so the verdict is the last line before that.
   if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
