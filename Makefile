@@ -41,7 +41,7 @@ export ROI_NETLIST   := $(BUILD)/synth/$(TOP).v
 export PDK_ROOT
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: path-classes all synth bench bench-four-state equiv early check-place check-floorplan picture floorplan-picture gds views ci signoff drc-extra checks reports clean FORCE
+.PHONY: power-tables path-classes all synth bench bench-four-state equiv early check-place check-floorplan picture floorplan-picture gds views ci signoff drc-extra checks reports clean FORCE
 all: final
 
 # STAMPS
@@ -371,7 +371,16 @@ reports:
 	done
 	$(PYTHON) scripts/congestion_map.py --report $(BUILD)/route/congestion.rpt --def $(BUILD)/cts/$(TOP).def \
 	  $(SRAM_LEFS) --width 600 --out $(REPORTS)/congestion.png || status=1
+	$(SUBMAKE) power-tables || status=1
 	exit $$status
+
+# The sign-off power by group, unit, register class, clock tree, SRAM and buffer kind, with the
+# enabled share of each clock gate in the RTL workload run.
+power-tables:
+	BENCH_ARGS=+gate_share tb/run.sh workload
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/power_tables.py --signoff $(SIGNOFF_DIR) --netlist $(FINAL_NET) \
+	  --gates build/bench/logs/workload.log --out $(REPORTS)/power_tables.rst
 
 clean:
 	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES)) $(BUILD)/views $(BUILD)/reports $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/signoff_*
