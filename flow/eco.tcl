@@ -6,8 +6,6 @@ file mkdir $out
 read_corner_libraries
 read_db $build_dir/route/$top.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 source $rc_script
 set_corner_rc
 set_dont_use $dont_use_cells
@@ -19,7 +17,11 @@ foreach {layer adjustment} $route_adjustments {
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 
 # TIMING BEFORE
+# The constraints follow the extraction, so that the port budgets take their reference pin from
+# the extracted clock arrivals, as sign-off does, and not from the estimates of the last stage.
 read_corner_parasitics $out
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 report_corners $out/before.rpt "constraints $func_sdc, extracted parasitics of the routed database"
 
 # Hold is judged here on extracted wires, because the estimates before routing can still read it

@@ -286,20 +286,59 @@ proc corner_misses {{setup_floor {}}} {
   return $misses
 }
 
-# Worst slack in ns of a corner and side, leaving out the paths from port to port. The router's
-# timer derates the clock arrival at their reference pin differently at launch and capture, and
-# reads rst to trk_ready about 0.18 ns worse for setup and 0.08 ns worse for hold than sign-off.
-# Counted in, they started repair rounds and took the hold guard to 0 for misses that sign-off
-# does not see.
+# A path from port to port whose input and output delays count from the same reference pin gets
+# back the gap between the late and the early clock arrival at that pin. The router's timer
+# launches it at the late arrival and captures it at the early one with no common path credit,
+# while sign-off takes one arrival for both ends (0.18 ns apart at the slow corner, 0.08 ns at
+# the fast one).
+proc clock_arrival_gap {pin clock corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+  foreach line [split $text \n] {
+    if {[regexp {^\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $line -> name early late] && $name eq $clock} {
+      return [expr {$late - $early}]
+    }
+  }
+  return 0.0
+}
+
+# Reference pin of the input delay, the last pin of the launch clock in the path report.
+proc input_reference_pin {start end corner side} {
+  with_output_to_variable text {
+    report_checks -from $start -to $end -path_delay $side -corner $corner -format full_clock_expanded
+  }
+  set pin {}
+  foreach line [split $text \n] {
+    if {[string match "*input external delay*" $line]} {
+      return $pin
+    }
+    regexp {\s[\^v] (\S+) \(} $line -> pin
+  }
+  return {}
+}
+
+proc path_slack {path corner side} {
+  set slack [get_property $path slack]
+  set start [get_ports -quiet [get_full_name [get_property $path startpoint]]]
+  set end [get_ports -quiet [get_full_name [get_property $path endpoint]]]
+  if {![llength $start] || ![llength $end]} {
+    return $slack
+  }
+  set pin [get_property $path endpoint_clock_pin]
+  if {$pin in {{} NULL} || [get_full_name $pin] ne [input_reference_pin $start $end $corner $side]} {
+    return $slack
+  }
+  expr {$slack + [clock_arrival_gap $pin [get_full_name [get_property $path endpoint_clock]] $corner]}
+}
+
+# Worst slack in ns of a corner and side, paths from port to port included.
 proc worst_slack_inside {corner side} {
+  set worst 1e30
   foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 10 -endpoint_path_count 1 \
       -sort_by_slack] {
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    if {[llength [get_ports -quiet $start]] && [llength [get_ports -quiet $end]]} continue
-    return [get_property $path slack]
+    if {[get_property $path slack] >= $worst} break
+    set worst [expr {min($worst, [path_slack $path $corner $side])}]
   }
-  return 1e30
+  return $worst
 }
 
 # Hold repair may not take setup below the worst slack that it finds, or below 0, so no hold
