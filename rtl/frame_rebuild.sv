@@ -142,6 +142,13 @@ module frame_rebuild (
   logic [31:0] crc_in;
   logic [31:0] crc_one;
   logic [31:0] crc_two;
+  logic        red_tail_valid;
+  logic        write_ptr_clk;
+  logic        sor_ptr_clk;
+  logic        frame_start_clk;
+  logic        next_frame_clk;
+  logic        crc_clk;
+  logic        crc_saved_clk;
 
   assign start_ptr   = reload[red_bank] ? {frame_base[red_bank], 2'b00} : next_frame;
   assign base        = red_first ? start_ptr : (red_rewind ? sor_ptr : write_ptr);
@@ -153,11 +160,7 @@ module frame_rebuild (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reload      <= '0;
-      write_ptr   <= '0;
-      sor_ptr     <= '0;
-      frame_start <= '0;
-      next_frame  <= '0;
+      reload <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (ev_open && (ev_bank == b[0])) begin
@@ -166,33 +169,95 @@ module frame_rebuild (
           reload[b] <= 1'b0;
         end
       end
-
-      if (red_valid) begin
-        write_ptr <= end_ptr;
-        if (red_tail) begin
-          sor_ptr <= end_ptr - 11'd1;
-        end
-        if (red_first) begin
-          frame_start <= start_ptr;
-        end
-        if (red_last) begin
-          next_frame <= {trailer_end[10:2] + {8'd0, trailer_end[1:0] != 2'b00}, 2'b00};
-        end
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (red_valid) begin
-      case (red_count)
-        2'd2:    crc <= crc_two;
-        2'd1:    crc <= crc_one;
-        default: crc <= crc_in;
-      endcase
-      if (red_tail) begin
-        crc_saved <= (red_count == 2'd2) ? crc_one : crc_in;
-      end
+  assign red_tail_valid = red_valid && red_tail;
+
+  clock_gate u_write_ptr_gate (
+    .clk       (clk),
+    .enable    (rst || red_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_ptr_clk)
+  );
+
+  clock_gate u_sor_ptr_gate (
+    .clk       (clk),
+    .enable    (rst || red_tail_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sor_ptr_clk)
+  );
+
+  clock_gate u_frame_start_gate (
+    .clk       (clk),
+    .enable    (rst || (red_valid && red_first)),
+    .scan_en   (scan_en),
+    .gated_clk (frame_start_clk)
+  );
+
+  clock_gate u_next_frame_gate (
+    .clk       (clk),
+    .enable    (rst || (red_valid && red_last)),
+    .scan_en   (scan_en),
+    .gated_clk (next_frame_clk)
+  );
+
+  clock_gate u_crc_gate (
+    .clk       (clk),
+    .enable    (red_valid),
+    .scan_en   (scan_en),
+    .gated_clk (crc_clk)
+  );
+
+  clock_gate u_crc_saved_gate (
+    .clk       (clk),
+    .enable    (red_tail_valid),
+    .scan_en   (scan_en),
+    .gated_clk (crc_saved_clk)
+  );
+
+  always_ff @(posedge write_ptr_clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+    end else begin
+      write_ptr <= end_ptr;
     end
+  end
+
+  always_ff @(posedge sor_ptr_clk) begin
+    if (rst) begin
+      sor_ptr <= '0;
+    end else begin
+      sor_ptr <= end_ptr - 11'd1;
+    end
+  end
+
+  always_ff @(posedge frame_start_clk) begin
+    if (rst) begin
+      frame_start <= '0;
+    end else begin
+      frame_start <= start_ptr;
+    end
+  end
+
+  always_ff @(posedge next_frame_clk) begin
+    if (rst) begin
+      next_frame <= '0;
+    end else begin
+      next_frame <= {trailer_end[10:2] + {8'd0, trailer_end[1:0] != 2'b00}, 2'b00};
+    end
+  end
+
+  always_ff @(posedge crc_clk) begin
+    case (red_count)
+      2'd2:    crc <= crc_two;
+      2'd1:    crc <= crc_one;
+      default: crc <= crc_in;
+    endcase
+  end
+
+  always_ff @(posedge crc_saved_clk) begin
+    crc_saved <= (red_count == 2'd2) ? crc_one : crc_in;
   end
 
   logic        place_valid;

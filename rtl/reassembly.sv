@@ -91,6 +91,8 @@ module reassembly (
   logic [1:0]       send_start;
   logic [1:0]       send_end;
   logic [1:0]       copy_finish;
+  logic [1:0]       opening;         // ev_open for the bank
+  logic [1:0]       closing;         // ev_close for the bank
 
   assign list_entries = bank_list[ev_bank] ? bank_total[ev_bank] : 9'd0;
 
@@ -99,7 +101,6 @@ module reassembly (
       bank_state[0] <= BANK_FREE;
       bank_state[1] <= BANK_FREE;
       event_closed  <= '0;
-      drain         <= '0;
       list_copied   <= '0;
       close_bank    <= 1'b0;
     end else begin
@@ -140,27 +141,76 @@ module reassembly (
 
         if (ev_close && (close_bank == b[0])) begin
           event_closed[b] <= 1'b1;
-          drain[b]        <= DRAIN_CYCLES;
-        end else if (drain[b] != 4'd0) begin
-          drain[b] <= drain[b] - 4'd1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (ev_open && (ev_bank == b[0])) begin
-        event_trigger[b] <= bank_trigger[b];
-        event_list[b]    <= bank_list[b];
-        event_total[b]   <= bank_total[b];
-        event_over[b]    <= bank_over[b];
-      end
-      if (ev_close && (close_bank == b[0])) begin
-        event_missing[b] <= ev_missing;
-        event_flags[b]   <= {ev_flags[3], ev_flags[1:0]};
+  for (genvar b = 0; b < 2; b++) begin : g_event
+    logic        open_clk;
+    logic        close_clk;
+    logic        drain_clk;
+    logic [15:0] trigger;
+    logic        list;
+    logic [8:0]  total;
+    logic [7:0]  over;
+    logic [7:0]  missing;
+    logic [2:0]  flags;
+    logic [3:0]  countdown;
+
+    assign opening[b] = ev_open && (ev_bank == 1'(b));
+    assign closing[b] = ev_close && (close_bank == 1'(b));
+
+    clock_gate u_open_gate (
+      .clk       (clk),
+      .enable    (opening[b]),
+      .scan_en   (scan_en),
+      .gated_clk (open_clk)
+    );
+
+    clock_gate u_close_gate (
+      .clk       (clk),
+      .enable    (closing[b]),
+      .scan_en   (scan_en),
+      .gated_clk (close_clk)
+    );
+
+    clock_gate u_drain_gate (
+      .clk       (clk),
+      .enable    (rst || closing[b] || (countdown != 4'd0)),
+      .scan_en   (scan_en),
+      .gated_clk (drain_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+      trigger <= bank_trigger[b];
+      list    <= bank_list[b];
+      total   <= bank_total[b];
+      over    <= bank_over[b];
+    end
+
+    always_ff @(posedge close_clk) begin
+      missing <= ev_missing;
+      flags   <= {ev_flags[3], ev_flags[1:0]};
+    end
+
+    always_ff @(posedge drain_clk) begin
+      if (rst) begin
+        countdown <= '0;
+      end else if (closing[b]) begin
+        countdown <= DRAIN_CYCLES;
+      end else begin
+        countdown <= countdown - 4'd1;
       end
     end
+
+    assign event_trigger[b] = trigger;
+    assign event_list[b]    = list;
+    assign event_total[b]   = total;
+    assign event_over[b]    = over;
+    assign event_missing[b] = missing;
+    assign event_flags[b]   = flags;
+    assign drain[b]         = countdown;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_ready
@@ -184,41 +234,107 @@ module reassembly (
 
   assign done_span = 9'((fr_length + 11'd3) >> 2);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      frame_present <= '0;
-      done_count    <= '0;
-      fill_ptr      <= '0;
-      next_start    <= '0;
-      frame_base    <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (ev_open && (ev_bank == b[0])) begin
-          frame_present[b] <= '0;
-          done_count[b]    <= '0;
-          fill_ptr[b]      <= {1'b0, list_entries};
-          next_start[b]    <= list_entries;
-          frame_base[b]    <= list_entries;
-        end else begin
-          if (fr_done && (fr_bank == b[0])) begin
-            frame_present[b][fr_sensor] <= 1'b1;
-            done_count[b]               <= done_count[b] + 4'd1;
-            next_start[b]               <= next_start[b] + done_span;
-          end
-          if (fr_wr_en && (fr_wr_bank == b[0])) begin
-            fill_ptr[b] <= {1'b0, fr_wr_addr} + 10'd1;
-          end
-        end
+  for (genvar b = 0; b < 2; b++) begin : g_table
+    logic       frame_done;
+    logic       frame_write;
+    logic       base_clk;
+    logic       done_clk;
+    logic       fill_clk;
+    logic [8:0] base_entry;
+    logic [7:0] present;
+    logic [3:0] frames_done;
+    logic [8:0] next_entry;
+    logic [9:0] fill;
+
+    assign frame_done  = fr_done && (fr_bank == 1'(b));
+    assign frame_write = fr_wr_en && (fr_wr_bank == 1'(b));
+
+    clock_gate u_base_gate (
+      .clk       (clk),
+      .enable    (rst || opening[b]),
+      .scan_en   (scan_en),
+      .gated_clk (base_clk)
+    );
+
+    clock_gate u_done_gate (
+      .clk       (clk),
+      .enable    (rst || opening[b] || frame_done),
+      .scan_en   (scan_en),
+      .gated_clk (done_clk)
+    );
+
+    clock_gate u_fill_gate (
+      .clk       (clk),
+      .enable    (rst || opening[b] || frame_write),
+      .scan_en   (scan_en),
+      .gated_clk (fill_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      if (rst) begin
+        base_entry <= '0;
+      end else begin
+        base_entry <= list_entries;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (fr_done) begin
-      frame_start[fr_bank][fr_sensor]  <= next_start[fr_bank];
-      frame_length[fr_bank][fr_sensor] <= fr_length;
-      frame_trunc[fr_bank][fr_sensor]  <= fr_trunc;
-      frame_crc_ok[fr_bank][fr_sensor] <= fr_crc_ok;
+    always_ff @(posedge done_clk) begin
+      if (rst) begin
+        present     <= '0;
+        frames_done <= '0;
+        next_entry  <= '0;
+      end else if (opening[b]) begin
+        present     <= '0;
+        frames_done <= '0;
+        next_entry  <= list_entries;
+      end else begin
+        present[fr_sensor] <= 1'b1;
+        frames_done        <= frames_done + 4'd1;
+        next_entry         <= next_entry + done_span;
+      end
+    end
+
+    always_ff @(posedge fill_clk) begin
+      if (rst) begin
+        fill <= '0;
+      end else if (opening[b]) begin
+        fill <= {1'b0, list_entries};
+      end else begin
+        fill <= {1'b0, fr_wr_addr} + 10'd1;
+      end
+    end
+
+    assign frame_base[b]    = base_entry;
+    assign frame_present[b] = present;
+    assign done_count[b]    = frames_done;
+    assign next_start[b]    = next_entry;
+    assign fill_ptr[b]      = fill;
+
+    for (genvar s = 0; s < 8; s++) begin : g_sensor
+      logic        frame_clk;
+      logic [8:0]  start_entry;
+      logic [10:0] length;
+      logic        trunc;
+      logic        crc_ok;
+
+      clock_gate u_frame_gate (
+        .clk       (clk),
+        .enable    (frame_done && (fr_sensor == 3'(s))),
+        .scan_en   (scan_en),
+        .gated_clk (frame_clk)
+      );
+
+      always_ff @(posedge frame_clk) begin
+        start_entry <= next_entry;
+        length      <= fr_length;
+        trunc       <= fr_trunc;
+        crc_ok      <= fr_crc_ok;
+      end
+
+      assign frame_start[b][s]  = start_entry;
+      assign frame_length[b][s] = length;
+      assign frame_trunc[b][s]  = trunc;
+      assign frame_crc_ok[b][s] = crc_ok;
     end
   end
 
@@ -254,6 +370,12 @@ module reassembly (
   logic             copy_push;
   logic             copy_pop;
   logic [63:0]      copy_word;
+  logic             copy_start;
+  logic             copy_next_sensor;
+  logic             copy_index_clk;
+  logic             copy_entry_clk;
+  logic [1:0]       copy_load;
+  logic [1:0][63:0] copy_next;
 
   assign copy_count       = bank_count[copy_bank][copy_sensor];
   assign copy_sensor_done = (copy_index == copy_count);
@@ -278,10 +400,8 @@ module reassembly (
       copy_bank     <= 1'b0;
       copy_waiting  <= '0;
       copy_sensor   <= '0;
-      copy_index    <= '0;
       copy_scanned  <= 1'b0;
       copy_inflight <= 1'b0;
-      copy_entry    <= '0;
       copy_fill     <= '0;
     end else begin
       copy_inflight <= copy_rd_en && copy_rd_grant;
@@ -296,9 +416,7 @@ module reassembly (
           copy_bank    <= !copy_waiting[0];
           copy_waiting[!copy_waiting[0]] <= 1'b0;
           copy_sensor  <= '0;
-          copy_index   <= '0;
           copy_scanned <= 1'b0;
-          copy_entry   <= '0;
         end
       end else begin
         if (!copy_scanned) begin
@@ -307,14 +425,8 @@ module reassembly (
               copy_scanned <= 1'b1;
             end else begin
               copy_sensor <= copy_sensor + 3'd1;
-              copy_index  <= '0;
             end
-          end else if (copy_rd_en && copy_rd_grant) begin
-            copy_index <= copy_index + 6'd1;
           end
-        end
-        if (copy_pop) begin
-          copy_entry <= copy_entry + 9'd1;
         end
         if (copy_finish[copy_bank]) begin
           copy_active <= 1'b0;
@@ -329,26 +441,88 @@ module reassembly (
     end
   end
 
+  assign copy_start       = !copy_active && (copy_waiting != 2'b00);
+  assign copy_next_sensor = copy_active && !copy_scanned && copy_sensor_done && (copy_sensor != 3'd7);
+
+  clock_gate u_copy_index_gate (
+    .clk       (clk),
+    .enable    (rst || copy_start || copy_next_sensor || (copy_rd_en && copy_rd_grant)),
+    .scan_en   (scan_en),
+    .gated_clk (copy_index_clk)
+  );
+
+  clock_gate u_copy_entry_gate (
+    .clk       (clk),
+    .enable    (rst || copy_start || (copy_active && copy_pop)),
+    .scan_en   (scan_en),
+    .gated_clk (copy_entry_clk)
+  );
+
+  always_ff @(posedge copy_index_clk) begin
+    if (rst) begin
+      copy_index <= '0;
+    end else if (!copy_active || copy_sensor_done) begin
+      copy_index <= '0;
+    end else begin
+      copy_index <= copy_index + 6'd1;
+    end
+  end
+
+  always_ff @(posedge copy_entry_clk) begin
+    if (rst) begin
+      copy_entry <= '0;
+    end else if (!copy_active) begin
+      copy_entry <= '0;
+    end else begin
+      copy_entry <= copy_entry + 9'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     copy_inflight_sensor <= copy_sensor;
+  end
+
+  always_comb begin
+    copy_load    = '0;
+    copy_next[0] = copy_buffer[1];
+    copy_next[1] = copy_word;
     case ({copy_push, copy_pop})
       2'b10: begin
-        copy_buffer[copy_fill[0]] <= copy_word;
+        copy_load[copy_fill[0]] = 1'b1;
+        copy_next[copy_fill[0]] = copy_word;
       end
       2'b01: begin
-        copy_buffer[0] <= copy_buffer[1];
+        copy_load[0] = 1'b1;
       end
       2'b11: begin
         if (copy_fill == 2'd1) begin
-          copy_buffer[0] <= copy_word;
+          copy_load[0] = 1'b1;
+          copy_next[0] = copy_word;
         end else begin
-          copy_buffer[0] <= copy_buffer[1];
-          copy_buffer[1] <= copy_word;
+          copy_load = 2'b11;
         end
       end
       default: begin
       end
     endcase
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_copy_buffer
+    logic        entry_clk;
+    logic [63:0] data;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (copy_load[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= copy_next[entry];
+    end
+
+    assign copy_buffer[entry] = data;
   end
 
   // SEQUENCER
@@ -397,6 +571,17 @@ module reassembly (
   logic        pipe_a_valid;
   logic        pipe_b_valid;
   logic [2:0]  out_count;
+
+  logic        status_add;
+  logic        status_sent;
+  logic        seq_pick;
+  logic        seq_step;        // seq_addr and seq_left load
+  logic        event_sent;
+  logic        status_pending_clk;
+  logic        seq_remaining_clk;
+  logic        seq_addr_clk;
+  logic        seq_left_clk;
+  logic        events_out_clk;
 
   assign room        = ({1'b0, out_count} + {3'd0, pipe_a_valid} + {3'd0, pipe_b_valid}) < 4'(OUT_DEPTH);
   assign pipe_empty  = !pipe_a_valid && !pipe_b_valid;
@@ -471,22 +656,18 @@ module reassembly (
 
   assign seq_read = issue_valid && (issue_kind == ITEM_READ);
 
+  assign status_add  = status_req && !((seq_state == SEQ_STATUS) && room) && (status_pending != 8'hFF);
+  assign status_sent = !status_req && (seq_state == SEQ_STATUS) && room;
+  assign seq_pick    = (seq_state == SEQ_PICK) && (seq_remaining != 8'd0);
+  assign seq_step    = (((seq_state == SEQ_LIST_HEAD) || (seq_state == SEQ_LIST) || (seq_state == SEQ_FRAME)) && room)
+                    || seq_pick;
+  assign event_sent  = (seq_state == SEQ_END) && pipe_empty;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      seq_state      <= SEQ_IDLE;
-      send_bank      <= 1'b0;
-      seq_remaining  <= '0;
-      seq_left       <= '0;
-      seq_first      <= 1'b0;
-      status_pending <= '0;
-      events_out     <= '0;
+      seq_state <= SEQ_IDLE;
+      seq_first <= 1'b0;
     end else begin
-      if (status_req && !((seq_state == SEQ_STATUS) && room) && (status_pending != 8'hFF)) begin
-        status_pending <= status_pending + 8'd1;
-      end else if (!status_req && (seq_state == SEQ_STATUS) && room) begin
-        status_pending <= status_pending - 8'd1;
-      end
-
       case (seq_state)
         SEQ_IDLE: begin
           if (issue_valid) begin
@@ -500,21 +681,16 @@ module reassembly (
         end
         SEQ_HEADER: begin
           if (room) begin
-            seq_remaining <= frame_present[send_bank];
-            seq_state     <= event_list[send_bank] ? SEQ_LIST_HEAD : SEQ_PICK;
+            seq_state <= event_list[send_bank] ? SEQ_LIST_HEAD : SEQ_PICK;
           end
         end
         SEQ_LIST_HEAD: begin
           if (room) begin
-            seq_addr  <= '0;
-            seq_left  <= event_total[send_bank] - 9'd1;
             seq_state <= (event_total[send_bank] == 9'd0) ? SEQ_PICK : SEQ_LIST;
           end
         end
         SEQ_LIST, SEQ_FRAME: begin
           if (room) begin
-            seq_addr  <= seq_addr + 9'd1;
-            seq_left  <= seq_left - 9'd1;
             seq_first <= 1'b0;
             if (seq_left == 9'd0) begin
               seq_state <= SEQ_PICK;
@@ -525,22 +701,114 @@ module reassembly (
           if (seq_remaining == 8'd0) begin
             seq_state <= SEQ_END;
           end else begin
-            seq_addr                   <= frame_start[send_bank][pick_sensor];
-            seq_left                   <= 9'((pick_length - 11'd1) >> 2);
-            seq_tail                   <= pick_length[1:0];
-            seq_first                  <= 1'b1;
-            seq_remaining[pick_sensor] <= 1'b0;
-            seq_state                  <= SEQ_FRAME;
+            seq_tail  <= pick_length[1:0];
+            seq_first <= 1'b1;
+            seq_state <= SEQ_FRAME;
           end
         end
         default: begin
           if (pipe_empty) begin
-            send_bank  <= !send_bank;
-            events_out <= events_out + 16'd1;
-            seq_state  <= SEQ_IDLE;
+            seq_state <= SEQ_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  clock_gate u_status_pending_gate (
+    .clk       (clk),
+    .enable    (rst || status_add || status_sent),
+    .scan_en   (scan_en),
+    .gated_clk (status_pending_clk)
+  );
+
+  clock_gate u_seq_remaining_gate (
+    .clk       (clk),
+    .enable    (rst || ((seq_state == SEQ_HEADER) && room) || seq_pick),
+    .scan_en   (scan_en),
+    .gated_clk (seq_remaining_clk)
+  );
+
+  clock_gate u_seq_addr_gate (
+    .clk       (clk),
+    .enable    (seq_step),
+    .scan_en   (scan_en),
+    .gated_clk (seq_addr_clk)
+  );
+
+  clock_gate u_seq_left_gate (
+    .clk       (clk),
+    .enable    (rst || seq_step),
+    .scan_en   (scan_en),
+    .gated_clk (seq_left_clk)
+  );
+
+  clock_gate u_events_out_gate (
+    .clk       (clk),
+    .enable    (rst || event_sent),
+    .scan_en   (scan_en),
+    .gated_clk (events_out_clk)
+  );
+
+  always_ff @(posedge status_pending_clk) begin
+    if (rst) begin
+      status_pending <= '0;
+    end else if (status_add) begin
+      status_pending <= status_pending + 8'd1;
+    end else begin
+      status_pending <= status_pending - 8'd1;
+    end
+  end
+
+  always_ff @(posedge seq_remaining_clk) begin
+    if (rst) begin
+      seq_remaining <= '0;
+    end else if (seq_state == SEQ_HEADER) begin
+      seq_remaining <= frame_present[send_bank];
+    end else begin
+      seq_remaining[pick_sensor] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge seq_addr_clk) begin
+    case (seq_state)
+      SEQ_LIST_HEAD: begin
+        seq_addr <= '0;
+      end
+      SEQ_PICK: begin
+        seq_addr <= frame_start[send_bank][pick_sensor];
+      end
+      default: begin
+        seq_addr <= seq_addr + 9'd1;
+      end
+    endcase
+  end
+
+  always_ff @(posedge seq_left_clk) begin
+    if (rst) begin
+      seq_left <= '0;
+    end else begin
+      case (seq_state)
+        SEQ_LIST_HEAD: begin
+          seq_left <= event_total[send_bank] - 9'd1;
+        end
+        SEQ_PICK: begin
+          seq_left <= 9'((pick_length - 11'd1) >> 2);
+        end
+        default: begin
+          seq_left <= seq_left - 9'd1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge events_out_clk) begin
+    if (rst) begin
+      send_bank  <= 1'b0;
+      events_out <= '0;
+    end else begin
+      send_bank  <= !send_bank;
+      events_out <= events_out + 16'd1;
     end
   end
 
@@ -731,12 +999,28 @@ module reassembly (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pipe_b_valid) begin
-      fifo_data[fifo_tail]   <= push_data;
-      fifo_format[fifo_tail] <= pipe_b_format;
-      fifo_flags[fifo_tail]  <= push_flags;
+  for (genvar entry = 0; entry < OUT_DEPTH; entry++) begin : g_fifo_entry
+    logic        entry_clk;
+    logic [63:0] data;
+    logic [3:0]  format;
+    logic [3:0]  flags;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (pipe_b_valid && (fifo_tail == 2'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data   <= push_data;
+      format <= pipe_b_format;
+      flags  <= push_flags;
     end
+
+    assign fifo_data[entry]   = data;
+    assign fifo_format[entry] = format;
+    assign fifo_flags[entry]  = flags;
   end
 
   // OUTPUT STAGE
@@ -750,6 +1034,7 @@ module reassembly (
   logic        out_load;
   logic [3:0]  out_flags;
   logic [31:0] next_word;
+  logic        out_data_clk;
 
   assign head_data      = fifo_data[fifo_head];
   assign {head_two, head_sof, head_eof, head_zero_tail} = fifo_format[fifo_head];
@@ -777,11 +1062,16 @@ module reassembly (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data[31:16] <= next_word[31:16];
-      out_data[15:0]  <= (head_last_word && head_zero_tail) ? 16'h0000 : next_word[15:0];
-    end
+  clock_gate u_out_data_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
+    out_data[31:16] <= next_word[31:16];
+    out_data[15:0]  <= (head_last_word && head_zero_tail) ? 16'h0000 : next_word[15:0];
   end
 
   // FLAGS
