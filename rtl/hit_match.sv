@@ -114,25 +114,55 @@ module hit_match #(
   assign match_rd_bank = load_start ? load_bank : ready_bank;
   assign match_rd_addr = {load_start ? load_sensor : ready_sensor, load_index};
 
-  always_ff @(posedge clk) begin
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (rst | load_start),
+    .scan_en   (scan_en),
+    .gated_clk (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     if (rst) begin
       shadow_valid <= '0;
       ready_sensor <= '0;
       ready_bank   <= 1'b0;
-    end else if (load_start) begin
+      load_count   <= '0;
+    end else begin
       for (int i = 0; i < ROIS; i++) begin
         shadow_valid[i] <= 6'(i) < announced_count;
       end
       ready_sensor <= load_sensor;
       ready_bank   <= load_bank;
+      load_count   <= announced_count;
+    end
+  end
+
+  logic load_index_clk;
+
+  clock_gate u_load_index_gate (
+    .clk       (clk),
+    .enable    (rst | (load_start & (announced_count > 6'd1)) | (load_state == LOAD_READ)),
+    .scan_en   (scan_en),
+    .gated_clk (load_index_clk)
+  );
+
+  always_ff @(posedge load_index_clk) begin
+    if (rst) begin
+      load_index <= '0;
+    end else if (load_start) begin
+      load_index <= 5'd1;
+    end else if (load_end) begin
+      load_index <= '0;
+    end else begin
+      load_index <= load_index + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load_state <= LOAD_IDLE;
-      load_index <= '0;
-      load_count <= '0;
       fill_valid <= 1'b0;
       fill_index <= '0;
     end else begin
@@ -143,12 +173,10 @@ module hit_match #(
         LOAD_IDLE,
         LOAD_READY: begin
           if (load_start) begin
-            load_count <= announced_count;
             if (announced_count <= 6'd1) begin
               load_state <= LOAD_LAST;
             end else begin
               load_state <= LOAD_READ;
-              load_index <= 5'd1;
             end
           end else if (swap) begin
             load_state <= LOAD_IDLE;
@@ -158,9 +186,6 @@ module hit_match #(
         LOAD_READ: begin
           if (load_end) begin
             load_state <= LOAD_LAST;
-            load_index <= '0;
-          end else begin
-            load_index <= load_index + 5'd1;
           end
         end
 
@@ -211,10 +236,19 @@ module hit_match #(
     assign active_rect[i] = active;
   end
 
-  always_ff @(posedge clk) begin
+  logic active_valid_clk;
+
+  clock_gate u_active_valid_gate (
+    .clk       (clk),
+    .enable    (rst | swap),
+    .scan_en   (scan_en),
+    .gated_clk (active_valid_clk)
+  );
+
+  always_ff @(posedge active_valid_clk) begin
     if (rst) begin
       active_valid <= '0;
-    end else if (swap) begin
+    end else begin
       active_valid <= shadow_valid;
     end
   end
@@ -256,10 +290,19 @@ module hit_match #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic row_current_clk;
+
+  clock_gate u_row_current_gate (
+    .clk       (clk),
+    .enable    (word_sor[0] | word_sor[1]),
+    .scan_en   (scan_en),
+    .gated_clk (row_current_clk)
+  );
+
+  always_ff @(posedge row_current_clk) begin
     if (word_sor[0]) begin
       row_current <= lower_half[9:0];
-    end else if (word_sor[1]) begin
+    end else begin
       row_current <= upper_half[9:0];
     end
   end

@@ -335,17 +335,10 @@ module hit_sorter (
   // LANE STATE
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (head_arrive[lane]) begin
-        head[lane] <= rd_data[lane];
-      end
-
       if (rst | lane_clear[lane]) begin
         head_valid[lane]   <= 1'b0;
         head_pending[lane] <= 1'b0;
         head_arrive[lane]  <= 1'b0;
-        head_addr[lane]    <= '0;
-        consumed[lane]     <= '0;
-        release_ptr[lane]  <= '0;
       end else begin
         head_pending[lane] <= fetch[lane];
         head_arrive[lane]  <= head_pending[lane];
@@ -354,16 +347,68 @@ module hit_sorter (
         end
         if (take[lane]) begin
           head_valid[lane] <= 1'b0;
-          head_addr[lane]  <= class_next[lane];
-          consumed[lane]   <= consumed[lane] + 9'd1;
-        end
-
-        // One word a cycle, so the Gray copy in the lane changes one bit at a time
-        if (release_ptr[lane] != target[lane]) begin
-          release_ptr[lane] <= release_ptr[lane] + 10'd1;
         end
       end
     end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic        head_clk;
+    logic        head_addr_clk;
+    logic        release_clk;
+    logic [31:0] descriptor;
+    logic [9:0]  address;
+    logic [8:0]  frames;
+    logic [9:0]  pointer;
+
+    clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (head_arrive[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      descriptor <= rd_data[lane];
+    end
+
+    clock_gate u_head_addr_gate (
+      .clk       (clk),
+      .enable    (rst | lane_clear[lane] | take[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (head_addr_clk)
+    );
+
+    always_ff @(posedge head_addr_clk) begin
+      if (rst | lane_clear[lane]) begin
+        address <= '0;
+        frames  <= '0;
+      end else begin
+        address <= class_next[lane];
+        frames  <= frames + 9'd1;
+      end
+    end
+
+    // One word a cycle, so the Gray copy in the lane changes one bit at a time
+    clock_gate u_release_gate (
+      .clk       (clk),
+      .enable    (rst | lane_clear[lane] | (pointer != target[lane])),
+      .scan_en   (scan_en),
+      .gated_clk (release_clk)
+    );
+
+    always_ff @(posedge release_clk) begin
+      if (rst | lane_clear[lane]) begin
+        pointer <= '0;
+      end else begin
+        pointer <= pointer + 10'd1;
+      end
+    end
+
+    assign head[lane]        = descriptor;
+    assign head_addr[lane]   = address;
+    assign consumed[lane]    = frames;
+    assign release_ptr[lane] = pointer;
   end
 
   // HEAD CLASSIFICATION
@@ -425,16 +470,11 @@ module hit_sorter (
       fill_open     <= 1'b0;
       fill_bank     <= 1'b0;
       turn          <= 1'b0;
-      got           <= '0;
       closed        <= '0;
       fill_mismatch <= 1'b0;
       fill_lost     <= 1'b0;
-      timer         <= '0;
       expired       <= 1'b0;
       close_pending <= 1'b0;
-      close_bank    <= 1'b0;
-      close_missing <= '0;
-      close_flags   <= '0;
       ev_open       <= 1'b0;
       ev_bank       <= 1'b0;
       close_word    <= 1'b0;
@@ -452,11 +492,9 @@ module hit_sorter (
         fill_open     <= 1'b0;
         fill_bank     <= turn;
         turn          <= ~turn;
-        got           <= '0;
         closed        <= '0;
         fill_mismatch <= 1'b0;
         fill_lost     <= 1'b0;
-        timer         <= '0;
         expired       <= 1'b0;
       end else if (finish) begin
         fill_active <= 1'b0;
@@ -464,13 +502,7 @@ module hit_sorter (
         if (open_now) begin
           fill_open <= 1'b1;
         end
-        if (fill_open & ~expired) begin
-          timer <= timer + 16'd1;
-        end
         expired <= timer >= cfg_timeout;
-        if (commit) begin
-          got[head_sensor[pick]] <= 1'b1;
-        end
         closed <= closed | {2{(lane_held & reset_marked & {4{fill_open}}) | waiting}};
         if (discard & mismatch[reject_pick]) begin
           fill_mismatch <= 1'b1;
@@ -482,12 +514,67 @@ module hit_sorter (
 
       if (finish) begin
         close_pending <= 1'b1;
-        close_bank    <= fill_bank;
-        close_missing <= ~got;
-        close_flags   <= {fill_lost, 1'b0, fill_mismatch, timed_out & ~all_done};
       end else if (close_now) begin
         close_pending <= 1'b0;
       end
+    end
+  end
+
+  // The count term needs no ~finish, because finish with the timer running
+  // needs all_done.
+  logic timer_clk;
+
+  clock_gate u_timer_gate (
+    .clk       (clk),
+    .enable    (rst | activate | (fill_active & fill_open & ~expired & ~all_done)),
+    .scan_en   (scan_en),
+    .gated_clk (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk) begin
+    if (rst | activate) begin
+      timer <= '0;
+    end else begin
+      timer <= timer + 16'd1;
+    end
+  end
+
+  // A commit only comes while the event takes frames, so never with activate
+  logic got_clk;
+
+  clock_gate u_got_gate (
+    .clk       (clk),
+    .enable    (rst | activate | commit),
+    .scan_en   (scan_en),
+    .gated_clk (got_clk)
+  );
+
+  always_ff @(posedge got_clk) begin
+    if (rst | activate) begin
+      got <= '0;
+    end else begin
+      got[head_sensor[pick]] <= 1'b1;
+    end
+  end
+
+  logic close_clk;
+
+  clock_gate u_close_gate (
+    .clk       (clk),
+    .enable    (rst | finish),
+    .scan_en   (scan_en),
+    .gated_clk (close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
+    if (rst) begin
+      close_bank    <= 1'b0;
+      close_missing <= '0;
+      close_flags   <= '0;
+    end else begin
+      close_bank    <= fill_bank;
+      close_missing <= ~got;
+      close_flags   <= {fill_lost, 1'b0, fill_mismatch, timed_out & ~all_done};
     end
   end
 
@@ -499,14 +586,33 @@ module hit_sorter (
     end else begin
       ev_close <= close_word;
     end
-    if (close_word) begin
-      ev_missing <= close_missing;
-      ev_flags   <= close_flags;
-    end
+  end
+
+  logic close_report_clk;
+
+  clock_gate u_close_report_gate (
+    .clk       (clk),
+    .enable    (close_word),
+    .scan_en   (scan_en),
+    .gated_clk (close_report_clk)
+  );
+
+  always_ff @(posedge close_report_clk) begin
+    ev_missing <= close_missing;
+    ev_flags   <= close_flags;
   end
 
   // ANNOUNCED FRAMES
-  always_ff @(posedge clk) begin
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (wait_pop | (promote & after_valid) | (commit & fill_next)),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
     if (wait_pop) begin
       next_lane      <= wait_lane[0];
       next_sensor    <= wait_sensor[0];
@@ -525,7 +631,7 @@ module hit_sorter (
       next_length    <= after_length;
       next_truncated <= after_truncated;
       next_crc_ok    <= after_crc_ok;
-    end else if (commit & fill_next) begin
+    end else begin
       next_lane      <= pick;
       next_sensor    <= head_sensor[pick];
       next_bank      <= fill_bank;
@@ -535,17 +641,28 @@ module hit_sorter (
       next_truncated <= head[pick][TRUNCATED];
       next_crc_ok    <= head[pick][CRC_GOOD];
     end
+  end
 
-    if (commit & fill_after) begin
-      after_lane      <= pick;
-      after_sensor    <= head_sensor[pick];
-      after_bank      <= fill_bank;
-      after_addr      <= head_addr[pick];
-      after_length    <= head[pick][15:6];
-      after_truncated <= head[pick][TRUNCATED];
-      after_crc_ok    <= head[pick][CRC_GOOD];
-    end
+  logic after_clk;
 
+  clock_gate u_after_gate (
+    .clk       (clk),
+    .enable    (commit & fill_after),
+    .scan_en   (scan_en),
+    .gated_clk (after_clk)
+  );
+
+  always_ff @(posedge after_clk) begin
+    after_lane      <= pick;
+    after_sensor    <= head_sensor[pick];
+    after_bank      <= fill_bank;
+    after_addr      <= head_addr[pick];
+    after_length    <= head[pick][15:6];
+    after_truncated <= head[pick][TRUNCATED];
+    after_crc_ok    <= head[pick][CRC_GOOD];
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       next_valid  <= 1'b0;
       after_valid <= 1'b0;
@@ -587,27 +704,72 @@ module hit_sorter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < WAITING; entry++) begin
-      if (wait_push[entry]) begin
-        wait_lane[entry]      <= pick;
-        wait_sensor[entry]    <= head_sensor[pick];
-        wait_bank[entry]      <= fill_bank;
-        wait_addr[entry]      <= head_addr[pick];
-        wait_length[entry]    <= head[pick][15:6];
-        wait_truncated[entry] <= head[pick][TRUNCATED];
-        wait_crc_ok[entry]    <= head[pick][CRC_GOOD];
-      end else if (wait_pop && entry < WAITING - 1) begin
-        wait_lane[entry]      <= wait_lane[entry + 1];
-        wait_sensor[entry]    <= wait_sensor[entry + 1];
-        wait_bank[entry]      <= wait_bank[entry + 1];
-        wait_addr[entry]      <= wait_addr[entry + 1];
-        wait_length[entry]    <= wait_length[entry + 1];
-        wait_truncated[entry] <= wait_truncated[entry + 1];
-        wait_crc_ok[entry]    <= wait_crc_ok[entry + 1];
+  for (genvar entry = 0; entry < WAITING; entry++) begin : g_wait
+    logic       wait_clk;
+    logic [1:0] lane;
+    logic [2:0] sensor;
+    logic       bank;
+    logic [9:0] address;
+    logic [9:0] length;
+    logic       truncated;
+    logic       crc_ok;
+
+    if (entry < WAITING - 1) begin : g_shift
+      clock_gate u_wait_gate (
+        .clk       (clk),
+        .enable    (wait_push[entry] | wait_pop),
+        .scan_en   (scan_en),
+        .gated_clk (wait_clk)
+      );
+
+      always_ff @(posedge wait_clk) begin
+        if (wait_push[entry]) begin
+          lane      <= pick;
+          sensor    <= head_sensor[pick];
+          bank      <= fill_bank;
+          address   <= head_addr[pick];
+          length    <= head[pick][15:6];
+          truncated <= head[pick][TRUNCATED];
+          crc_ok    <= head[pick][CRC_GOOD];
+        end else begin
+          lane      <= wait_lane[entry + 1];
+          sensor    <= wait_sensor[entry + 1];
+          bank      <= wait_bank[entry + 1];
+          address   <= wait_addr[entry + 1];
+          length    <= wait_length[entry + 1];
+          truncated <= wait_truncated[entry + 1];
+          crc_ok    <= wait_crc_ok[entry + 1];
+        end
+      end
+    end else begin : g_last
+      clock_gate u_wait_gate (
+        .clk       (clk),
+        .enable    (wait_push[entry]),
+        .scan_en   (scan_en),
+        .gated_clk (wait_clk)
+      );
+
+      always_ff @(posedge wait_clk) begin
+        lane      <= pick;
+        sensor    <= head_sensor[pick];
+        bank      <= fill_bank;
+        address   <= head_addr[pick];
+        length    <= head[pick][15:6];
+        truncated <= head[pick][TRUNCATED];
+        crc_ok    <= head[pick][CRC_GOOD];
       end
     end
 
+    assign wait_lane[entry]      = lane;
+    assign wait_sensor[entry]    = sensor;
+    assign wait_bank[entry]      = bank;
+    assign wait_addr[entry]      = address;
+    assign wait_length[entry]    = length;
+    assign wait_truncated[entry] = truncated;
+    assign wait_crc_ok[entry]    = crc_ok;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       wait_valid <= '0;
     end else begin
@@ -616,23 +778,45 @@ module hit_sorter (
   end
 
   // FRAME READ
-  always_ff @(posedge clk) begin
+  logic read_frame_clk;
+  logic read_position_clk;
+
+  clock_gate u_read_frame_gate (
+    .clk       (clk),
+    .enable    (promote),
+    .scan_en   (scan_en),
+    .gated_clk (read_frame_clk)
+  );
+
+  always_ff @(posedge read_frame_clk) begin
+    read_lane      <= next_lane;
+    read_truncated <= next_truncated;
+    read_sensor    <= next_sensor;
+    read_bank      <= next_bank;
+    read_crc_ok    <= next_crc_ok;
+    read_load      <= next_load;
+  end
+
+  clock_gate u_read_position_gate (
+    .clk       (clk),
+    .enable    (promote | read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_position_clk)
+  );
+
+  always_ff @(posedge read_position_clk) begin
     if (promote) begin
-      read_lane      <= next_lane;
-      read_addr      <= next_addr + 10'd1;
-      read_words     <= word_count(next_length);
-      read_halves    <= next_truncated ? next_length : next_length - 10'd2;
-      read_truncated <= next_truncated;
-      read_sensor    <= next_sensor;
-      read_bank      <= next_bank;
-      read_crc_ok    <= next_crc_ok;
-      read_load      <= next_load;
-    end else if (read_valid) begin
+      read_addr   <= next_addr + 10'd1;
+      read_words  <= word_count(next_length);
+      read_halves <= next_truncated ? next_length : next_length - 10'd2;
+    end else begin
       read_addr   <= read_addr + 10'd1;
       read_words  <= read_words - 9'd1;
       read_halves <= read_halves > 10'd1 ? read_halves - 10'd2 : 10'd0;
     end
+  end
 
+  always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
       read_first <= 1'b0;
@@ -661,29 +845,42 @@ module hit_sorter (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_valid  <= 1'b0;
-      word_keep   <= '0;
-      word_first  <= 1'b0;
-      word_last   <= 1'b0;
-      word_trunc  <= 1'b0;
-      word_select <= '0;
-      word_sensor <= '0;
-      word_bank   <= 1'b0;
-      word_crc_ok <= 1'b0;
-      word_load   <= 1'b0;
+      word_valid <= 1'b0;
+      word_keep  <= '0;
+      word_first <= 1'b0;
+      word_last  <= 1'b0;
+      word_trunc <= 1'b0;
     end else begin
       word_valid <= read_valid;
       word_keep  <= {2{read_valid}} & {read_halves != 10'd0, read_halves > 10'd1};
       word_first <= read_valid & read_first;
       word_last  <= read_end;
       word_trunc <= read_end & (read_truncated | read_cut);
-      if (read_valid) begin
-        word_select <= read_lane;
-        word_sensor <= read_sensor;
-        word_bank   <= read_bank;
-        word_crc_ok <= read_crc_ok;
-        word_load   <= read_load;
-      end
+    end
+  end
+
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (rst | read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (rst) begin
+      word_select <= '0;
+      word_sensor <= '0;
+      word_bank   <= 1'b0;
+      word_crc_ok <= 1'b0;
+      word_load   <= 1'b0;
+    end else begin
+      word_select <= read_lane;
+      word_sensor <= read_sensor;
+      word_bank   <= read_bank;
+      word_crc_ok <= read_crc_ok;
+      word_load   <= read_load;
     end
   end
 

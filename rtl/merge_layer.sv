@@ -202,17 +202,33 @@ module merge_layer #(
   end
 
   // COUNTS AND LIMIT FLAGS
+  for (genvar sensor = 0; sensor < 4; sensor++) begin : g_count
+    logic       count_clk;
+    logic [5:0] value;
+
+    clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (rst | clear | (update_append & (update_sensor == 2'(sensor)))),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (rst || clear) begin
+        value <= '0;
+      end else begin
+        value <= value + 6'd1;
+      end
+    end
+
+    assign count[sensor] = value;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      count <= '0;
-      over  <= '0;
-    end else begin
-      if (update_append) begin
-        count[update_sensor] <= count[update_sensor] + 6'd1;
-      end
-      if (update_over) begin
-        over[update_sensor] <= 1'b1;
-      end
+      over <= '0;
+    end else if (update_over) begin
+      over[update_sensor] <= 1'b1;
     end
   end
 

@@ -160,21 +160,41 @@ module roi_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && ex_begin) begin
-      packet_trigger <= ex_trigger;
-      packet_list    <= ex_list;
-    end
+  logic packet_clk;
+
+  clock_gate u_packet_gate (
+    .clk       (clk),
+    .enable    ((state == IDLE) & ex_begin),
+    .scan_en   (scan_en),
+    .gated_clk (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    packet_trigger <= ex_trigger;
+    packet_list    <= ex_list;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_sensor <= '0;
-      read_index  <= '0;
     end else if (state == FLUSH || (state == WRITE && index_last)) begin
       read_sensor <= next_sensor;
-      read_index  <= '0;
-    end else if (state == WRITE) begin
+    end
+  end
+
+  logic read_index_clk;
+
+  clock_gate u_read_index_gate (
+    .clk       (clk),
+    .enable    (rst | (state == FLUSH) | (state == WRITE)),
+    .scan_en   (scan_en),
+    .gated_clk (read_index_clk)
+  );
+
+  always_ff @(posedge read_index_clk) begin
+    if (rst || state == FLUSH || index_last) begin
+      read_index <= '0;
+    end else begin
       read_index <= read_index + 5'd1;
     end
   end
@@ -193,15 +213,26 @@ module roi_merge #(
     if (rst) begin
       fetch_valid <= 1'b0;
       write_valid <= 1'b0;
-      write_total <= '0;
     end else begin
       fetch_valid <= (state == WRITE);
       write_valid <= fetch_valid;
-      if (state == DONE) begin
-        write_total <= '0;
-      end else if (state == WRITE) begin
-        write_total <= write_total + 9'd1;
-      end
+    end
+  end
+
+  logic write_total_clk;
+
+  clock_gate u_write_total_gate (
+    .clk       (clk),
+    .enable    (rst | (state == DONE) | (state == WRITE)),
+    .scan_en   (scan_en),
+    .gated_clk (write_total_clk)
+  );
+
+  always_ff @(posedge write_total_clk) begin
+    if (rst || state == DONE) begin
+      write_total <= '0;
+    end else begin
+      write_total <= write_total + 9'd1;
     end
   end
 
@@ -230,14 +261,34 @@ module roi_merge #(
   end
 
   // The last entry reaches its bank at the same edge that raises bank_full
-  always_ff @(posedge clk) begin
-    if (state == DONE) begin
-      bank_trigger[write_bank] <= packet_trigger;
-      bank_list[write_bank]    <= packet_list;
-      bank_count[write_bank]   <= sensor_count;
-      bank_over[write_bank]    <= sensor_over;
-      bank_total[write_bank]   <= write_total;
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic            status_clk;
+    logic [15:0]     trigger;
+    logic            list;
+    logic [7:0][5:0] count;
+    logic [7:0]      over;
+    logic [8:0]      total;
+
+    clock_gate u_status_gate (
+      .clk       (clk),
+      .enable    ((state == DONE) & (write_bank == 1'(bank))),
+      .scan_en   (scan_en),
+      .gated_clk (status_clk)
+    );
+
+    always_ff @(posedge status_clk) begin
+      trigger <= packet_trigger;
+      list    <= packet_list;
+      count   <= sensor_count;
+      over    <= sensor_over;
+      total   <= write_total;
     end
+
+    assign bank_trigger[bank] = trigger;
+    assign bank_list[bank]    = list;
+    assign bank_count[bank]   = count;
+    assign bank_over[bank]    = over;
+    assign bank_total[bank]   = total;
   end
 
   // ROI BANKS

@@ -119,15 +119,22 @@ module track_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic remaining_clk;
+
+  clock_gate u_remaining_gate (
+    .clk       (clk),
+    .enable    (rst | take),
+    .scan_en   (scan_en),
+    .gated_clk (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
     if (rst) begin
       remaining <= '0;
-    end else if (take) begin
-      if (state == HEADER) begin
-        remaining <= header_count;
-      end else begin
-        remaining <= remaining - 8'd1;
-      end
+    end else if (state == HEADER) begin
+      remaining <= header_count;
+    end else begin
+      remaining <= remaining - 8'd1;
     end
   end
 
@@ -158,74 +165,184 @@ module track_in (
 
   // Configuration cannot change while a header is held, so ROI_LIST is taken
   // here with the same value it has when the packet starts.
-  always_ff @(posedge clk) begin
-    if (take && state == HEADER && header_type == TYPE_TRACK) begin
-      tk_trigger <= trk_data[15:0];
-      tk_list    <= trk_data[24] | cfg_roi_list;
-    end
+  logic trigger_clk;
+
+  clock_gate u_trigger_gate (
+    .clk       (clk),
+    .enable    (take & (state == HEADER) & (header_type == TYPE_TRACK)),
+    .scan_en   (scan_en),
+    .gated_clk (trigger_clk)
+  );
+
+  always_ff @(posedge trigger_clk) begin
+    tk_trigger <= trk_data[15:0];
+    tk_list    <= trk_data[24] | cfg_roi_list;
   end
 
   // STATUS AND UNKNOWN PACKETS
   always_ff @(posedge clk) begin
     if (rst) begin
       status_req <= 1'b0;
-      st_unknown <= '0;
     end else begin
       status_req <= take & (state == HEADER) & (header_type == TYPE_STATUS);
-      if (take && state == HEADER && !(header_type inside {TYPE_TRACK, TYPE_CONFIG, TYPE_STATUS})) begin
-        st_unknown <= st_unknown + 16'd1;
-      end
+    end
+  end
+
+  logic unknown;
+  logic unknown_clk;
+
+  assign unknown = take & (state == HEADER) & !(header_type inside {TYPE_TRACK, TYPE_CONFIG, TYPE_STATUS});
+
+  clock_gate u_unknown_gate (
+    .clk       (clk),
+    .enable    (rst | unknown),
+    .scan_en   (scan_en),
+    .gated_clk (unknown_clk)
+  );
+
+  always_ff @(posedge unknown_clk) begin
+    if (rst) begin
+      st_unknown <= '0;
+    end else begin
+      st_unknown <= st_unknown + 16'd1;
     end
   end
 
   // CONFIGURATION REGISTERS
-  always_ff @(posedge clk) begin
+  logic       config_write;
+  logic [7:0] config_address;
+
+  assign config_write   = take & (state == CONFIG);
+  assign config_address = trk_data[31:24];
+
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (rst | (config_write & (config_address == ADDR_CONTROL))),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       cfg_roi_list   <= 1'b0;
       cfg_lane_reset <= 4'd0;
-      cfg_half_row   <= 8'd8;
-      cfg_half_col   <= 8'd4;
-      cfg_curv_gain  <= 8'd16;
-      cfg_radius1    <= 10'd256;
-      cfg_bend1      <= 8'd64;
-      cfg_radius2    <= 10'd512;
-      cfg_bend2      <= 8'd128;
-      cfg_slope1     <= 8'd16;
-      cfg_slope2     <= 8'd32;
-      cfg_timeout    <= 16'd4096;
-      cfg_window     <= 8'd8;
-    end else if (take && state == CONFIG) begin
-      case (trk_data[31:24])
-        ADDR_CONTROL: begin
-          cfg_roi_list   <= trk_data[0];
-          cfg_lane_reset <= trk_data[7:4];
-        end
-        ADDR_HALF: begin
-          cfg_half_row  <= trk_data[7:0];
-          cfg_half_col  <= trk_data[15:8];
-          cfg_curv_gain <= trk_data[23:16];
-        end
-        ADDR_LAYER1: begin
-          cfg_radius1 <= trk_data[9:0];
-          cfg_bend1   <= trk_data[17:10];
-        end
-        ADDR_LAYER2: begin
-          cfg_radius2 <= trk_data[9:0];
-          cfg_bend2   <= trk_data[17:10];
-        end
-        ADDR_SLOPE: begin
-          cfg_slope1 <= trk_data[7:0];
-          cfg_slope2 <= trk_data[15:8];
-        end
-        ADDR_TIMEOUT: begin
-          cfg_timeout <= trk_data[15:0];
-        end
-        ADDR_WINDOW: begin
-          cfg_window <= trk_data[7:0];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      cfg_roi_list   <= trk_data[0];
+      cfg_lane_reset <= trk_data[7:4];
+    end
+  end
+
+  logic half_clk;
+
+  clock_gate u_half_gate (
+    .clk       (clk),
+    .enable    (rst | (config_write & (config_address == ADDR_HALF))),
+    .scan_en   (scan_en),
+    .gated_clk (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    if (rst) begin
+      cfg_half_row  <= 8'd8;
+      cfg_half_col  <= 8'd4;
+      cfg_curv_gain <= 8'd16;
+    end else begin
+      cfg_half_row  <= trk_data[7:0];
+      cfg_half_col  <= trk_data[15:8];
+      cfg_curv_gain <= trk_data[23:16];
+    end
+  end
+
+  logic layer1_clk;
+
+  clock_gate u_layer1_gate (
+    .clk       (clk),
+    .enable    (rst | (config_write & (config_address == ADDR_LAYER1))),
+    .scan_en   (scan_en),
+    .gated_clk (layer1_clk)
+  );
+
+  always_ff @(posedge layer1_clk) begin
+    if (rst) begin
+      cfg_radius1 <= 10'd256;
+      cfg_bend1   <= 8'd64;
+    end else begin
+      cfg_radius1 <= trk_data[9:0];
+      cfg_bend1   <= trk_data[17:10];
+    end
+  end
+
+  logic layer2_clk;
+
+  clock_gate u_layer2_gate (
+    .clk       (clk),
+    .enable    (rst | (config_write & (config_address == ADDR_LAYER2))),
+    .scan_en   (scan_en),
+    .gated_clk (layer2_clk)
+  );
+
+  always_ff @(posedge layer2_clk) begin
+    if (rst) begin
+      cfg_radius2 <= 10'd512;
+      cfg_bend2   <= 8'd128;
+    end else begin
+      cfg_radius2 <= trk_data[9:0];
+      cfg_bend2   <= trk_data[17:10];
+    end
+  end
+
+  logic slope_clk;
+
+  clock_gate u_slope_gate (
+    .clk       (clk),
+    .enable    (rst | (config_write & (config_address == ADDR_SLOPE))),
+    .scan_en   (scan_en),
+    .gated_clk (slope_clk)
+  );
+
+  always_ff @(posedge slope_clk) begin
+    if (rst) begin
+      cfg_slope1 <= 8'd16;
+      cfg_slope2 <= 8'd32;
+    end else begin
+      cfg_slope1 <= trk_data[7:0];
+      cfg_slope2 <= trk_data[15:8];
+    end
+  end
+
+  logic timeout_clk;
+
+  clock_gate u_timeout_gate (
+    .clk       (clk),
+    .enable    (rst | (config_write & (config_address == ADDR_TIMEOUT))),
+    .scan_en   (scan_en),
+    .gated_clk (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
+    if (rst) begin
+      cfg_timeout <= 16'd4096;
+    end else begin
+      cfg_timeout <= trk_data[15:0];
+    end
+  end
+
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (rst | (config_write & (config_address == ADDR_WINDOW))),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (rst) begin
+      cfg_window <= 8'd8;
+    end else begin
+      cfg_window <= trk_data[7:0];
     end
   end
 
