@@ -9,6 +9,34 @@ read_sdc $func_sdc
 source $rc_script
 set_corner_rc
 set_dont_use $dont_use_cells
+
+# UNIT ROOTS
+# Each unit's register and clock gate pins get a buffer of their own, from which the tree grows
+# one branch for the unit. Split by place alone, a unit that lies across two upper branches
+# spreads at the fast corner, because the tree balances its branches at the slow corner only.
+# insert_buffer refuses loads under dont_touch, which the clock gates carry from placement, so
+# it is lifted for the insertion.
+set block [ord::get_db_block]
+set unit_sinks [dict create]
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+  dict lappend unit_sinks [lindex [split [$inst getName] .] 0] $iterm
+}
+
+unset_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+dict for {unit iterms} $unit_sinks {
+  if {[llength $iterms] <= $cts_cluster_size} continue
+  set pins [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  set locations [lmap iterm $iterms { [$iterm getInst] getLocation }]
+  set middle [expr {[llength $iterms] / 2}]
+  set place [lmap axis {0 1} {
+    $block dbuToMicrons [lindex [lsort -integer [lmap location $locations { lindex $location $axis }]] $middle]
+  }]
+  set name unit_clock_[regsub -all {\W} $unit _]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -location $place \
+    -buffer_name $name -net_name $name
+}
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # CLOCK TREES
@@ -25,7 +53,6 @@ report_cts -out_file $out/cts.rpt
 # are left without a load are removed. The pin then gets a buffer of its own beside the driver
 # of its new net. Hung on that net directly, the long wire to the macro slowed the net and made
 # the FIFO read registers under it up to 0.37 ns late.
-set block [ord::get_db_block]
 set read_clocks {}
 foreach inst [$block getInsts] {
   if {![string match $early_clock_macros [$inst getName]]} continue
