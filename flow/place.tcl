@@ -17,6 +17,50 @@ set block [ord::get_db_block]
 # A plain wire-length placement, only to give the scan flops a place to stitch by.
 global_placement -skip_io -density $place_density -random_seed $place_seed
 
+# BYPASS STAGES
+# The first stage stands a third of the way across the north band and the second two thirds,
+# each bit in the order of its pin, so the bus crosses the block in three wires of equal length.
+# Both stages stay where they are put through global placement, and legalization may nudge them.
+set core [$block getCoreArea]
+set bypass_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [$core yMax] - [ord::microns_to_dbu $north_band]} {
+    lappend bypass_rows [list [$box yMin] [$row getOrient]]
+  }
+}
+set bypass_rows [lsort -integer -index 0 $bypass_rows]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bypass_flops {}
+foreach {stage port} {stage byp_in byp_out byp_out} fraction $bypass_fractions {
+  set bits {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_bypass_pipe\\.$stage\\\\?\\\[(\\d+)\\\\?\\\]" [$inst getName] -> bit]} {
+      set pin [[$block findBTerm "$port\[$bit\]"] getBBox]
+      lappend bits [list [expr {([$pin yMin] + [$pin yMax]) / 2}] $inst]
+    }
+  }
+  if {[llength $bits] != 96} {
+    error "bypass stage $stage: [llength $bits] flops found, 96 expected"
+  }
+  set slots_high [expr {96 / $bypass_columns}]
+  set first_row [expr {([llength $bypass_rows] - $slots_high) / 2}]
+  set x_center [expr {[$core xMin] + $fraction * ([$core xMax] - [$core xMin])}]
+  set x_first [expr {$x_center - ($bypass_columns - 1) * [ord::microns_to_dbu $bypass_pitch] / 2}]
+  set slot 0
+  foreach entry [lsort -integer -index 0 $bits] {
+    set inst [lindex $entry 1]
+    lassign [lindex $bypass_rows [expr {$first_row + $slot / $bypass_columns}]] y orient
+    set x [expr {$x_first + ($slot % $bypass_columns) * [ord::microns_to_dbu $bypass_pitch]}]
+    set x [expr {int($x / $site_width) * $site_width}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend bypass_flops $inst
+    incr slot
+  }
+}
+
 # SCAN DOMAINS
 # Each scan flop is traced back from its clock pin through buffers, inverters and clock gates
 # to a clock port, counting the inversions to find its active edge.
@@ -300,6 +344,25 @@ set_routing_layers -signal $route_layers
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target \
   -density $place_density -random_seed $place_seed
 
+# CLOCK GATES
+# Global placement leaves a gate between its registers, its enable logic and the clock root, up
+# to 420 um away from its registers. Each gate moves to the middle of its registers, where its
+# branch of the tree stays short and the gate's clock arrives with theirs, and legalization finds
+# it a site there.
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set inst [sta::sta_to_db_inst $gate]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 # REPAIR
 # scan_en is held at 0 by case analysis in the functional constraints, so its net is
 # buffered only with -case_ports.
@@ -323,6 +386,9 @@ foreach port $port_path_pads {
 }
 
 # DETAILED PLACEMENT
+foreach inst $bypass_flops {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 check_placement -verbose
 

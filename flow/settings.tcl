@@ -103,6 +103,10 @@ set place_density 0.62
 set place_seed 1
 set place_routing_target 0.9           ;# routing demand over planned capacity
 set port_path_pads {trk_ready}         ;# outputs of short paths from port to port
+set bypass_fractions {0.3333 0.6667}   ;# bypass stages, share of the core width from the west
+set bypass_columns 4
+set bypass_pitch 24.0
+set clock_gate_reach 20.0              ;# a gate's distance outside the box of its registers
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set dont_use_cells {
   sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold
