@@ -491,6 +491,63 @@ def check_scan(checks, settings, design, chain_path):
                 f"core chains hold {min(core) if core else 0} to {max(core) if core else 0} flops")
 
 
+def check_bypass(checks, settings, design):
+    components, die = design["components"], design["die"]
+    core = (die[0] + float(settings["core_margin_x"]), die[2] - float(settings["core_margin_x"]),
+            die[3] - float(settings["core_margin_y"]))
+    band_y0 = core[2] - float(settings["north_band"])
+    reach = float(settings["bypass_columns"]) * float(settings["bypass_pitch"]) / 2 + float(settings["clock_gate_reach"])
+    for stage, fraction in zip(("stage", "byp_out"), tcl_words(settings["bypass_fractions"])):
+        target = core[0] + float(fraction) * (core[1] - core[0])
+        pattern = re.compile(rf"u_bypass_pipe\.{stage}\\?\[\d+\\?\].*")
+        flops = [c for name, c in components.items() if pattern.fullmatch(name)]
+        away = [c for c in flops if c["x"] is None or abs(c["x"] - target) > reach or c["y"] < band_y0]
+        checks.item(len(flops) == 96 and not away, f"bypass {stage}",
+                    f"{len(flops)} flops, {len(away)} outside the north band or over {reach:.0f} um "
+                    f"from x = {target:.1f} um")
+
+
+def check_clock_gates(checks, settings, design):
+    components, nets = design["components"], design["nets"]
+    reach = float(settings["clock_gate_reach"])
+    loads = defaultdict(list)
+    for net, terms in nets.items():
+        for instance, pin in terms:
+            loads[net].append((instance, pin))
+    gclk = {}
+    for net, terms in nets.items():
+        for instance, pin in terms:
+            if pin == "GCLK" and "gcp_" in components.get(instance, {}).get("master", ""):
+                gclk[instance] = net
+
+    # Registers behind each gate, through the buffers of its branch.
+    far, bare = [], []
+    for gate, net in sorted(gclk.items()):
+        sinks, pending, seen = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads[current]:
+                master = components.get(instance, {}).get("master", "")
+                if master.startswith("sg13g2_buf_") and pin == "A":
+                    pending.extend(n for n, terms in nets.items() if (instance, "X") in terms)
+                elif pin == "CLK":
+                    sinks.append(components[instance])
+        if not sinks:
+            bare.append(gate)
+            continue
+        box = (min(c["x"] for c in sinks) - reach, min(c["y"] for c in sinks) - reach,
+               max(c["x"] for c in sinks) + reach, max(c["y"] for c in sinks) + reach)
+        place = components[gate]
+        if not (box[0] <= place["x"] <= box[2] and box[1] <= place["y"] <= box[3]):
+            far.append(gate)
+    checks.item(gclk and not far and not bare, "clock gates by their registers",
+                f"{len(gclk)} gates, {len(far)} more than {reach:.0f} um outside the box of their registers, "
+                f"{len(bare)} without registers" + (f", such as {(far + bare)[0]}" if far or bare else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", default="build/place/roi_engine.def", help="placed DEF")
@@ -526,6 +583,8 @@ def main():
     check_pins(checks, settings, design, placed)
     check_layers(checks, design)
     check_scan(checks, settings, design, chain_path)
+    check_bypass(checks, settings, design)
+    check_clock_gates(checks, settings, design)
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
