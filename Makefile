@@ -371,6 +371,8 @@ reports:
 	done
 	$(PYTHON) scripts/congestion_map.py --report $(BUILD)/route/congestion.rpt --def $(BUILD)/cts/$(TOP).def \
 	  $(SRAM_LEFS) --width 600 --out $(REPORTS)/congestion.png || status=1
+	ROI_MODE=func $(PYTHON) scripts/sta_corners.py --tool "$(SIGNOFF_TIMER)" --layout $(FINAL_DEF) \
+	  --spef-dir $(SIGNOFF_DIR)/parasitics --report $(REPORTS)/bypass_arrivals.rpt scripts/bypass_arrivals.tcl || status=1
 	$(SUBMAKE) power-tables || status=1
 	exit $$status
 
