@@ -72,10 +72,11 @@ synth: $(BUILD)/synth/$(TOP).v
 # LAYOUT
 # Each stage reads the database of the one before it from build/<previous>/ and writes its own.
 LAYOUT_STAGES := floorplan macros pins scan_insert pdn place cts route eco final
+STAGE_FILES_pins := flow/pins_release_2_0.txt
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(2) FORCE
-	$$(call stamp,$$@,$(2) flow/settings.tcl flow/$(1).tcl $(SDC_FUNC) $(SDC_SHIFT),$$(ROUTER_VERSION))
+	$$(call stamp,$$@,$(2) flow/settings.tcl flow/$(1).tcl $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_FILES_$(1)),$$(ROUTER_VERSION))
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	$$(ROUTER_RUN) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
@@ -199,7 +200,7 @@ views-models: $(VIEW_LIBS)
 
 # Port slack of the timing models against those of release 1.2, whose model comparison report
 # is kept in runs/.
-RELEASE_MODELS := runs/views_models_1_2.rpt
+RELEASE_MODELS := runs/views_models_2_0.rpt
 
 .PHONY: views-diff
 views-diff:

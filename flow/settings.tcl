@@ -70,6 +70,7 @@ set macro_stacks {
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set pin_spacing_tracks 2
+set frozen_pins flow/pins_release_2_0.txt  ;# every signal pin's place in release 2.0
 set lane_pin_offset 20.0               ;# from the stack's edge to the lane's first pin
 set lane_pin_span 60.0
 
