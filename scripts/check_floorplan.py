@@ -548,6 +548,26 @@ def check_clock_gates(checks, settings, design):
                 f"{len(bare)} without registers" + (f", such as {(far + bare)[0]}" if far or bare else ""))
 
 
+def check_frozen_pins(checks, settings, design):
+    path = settings["frozen_pins"]
+    if not os.path.exists(path):
+        checks.item(False, "pins of the frozen list", f"no pin list {path}")
+        return
+    pins = design["pins"]
+    listed, moved = 0, []
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        name, layer, x, y = line.split()[:4]
+        listed += 1
+        pin = pins.get(name.replace("[", "\\[").replace("]", "\\]"), pins.get(name))
+        if pin is None or pin["x"] is None or layer not in pin["layers"] \
+                or abs(pin["x"] - float(x)) > 0.005 or abs(pin["y"] - float(y)) > 0.005:
+            moved.append(name)
+    checks.item(listed > 0 and not moved, "pins of the frozen list",
+                f"{listed} pins listed in {path}, {len(moved)} elsewhere" + (f", such as {moved[0]}" if moved else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", default="build/place/roi_engine.def", help="placed DEF")
@@ -581,6 +601,7 @@ def main():
     check_die(checks, settings, design)
     placed = check_macros(checks, settings, design, sizes, macro_pins)
     check_pins(checks, settings, design, placed)
+    check_frozen_pins(checks, settings, design)
     check_layers(checks, design)
     check_scan(checks, settings, design, chain_path)
     check_bypass(checks, settings, design)
