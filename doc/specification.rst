@@ -90,6 +90,31 @@ Wrappers hold every kit cell and macro: ``sram_2p_512x32``, ``sram_1p_256x48``,
 ``clock_gate`` (``sg13g2_slgcp_1``), ``sync_bits`` (two-flop synchronizer) and
 ``reset_sync`` (asynchronous assertion, synchronous release).
 
+Clock gating
+~~~~~~~~~~~~
+
+A register bank that holds its value in most cycles is clocked through its own
+``clock_gate``, whose enable is the bank's load condition, with the synchronous
+reset added where the bank has one. The gate is a latch gate, so a bank loads
+at exactly the edges where the same enable would have loaded it through a hold
+multiplexer. ``scan_en`` opens every gate, so shift sees a free clock. Gated
+banks are:
+
+- the ROI entries of the merger and the matcher's active and shadow sets (one
+  gate an entry, since release 1.0),
+- in the reassembly, the event registers of each bank, the frame table (one
+  gate a bank and sensor), the copy buffer entries, the output FIFO entries,
+  the sequencer's address and counts and the output data register,
+- in the frame rebuild, its pointers and CRC registers,
+- in the sorter, the lane heads, the wait queue (one gate an entry), the event
+  timer and close registers and the read position,
+- the track parser's header and configuration registers, the merger's bank
+  status and counts and the matcher's load registers.
+
+Registers loaded in most cycles, single flops, synchronizers, the reset
+controller and the lane clock domains have no gate. Since release 2.1 the
+block holds 262 gates over 7,918 of its 10,849 registers.
+
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
@@ -520,6 +545,23 @@ pins along their edges (*Integration notes*, section Release 2.0). A later RTL
 change needs a reason from a report, a review or a failing testbench run, and
 is listed here.
 
+Release 2.1 (power)
+^^^^^^^^^^^^^^^^^^^
+
+Release 2.1 brings the power of the ``workload`` run at the typical corner
+under 38.0 mW at 8.333 ns. Two RTL changes serve it, each with its reason in
+the sign-off power report of release 2.0 (run record *Power recovery*):
+
+- 102 clock gates on the register banks listed under *Clock gating*, whose
+  2,233 registers with an enable took 10.6 mW (commits ef5fcb2 and 205e056).
+- The single-port SRAM wrappers hold the macro's write and read enables low
+  with its macro enable, since the macro's view charges 0.31 to 0.55 pJ a cycle
+  for an idle macro with either of them high (commit 2a1ba58).
+
+The RTL of release 2.1 is frozen as of commit 205e056, after the first full
+pass of the gated design (run pw-1). Behaviour at the ports and the latencies
+are those of release 2.0.
+
 Floorplan
 ---------
 
@@ -562,7 +604,13 @@ The macros take 1.045 mm2. The placement follows the data flow:
 - The event banks stack at the north-east, with their channel facing the output
   pins on the east edge.
 - The sorter sits between the FIFO stacks and the match array in the middle.
-- The bypass bus crosses the north band, which holds no macro.
+- The bypass bus crosses the north band, which holds no macro. Its first stage
+  stands a third of the way across and its second two thirds, each in four
+  columns of 24 flops in the order of the pins, so that the three wires of the
+  bus are of equal length.
+- Every clock gate stands in the middle of the registers that it clocks, and
+  the clock tree gives each unit a root buffer of its own, so that a unit hangs
+  on a single branch.
 - ``core_clk`` and the scan pins stay in the middle of the north edge. Since
   release 2.0, ``rst`` sits at the west end of the north edge next to
   ``trk_ready`` at the top of the track pins, and the flags at the east end

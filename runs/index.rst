@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder, at four threads,
-on the commit named. Setup and hold are the worst slack at the slow corner
+Each row is one run of the flow from a clean build folder, at four threads
+unless the Commit column says otherwise, on the commit named. Setup and hold are the worst slack at the slow corner
 (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) with 5% derate and the
 specification's uncertainties. Overflow counts global-route tracks over the
 reduced capacity that the flow gives each layer, and in brackets the edges
@@ -185,6 +185,38 @@ Commit column gives, and reused its synthesized netlist.
      - 64 on 64 edges (0)
      - 0
      - 2,204,335 (62%)
+   * - pw-1
+     - 205e056, eight threads
+     - routed, filled, GDS, whole sign-off with every own check
+     - +0.032 (router's timer); +0.212 at sign-off
+     - sign-off +0.314 / +0.103, shift +0.103
+     - 1 on 1 edge (0)
+     - 0
+     - 2,178,538 (61%)
+   * - pw-2
+     - f6fad08, eight threads
+     - routed, filled, GDS, whole sign-off with every own check
+     - +0.022 (router's timer); +0.212 at sign-off
+     - sign-off +0.103 (fast), shift +0.103
+     - 1 on 1 edge (0)
+     - 0
+     - 2,169,003 (61%)
+   * - pw-3
+     - e2eb9e5, eight threads
+     - routed, filled, GDS, floorplan check, with pw-2's synthesized netlist
+     - +0.030 (router's timer)
+     - +0.111 / +0.016 (router's timer, rst to trk_ready)
+     - 93 on 92 edges (0)
+     - 0
+     - 2,168,793 (61%)
+   * - rel21
+     - e2eb9e5, clean clone, eight threads
+     - routed, filled, GDS, views, whole sign-off with every own check
+     - +0.030 (router's timer); +0.232 at sign-off
+     - sign-off +0.308 / +0.102, shift +0.102
+     - 93 on 92 edges (0)
+     - 0
+     - 2,168,793 (61%)
 
 Records
 -------
@@ -203,9 +235,10 @@ Records
 - *ECO 1 reworked and release 1.2* (``eco_1_rework.rst``)
 - *Speed grade 120 MHz* (``speed_grade_120.rst``)
 - *Release 2.0* (``release_2.rst``)
+- *Power recovery* (``power_recovery.rst``)
 
-``signoff.csv`` holds the main figures of release 2.0 under
-``roi_engine_120``, from run rel2, and those of releases 1.0 and 1.2 under
+``signoff.csv`` holds the main figures of release 2.1 under
+``roi_engine_120``, from run rel21, and those of releases 1.0 and 1.2 under
 ``roi_engine`` and ``roi_engine_eco1``, from run eco1-2, whose configurations
 are those of commit 753a861. The sign-off command writes it with ``--record``
 and compares every later run with it.
