@@ -731,7 +731,7 @@ module reassembly (
 
   clock_gate u_seq_addr_gate (
     .clk       (clk),
-    .enable    (seq_step),
+    .enable    (!rst && seq_step),
     .scan_en   (scan_en),
     .gated_clk (seq_addr_clk)
   );
@@ -1094,5 +1094,8 @@ module reassembly (
       assert (done_count[1] <= 4'd8);
     end
   end
+
+  assert property (@(posedge clk) rst |=> $stable(seq_addr))
+    else $error("sequencer address moved in a reset cycle");
 
 endmodule
