@@ -240,3 +240,47 @@ timing of the routed first pass at both corners, and reported these faults.
      - The move is kept as a margin choice and recorded with these figures
        (+0.204 ns after the move).
      - run record *Speed grade 120 MHz*, section Review of the pin moves
+
+Release 2.1 change
+------------------
+
+Release 2.1 put 102 clock gates on register banks that hold their value in
+most cycles, each enabled with the bank's old load condition, and made the
+single-port SRAM wrappers hold their write and read enables low with the
+macro enable. A reviewer who had no part in the change was given the
+specification, the interface and the RTL before and after, and worked these
+cases through it: the first cycle after an enable rises and falls, reset and
+``rst`` during gated cycles, scan shift and capture, a lane reset, the ROI
+list, the sorter's wait queue and the event banks held while another fills,
+and every access of the SRAM wrappers. The old and new RTL ran side by side
+on the twelve bench runs and 36 random runs, in two and four states, with
+1,146 internal signals compared in every cycle, and every gate was pulsed in
+shift. One fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - In the bench's ``reset`` run, ``rst`` pulses while the reassembly sends
+       a data frame. The gate of the sequencer address was enabled by
+       ``seq_step`` alone, so the address stepped from 0x05b to 0x05c in a
+       reset cycle, where the old code held it, and the event banks' read
+       address differed for 518 cycles. No port showed it, because the macro
+       enable stayed low and every read state reloads the address.
+     - minor
+     - The gate's enable is ``!rst && seq_step`` (commit 9581843).
+     - An assertion in ``reassembly`` that the address holds through a reset
+       cycle. It fails the ``reset`` run on the RTL before the fix (at
+       44,066 ns) and passes after.
+
+The reviewer also pointed out, without a fault, that the enables of the
+sorter's head address gates come through its frame choice, 24 cells deep,
+and read -0.17 ns on the synthesis estimate with ideal clocks. Routed, the
+gating checks of release 2.1 (run rel21) keep at least +0.830 ns of setup
+(``u_track_in.u_control_gate``, fed from the track port) and +0.246 ns of
+hold at sign-off, and the head address gates +1.58 ns of setup. The
+specification now lists the RTL changes of release 2.1 with their reasons.

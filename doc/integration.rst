@@ -6,7 +6,7 @@ give what the chip integration needs beyond the interface document: the views,
 the pins, the clock and port timing, scan, reset and supply.
 
 Every figure names the run that made it. Release 2.1 is the layout of the
-clean run rel21 of commit e2eb9e5, and its section below gives what changed for
+clean run rel21 of commit 9581843, and its section below gives what changed for
 the chip against release 2.0. Release 2.0 (commit 9853689) is the layout of
 the clean run rel2 of commit cfbdab9, and its section gives what changed
 against release 1.2. The Pins section gives the pins of both. The other
@@ -17,7 +17,7 @@ sections state. Release 1.2 supersedes release 1.1, which was not signed off.
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0 with its power brought from 42.25 to 28.81 mW in
+Release 2.1 is release 2.0 with its power brought from 42.25 to 28.66 mW in
 the workload run at the typical corner (run record *Power recovery*). For the
 chip:
 
@@ -33,12 +33,12 @@ chip:
   test mode.
 - Scan: 16 chains, four lane chains of 250 flops and twelve core chains of
   820 or 821 flops, as in release 2.0.
-- Clock tree: ``core_clk`` insertion 2.089 / 0.907 ns and skew with the SRAM
-  clock pins 0.435 / 0.192 ns (slow / fast; release 2.0: 1.956 / 0.866 and
+- Clock tree: ``core_clk`` insertion 2.238 / 0.988 ns and skew with the SRAM
+  clock pins 0.432 / 0.250 ns (slow / fast; release 2.0: 1.956 / 0.866 and
   0.456 / 0.222 ns). The mean arrival at the registers, from which the port
-  budgets count, is 1.882 / 0.792 ns at sign-off (release 2.0: 1.748 /
+  budgets count, is 1.965 / 0.827 ns at sign-off (release 2.0: 1.748 /
   0.747 ns).
-- Static IR drop 0.076% on VDD and 0.125% on VSS, fed at the same assumed
+- Static IR drop 0.060% on VDD and 0.095% on VSS, fed at the same assumed
   200 um TopMetal2 grid.
 
 The block has one supply pair. VDD feeds the standard cells and both SRAM
@@ -52,13 +52,13 @@ from VDD at 1.2 V (typical corner, 25 C, workload run, mW):
      - Release 2.1
      - Release 2.0
    * - Clock network
-     - 9.487
+     - 9.416
      - 10.833
    * - Registers
-     - 13.305
+     - 13.872
      - 23.161
    * - Combinational logic
-     - 2.725
+     - 2.082
      - 2.772
    * - SRAMs
      - 3.273
@@ -67,14 +67,14 @@ from VDD at 1.2 V (typical corner, 25 C, workload run, mW):
      - 0.017
      - 0.017
    * - Total
-     - 28.807
+     - 28.660
      - 42.251
 
 For the chip's budget, note that the power analysis weighs an SRAM's access
 states by the product of its enable pins' shares of time high. The event
 banks are accessed as often as in release 2.0, but their read enable is now
 high only during a read, and the analysis reads them 2.0 mW lower than their
-access rate gives. Counted at that rate the block takes about 30.9 mW.
+access rate gives. Counted at that rate the block takes about 30.7 mW.
 
 The timing models of release 2.1 passed the same checks as before in run
 rel21 (6 of 6 for each mode against the sign-off figures, 50 of 50 against
@@ -88,30 +88,30 @@ corner, ``make views-diff``); every port still meets its budget at sign-off.
      - Change (ns)
      - Cause
    * - ``byp_in`` setup / hold
-     - -0.67 to +0.89 / -0.77 to +0.45
+     - -0.43 to +1.05 / -0.93 to +0.22
      - both bypass stages placed a third and two thirds across the die
    * - ``byp_out`` clock to output, latest
-     - -0.54 to +1.11
-     - as above; the spread over the bits fell from 1.29 to 0.53 ns
+     - -0.74 to +0.65
+     - as above; the spread over the bits fell from 1.29 to 0.67 ns
    * - ``trk_data`` setup / hold
-     - -0.50 to +0.73 / -0.70 to +0.21
+     - -0.02 to +1.05 / -0.83 to -0.13
      - the configuration and header registers now load through clock
-       gates, without a hold multiplexer in front and behind the gate's
-       delay
+       gates, without a hold multiplexer in front; the inputs need up to
+       1.26 ns of hold from outside (0.43 ns before)
    * - flags clock to output, latest
-     - -0.94 to -0.74
-     - flag registers placed afresh; +4.22 ns of slack is left
+     - -0.47 to -0.45
+     - flag registers placed afresh; +4.69 ns of slack is left
    * - ``out_*`` clock to output, latest
-     - -0.54 to +0.20
-     - output registers gated and placed afresh; +4.96 ns left at ``out_sof``
-   * - ``trk_ready`` clock to output, latest
-     - -0.34
-     - as the flags; +3.64 ns left
+     - -0.25 to +0.06
+     - output registers gated and placed afresh; +5.30 ns left at ``out_sof``
    * - ``rst`` setup / hold
-     - +0.11 / +0.11
+     - +0.03 / +0.18
      - ``rst`` to ``trk_ready`` sped up by the route stage's setup round
-   * - lanes, ``out_ready``
-     - -0.25 to +0.45
+   * - ``out_ready`` setup / hold
+     - +0.36 / -0.26
+     - as above, for the paths to the flags
+   * - lanes
+     - -0.20 to +0.18
      - the lane capture is release 2.0's, with the tree rebuilt
 
 Release 2.0

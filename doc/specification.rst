@@ -558,9 +558,14 @@ the sign-off power report of release 2.0 (run record *Power recovery*):
   with its macro enable, since the macro's view charges 0.31 to 0.55 pJ a cycle
   for an idle macro with either of them high (commit 2a1ba58).
 
-The RTL of release 2.1 is frozen as of commit 205e056, after the first full
-pass of the gated design (run pw-1). Behaviour at the ports and the latencies
-are those of release 2.0.
+The RTL of release 2.1 was frozen as of commit 205e056, after the first full
+pass of the gated design (run pw-1). The design review of the change then
+found that the gate of the reassembly's sequencer address left out reset
+cycles, where the address used to hold (*Design review*, section Release 2.1
+change), and commit 9581843 adds ``!rst`` to that enable, with an assertion
+that the address holds through a reset cycle. The RTL of release 2.1 is frozen
+as of commit 9581843. Behaviour at the ports and the latencies are those of
+release 2.0.
 
 Floorplan
 ---------

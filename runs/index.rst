@@ -209,7 +209,7 @@ Commit column gives, and reused its synthesized netlist.
      - 93 on 92 edges (0)
      - 0
      - 2,168,793 (61%)
-   * - rel21
+   * - pw-4
      - e2eb9e5, clean clone, eight threads
      - routed, filled, GDS, views, whole sign-off with every own check
      - +0.030 (router's timer); +0.232 at sign-off
@@ -217,6 +217,14 @@ Commit column gives, and reused its synthesized netlist.
      - 93 on 92 edges (0)
      - 0
      - 2,168,793 (61%)
+   * - rel21
+     - 9581843, clean clone, eight threads
+     - routed, filled, GDS, views, whole sign-off with every own check
+     - +0.041 (router's timer); +0.236 at sign-off
+     - sign-off +0.307 / +0.102, shift +0.102
+     - 219 on 179 edges (0)
+     - 0
+     - 2,164,979 (61%)
 
 Records
 -------

@@ -258,9 +258,11 @@ the floorplan check finds every gate within 20 um of its registers' box.
 
 The second column adds the flow's other delay cells off the clock trees, and
 the power is theirs (``make power-tables``). The unit roots cost 0.35 mW of clock network power (pw-1 against pw-2). The
-count of hold cells moves by hundreds with small changes: run rel21, whose
+count of hold cells moves by hundreds with small changes: run pw-4, whose
 only difference from pw-2 is that every pin is back at its place in release
-2.0, has 2,008 hold cells (2,050 hold and delay cells, 0.100 mW).
+2.0, has 2,008 hold cells (2,050 hold and delay cells, 0.100 mW), and the
+release run rel21, whose netlist differs from pw-4's in one gate enable, has
+2,636 (0.136 mW).
 
 Flow timer on the port-to-port paths
 ------------------------------------
@@ -349,24 +351,31 @@ clock latency included, at the slow corner:
      - 3.624
      - 0.722
      - 3.344
-   * - release 2.1 (rel21)
+   * - pw-4
      - 3.002
      - 3.290
      - 3.536
      - 0.534
      - 3.388
+   * - release 2.1 (rel21)
+     - 3.121
+     - 3.380
+     - 3.789
+     - 0.667
+     - 3.161
 
-The spread over the 96 bits fell to 0.53 ns at the slow corner in release
-2.1, with the mean arrival back at release 1.2's (3.29 ns). Each bit now
-takes three wires of about 900 um, so no bit is as early as the shortest of
-release 1.2, and ``byp_out[81]`` lies in the middle of the range.
+The spread over the 96 bits fell to 0.53 to 0.67 ns at the slow corner,
+with the mean arrival near release 1.2's (3.29 to 3.38 ns against 3.29 ns).
+Each bit now takes three wires of about 900 um, so no bit is as early as the
+shortest of release 1.2, and ``byp_out[81]`` lies in the lower half of the
+range.
 
 Results
 -------
 
 Commit e2eb9e5 then put every pin back at its place in release 2.0 (the pin
 placer had slid whole groups by 3.4 to 14.3 um, 247 of 341 pins, when the
-netlist changed), and the clean run rel21 built it from an empty build folder
+netlist changed), and the clean run pw-4 built it from an empty build folder
 in a fresh clone (``make signoff THREADS=8 SIGNOFF_JOBS=10
 SIGNOFF_FLAGS=--record``, 47 minutes with the views, the own checks and
 the records)::
@@ -386,64 +395,91 @@ with the synthesized netlist of run pw-2 (run pw-3, flow only).
      - Release 2.0 (rel2)
      - pw-1
      - pw-2
+     - pw-4
      - Release 2.1 (rel21)
    * - Power (mW)
      - 42.251
      - 28.493
      - 28.839
      - 28.807
+     - 28.660
    * - Clock network / registers (mW)
      - 10.833 / 23.161
      - 9.193 / 13.889
      - 9.505 / 13.284
      - 9.487 / 13.305
+     - 9.416 / 13.872
    * - Combinational / SRAMs (mW)
      - 2.772 / 5.468
      - 2.119 / 3.276
      - 2.758 / 3.276
      - 2.725 / 3.273
+     - 2.082 / 3.273
    * - Setup, slow (ns)
      - +0.161
      - +0.212
      - +0.212
      - +0.232
+     - +0.236
    * - Hold, fast, func / shift (ns)
      - +0.133 / +0.112
      - +0.103 / +0.103
      - +0.103 / +0.103
+     - +0.102 / +0.102
      - +0.102 / +0.102
    * - Hold cells named hold*
      - 2,778
      - 3,460
      - 2,712
      - 2,008
+     - 2,636
    * - Cell area (mm2)
      - 1.160
      - 1.134
      - 1.124
      - 1.124
+     - 1.120
    * - Cells at synthesis
      - 45,631
      - 41,459
      - 41,459
      - 41,459
+     - 41,319
    * - ``core_clk`` skew, slow / fast (ns)
      - 0.456 / 0.222
      - 0.424 / 0.175
      - 0.439 / 0.215
      - 0.435 / 0.192
+     - 0.432 / 0.250
    * - Insertion, slow (ns)
      - 1.956
      - 2.008
      - 2.043
      - 2.089
+     - 2.238
 
-The worst setup and hold paths of release 2.1 are both ``rst`` to
+In run pw-4 the worst setup and hold paths were both ``rst`` to
 ``trk_ready``. Once the flow's miss test counted this path, the route stage's
 setup round sped it up, from +0.161 to +0.232 ns of setup, and took 0.031 ns
-of its hold margin (+0.102 ns). The next hold path, ``out_ready`` to
-``flag_overflow``, has +0.114 ns. The hold cells of run rel21 (2,050 with the
-other delay cells) take 0.100 mW.
+of its hold margin (+0.102 ns).
+
+The design review of the change (*Design review*, section Release 2.1
+change) then found that the gate of the reassembly's sequencer address left
+out reset cycles, where the address used to hold. No port showed it, but an
+assertion that the address holds through a reset cycle failed the bench's
+``reset`` run. Commit 9581843 adds ``!rst`` to that enable, and the clean run
+rel21 of that commit built the release (``make signoff THREADS=8
+SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record``, 41 minutes)::
+
+   PASS  power        7 of 7 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS roi_engine_120: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check and view check passed. Its worst setup path is a lane FIFO
+read (+0.236 ns), and its worst hold path ``rst`` to ``trk_ready``
+(+0.102 ns at the fast corner). The gating checks keep at least +0.830 ns of
+setup and +0.246 ns of hold. Its 2,636 hold cells (2,685 with the other delay
+cells) take 0.136 mW.
 
 The SRAM figure needs care. Sign-off reads the macros' clock energy from
 their views' ``when`` states, and weighs each state by the product of its
@@ -454,13 +490,18 @@ and 1.57 mW in release 2.0, although they are written in 12.9 and 14.2% and
 read in 2.2 and 2.6% of the cycles in both releases. Counted at those shares
 (80.0 pJ a write, 68.9 pJ a read), they take 1.42 and 1.58 mW, so about
 2.0 mW of the macro group's drop comes from the weighting and not from the
-macros. The block's power on that count is about 30.9 mW, still 7 mW under
-the goal.
+macros. The block's power on that count is about 30.7 mW in release 2.1,
+still 7 mW under the goal.
 
 What was not done
 -----------------
 
 - The leaf buffer sizes of the clock tree and the extrapolator's pipeline
   were left as they are (above).
-- The hold cells are 225 more than in release 1.2. The matcher's spread lies
-  between its gate groups and was not traced further.
+- The hold cells of the release are 149 more than in release 1.2, and their
+  count moves by hundreds between runs with small changes. The matcher's
+  spread lies between its gate groups and was not traced further.
+- The track inputs now need up to 1.26 ns of hold from outside at the slow
+  corner, against 0.43 ns in release 2.0, because the configuration
+  registers behind them load through clock gates without a hold multiplexer.
+  Sign-off holds them to the interface's budgets and passes.
