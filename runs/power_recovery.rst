@@ -493,6 +493,30 @@ read in 2.2 and 2.6% of the cycles in both releases. Counted at those shares
 macros. The block's power on that count is about 30.7 mW in release 2.1,
 still 7 mW under the goal.
 
+Release
+-------
+
+Release 2.1 is commit 7b8b1bf, the records of run rel21 on top of commit
+9581843. The release run at that commit on rel21's build (``signoff run
+signoff/roi_engine_120.toml -j 10 --release``, 23 minutes) compared the lock
+and the record::
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS roi_engine_120: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At release the extra run ``queuedcrc`` does not count, so the mutants check
+caught 28 of 30 and 17 of 20, against bars of 26 and 14.
+
+The kit's extra DRC rules, which whole runs of this size leave out, ran on
+the GDS of run rel21, the released one (``make drc-extra`` in rel21's build,
+78 minutes)::
+
+   PASS  drc          3 of 3 items passed, 4658 s
+         note: density was not checked
+
+CI (``.ci/run``) on a clean clone of commit 7b8b1bf with an empty environment
+passed its seven steps in 520 s.
+
 What was not done
 -----------------
 
