@@ -8,7 +8,7 @@ SHELL       := bash
 
 TOP      := roi_engine
 BUILD    ?= build
-THREADS  ?= 4
+THREADS  ?= 8
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
 OPENROAD ?= openroad

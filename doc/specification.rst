@@ -621,3 +621,177 @@ The macros take 1.045 mm2. The placement follows the data flow:
   ``trk_ready`` at the top of the track pins, and the flags at the east end
   next to ``out_ready`` at the top of the east edge, because ``trk_ready``
   depends combinationally on ``rst`` and each flag on ``out_ready``.
+
+Spare cells
+-----------
+
+Since release 2.2 the layout holds spare cells, so that a logic fix found after
+tape-out can be made in metal and vias alone: the cells, their places, the
+wells, the diffusion and the poly stay as they are (the base layers), and only
+Metal1 to Metal5 and their vias change. The RTL holds no spare: the layout
+flow adds them, and the RTL of release 2.1 stands.
+
+Kinds
+~~~~~
+
+A metal fix in this design is most often a changed condition of a flag, a
+state transition or a compare (a gate or two, sometimes a multiplexer), a term
+added to a CRC or a compare (an exclusive OR), a register bit added with its
+clock, reset and scan, or a hold or drive fix on a patched net. The spares
+are the kinds and strengths that such fixes take, out of the cells that the
+design already uses. Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells (count)
+     - For
+   * - inverter
+     - ``sg13g2_inv_1`` (2), ``sg13g2_inv_4`` (1)
+     - a polarity, or a net that a patch loads more
+   * - buffer
+     - ``sg13g2_buf_2`` (1), ``sg13g2_buf_8`` (1)
+     - a long or heavily loaded patched net
+   * - delay
+     - ``sg13g2_buf_1`` (1), ``sg13g2_dlygate4sd1_1`` (1),
+       ``sg13g2_dlygate4sd3_1`` (2)
+     - hold on a patched path, at the three steps that hold repair uses here;
+       a metal fix cannot run hold repair, so its delay cells must be there
+   * - NAND2
+     - ``sg13g2_nand2_1`` (2), ``sg13g2_nand2_2`` (1)
+     - conditions
+   * - NOR2
+     - ``sg13g2_nor2_1`` (2), ``sg13g2_nor2_2`` (1)
+     - conditions
+   * - AOI
+     - ``sg13g2_a21oi_1`` (1), ``sg13g2_a22oi_1`` (1)
+     - a term added to an AND-OR; the a22oi is the design's most used gate
+   * - OAI
+     - ``sg13g2_o21ai_1`` (1)
+     - a term added to an OR-AND (the kit's only OAI)
+   * - MUX2
+     - ``sg13g2_mux2_1`` (1)
+     - a selected value, a hold multiplexer
+   * - XOR2, XNOR2
+     - ``sg13g2_xor2_1`` (1), ``sg13g2_xnor2_1`` (1)
+     - CRC terms and equality compares
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1`` (2)
+     - a register bit, with reset and scan, the design's own flop
+   * - clock gate
+     - ``sg13g2_slgcp_1`` (1)
+     - the clock of the cluster's spare flops, or of a new enable group
+   * - tie
+     - ``sg13g2_tielo`` (6), ``sg13g2_tiehi`` (1)
+     - the spares' inputs; the tie-high cell stands free for a fix that needs
+       a constant 1
+
+A cluster is 23 spare cells and 7 tie cells, about 450 um2.
+
+Count
+~~~~~
+
+The spares are sized for fixes of tens of cells. A fix of the size of ECO 1
+(1,679 logic cells) is a respin, not a metal fix. The clusters stand on a grid
+of 200 um, so around any cell two to five clusters lie within 200 um, which
+gives a fix of ten to twenty gates in one unit four or more of each two-input
+kind, two or more of the others, four scan flops and six or more delay cells
+within reach, and about twice as many in the control-heavy units. Over the
+block that is about 75 clusters, or some 2,200 cells: about 4% of the placed
+cells and under 3% of their area. The figures of each release are in its
+reports.
+
+Placement
+~~~~~~~~~
+
+Clusters are placed by a rule, from the first (wire-length) placement, after
+the scan chains are stitched:
+
+- The core is cut into tiles of 200 um. Each tile that holds cells gets a
+  cluster at the middle of its cells.
+- In the sorter, the reassembly, the matcher and the track parser, which hold
+  most of the block's control logic, the tiles are 100 um: each tile of 100 um
+  whose registers belong mostly to one of these units gets a cluster of its
+  own.
+- Each lane gets a cluster beside its capture flops.
+- Where a cell still lies more than 160 um from every cluster, a cluster is
+  added among the cells around it, until none does.
+
+The merger array is covered by the grid alone. The bound is stated on the
+final layout: every standard cell has a spare of each kind within 200 um
+(Manhattan, from cell centre to cell centre). The floorplan check holds the
+placed layout to it, and the reports give the largest distance for each kind.
+
+Each cluster is put down as a compact block of rows before the timing-driven
+placement, which places the design around it, and stays fixed from then on.
+
+Clock and scan of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop can reach ``core_clk`` in three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Choice
+     - Power
+     - Skew
+     - To use a flop
+   * - on the tree, each flop a sink
+     - each flop's clock pin toggles, about 150 flops and the leaf buffers
+       that feed them
+     - balanced by the tree builder
+     - connect D, Q, reset and scan
+   * - behind a spare clock gate held off (taken)
+     - one gate's clock pin a cluster, about 1.8 uW each at the typical
+       corner (a disabled gate of release 2.1), and the branches that reach
+       the clusters; the flops draw no clock power
+     - balanced by the tree builder, through the gate
+     - as above, and move the gate's enable from the tie-low cell to the
+       tie-high cell or to an enable net
+   * - clock tied off
+     - none
+     - a clock pin joined to a leaf net by a fix adds an unbalanced load and
+       arrival, and the flop's hold has to be re-timed by hand; an unclocked
+       register also shows in the constraint checks
+     - join the clock pin to a leaf net of the tree
+
+Each cluster's clock gate hangs on the ``core_clk`` tree, with its enable and
+test enable tied low, and clocks the cluster's two spare flops. A flop's data,
+scan data and scan enable are tied low and its reset is held active, so its
+output is a known 0 in every mode. The lane clusters' gates are on
+``core_clk`` too: a new register in a lane clock domain needs its gate's
+clock input moved to that lane's leaf net, which the lane capture report then
+judges.
+
+Spare flops are not in the scan chains. A fix that uses one splices it into
+the nearest chain in metal: the previous flop's output to its scan data, its
+output to the next flop's scan data, its scan enable and its gate's test
+enable to the nearest ``scan_en`` buffer net; the chain list gains the flop,
+and the scan shift check runs on the new list. Shift hold on the two new links
+is judged at sign-off and mended with spare delay cells if short.
+
+Names and protection
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare, tie cell and tie net is named ``spare_c<cluster>_...``. Their
+inputs are tied through the cluster's tie cells, at most eight loads a tie
+cell (the kit's fanout limit), so no input lies on a supply net and none
+floats; their outputs stay open. Spares are kept out of every repair,
+resizing and removal, out of the clock gate moves and the unit roots of the
+tree, and out of scan stitching. The sign-off configuration lists them by
+their prefix among its allowances, since their outputs are constant.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix is a gate-level patch: new cells by kind with their connections to nets
+and pins of the released layout, and pins moved from one net to another. The
+flow's metal-only ECO stage maps each new cell onto the nearest free spare of
+its kind, reconnects in metal and vias only (no cell added, moved, resized or
+removed, and fill untouched), reroutes the changed nets with every other net
+held, extracts, and leaves the remaining spares tied. A hold fix takes spare
+delay cells and buffers. Sign-off then judges the result against the released
+layout with the base layers, pins and outline kept, and against the patched
+RTL.
