@@ -198,9 +198,9 @@ views-models: $(VIEW_LIBS)
 	$(PYTHON) scripts/model_compare.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) --views $(VIEW_DIR) \
 	  --report $(REPORTS)/views_models.rpt
 
-# Port slack of the timing models against those of release 1.2, whose model comparison report
+# Port slack of the timing models against those of release 2.1, whose model comparison report
 # is kept in runs/.
-RELEASE_MODELS := runs/views_models_2_0.rpt
+RELEASE_MODELS := runs/views_models_2_1.rpt
 
 .PHONY: views-diff
 views-diff:
