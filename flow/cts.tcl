@@ -39,6 +39,11 @@ dict for {unit iterms} $unit_sinks {
 }
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# The roots are kept under dont_touch, because the tree builder otherwise copies a heavily loaded
+# root and hangs the copy on another upper branch, which splits the unit again. In run rel21 the
+# matcher's copy took 20 of its 32 entry gates to a second top-level leaf.
+set_dont_touch [get_cells unit_clock_*]
+
 # CLOCK TREES
 # One call builds all five trees. The lanes hold no clock gate, and their capture flops share
 # leaf buffers beside the lane pins, so the skew limit of the core serves them too.
