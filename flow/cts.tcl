@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set unit_sinks [dict create]
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [string match $spare_prefix* [$inst getName]]} continue
   dict lappend unit_sinks [lindex [split [$inst getName] .] 0] $iterm
 }
 
@@ -51,6 +51,15 @@ set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew_core
 report_cts -out_file $out/cts.rpt
+
+# SPARE FLOPS
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] getName] eq $spare_flop} {
+    lappend spare_flops [$inst getName]
+  }
+}
+set_dont_touch [get_cells $spare_flops]
 
 # FIFO READ CLOCKS
 # The FIFO read data leaves the macro about 7 ns after B_CLK at the slow corner, so each B_CLK

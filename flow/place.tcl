@@ -332,6 +332,358 @@ puts $report [format "scan flops %d, synchronizer pairs %d" [llength $scan_flops
 close $report
 puts [read [open $out/scan.rpt]]
 
+# SPARE CELLS
+# Clusters are placed by rule on the first placement, then put down as blocks of rows on free
+# sites and held FIRM, so the timing-driven placement places the design around them.
+set dbu [$block getDbUnitsPerMicron]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+
+# Cells of the first placement, by name
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  lappend cells [list [$inst getName] {*}[location $inst] [string match $scan_flop_pattern [$master getName]]]
+}
+set cells [lsort -index 0 $cells]
+
+proc unit_of {name} {
+  string map {\\ {}} [lindex [split $name .] 0]
+}
+
+proc middle {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+proc sorted_keys {table} {
+  lsort -integer -index 0 [lsort -integer -index 1 [dict keys $table]]
+}
+
+# Cluster content
+set spare_members {}
+foreach {master count} [concat $spare_cells $spare_ties] {
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend spare_members [list $master $index $width]
+  }
+}
+
+# The widest cells go first, each into the row that is shortest so far.
+set spare_row_widths [lrepeat $spare_rows 0]
+set spare_row_members [lrepeat $spare_rows {}]
+foreach member [lsort -integer -decreasing -index 2 $spare_members] {
+  set shortest 0
+  for {set row 1} {$row < $spare_rows} {incr row} {
+    if {[lindex $spare_row_widths $row] < [lindex $spare_row_widths $shortest]} {
+      set shortest $row
+    }
+  }
+  lset spare_row_members $shortest end+1 $member
+  lset spare_row_widths $shortest [expr {[lindex $spare_row_widths $shortest] + [lindex $member 2]}]
+}
+set spare_width [tcl::mathfunc::max {*}$spare_row_widths]
+set spare_height [expr {$spare_rows * $row_height_dbu}]
+
+# Free row spans and keep-outs
+# Rows are already cut at the macro halos. Hard blockages, the FIRM bypass stages and every
+# cluster laid down are kept out as well. The soft blockage of the ROI bank channel takes
+# clusters, because the timing-driven placement leaves about 200 ROI merger cells in that
+# channel of 600 um, and no cluster outside it comes within the bound of them.
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $row_spans]]
+
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set keep_outs $blockages
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Lower left corner of the free block nearest to a point, with its first row.
+proc spare_spot {x y} {
+  set step [expr {10 * $::site_width}]
+  set best {}
+  set best_cost Inf
+  set starts {}
+  for {set first 0} {$first + $::spare_rows <= [llength $::row_ys]} {incr first} {
+    set y0 [lindex $::row_ys $first]
+    if {[lindex $::row_ys [expr {$first + $::spare_rows - 1}]] - $y0 != ($::spare_rows - 1) * $::row_height_dbu} continue
+    lappend starts [list [expr {abs($y0 + $::spare_height / 2 - $y)}] $first $y0]
+  }
+  foreach start [lsort -integer -index 0 $starts] {
+    lassign $start dy first y0
+    if {$dy >= $best_cost} break
+    set y1 [expr {$y0 + $::spare_height}]
+    set spans [lmap span [dict get $::row_spans $y0] { lrange $span 0 1 }]
+    for {set row 1} {$row < $::spare_rows} {incr row} {
+      set common {}
+      foreach a $spans {
+        foreach b [dict get $::row_spans [lindex $::row_ys [expr {$first + $row}]]] {
+          set low [expr {max([lindex $a 0], [lindex $b 0])}]
+          set high [expr {min([lindex $a 1], [lindex $b 1])}]
+          if {$high > $low} { lappend common [list $low $high] }
+        }
+      }
+      set spans $common
+    }
+    set band {}
+    foreach box $::keep_outs {
+      if {[lindex $box 1] < $y1 && [lindex $box 3] > $y0} { lappend band $box }
+    }
+    foreach span $spans {
+      lassign $span low high
+      set low [expr {(($low + $::site_width - 1) / $::site_width) * $::site_width}]
+      set last [expr {(($high - $::spare_width) / $::site_width) * $::site_width}]
+      if {$last < $low} continue
+      set ideal [expr {(($x - $::spare_width / 2) / $::site_width) * $::site_width}]
+      set ideal [expr {min(max($ideal, $low), $last)}]
+      for {set offset 0} {$dy + $offset < $best_cost} {incr offset $step} {
+        set moved 0
+        foreach x0 [lsort -unique [list [expr {$ideal - $offset}] [expr {$ideal + $offset}]]] {
+          if {$x0 < $low || $x0 > $last} continue
+          set moved 1
+          set x1 [expr {$x0 + $::spare_width}]
+          set free 1
+          foreach box $band {
+            if {[lindex $box 0] < $x1 && [lindex $box 2] > $x0} {
+              set free 0
+              break
+            }
+          }
+          set cost [expr {$dy + abs($x0 + $::spare_width / 2 - $x)}]
+          if {$free && $cost < $best_cost} {
+            set best [list $x0 $first]
+            set best_cost $cost
+          }
+        }
+        if {!$moved} break
+      }
+    }
+  }
+  return $best
+}
+
+# Lays down one cluster at its spot: cells, tie nets, the gated clock of its flops.
+proc spare_cluster {cluster x y} {
+  set spot [spare_spot $x $y]
+  if {![llength $spot]} {
+    error "spare cluster $cluster: no free block near ([expr {$x / $::dbu}], [expr {$y / $::dbu}]) um"
+  }
+  lassign $spot x0 first
+  set prefix $::spare_prefix$cluster
+  set insts {}
+  for {set row 0} {$row < $::spare_rows} {incr row} {
+    set y [lindex $::row_ys [expr {$first + $row}]]
+    set x $x0
+    foreach member [lindex $::spare_row_members $row] {
+      lassign $member master index width
+      foreach span [dict get $::row_spans $y] {
+        if {[lindex $span 0] <= $x && $x < [lindex $span 1]} { set orient [lindex $span 2] }
+      }
+      set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] \
+        ${prefix}_[string map {sg13g2_ {}} $master]_$index]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend insts $master $inst
+      incr x $width
+    }
+  }
+
+  set clock [odb::dbNet_create $::block ${prefix}_clock]
+  set gate [lindex [dict get $insts $::spare_clock_gate] 0]
+  [$gate findITerm CLK] connect $::core_clock_net
+  [$gate findITerm GCLK] connect $clock
+  foreach flop [dict get $insts $::spare_flop] {
+    [$flop findITerm CLK] connect $clock
+  }
+
+  set loads {}
+  foreach {master count} $::spare_cells {
+    foreach inst [dict get $insts $master] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} { lappend loads $iterm }
+      }
+    }
+  }
+  set ties [dict get $insts $::spare_tie_low]
+  if {[llength $loads] > [llength $ties] * $::spare_tie_fanout} {
+    error "spare cluster $cluster: [llength $loads] inputs for [llength $ties] tie cells"
+  }
+  foreach tie $ties {
+    set net [odb::dbNet_create $::block ${prefix}_tie[lsearch $ties $tie]]
+    [$tie findITerm L_LO] connect $net
+    foreach iterm [lrange $loads 0 [expr {$::spare_tie_fanout - 1}]] {
+      $iterm connect $net
+    }
+    set loads [lrange $loads $::spare_tie_fanout end]
+  }
+
+  lappend ::keep_outs [list $x0 [lindex $::row_ys $first] [expr {$x0 + $::spare_width}] \
+    [expr {[lindex $::row_ys $first] + $::spare_height}]]
+  list [expr {$x0 + $::spare_width / 2}] [expr {[lindex $::row_ys $first] + $::spare_height / 2}]
+}
+
+# Manhattan distance from each cover point to its nearest cluster, brought up to date for one
+# more.
+proc spare_reach {distances x y} {
+  set index 0
+  foreach point $::cover_points {
+    set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+    if {$distance < [lindex $distances $index]} {
+      lset distances $index $distance
+    }
+    incr index
+  }
+  return $distances
+}
+
+# Tiles
+set tile [expr {round($spare_tile * $dbu)}]
+set control_tile [expr {round($spare_control_tile * $dbu)}]
+set tile_cells {}
+set control_cells {}
+set control_units {}
+foreach cell $cells {
+  lassign $cell name x y register
+  dict lappend tile_cells [list [expr {($x - $core_x) / $tile}] [expr {($y - $core_y) / $tile}]] [list $x $y]
+  set key [list [expr {($x - $core_x) / $control_tile}] [expr {($y - $core_y) / $control_tile}]]
+  dict lappend control_cells $key [list $x $y]
+  if {$register} {
+    dict lappend control_units $key [unit_of $name]
+  }
+}
+
+set targets {}
+foreach key [sorted_keys $tile_cells] {
+  lappend targets [list {*}[middle [dict get $tile_cells $key]] tile {}]
+}
+
+# Control tiles
+foreach key [sorted_keys $control_units] {
+  set counts {}
+  foreach unit [dict get $control_units $key] {
+    dict incr counts $unit
+  }
+  set ranked [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $counts]]
+  lassign $ranked unit count
+  if {$unit in $spare_control_units && 2 * $count > [llength [dict get $control_units $key]]} {
+    lappend targets [list {*}[middle [dict get $control_cells $key]] control $unit]
+  }
+}
+
+# Lanes, beside the capture flops of each lane clock
+foreach clock $lane_clocks {
+  regexp {(\d+)$} $clock -> lane
+  set points {}
+  foreach inst $scan_flops {
+    if {[lindex [dict get $domain $inst] 0] ne $clock} continue
+    if {![regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> index] || $index != $lane} continue
+    lappend points [location $inst]
+  }
+  if {![llength $points]} {
+    error "lane $lane: no capture flops on $clock"
+  }
+  lappend targets [list {*}[middle $points] lane "g_lane\[$lane\]"]
+}
+
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set clusters {}
+foreach target $targets {
+  lassign $target x y reason unit
+  lappend clusters [list [llength $clusters] {*}[spare_cluster [llength $clusters] $x $y] $reason $unit]
+}
+
+# Cover
+# The farthest cell gets a cluster among the cells within half the cover radius of it, until
+# every cell lies within the radius. Free sites on a grid of spare_cover_step count as cells too,
+# because the timing-driven placement moves cells into gaps that the first placement left empty:
+# covering cells alone left 365 cells over the bound after it, up to 230 um. The signal pins
+# count for their port buffers, which come later. Cells in a hard blockage are left out.
+set cover [expr {round($spare_cover * $dbu)}]
+set cover_points $cells
+set cover_step [expr {round($spare_cover_step * $dbu)}]
+set row_step [expr {max(1, $cover_step / $row_height_dbu)}]
+for {set index 0} {$index < [llength $row_ys]} {incr index $row_step} {
+  set y [expr {[lindex $row_ys $index] + $row_height_dbu / 2}]
+  foreach span [dict get $row_spans [lindex $row_ys $index]] {
+    for {set x [expr {[lindex $span 0] + $cover_step / 2}]} {$x < [lindex $span 1]} {incr x $cover_step} {
+      lappend cover_points [list site $x $y 0]
+    }
+  }
+}
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set box [$bterm getBBox]
+  lappend cover_points [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] 0]
+}
+set distances {}
+foreach point $cover_points {
+  set inside 0
+  foreach box $blockages {
+    lassign $box x0 y0 x1 y1
+    if {[lindex $point 1] >= $x0 && [lindex $point 1] <= $x1 && [lindex $point 2] >= $y0 && [lindex $point 2] <= $y1} {
+      set inside 1
+    }
+  }
+  lappend distances [expr {$inside ? 0 : 1 << 40}]
+}
+foreach cluster $clusters {
+  set distances [spare_reach $distances [lindex $cluster 1] [lindex $cluster 2]]
+}
+while 1 {
+  set far [lindex [lsort -integer -decreasing -indices $distances] 0]
+  if {[lindex $distances $far] <= $cover} break
+  lassign [lindex $cover_points $far] name x y
+  set points {}
+  foreach point $cover_points {
+    if {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) <= $cover / 2} {
+      lappend points [lrange $point 1 2]
+    }
+  }
+  set place [spare_cluster [llength $clusters] {*}[middle $points]]
+  lappend clusters [list [llength $clusters] {*}$place cover {}]
+  set distances [spare_reach $distances {*}$place]
+  if {[lindex $distances $far] > $cover} {
+    error [format "spare cover: cell %s at (%.1f, %.1f) um, nearest cluster at (%.1f, %.1f) um" $name \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double([lindex $place 0]) / $dbu}] \
+      [expr {double([lindex $place 1]) / $dbu}]]
+  }
+}
+
+# Protection
+# The spare flops stay free until the tree is built, because the tree builder stops on a
+# dont_touch flop whose clock pin it reconnects. Their clock gates carry dont_touch from here,
+# as the design's own gates do, and the tree is built through them.
+set spare_insts {}
+set protected {}
+foreach inst [$block getInsts] {
+  if {![string match $spare_prefix* [$inst getName]]} continue
+  lappend spare_insts $inst
+  if {[[$inst getMaster] getName] ne $spare_flop} {
+    lappend protected [$inst getName]
+  }
+}
+set_dont_touch [get_cells $protected]
+set_dont_touch [get_nets $spare_prefix*_tie*]
+connect_supplies
+puts [format "spare clusters %d, cells %d" [llength $clusters] [llength $spare_insts]]
+
 # GLOBAL PLACEMENT
 # Routability-driven, against the reduced capacity that global routing plans for. Cells swell
 # until demand is within 90% of it, because the clock tree and the hold buffers of later stages
@@ -351,6 +703,7 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
 # it a site there.
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
   set inst [sta::sta_to_db_inst $gate]
+  if {[string match $spare_prefix* [$inst getName]]} continue
   set xs {}
   set ys {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -389,8 +742,60 @@ foreach port $port_path_pads {
 foreach inst $bypass_flops {
   $inst setPlacementStatus PLACED
 }
+# The spares stay FIRM, on the legal sites they were given. Released to the legalizer, a third
+# of them moved and their blocks of three rows spread over five.
 detailed_placement
 check_placement -verbose
+
+# SPARE LIST
+# A tile or cover cluster serves the unit of most registers within spare_unit_reach of it.
+set registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match $scan_flop_pattern [[$inst getMaster] getName]] && ![string match $spare_prefix* $name]} {
+    lappend registers [list {*}[location $inst] [unit_of $name]]
+  }
+}
+
+proc nearby_unit {x y} {
+  set reach [expr {round($::spare_unit_reach * $::dbu)}]
+  set counts {}
+  set nearest {}
+  set nearest_distance Inf
+  foreach register $::registers {
+    lassign $register rx ry unit
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance <= $reach} {
+      dict incr counts $unit
+    }
+    if {$distance < $nearest_distance} {
+      set nearest $unit
+      set nearest_distance $distance
+    }
+  }
+  if {![dict size $counts]} {
+    return $nearest
+  }
+  lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $counts]] 0
+}
+
+set spare_places {}
+foreach inst $spare_insts {
+  regexp "^$spare_prefix\\d+" [$inst getName] cluster
+  dict lappend spare_places $cluster [location $inst]
+}
+set file [open $out/spares.txt w]
+puts $file [format "%-9s %9s %9s %-16s %s" #cluster x y unit reason]
+foreach cluster $clusters {
+  lassign $cluster index - - reason unit
+  lassign [middle [dict get $spare_places $spare_prefix$index]] x y
+  if {$unit eq ""} {
+    set unit [nearby_unit $x $y]
+  }
+  puts $file [format "%-9s %9.2f %9.2f %-16s %s" $spare_prefix$index [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] $unit $reason]
+}
+close $file
 
 # TIMING
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # RUN
 set top roi_engine
 set build_dir [expr {[info exists ::env(ROI_BUILD)] ? $::env(ROI_BUILD) : "build"}]
-set threads [expr {[info exists ::env(ROI_THREADS)] ? $::env(ROI_THREADS) : 4}]
+set threads [expr {[info exists ::env(ROI_THREADS)] ? $::env(ROI_THREADS) : 8}]
 set_thread_count $threads
 
 # KIT
@@ -113,6 +113,46 @@ set dont_use_cells {
   sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold
   sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
+
+# SPARES
+# Each cluster holds these cells (master and count), laid down in a block of spare_rows rows.
+# The tie-low cells take every spare input, spare_tie_fanout loads each, and the tie-high cell
+# stands free for a fix.
+set spare_prefix spare_c               ;# spare_c<cluster>_<cell>
+set spare_cells {
+  sg13g2_inv_1          2
+  sg13g2_inv_4          1
+  sg13g2_buf_1          1
+  sg13g2_buf_2          1
+  sg13g2_buf_8          1
+  sg13g2_dlygate4sd1_1  1
+  sg13g2_dlygate4sd3_1  2
+  sg13g2_nand2_1        2
+  sg13g2_nand2_2        1
+  sg13g2_nor2_1         2
+  sg13g2_nor2_2         1
+  sg13g2_a21oi_1        1
+  sg13g2_a22oi_1        1
+  sg13g2_o21ai_1        1
+  sg13g2_mux2_1         1
+  sg13g2_xor2_1         1
+  sg13g2_xnor2_1        1
+  sg13g2_sdfrbpq_1      2
+  sg13g2_slgcp_1        1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_clock_gate sg13g2_slgcp_1
+set spare_ties {sg13g2_tielo 6 sg13g2_tiehi 1}
+set spare_tie_low sg13g2_tielo
+set spare_tie_fanout 8
+set spare_rows 3
+set spare_tile 200.0
+set spare_control_tile 100.0
+set spare_control_units {u_hit_sorter u_reassembly u_hit_match u_track_in}
+set spare_cover 160.0                  ;# from any cell to a cluster, at the first placement
+set spare_cover_step 10.0              ;# grid of free sites that the cover counts as cells
+set spare_bound 200.0                  ;# from any cell to a spare of each kind, when placed
+set spare_unit_reach 50.0              ;# registers that name the unit a cluster serves
 
 # TIMING CORNERS
 # Repair and reports after placement run at both corners in one session. The SRAMs have no
