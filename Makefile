@@ -376,6 +376,7 @@ reports:
 	ROI_MODE=func $(PYTHON) scripts/sta_corners.py --tool "$(SIGNOFF_TIMER)" --layout $(FINAL_DEF) \
 	  --spef-dir $(SIGNOFF_DIR)/parasitics --report $(REPORTS)/bypass_arrivals.rpt scripts/bypass_arrivals.tcl || status=1
 	$(SUBMAKE) power-tables || status=1
+	$(PYTHON) scripts/spare_report.py --def $(FINAL_DEF) --report $(REPORTS)/spares.rpt || status=1
 	exit $$status
 
 # The sign-off power by group, unit, register class, clock tree, SRAM and buffer kind, with the

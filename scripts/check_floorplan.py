@@ -380,7 +380,8 @@ def check_scan(checks, settings, design, chain_path):
     components, nets = design["components"], design["nets"]
     scan_pattern = re.compile(settings["scan_flop_pattern"].replace("*", ".*"))
     plain = re.compile(r"sg13g2_df")
-    flops = {name for name, c in components.items() if scan_pattern.fullmatch(c["master"])}
+    spare = settings["spare_prefix"]
+    flops = {name for name, c in components.items() if scan_pattern.fullmatch(c["master"]) and not name.startswith(spare)}
     left_plain = [name for name, c in components.items() if plain.match(c["master"])]
     checks.item(not left_plain, "plain flops swapped",
                 f"{len(flops)} scan flops, {len(left_plain)} plain flops left" +
@@ -548,6 +549,27 @@ def check_clock_gates(checks, settings, design):
                 f"{len(bare)} without registers" + (f", such as {(far + bare)[0]}" if far or bare else ""))
 
 
+def check_spares(checks, settings, design, lef):
+    import spare_report
+
+    components = [(name.replace("\\", ""), c["master"], c["x"], c["y"], c["orient"])
+                  for name, c in design["components"].items() if c["x"] is not None]
+    bound = float(settings["spare_bound"])
+    sizes = spare_report.read_cell_sizes(lef)
+    reach, spares, cells = spare_report.spare_reach(components, sizes, settings)
+    missing = [master for master, (count, _, _) in reach.items() if not count]
+    far = [(distance, master, cell) for master, (count, distance, cell) in reach.items()
+           if count and distance > bound]
+    worst = max((distance, master, cell) for master, (count, distance, cell) in reach.items() if count) \
+        if len(missing) < len(reach) else None
+    detail = f"{sum(len(items) for items in spares.values())} spares, {len(missing)} of {len(reach)} kinds missing"
+    if worst:
+        detail += f", farthest {worst[0]:.1f} um ({worst[2]} to {worst[1]}) against {bound:.0f}"
+    if far:
+        detail += f", {len(far)} kinds beyond"
+    checks.item(not missing and not far, "spares within reach", detail)
+
+
 def check_frozen_pins(checks, settings, design):
     path = settings["frozen_pins"]
     if not os.path.exists(path):
@@ -606,6 +628,7 @@ def main():
     check_scan(checks, settings, design, chain_path)
     check_bypass(checks, settings, design)
     check_clock_gates(checks, settings, design)
+    check_spares(checks, settings, design, lefs[0])
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

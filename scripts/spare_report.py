@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+from check_floorplan import read_settings, tcl_words
+
+BUCKET = 100.0                         # um, grid of the nearest-spare search
+NOT_LOGIC = re.compile(r"sg13g2_(fill|decap|antenna)|tap", re.I)
+ORIENT_TURNED = ("E", "W", "FE", "FW")
+
+
+# INPUTS
+def read_components(path):
+    """Placed components of a DEF as (name, master, x, y, orient), in microns."""
+    components = []
+    units = None
+    inside = False
+    statement = ""
+    with open(path) as stream:
+        for line in stream:
+            if units is None:
+                found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if found:
+                    units = float(found.group(1))
+                continue
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if ";" not in line:
+                continue
+            found = re.match(r"\s*- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)",
+                             statement, re.S)
+            if found:
+                name, master, x, y, orient = found.groups()
+                components.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
+            statement = ""
+    if units is None or not inside:
+        raise ValueError(f"{path} has no units or no COMPONENTS section")
+    return components
+
+
+def read_cell_sizes(path):
+    sizes = {}
+    text = open(path).read()
+    for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
+        sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def spare_plan(settings):
+    """Masters a cluster holds, with their counts, ties included."""
+    words = tcl_words(settings["spare_cells"]) + tcl_words(settings["spare_ties"])
+    return dict(zip(words[0::2], map(int, words[1::2])))
+
+
+# GEOMETRY
+def center(component, sizes):
+    name, master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ORIENT_TURNED:
+        width, height = height, width
+    return x + width / 2, y + height / 2
+
+
+def split_cells(components, sizes, prefix):
+    """Spares by master, and the logic cells they serve (no spare, fill, tap, diode or macro)."""
+    spares, cells = defaultdict(list), []
+    for component in components:
+        name, master = component[:2]
+        if master not in sizes:
+            continue
+        if name.startswith(prefix):
+            spares[master].append((name, *center(component, sizes)))
+        elif not NOT_LOGIC.search(master):
+            cells.append((name, *center(component, sizes)))
+    return spares, cells
+
+
+def farthest(cells, points):
+    """Largest Manhattan distance from a cell to its nearest point, with that cell."""
+    if not points or not cells:
+        return None, None
+    grid = defaultdict(list)
+    for _, x, y in points:
+        grid[(int(x // BUCKET), int(y // BUCKET))].append((x, y))
+    worst, worst_cell = -1.0, None
+    for name, x, y in cells:
+        column, row = int(x // BUCKET), int(y // BUCKET)
+        best = float("inf")
+        ring = 0
+        while True:
+            for i in range(column - ring, column + ring + 1):
+                for j in range(row - ring, row + ring + 1):
+                    if max(abs(i - column), abs(j - row)) != ring:
+                        continue
+                    for px, py in grid.get((i, j), ()):
+                        distance = abs(px - x) + abs(py - y)
+                        if distance < best:
+                            best = distance
+            if best <= ring * BUCKET or ring > 1000:
+                break
+            ring += 1
+        if best > worst:
+            worst, worst_cell = best, name
+    return worst, worst_cell
+
+
+def spare_reach(components, sizes, settings):
+    """Per master of the plan: spare count and (largest distance, cell that sets it)."""
+    spares, cells = split_cells(components, sizes, settings["spare_prefix"])
+    reach = {}
+    for master in spare_plan(settings):
+        reach[master] = (len(spares.get(master, [])), *farthest(cells, spares.get(master, [])))
+    return reach, spares, cells
+
+
+# UNITS
+def cluster_units(components, sizes, settings, spares):
+    """Unit of each cluster: most registers within spare_unit_reach of its middle, else the nearest."""
+    prefix = settings["spare_prefix"]
+    pattern = re.compile(settings["scan_flop_pattern"].replace("*", ".*"))
+    registers = [(name.split(".")[0], *center(c, sizes)) for c in components for name in [c[0]]
+                 if pattern.fullmatch(c[1]) and not name.startswith(prefix)]
+    reach = float(settings["spare_unit_reach"])
+    members = defaultdict(list)
+    for master_spares in spares.values():
+        for name, x, y in master_spares:
+            found = re.match(rf"{re.escape(prefix)}(\d+)_", name)
+            if found:
+                members[int(found.group(1))].append((x, y))
+    units = {}
+    for cluster, points in sorted(members.items()):
+        mx = sum(x for x, _ in points) / len(points)
+        my = sum(y for _, y in points) / len(points)
+        near = Counter(unit for unit, x, y in registers if abs(x - mx) + abs(y - my) <= reach)
+        if near:
+            units[cluster] = sorted(near.items(), key=lambda item: (-item[1], item[0]))[0][0]
+        elif registers:
+            units[cluster] = min(registers, key=lambda r: abs(r[1] - mx) + abs(r[2] - my))[0]
+        else:
+            units[cluster] = "none"
+    return units
+
+
+# REPORT
+def main():
+    parser = argparse.ArgumentParser(description="Spare cells of a placed or routed DEF: kinds, units, area, reach.")
+    parser.add_argument("--def", dest="def_path", default="build/final/roi_engine.def")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--lef", default=os.path.expandvars(
+        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"))
+    parser.add_argument("--report", default=None, help="file for the report (default: standard output only)")
+    args = parser.parse_args()
+
+    lines, failures = [], []
+    try:
+        settings = read_settings(args.settings)
+        sizes = read_cell_sizes(args.lef)
+        components = read_components(args.def_path)
+    except (OSError, KeyError, ValueError, AttributeError) as error:
+        print(f"FAIL  inputs: {error}")
+        print("0 passed, 1 failed")
+        return 1
+
+    plan = spare_plan(settings)
+    reach, spares, cells = spare_reach(components, sizes, settings)
+    units = cluster_units(components, sizes, settings, spares)
+    spare_count = sum(len(items) for items in spares.values())
+
+    def area(master):
+        return sizes[master][0] * sizes[master][1]
+
+    logic_area = sum(area(c[1]) for c in components if c[1] in sizes and not NOT_LOGIC.search(c[1])
+                     and not c[0].startswith(settings["spare_prefix"]))
+    spare_area = sum(area(master) * len(items) for master, items in spares.items())
+    lines.append(f"spares of {args.def_path}")
+    lines.append(f"clusters {len(units)}, spare and tie cells {spare_count}, {spare_area:.1f} um2")
+    lines.append(f"logic cells {len(cells)} (fill, taps, antenna diodes and macros aside), {logic_area:.1f} um2")
+    if cells:
+        lines.append(f"spares {100.0 * spare_count / (spare_count + len(cells)):.2f}% of the placed cells, "
+                     f"{100.0 * spare_area / (spare_area + logic_area):.2f}% of their area")
+    lines.append("")
+    lines.append(f"{'kind':24s} {'count':>6s} {'area_um2':>10s} {'farthest_um':>12s}  cell")
+    for master in plan:
+        count, distance, cell = reach[master]
+        lines.append(f"{master:24s} {count:6d} {area(master) * count:10.1f} "
+                     f"{distance if distance is not None else float('nan'):12.1f}  {cell or '-'}")
+        if not count:
+            failures.append(f"kind {master}: no spare in the layout")
+    others = sorted(set(spares) - set(plan))
+    for master in others:
+        lines.append(f"{master:24s} {len(spares[master]):6d} {area(master) * len(spares[master]):10.1f}  not in the plan")
+    lines.append("")
+    lines.append(f"{'unit':20s} {'clusters':>8s} {'cells':>6s}")
+    per_cluster = spare_count / len(units) if units else 0
+    for unit, count in sorted(Counter(units.values()).items()):
+        lines.append(f"{unit:20s} {count:8d} {round(count * per_cluster):6d}")
+    lines.append("")
+    if not spare_count:
+        failures.insert(0, f"spares: no cell named {settings['spare_prefix']}* in the layout")
+    for failure in failures:
+        lines.append(f"FAIL  {failure}")
+    passed = 0 if failures else 1
+    lines.append(f"{passed} passed, {len(failures)} failed")
+
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if args.report:
+        os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
+        with open(args.report, "w") as stream:
+            stream.write(text)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
