@@ -123,7 +123,8 @@ def spare_reach(components, sizes, settings):
 
 # UNITS
 def cluster_units(components, sizes, settings, spares):
-    """Unit of each cluster: most registers within spare_unit_reach of its middle, else the nearest."""
+    """Unit of each cluster (most registers within spare_unit_reach of its middle, else the nearest
+    register's) and its cell count."""
     prefix = settings["spare_prefix"]
     pattern = re.compile(settings["scan_flop_pattern"].replace("*", ".*"))
     registers = [(name.split(".")[0], *center(c, sizes)) for c in components for name in [c[0]]
@@ -135,8 +136,9 @@ def cluster_units(components, sizes, settings, spares):
             found = re.match(rf"{re.escape(prefix)}(\d+)_", name)
             if found:
                 members[int(found.group(1))].append((x, y))
-    units = {}
+    units, sizes_of = {}, {}
     for cluster, points in sorted(members.items()):
+        sizes_of[cluster] = len(points)
         mx = sum(x for x, _ in points) / len(points)
         my = sum(y for _, y in points) / len(points)
         near = Counter(unit for unit, x, y in registers if abs(x - mx) + abs(y - my) <= reach)
@@ -146,7 +148,7 @@ def cluster_units(components, sizes, settings, spares):
             units[cluster] = min(registers, key=lambda r: abs(r[1] - mx) + abs(r[2] - my))[0]
         else:
             units[cluster] = "none"
-    return units
+    return units, sizes_of
 
 
 # REPORT
@@ -171,7 +173,7 @@ def main():
 
     plan = spare_plan(settings)
     reach, spares, cells = spare_reach(components, sizes, settings)
-    units = cluster_units(components, sizes, settings, spares)
+    units, cluster_cells = cluster_units(components, sizes, settings, spares)
     spare_count = sum(len(items) for items in spares.values())
 
     def area(master):
@@ -199,9 +201,11 @@ def main():
         lines.append(f"{master:24s} {len(spares[master]):6d} {area(master) * len(spares[master]):10.1f}  not in the plan")
     lines.append("")
     lines.append(f"{'unit':20s} {'clusters':>8s} {'cells':>6s}")
-    per_cluster = spare_count / len(units) if units else 0
+    unit_cells = Counter()
+    for cluster, unit in units.items():
+        unit_cells[unit] += cluster_cells[cluster]
     for unit, count in sorted(Counter(units.values()).items()):
-        lines.append(f"{unit:20s} {count:8d} {round(count * per_cluster):6d}")
+        lines.append(f"{unit:20s} {count:8d} {unit_cells[unit]:6d}")
     lines.append("")
     if not spare_count:
         failures.insert(0, f"spares: no cell named {settings['spare_prefix']}* in the layout")
