@@ -687,20 +687,20 @@ design already uses. Each cluster holds:
      - the spares' inputs; the tie-high cell stands free for a fix that needs
        a constant 1
 
-A cluster is 23 spare cells and 7 tie cells, about 450 um2.
+A cluster is 24 spare cells and 7 tie cells, about 445 um2.
 
 Count
 ~~~~~
 
 The spares are sized for fixes of tens of cells. A fix of the size of ECO 1
-(1,679 logic cells) is a respin, not a metal fix. The clusters stand on a grid
-of 200 um, so around any cell two to five clusters lie within 200 um, which
-gives a fix of ten to twenty gates in one unit four or more of each two-input
-kind, two or more of the others, four scan flops and six or more delay cells
-within reach, and about twice as many in the control-heavy units. Over the
-block that is about 75 clusters, or some 2,200 cells: about 4% of the placed
-cells and under 3% of their area. The figures of each release are in its
-reports.
+(1,679 logic cells) is a respin, not a metal fix. A fix of ten to twenty gates
+in one unit must find, near the cells that it joins, four or more of each
+two-input kind, two or more of each other kind, four scan flops and six or
+more delay cells, which is three or four clusters. The rule below gives 92
+clusters, or 2,852 cells: about 5% of the placed cells and 3.5% of their area.
+A first draft on tiles of 200 and 100 um gave 195 clusters (6,045 cells, a
+tenth of the placed cells), more than fixes of this size need. The figures of
+each release are in its reports.
 
 Placement
 ~~~~~~~~~
@@ -708,20 +708,22 @@ Placement
 Clusters are placed by a rule, from the first (wire-length) placement, after
 the scan chains are stitched:
 
-- The core is cut into tiles of 200 um. Each tile that holds cells gets a
+- The core is cut into tiles of 300 um. Each tile that holds cells gets a
   cluster at the middle of its cells.
 - In the sorter, the reassembly, the matcher and the track parser, which hold
-  most of the block's control logic, the tiles are 100 um: each tile of 100 um
-  whose registers belong mostly to one of these units gets a cluster of its
-  own.
+  most of the block's control logic, each tile of 150 um whose registers
+  belong mostly to one of these units gets a cluster of its own.
 - Each lane gets a cluster beside its capture flops.
-- Where a cell still lies more than 160 um from every cluster, a cluster is
-  added among the cells around it, until none does.
+- Where a cell, a signal pin or a free site still lies more than 240 um from
+  every cluster, a cluster is added among the cells around it, until none
+  does. Free sites count because the timing-driven placement moves cells into
+  gaps that the first placement left empty.
 
-The merger array is covered by the grid alone. The bound is stated on the
-final layout: every standard cell has a spare of each kind within 200 um
-(Manhattan, from cell centre to cell centre). The floorplan check holds the
-placed layout to it, and the reports give the largest distance for each kind.
+The merger array is covered by the 300 um tiles alone. The bound is stated on
+the final layout: every standard cell has a spare of each kind within 280 um
+(Manhattan, from cell centre to cell centre), which leaves room for the half
+width of a cluster. The floorplan check holds the placed layout to it, and the
+reports give the largest distance for each kind.
 
 Each cluster is put down as a compact block of rows before the timing-driven
 placement, which places the design around it, and stays fixed from then on.
@@ -780,8 +782,10 @@ inputs are tied through the cluster's tie cells, at most eight loads a tie
 cell (the kit's fanout limit), so no input lies on a supply net and none
 floats; their outputs stay open. Spares are kept out of every repair,
 resizing and removal, out of the clock gate moves and the unit roots of the
-tree, and out of scan stitching. The sign-off configuration lists them by
-their prefix among its allowances, since their outputs are constant.
+tree, and out of scan stitching. The sign-off configuration needs no
+allowance for them: the structure check finds no constant output, unread input
+or undriven net among them, and an allowance for ``spare_*`` fails as one that
+matches nothing.
 
 Metal-only fix
 ~~~~~~~~~~~~~~

@@ -146,12 +146,12 @@ set spare_ties {sg13g2_tielo 6 sg13g2_tiehi 1}
 set spare_tie_low sg13g2_tielo
 set spare_tie_fanout 8
 set spare_rows 3
-set spare_tile 200.0
-set spare_control_tile 100.0
+set spare_tile 300.0
+set spare_control_tile 150.0
 set spare_control_units {u_hit_sorter u_reassembly u_hit_match u_track_in}
-set spare_cover 160.0                  ;# from any cell to a cluster, at the first placement
+set spare_cover 240.0                  ;# from any cell to a cluster, at the first placement
 set spare_cover_step 10.0              ;# grid of free sites that the cover counts as cells
-set spare_bound 200.0                  ;# from any cell to a spare of each kind, when placed
+set spare_bound 280.0                  ;# from any cell to a spare of each kind, when placed
 set spare_unit_reach 50.0              ;# registers that name the unit a cluster serves
 
 # TIMING CORNERS
