@@ -24,6 +24,31 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   dict lappend unit_sinks [lindex [split [$inst getName] .] 0] $iterm
 }
 
+# A spare clock gate joins the root of the unit whose clock pin lies nearest to it. Left on the
+# upper tree, the 92 gates spread over the core changed the balance between the unit roots at the
+# fast corner, and the layout took 2,926 hold cells.
+set sink_places {}
+dict for {unit iterms} $unit_sinks {
+  foreach iterm $iterms {
+    lappend sink_places [list $unit {*}[[$iterm getInst] getLocation]]
+  }
+}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match $spare_prefix* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set nearest {}
+  set best Inf
+  foreach place $sink_places {
+    set distance [expr {abs([lindex $place 1] - $x) + abs([lindex $place 2] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest [lindex $place 0]
+    }
+  }
+  dict lappend unit_sinks $nearest $iterm
+}
+
 unset_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 dict for {unit iterms} $unit_sinks {
   if {[llength $iterms] <= $cts_cluster_size} continue
