@@ -760,7 +760,12 @@ A spare flop can reach ``core_clk`` in three ways:
      - join the clock pin to a leaf net of the tree
 
 Each cluster's clock gate hangs on the ``core_clk`` tree, with its enable and
-test enable tied low, and clocks the cluster's two spare flops. A flop's data,
+test enable tied low, and clocks the cluster's two spare flops. It joins the
+root buffer of the unit whose clock pins lie nearest, so that the upper tree
+still balances the unit roots alone. With the gates hung on the upper tree,
+the tree builder balanced the unit roots differently at the fast corner, and
+the layout took 2,926 hold cells instead of 2,110. Because the enable is tied
+low, the timer sees no clock at the spare flops. A flop's data,
 scan data and scan enable are tied low and its reset is held active, so its
 output is a known 0 in every mode. The lane clusters' gates are on
 ``core_clk`` too: a new register in a lane clock domain needs its gate's
@@ -781,8 +786,8 @@ Every spare, tie cell and tie net is named ``spare_c<cluster>_...``. Their
 inputs are tied through the cluster's tie cells, at most eight loads a tie
 cell (the kit's fanout limit), so no input lies on a supply net and none
 floats; their outputs stay open. Spares are kept out of every repair,
-resizing and removal, out of the clock gate moves and the unit roots of the
-tree, and out of scan stitching. The sign-off configuration needs no
+resizing and removal, out of the clock gate moves, and out of scan
+stitching. The sign-off configuration needs no
 allowance for them: the structure check finds no constant output, unread input
 or undriven net among them, and an allowance for ``spare_*`` fails as one that
 matches nothing.
