@@ -90,6 +90,28 @@ previous = $(if $(filter 1,$(1)),$(BUILD)/synth/$(TOP).v,$(BUILD)/$(word $(shell
 $(foreach index,$(shell seq $(words $(LAYOUT_STAGES))),\
   $(eval $(call layout_stage,$(word $(index),$(LAYOUT_STAGES)),$(call previous,$(index)))))
 
+# METAL-ONLY ECO
+# A gate-level patch on spare cells of a routed database, into a folder of its own. The start is
+# timed in a session of its own, because a session cannot time one mode again after the other.
+ECO_START ?= $(BUILD)/final/$(TOP).odb
+ECO_PATCH ?=
+ECO_OUT   ?= $(BUILD)/spare_eco
+ECO_RUN    = ROI_ECO_START=$(ECO_START) ROI_ECO_PATCH=$(ECO_PATCH) ROI_ECO_OUT=$(ECO_OUT) $(ROUTER_RUN)
+
+$(ECO_OUT)/inputs.sha: FORCE
+	[ -f "$(ECO_PATCH)" ] || { echo "ECO_PATCH must name a patch file"; exit 1; }
+	$(call stamp,$@,$(ECO_START) $(ECO_PATCH) flow/settings.tcl flow/spare_eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+
+$(ECO_OUT)/$(TOP).odb: $(ECO_OUT)/inputs.sha
+	ROI_ECO_STEP=start $(ECO_RUN) flow/spare_eco.tcl > $(ECO_OUT)/start.log 2>&1 || { tail -20 $(ECO_OUT)/start.log; exit 1; }
+	$(PYTHON) $(LOG_CHECK) $(ECO_OUT)/start.log
+	$(ECO_RUN) flow/spare_eco.tcl > $(ECO_OUT)/spare_eco.log 2>&1 || { tail -20 $(ECO_OUT)/spare_eco.log; exit 1; }
+	$(PYTHON) $(LOG_CHECK) $(ECO_OUT)/spare_eco.log
+	sed -n '/^CELLS/,$$p' $(ECO_OUT)/spare_eco.rpt
+
+.PHONY: spare-eco
+spare-eco: $(ECO_OUT)/$(TOP).odb
+
 # Constraints, macros and supplies of the placed database, read back on their own.
 $(BUILD)/place/checks.log: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) tools/stage_checks.tcl
 	ROI_DB=$< $(ROUTER_RUN) tools/stage_checks.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }

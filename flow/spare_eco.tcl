@@ -1,0 +1,679 @@
+source flow/settings.tcl
+set start_db [expr {[info exists ::env(ROI_ECO_START)] ? $::env(ROI_ECO_START) : "$build_dir/final/$top.odb"}]
+set out [expr {[info exists ::env(ROI_ECO_OUT)] ? $::env(ROI_ECO_OUT) : "$build_dir/spare_eco"}]
+set step [expr {[info exists ::env(ROI_ECO_STEP)] ? $::env(ROI_ECO_STEP) : "patch"}]
+file mkdir $out
+
+read_corner_libraries
+read_db $start_db
+set ::clock_tree_built 1
+source $rc_script
+set_corner_rc
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $route_layers -clock $clock_trunk_layers
+
+set report_file $out/[expr {$step eq "start" ? "start" : "spare_eco"}].rpt
+set report [open $report_file w]
+puts $report "Metal-only ECO on $start_db with $::env(ROI_ECO_PATCH)"
+close $report
+proc note {text} {
+  set report [open $::report_file a]
+  puts $report $text
+  close $report
+  puts $text
+}
+
+# SPARES
+# Kinds of the patch and the cells that serve each. A patch may also name a cell (without the
+# kit prefix) to take that strength alone.
+set spare_kinds {
+  inv        {sg13g2_inv_1 sg13g2_inv_4}
+  buf        {sg13g2_buf_2 sg13g2_buf_8}
+  delay      {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+  nand2      {sg13g2_nand2_1 sg13g2_nand2_2}
+  nor2       {sg13g2_nor2_1 sg13g2_nor2_2}
+  a21oi      {sg13g2_a21oi_1}
+  a22oi      {sg13g2_a22oi_1}
+  o21ai      {sg13g2_o21ai_1}
+  mux2       {sg13g2_mux2_1}
+  xor2       {sg13g2_xor2_1}
+  xnor2      {sg13g2_xnor2_1}
+  flop       {sg13g2_sdfrbpq_1}
+  clock_gate {sg13g2_slgcp_1}
+  tiehi      {sg13g2_tiehi}
+}
+set tie_masters {sg13g2_tielo sg13g2_tiehi}
+
+proc masters_of {kind} {
+  if {[dict exists $::spare_kinds $kind]} {
+    return [dict get $::spare_kinds $kind]
+  }
+  foreach masters [dict values $::spare_kinds] {
+    if {"sg13g2_$kind" in $masters} { return [list sg13g2_$kind] }
+  }
+  error "no spare kind or cell $kind"
+}
+
+proc signal_iterms {inst} {
+  lmap iterm [$inst getITerms] {
+    if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set iterm
+  }
+}
+
+proc is_tie_net {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::tie_masters} { return 1 }
+  }
+  return 0
+}
+
+# A spare is free while its inputs sit on tie nets (or, for a clock pin, on its clock) and its
+# outputs drive nothing but other spares.
+proc spare_is_free {inst} {
+  foreach iterm [signal_iterms $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && ![string match spare_c* [[$load getInst] getName]]} { return 0 }
+      }
+    } elseif {[[$iterm getMTerm] getName] ne "CLK" && ![is_tie_net $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set spares {}
+set spare_masters [concat {*}[dict values $spare_kinds]]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} continue
+  set master [[$inst getMaster] getName]
+  if {$master ni $spare_masters || ![spare_is_free $inst]} continue
+  dict set spares [$inst getName] [list $master $cluster {*}[centre $inst]]
+}
+note "free spares at the start: [dict size $spares]"
+if {![dict size $spares]} { error "$start_db holds no free spare" }
+
+# START STATE
+# Every cell with its master, place and orientation, to prove at the end that none changed.
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# PATCH
+# cell NAME KIND PIN=NET ...   a new cell on the nearest free spare of KIND
+# connect INST/PIN NET         moves a pin of the layout onto NET
+# A net is @INST/PIN (the net on that pin in the start database), a net of the layout by name,
+# or a new net, made on first use. Spare inputs that the patch leaves out stay tied low.
+proc find_iterm {path} {
+  set index [string last / $path]
+  set inst [$::block findInst [string range $path 0 [expr {$index - 1}]]]
+  if {$index < 1 || $inst eq "NULL"} { error "patch names a missing instance in $path" }
+  set iterm [$inst findITerm [string range $path [expr {$index + 1}] end]]
+  if {$iterm eq "NULL"} { error "patch names a missing pin $path" }
+  return $iterm
+}
+
+proc resolve_net {reference} {
+  if {[string index $reference 0] ne "@"} { return $reference }
+  set net [[find_iterm [string range $reference 1 end]] getNet]
+  if {$net eq "NULL"} { error "$reference has no net" }
+  return [$net getName]
+}
+
+set file [open $::env(ROI_ECO_PATCH)]
+set patch_lines [split [read $file] \n]
+close $file
+set patch_cells {}
+set moves {}
+foreach line $patch_lines {
+  set line [string trim [regsub {#.*} $line {}]]
+  if {$line eq ""} continue
+  set words [regexp -all -inline {\S+} $line]
+  switch [lindex $words 0] {
+    cell {
+      lassign $words - name kind
+      if {[dict exists $patch_cells $name]} { error "cell $name given twice" }
+      set pins {}
+      foreach pair [lrange $words 3 end] {
+        if {![regexp {^([^=]+)=(.+)$} $pair -> pin reference]} { error "bad connection $pair in: $line" }
+        dict set pins $pin [resolve_net $reference]
+      }
+      dict set patch_cells $name [list [masters_of $kind] $pins]
+    }
+    connect {
+      if {[llength $words] != 3} { error "bad line: $line" }
+      find_iterm [lindex $words 1]
+      lappend moves [lindex $words 1] [resolve_net [lindex $words 2]]
+    }
+    default {
+      error "unknown patch line: $line"
+    }
+  }
+}
+note "patch: [dict size $patch_cells] cells, [expr {[llength $moves] / 2}] pin moves"
+
+# Endpoints behind every moved pin, whose slack the stage reports before and after.
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set patched_endpoints {}
+foreach {path net} $moves {
+  foreach pin [get_fanout -from [sta::db_to_sta_pin [find_iterm $path]] -endpoints_only] {
+    dict set patched_endpoints [get_full_name $pin] $pin
+  }
+}
+set patched_endpoints [dict values $patched_endpoints]
+
+# TIMING
+# Setup and hold of the whole block and of the patched endpoints, at each corner.
+proc endpoint_slack {pins corner side} {
+  set worst {}
+  foreach pin $pins {
+    foreach path [find_timing_paths -to $pin -path_delay $side -corner $corner] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+# TIMING OF THE START
+# A session times one mode after the other and cannot go back, so the start database is timed
+# in a session of its own, ahead of the patch.
+if {$step eq "start"} {
+  read_corner_parasitics $out
+  set file [open $out/start_endpoints.txt w]
+  foreach mode {func shift} {
+    if {$mode eq "shift"} {
+      set_mode shift
+      read_sdc $shift_sdc
+      set_propagated_clock [all_clocks]
+    }
+    report_corners $out/start_$mode.rpt "constraints of $mode, extracted parasitics of $start_db"
+    foreach corner [dict keys $corner_libs] {
+      foreach side {max min} {
+        puts $file [list $mode $corner $side [endpoint_slack $patched_endpoints $corner $side]]
+      }
+    }
+  }
+  close $file
+  foreach corner [dict keys $corner_libs] { file delete $out/${top}_$corner.spef }
+  exit
+}
+
+# MAPPING
+# Each cell takes the nearest free spare of its kind from the middle of the pins that it will
+# join: pins of the layout on its nets, pins moved onto them, and cells already mapped.
+proc net_points {name} {
+  set points {}
+  set net [$::block findNet $name]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {![dict exists $::spares [[$iterm getInst] getName]]} { lappend points [centre [$iterm getInst]] }
+    }
+  }
+  foreach {path target} $::moves {
+    if {$target eq $name} { lappend points [centre [[find_iterm $path] getInst]] }
+  }
+  dict for {cell spare} $::mapped {
+    if {$name in [dict values [lindex [dict get $::patch_cells $cell] 1]]} {
+      lappend points [lrange [dict get $::spares $spare] 2 3]
+    }
+  }
+  return $points
+}
+
+set mapped {}
+set taken {}
+while {[dict size $mapped] < [dict size $patch_cells]} {
+  set progress 0
+  dict for {cell entry} $patch_cells {
+    if {[dict exists $mapped $cell]} continue
+    lassign $entry masters pins
+    set points {}
+    foreach net [dict values $pins] { lappend points {*}[net_points $net] }
+    if {![llength $points]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    set best {}
+    set best_distance {}
+    dict for {name spare} $spares {
+      lassign $spare master cluster sx sy
+      if {$master ni $masters || [dict exists $taken $name]} continue
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { error "no free spare for $cell ($masters)" }
+    dict set mapped $cell $best
+    dict set taken $best 1
+    note [format "map %s -> %s (%s, cluster %s), %.1f um from the middle of its pins" $cell $best \
+      {*}[lrange [dict get $spares $best] 0 1] [expr {$best_distance / double($units)}]]
+    incr progress
+  }
+  if {!$progress} { error "no pin of the layout places the cells left: [dict keys $patch_cells]" }
+}
+
+# CONNECTIONS
+# Every net that a pin joins or leaves is rerouted: the spares' tie nets, the nets of moved pins
+# before and after, and the new nets.
+set touched {}
+proc move_iterm {iterm name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    note "new net $name"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched $name 1
+}
+
+dict for {cell spare} $mapped {
+  set inst [$block findInst $spare]
+  $inst setDoNotTouch 0
+  dict for {pin net} [lindex [dict get $patch_cells $cell] 1] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "$spare ([[$inst getMaster] getName]) has no pin $pin" }
+    move_iterm $iterm $net
+  }
+  $inst setDoNotTouch 1
+}
+foreach {path net} $moves {
+  set iterm [find_iterm $path]
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  move_iterm $iterm $net
+  $inst setDoNotTouch $held
+}
+
+# Nets that the start database left without wires are routed too.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  dict set touched [$net getName] 1
+  incr unrouted
+}
+note "nets without wires in the start database: $unrouted"
+
+# Each touched net must have exactly one driver and a load, or be a tie net left with no load.
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+  }
+  if {$drivers != 1 || (!$loads && ![is_tie_net $net])} {
+    error "net $name has $drivers drivers and $loads loads after the patch"
+  }
+}
+note "nets touched by the patch: [dict size $touched]"
+
+# ROUTING
+# The router moves neighbours to make way for new wires, and no net setting stops it. Every net
+# outside the patch is therefore held: its wire is set aside and its shapes stand in as special
+# wiring, which the router only avoids, and the wire goes back after routing. Where held wiring
+# leaves a pin no way in, the held nets at the violation are released and routed again, with a
+# reach that grows each time the violation is seen.
+set route_layer_order {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
+set release_reach {400 1500 3000 6000}
+set release_rounds 6
+set held_bin 10000
+set rerouted_nets {}
+set released_nets {}
+
+proc hold_nets {free} {
+  array unset ::held_bins
+  set held {}
+  set shape [odb::dbShape]
+  set items [odb::dbWireShapeItr]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $free [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $items begin $wire
+    while {[$items next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      for {set bx [expr {[$shape xMin] / $::held_bin}]} {$bx <= [$shape xMax] / $::held_bin} {incr bx} {
+        for {set by [expr {[$shape yMin] / $::held_bin}]} {$by <= [$shape yMax] / $::held_bin} {incr by} {
+          lappend ::held_bins($bx,$by) [$net getName]
+        }
+      }
+    }
+    $wire detach
+    $net setSpecial
+    dict set held [$net getName] $wire
+  }
+  return $held
+}
+
+proc free_held_net {name} {
+  set net [$::block findNet $name]
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+}
+
+proc restore_nets {held} {
+  dict for {name wire} $held {
+    free_held_net $name
+    $wire attach [$::block findNet $name]
+  }
+}
+
+# Held nets with a shape on the layer of a violation or the two on each side, within reach of it.
+# The report names held nets only as fixed metal, so they are found by place.
+proc nets_at_violations {file held} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set names {}
+  set pattern {bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)}
+  foreach {- x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+    set key [format "%s %.0f %.0f" $layer $x1 $y1]
+    set seen [expr {[info exists ::violations_seen($key)] ? $::violations_seen($key) : 0}]
+    set ::violations_seen($key) [expr {$seen + 1}]
+    set reach [lindex $::release_reach [expr {min($seen, [llength $::release_reach] - 1)}]]
+    set x1 [expr {round($x1 * $::units) - $reach}]
+    set y1 [expr {round($y1 * $::units) - $reach}]
+    set x2 [expr {round($x2 * $::units) + $reach}]
+    set y2 [expr {round($y2 * $::units) + $reach}]
+    set index [lsearch $::route_layer_order $layer]
+    set layers [lrange $::route_layer_order [expr {max(0, $index - 2)}] [expr {$index + 2}]]
+    set candidates {}
+    for {set bx [expr {$x1 / $::held_bin}]} {$bx <= $x2 / $::held_bin} {incr bx} {
+      for {set by [expr {$y1 / $::held_bin}]} {$by <= $y2 / $::held_bin} {incr by} {
+        if {[info exists ::held_bins($bx,$by)]} { foreach name $::held_bins($bx,$by) { dict set candidates $name 1 } }
+      }
+    }
+    set found {}
+    foreach name [dict keys $candidates] {
+      if {![dict exists $held $name] || [dict exists $names $name]} continue
+      foreach swire [[$::block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            set box_layers [lmap each [$via getBoxes] { [$each getTechLayer] getName }]
+          } else {
+            set box_layers [list [[$box getTechLayer] getName]]
+          }
+          foreach each $box_layers {
+            if {$each in $layers} {
+              dict set names $name 1
+              dict set found $name 1
+            }
+          }
+        }
+      }
+    }
+    note [format "  violation %s, reach %.1f um: %s" $key [expr {$reach / double($::units)}] \
+      [expr {[dict size $found] ? [join [dict keys $found]] : "no held net"}]]
+  }
+  return [dict keys $names]
+}
+
+proc detail_route {} {
+  detailed_route -bottom_routing_layer $::detail_bottom_layer -top_routing_layer $::detail_top_layer \
+    -output_drc $::out/drc.rpt -verbose 1
+  set handle [open $::out/drc.rpt]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Reroutes the nets given, with every other net held, and returns the violations left.
+proc reroute {nets} {
+  set ::rerouted_nets [dict merge $::rerouted_nets $nets]
+  set held [hold_nets $nets]
+  note "reroute [dict size $nets] nets, [dict size $held] held"
+  global_route -start_incremental
+  dict for {name -} $nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set violations [detail_route]
+  array unset ::violations_seen
+  for {set round 1} {$violations && $round <= $::release_rounds} {incr round} {
+    set names [nets_at_violations $::out/drc.rpt $held]
+    note "release round $round: $violations violations, [llength $names] held nets near them"
+    if {![llength $names]} break
+    global_route -start_incremental
+    foreach name $names {
+      free_held_net $name
+      odb::dbWire_destroy [dict get $held $name]
+      dict unset held $name
+      dict set ::released_nets $name 1
+      dict set ::rerouted_nets $name 1
+    }
+    global_route -end_incremental
+    set violations [detail_route]
+  }
+  restore_nets $held
+  note "violations after routing: $violations"
+  return $violations
+}
+
+reroute $touched
+
+proc record_timing {name mode} {
+  report_corners $::out/${name}_$mode.rpt "constraints of $mode, extracted parasitics $name the patch"
+  foreach corner [dict keys $::corner_libs] {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      set figure [list [expr {1e9 * [sta::worst_slack_scene $scene $side]}] [endpoint_slack $::patched_endpoints $corner $side]]
+      dict set ::timing $name $mode $corner $side $figure
+    }
+  }
+}
+
+# HOLD ON PATCHED PATHS
+# A patched endpoint short of hold at either corner gets a spare delay cell in front of it, from
+# the nearest cluster, sized by the shortfall, and the two nets are routed again. The nearest
+# cell of the step wins, then any delay cell or buffer.
+set delay_steps {0.1 sg13g2_buf_1 0.3 sg13g2_dlygate4sd1_1 1e9 sg13g2_dlygate4sd3_1}
+set hold_rounds 3
+set hold_cells 0
+
+proc nearest_spare {masters x y} {
+  set best {}
+  set best_distance {}
+  dict for {name spare} $::spares {
+    lassign $spare master cluster sx sy
+    if {$master ni $masters || [dict exists $::taken $name]} continue
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc repair_patched_hold {mode} {
+  for {set round 1} {$round <= $::hold_rounds} {incr round} {
+    set short {}
+    foreach pin $::patched_endpoints {
+      foreach corner [dict keys $::corner_libs] {
+        set slack [endpoint_slack [list $pin] $corner min]
+        if {$slack ne "" && $slack < 0.0} {
+          if {![dict exists $short $pin] || $slack < [dict get $short $pin]} { dict set short $pin $slack }
+        }
+      }
+    }
+    if {![dict size $short]} {
+      note "$mode: patched endpoints meet hold"
+      return
+    }
+    set nets {}
+    dict for {pin slack} $short {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [centre [$iterm getInst]] x y
+      set shortfall [expr {$::hold_margin - $slack}]
+      foreach {limit master} $::delay_steps {
+        if {$shortfall <= $limit} break
+      }
+      set name [nearest_spare [list $master] $x $y]
+      if {$name eq ""} { set name [nearest_spare [concat [masters_of delay] [masters_of buf]] $x $y] }
+      if {$name eq ""} { error "no free delay cell or buffer for hold at $pin" }
+      dict set ::taken $name 1
+      incr ::hold_cells
+      set inst [$::block findInst $name]
+      set net [[$iterm getNet] getName]
+      set new_net eco_hold_$::hold_cells
+      $inst setDoNotTouch 0
+      move_iterm [$inst findITerm A] $net
+      move_iterm [lindex [lmap each [signal_iterms $inst] { if {![$each isOutputSignal]} continue; set each }] 0] $new_net
+      $inst setDoNotTouch 1
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      move_iterm $iterm $new_net
+      $load setDoNotTouch $held
+      dict set ::hold_spares $name $mode
+      foreach each [list $net $new_net] { dict set nets $each 1 }
+      foreach each [signal_iterms $inst] {
+        if {[$each getNet] ne "NULL"} { dict set nets [[$each getNet] getName] 1 }
+      }
+      note [format "%s hold round %d: %s at %.3f ns, %s (%s) in front of it" $mode $round [get_full_name $pin] $slack $name \
+        [lindex [dict get $::spares $name] 0]]
+    }
+    reroute $nets
+    read_corner_parasitics $::out
+  }
+  note "$mode: patched endpoints still short of hold after $::hold_rounds rounds"
+}
+
+set start_endpoints {}
+set file [open $out/start_endpoints.txt]
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line mode corner side slack
+  dict set start_endpoints $mode $corner $side [if {$slack eq ""} { string cat - } else { format %.3f $slack }]
+}
+close $file
+set timing {}
+set hold_spares {}
+read_corner_parasitics $out
+record_timing after func
+repair_patched_hold func
+if {[dict size $hold_spares]} { record_timing after func }
+
+set_mode shift
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+record_timing after shift
+repair_patched_hold shift
+if {[dict size [dict filter $hold_spares value shift]]} { record_timing after shift }
+
+# CHANGE FIGURES
+# No cell may be added, removed, moved, resized or turned, fill included.
+set changes {added 0 removed 0 moved 0 resized 0}
+set present {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    dict incr changes added
+    continue
+  }
+  dict set present $name 1
+  lassign [dict get $start_cells $name] master x y orient
+  if {[[$inst getMaster] getName] ne $master} { dict incr changes resized }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { dict incr changes moved }
+}
+dict set changes removed [expr {[dict size $start_cells] - [dict size $present]}]
+
+# OUTPUTS
+write_db $out/$top.odb
+write_def $out/$top.def
+write_verilog -remove_cells $fill_cells $out/$top.v
+set file [open $out/rerouted_nets.txt w]
+puts $file [join [lsort [dict keys $rerouted_nets]] \n]
+close $file
+
+set gds_layouts [concat [list $platform_dir/gds/sg13g2_stdcell.gds] \
+  [lmap master $sram_masters { string cat $sram_dir/gds/$master.gds }]]
+exec strm2gds \
+  --lefdef-map=$platform_dir/sg13g2.map \
+  --lefdef-no-implicit-lef \
+  --lefdef-lefs=[join [concat [list $tech_lef $cell_lef] $macro_lefs] ,] \
+  --lefdef-lef-layouts=[join $gds_layouts ,] \
+  --lefdef-dont-produce-regions \
+  --lefdef-dont-produce-placement-blockages \
+  $out/$top.def $out/$top.gds >@ stdout 2>@ stderr
+
+check_placement -verbose
+check_antennas -report_file $out/antenna.rpt
+drt::check_drc -output_file $out/drc_final.rpt
+
+# REPORT
+note ""
+note "CELLS"
+dict for {key value} $changes { note [format "cells_%-8s %6d" $key $value] }
+set used {}
+foreach name [concat [dict values $mapped] [dict keys $hold_spares]] {
+  lassign [dict get $spares $name] master cluster
+  dict lappend used [string range $master 7 end] "c$cluster"
+}
+set used_count [llength [concat [dict values $mapped] [dict keys $hold_spares]]]
+note [format "spares used %d, free left %d" $used_count [expr {[dict size $spares] - $used_count}]]
+dict for {cell clusters} $used { note [format "  %-20s %2d  %s" $cell [llength $clusters] [join $clusters]] }
+note ""
+note "NETS"
+note [format "nets_rerouted %6d" [dict size $rerouted_nets]]
+note [format "nets_released %6d" [dict size $released_nets]]
+note ""
+note "SLACK (ns, worst of the block and of the [llength $patched_endpoints] patched endpoints)"
+note [format "%-6s %-6s %-5s %10s %10s %10s %10s" mode corner side block_start block_after ends_start ends_after]
+foreach mode {func shift} {
+  set file [open $out/start_$mode.rpt]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner [dict keys $corner_libs] {
+    set start_line [lsearch -inline -regexp $lines "^$corner\\s"]
+    foreach side {max min} index {1 3} {
+      lassign [dict get $timing after $mode $corner $side] block_after ends_after
+      note [format "%-6s %-6s %-5s %10.3f %10.3f %10s %10s" $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+        [lindex $start_line $index] $block_after [dict get $start_endpoints $mode $corner $side] \
+        [if {$ends_after eq ""} { string cat - } else { format %.3f $ends_after }]]
+    }
+  }
+}
+if {[dict get $changes added] || [dict get $changes removed] || [dict get $changes moved] || [dict get $changes resized]} {
+  error "the patch changed cells: $changes"
+}
