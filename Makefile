@@ -109,8 +109,12 @@ $(ECO_OUT)/$(TOP).odb: $(ECO_OUT)/inputs.sha
 	$(PYTHON) $(LOG_CHECK) $(ECO_OUT)/spare_eco.log
 	sed -n '/^CELLS/,$$p' $(ECO_OUT)/spare_eco.rpt
 
-.PHONY: spare-eco
+.PHONY: spare-eco eco-trial
 spare-eco: $(ECO_OUT)/$(TOP).odb
+
+# The trial change of the ECO stage, which is never released.
+eco-trial:
+	THREADS=$(THREADS) bash tests/eco_trial/run.sh
 
 # Constraints, macros and supplies of the placed database, read back on their own.
 $(BUILD)/place/checks.log: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) tools/stage_checks.tcl
