@@ -275,6 +275,9 @@ while {[dict size $mapped] < [dict size $patch_cells]} {
 # Every net that a pin joins or leaves is rerouted: the spares' tie nets, the nets of moved pins
 # before and after, and the new nets.
 set touched {}
+
+# Spares, their tie nets and some nets of the layout are dont_touch, which also bars a change of
+# connection. The flag is lifted for the move alone and put back after it.
 proc move_iterm {iterm name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
@@ -282,31 +285,28 @@ proc move_iterm {iterm name} {
     note "new net $name"
   }
   set old [$iterm getNet]
+  set objects [lmap object [list [$iterm getInst] $old $net] { if {$object eq "NULL"} continue; set object }]
+  set flags [lmap object $objects { $object isDoNotTouch }]
+  foreach object $objects { $object setDoNotTouch 0 }
   if {$old ne "NULL"} {
     dict set ::touched [$old getName] 1
     $iterm disconnect
   }
   $iterm connect $net
+  foreach object $objects flag $flags { $object setDoNotTouch $flag }
   dict set ::touched $name 1
 }
 
 dict for {cell spare} $mapped {
   set inst [$block findInst $spare]
-  $inst setDoNotTouch 0
   dict for {pin net} [lindex [dict get $patch_cells $cell] 1] {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "$spare ([[$inst getMaster] getName]) has no pin $pin" }
     move_iterm $iterm $net
   }
-  $inst setDoNotTouch 1
 }
 foreach {path net} $moves {
-  set iterm [find_iterm $path]
-  set inst [$iterm getInst]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  move_iterm $iterm $net
-  $inst setDoNotTouch $held
+  move_iterm [find_iterm $path] $net
 }
 
 # Nets that the start database left without wires are routed too.
@@ -557,15 +557,9 @@ proc repair_patched_hold {mode} {
       set inst [$::block findInst $name]
       set net [[$iterm getNet] getName]
       set new_net eco_hold_$::hold_cells
-      $inst setDoNotTouch 0
       move_iterm [$inst findITerm A] $net
       move_iterm [lindex [lmap each [signal_iterms $inst] { if {![$each isOutputSignal]} continue; set each }] 0] $new_net
-      $inst setDoNotTouch 1
-      set load [$iterm getInst]
-      set held [$load isDoNotTouch]
-      $load setDoNotTouch 0
       move_iterm $iterm $new_net
-      $load setDoNotTouch $held
       dict set ::hold_spares $name $mode
       foreach each [list $net $new_net] { dict set nets $each 1 }
       foreach each [signal_iterms $inst] {
