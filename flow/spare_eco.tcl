@@ -505,8 +505,9 @@ proc record_timing {name mode} {
 
 # HOLD ON PATCHED PATHS
 # A patched endpoint short of hold at either corner gets a spare delay cell in front of it, from
-# the nearest cluster, sized by the shortfall, and the two nets are routed again. The nearest
-# cell of the step wins, then any delay cell or buffer.
+# the nearest cluster, sized by the shortfall, and the nets whose pins moved are routed again,
+# the tie net that the cell leaves among them. The nearest cell of the step wins, then any delay
+# cell or buffer.
 set delay_steps {0.1 sg13g2_buf_1 0.3 sg13g2_dlygate4sd1_1 1e9 sg13g2_dlygate4sd3_1}
 set hold_rounds 3
 set hold_cells 0
@@ -541,7 +542,7 @@ proc repair_patched_hold {mode} {
       note "$mode: patched endpoints meet hold"
       return
     }
-    set nets {}
+    set ::touched {}
     dict for {pin slack} $short {
       set iterm [sta::sta_to_db_pin $pin]
       lassign [centre [$iterm getInst]] x y
@@ -561,14 +562,10 @@ proc repair_patched_hold {mode} {
       move_iterm [lindex [lmap each [signal_iterms $inst] { if {![$each isOutputSignal]} continue; set each }] 0] $new_net
       move_iterm $iterm $new_net
       dict set ::hold_spares $name $mode
-      foreach each [list $net $new_net] { dict set nets $each 1 }
-      foreach each [signal_iterms $inst] {
-        if {[$each getNet] ne "NULL"} { dict set nets [[$each getNet] getName] 1 }
-      }
       note [format "%s hold round %d: %s at %.3f ns, %s (%s) in front of it" $mode $round [get_full_name $pin] $slack $name \
         [lindex [dict get $::spares $name] 0]]
     }
-    reroute $nets
+    reroute $::touched
     read_corner_parasitics $::out
   }
   note "$mode: patched endpoints still short of hold after $::hold_rounds rounds"
@@ -611,6 +608,9 @@ foreach inst [$block getInsts] {
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { dict incr changes moved }
 }
 dict set changes removed [expr {[dict size $start_cells] - [dict size $present]}]
+if {[dict get $changes added] || [dict get $changes removed] || [dict get $changes moved] || [dict get $changes resized]} {
+  error "the patch changed cells: $changes"
+}
 
 # OUTPUTS
 write_db $out/$top.odb
@@ -667,7 +667,4 @@ foreach mode {func shift} {
         [if {$ends_after eq ""} { string cat - } else { format %.3f $ends_after }]]
     }
   }
-}
-if {[dict get $changes added] || [dict get $changes removed] || [dict get $changes moved] || [dict get $changes resized]} {
-  error "the patch changed cells: $changes"
 }
