@@ -457,7 +457,7 @@ proc detail_route {} {
   return $count
 }
 
-# Reroutes the nets given, with every other net held, and returns the violations left.
+# Reroutes the nets given, with every other net held, and stops on any violation left.
 proc reroute {nets} {
   set ::rerouted_nets [dict merge $::rerouted_nets $nets]
   set held [hold_nets $nets]
@@ -487,7 +487,7 @@ proc reroute {nets} {
   }
   restore_nets $held
   note "violations after routing: $violations"
-  return $violations
+  if {$violations} { error "$violations routing violations left, see $::out/drc.rpt" }
 }
 
 reroute $touched
