@@ -228,3 +228,6 @@ Not covered
   stage alone was run again at f3d9df0 on the same start, without sign-off.
   Its DEF, netlist and report are the same as trial-2's, and its GDS differs
   only in the date stamps of the library and cell records.
+- At 4ef021d, which stops on a routing violation left, the stage ran the trial
+  patch on the development database again, without sign-off, and reported the
+  same spares, nets and slack as trial-1.
