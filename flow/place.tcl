@@ -366,7 +366,8 @@ proc sorted_keys {table} {
 # Cluster content
 set spare_members {}
 foreach {master count} [concat $spare_cells $spare_ties] {
-  set width [[[ord::get_db] findMaster $master] getWidth]
+  set gap [expr {$master in [list $spare_flop $spare_clock_gate] ? $spare_output_gap : $spare_gap}]
+  set width [expr {[[[ord::get_db] findMaster $master] getWidth] + $gap * $site_width}]
   for {set index 0} {$index < $count} {incr index} {
     lappend spare_members [list $master $index $width]
   }

@@ -146,6 +146,8 @@ set spare_ties {sg13g2_tielo 6 sg13g2_tiehi 1}
 set spare_tie_low sg13g2_tielo
 set spare_tie_fanout 8
 set spare_rows 3
+set spare_gap 1                        ;# free sites after each spare, for pin access in a metal fix; no cell but fill fits in two
+set spare_output_gap 2                 ;# after a spare flop or clock gate, whose outputs sit at the edge
 set spare_tile 300.0
 set spare_control_tile 150.0
 set spare_control_units {u_hit_sorter u_reassembly u_hit_match u_track_in}
