@@ -38,16 +38,16 @@ Runs
      - Start database
      - Free spares
      - Spares used
-   * - trial-1
-     - the working tree that became e46dbec and 2946ffb, before the report's number
+   * - metal-1
+     - the working tree that became a0369da and 0a53060, before the report's number
        format, the default output folder and one comment were changed
      - development database: the release 2.1 routed database with three clusters put on
        fill sites near the register (cluster 1 about 36 um away, 2 and 3 about 170 and
        270 um), their inputs tied and their tie nets routed by the stage itself
      - 75
      - ``inv_1`` and ``nor2_1`` of cluster 1, 48 and 45 um from the middle of their pins
-   * - trial-2
-     - 1a97cea
+   * - metal-2
+     - 918ff30
      - copy of the first routed database with spares of the place stage, 195 clusters
      - 4,875
      - ``inv_1`` and ``nor2_1`` of cluster 89, 18 and 44 um from the middle of their pins
@@ -55,7 +55,7 @@ Runs
 In both runs the stage added, removed, moved and resized no cell
 (``cells_added`` 0), and rerouted six nets: the two new nets, the register's
 old D net, ``u_hit_sorter.fill_lost`` and the two tie nets that the spares
-left. Every other net was held, 55,907 in trial-1 and 57,599 in trial-2. The
+left. Every other net was held, 55,907 in metal-1 and 57,599 in metal-2. The
 router left no violation at the first try, so no held net was released. No
 patched endpoint missed hold, so no delay cell was used.
 
@@ -77,56 +77,56 @@ the register's D pin.
      - Block hold before / after
      - Endpoint setup before / after
      - Endpoint hold before / after
-   * - trial-1
+   * - metal-1
      - func
      - slow
      - 0.048 / 0.048
      - 0.114 / 0.114
      - 5.489 / 4.971
      - 0.850 / 0.581
-   * - trial-1
+   * - metal-1
      - func
      - fast
      - 0.412 / 0.412
      - 0.021 / 0.021
      - 7.110 / 6.932
      - 0.299 / 0.196
-   * - trial-1
+   * - metal-1
      - shift
      - slow
      - 0.865 / 0.865
      - 0.111 / 0.111
      - 47.156 / 46.638
      - 0.850 / 0.581
-   * - trial-1
+   * - metal-1
      - shift
      - fast
      - 1.553 / 1.553
      - 0.019 / 0.019
      - 48.777 / 48.599
      - 0.299 / 0.196
-   * - trial-2
+   * - metal-2
      - func
      - slow
      - 0.054 / 0.054
      - 0.119 / 0.119
      - 5.632 / 5.313
      - 0.777 / 0.633
-   * - trial-2
+   * - metal-2
      - func
      - fast
      - 0.414 / 0.414
      - 0.022 / 0.022
      - 7.148 / 7.029
      - 0.256 / 0.197
-   * - trial-2
+   * - metal-2
      - shift
      - slow
      - 0.805 / 0.805
      - 0.122 / 0.122
      - 47.299 / 46.980
      - 0.777 / 0.633
-   * - trial-2
+   * - metal-2
      - shift
      - fast
      - 1.540 / 1.540
@@ -135,7 +135,7 @@ the register's D pin.
      - 0.256 / 0.197
 
 The block's setup figures of the stage are lower than sign-off's (0.048
-against 0.236 ns in trial-1), because the block's worst path runs from port
+against 0.236 ns in metal-1), because the block's worst path runs from port
 to port (``rst`` to ``trk_ready``) and the flow's timer gives it no credit for
 the common clock path.
 
@@ -149,15 +149,15 @@ lines:
 
 .. code-block:: text
 
-   trial-1: SIGNOFF PARTIAL roi_engine_trial (not signed off): 14 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
-   trial-2: SIGNOFF PARTIAL roi_engine_trial (not signed off): 14 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
+   metal-1: SIGNOFF PARTIAL roi_engine_trial (not signed off): 14 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
+   metal-2: SIGNOFF PARTIAL roi_engine_trial (not signed off): 14 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - trial-1
-     - trial-2
+     - metal-1
+     - metal-2
    * - cells added, removed, resized, moved
      - 0, 0, 0, 0
      - 0, 0, 0, 0
@@ -187,15 +187,15 @@ Faults found on the way
 -----------------------
 
 - In the layout with spares the tie nets are dont_touch, and the database
-  refuses to disconnect a pin from them. The first attempt at trial-2 stopped
+  refuses to disconnect a pin from them. The first attempt at metal-2 stopped
   there. The stage now lifts dont_touch from the cell and both nets for each
-  pin move, and puts it back after (1a97cea).
+  pin move, and puts it back after (918ff30).
 - Hold repair was not needed by the trial, so it was exercised in a scratch
   copy of the stage with the hold threshold raised from 0 to 0.25 ns, on the
   development database. The first version rerouted only the two nets of the
   delay cell and not the tie net that the cell left, whose old wire still
   reached the cell's input. The router flagged it, and the stage released the
-  tie net and one held neighbour to mend it. After the fix (f3d9df0) two
+  tie net and one held neighbour to mend it. After the fix (6dacc5e) two
   ``buf_1`` spares (clusters 1 and 2) went in front of the endpoint in two
   rounds, three nets were routed in each round with no violation, and the
   endpoint's fast hold rose from 0.196 to 0.375 ns.
@@ -224,10 +224,10 @@ Not covered
 - When the shift mode needs a hold cell, the stage's functional figures are
   taken before that cell, because a session cannot time the functional mode
   again. Sign-off still judges both modes.
-- trial-2 ran on the first routed database with spares, at 1a97cea. The
-  stage alone was run again at f3d9df0 on the same start, without sign-off.
-  Its DEF, netlist and report are the same as trial-2's, and its GDS differs
+- metal-2 ran on the first routed database with spares, at 918ff30. The
+  stage alone was run again at 6dacc5e on the same start, without sign-off.
+  Its DEF, netlist and report are the same as metal-2's, and its GDS differs
   only in the date stamps of the library and cell records.
-- At 4ef021d, which stops on a routing violation left, the stage ran the trial
+- At 57c16a6, which stops on a routing violation left, the stage ran the trial
   patch on the development database again, without sign-off, and reported the
-  same spares, nets and slack as trial-1.
+  same spares, nets and slack as metal-1.
