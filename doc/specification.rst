@@ -725,8 +725,12 @@ the final layout: every standard cell has a spare of each kind within 280 um
 width of a cluster. The floorplan check holds the placed layout to it, and the
 reports give the largest distance for each kind.
 
-Each cluster is put down as a compact block of rows before the timing-driven
+Each cluster is put down as a block of three rows before the timing-driven
 placement, which places the design around it, and stays fixed from then on.
+One free site follows each spare and two follow each spare flop and clock
+gate, whose outputs sit at the cell's edge. No cell but fill fits in two
+sites, and the free sites give a metal fix room to reach the pins: with the
+cells abutted, a wire from a spare flop's output met the next cell's Metal1.
 
 Clock and scan of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
