@@ -93,24 +93,30 @@ $(foreach index,$(shell seq $(words $(LAYOUT_STAGES))),\
 # METAL-ONLY ECO
 # A gate-level patch on spare cells of a routed database, into a folder of its own. The start is
 # timed in a session of its own, because a session cannot time one mode again after the other.
+# A spare flop that the patch does not splice itself goes into the nearest chain of ECO_SCAN_CHAINS.
 ECO_START ?= $(BUILD)/final/$(TOP).odb
 ECO_PATCH ?=
 ECO_OUT   ?= $(BUILD)/spare_eco
-ECO_RUN    = ROI_ECO_START=$(ECO_START) ROI_ECO_PATCH=$(ECO_PATCH) ROI_ECO_OUT=$(ECO_OUT) $(ROUTER_RUN)
+ECO_SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+ECO_RUN    = ROI_ECO_START=$(ECO_START) ROI_ECO_PATCH=$(ECO_PATCH) ROI_ECO_OUT=$(ECO_OUT) \
+             ROI_ECO_SCAN_CHAINS=$(ECO_SCAN_CHAINS) $(ROUTER_RUN)
 
 $(ECO_OUT)/inputs.sha: FORCE
 	[ -f "$(ECO_PATCH)" ] || { echo "ECO_PATCH must name a patch file"; exit 1; }
-	$(call stamp,$@,$(ECO_START) $(ECO_PATCH) flow/settings.tcl flow/spare_eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+	$(call stamp,$@,$(ECO_START) $(ECO_PATCH) $(wildcard $(ECO_SCAN_CHAINS)) flow/settings.tcl flow/spare_eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION) $(ECO_SCAN_CHAINS))
 
-$(ECO_OUT)/$(TOP).odb: $(ECO_OUT)/inputs.sha
+# The stage writes its layout and report before it fails on a patched endpoint that misses
+# timing, so the target is a stamp of its own and the layout stays for a look.
+$(ECO_OUT)/spare_eco.done: $(ECO_OUT)/inputs.sha
 	ROI_ECO_STEP=start $(ECO_RUN) flow/spare_eco.tcl > $(ECO_OUT)/start.log 2>&1 || { tail -20 $(ECO_OUT)/start.log; exit 1; }
 	$(PYTHON) $(LOG_CHECK) $(ECO_OUT)/start.log
-	$(ECO_RUN) flow/spare_eco.tcl > $(ECO_OUT)/spare_eco.log 2>&1 || { tail -20 $(ECO_OUT)/spare_eco.log; exit 1; }
+	$(ECO_RUN) flow/spare_eco.tcl > $(ECO_OUT)/spare_eco.log 2>&1 || { sed -n '/^CELLS/,$$p' $(ECO_OUT)/spare_eco.rpt; tail -20 $(ECO_OUT)/spare_eco.log; exit 1; }
 	$(PYTHON) $(LOG_CHECK) $(ECO_OUT)/spare_eco.log
 	sed -n '/^CELLS/,$$p' $(ECO_OUT)/spare_eco.rpt
+	touch $@
 
 .PHONY: spare-eco eco-trial
-spare-eco: $(ECO_OUT)/$(TOP).odb
+spare-eco: $(ECO_OUT)/spare_eco.done
 
 # The trial change of the ECO stage, which is never released.
 eco-trial:

@@ -75,6 +75,15 @@ proc is_tie_net {net} {
   return 0
 }
 
+proc is_high_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} { return 1 }
+  }
+  return 0
+}
+
 # A spare is free while its inputs sit on tie nets (or, for a clock pin, on its clock) and its
 # outputs drive nothing but other spares.
 proc spare_is_free {inst} {
@@ -154,7 +163,18 @@ foreach line $patch_lines {
         if {![regexp {^([^=]+)=(.+)$} $pair -> pin reference]} { error "bad connection $pair in: $line" }
         dict set pins $pin [resolve_net $reference]
       }
-      dict set patch_cells $name [list [masters_of $kind] $pins]
+      set masters [masters_of $kind]
+      if {$spare_flop in $masters} {
+        if {![dict exists $pins RESET_B]} {
+          error "flop $name gives no RESET_B: a spare flop is held in reset, so the patch must name a reset net or a tiehi output"
+        }
+        if {[is_tie_net [$block findNet [dict get $pins RESET_B]]] && ![is_high_net [dict get $pins RESET_B]]} {
+          error "flop $name has RESET_B on a tie-low net, which holds it in reset"
+        }
+        if {![dict exists $pins Q]} { error "flop $name gives no Q" }
+        if {[dict exists $pins SCD] != [dict exists $pins SCE]} { error "flop $name gives one of SCD and SCE without the other" }
+      }
+      dict set patch_cells $name [list $masters $pins $kind]
     }
     connect {
       if {[llength $words] != 3} { error "bad line: $line" }
@@ -168,7 +188,205 @@ foreach line $patch_lines {
 }
 note "patch: [dict size $patch_cells] cells, [expr {[llength $moves] / 2}] pin moves"
 
-# Endpoints behind every moved pin, whose slack the stage reports before and after.
+# MAPPING
+# Each cell takes the nearest free spare of its kind from the middle of the cells that it joins:
+# the driver of each input net (a cell of the layout or a spare already mapped), the pins moved
+# onto its output net, and mapped spares that its output drives. Other loads of its input nets
+# are left out, because a high-fanout input would pull the cell, and the cells mapped after it,
+# away from the logic it serves.
+proc is_output {masters pin} {
+  set mterm [[[ord::get_db] findMaster [lindex $masters 0]] findMTerm $pin]
+  if {$mterm eq "NULL"} { error "[lindex $masters 0] has no pin $pin" }
+  expr {[$mterm getIoType] eq "OUTPUT"}
+}
+
+proc patch_driver {name} {
+  dict for {cell entry} $::patch_cells {
+    lassign $entry masters pins
+    dict for {pin net} $pins {
+      if {$net eq $name && [is_output $masters $pin]} { return $cell }
+    }
+  }
+  return ""
+}
+
+# Points of the cells that a cell joins, and the patch cells not yet mapped that drive its inputs.
+proc joined_points {cell} {
+  lassign [dict get $::patch_cells $cell] masters pins
+  set points {}
+  set waiting {}
+  dict for {pin name} $pins {
+    if {[is_output $masters $pin]} {
+      foreach {path target} $::moves {
+        if {$target eq $name} { lappend points [centre [[find_iterm $path] getInst]] }
+      }
+      dict for {other spare} $::mapped {
+        lassign [dict get $::patch_cells $other] other_masters other_pins
+        dict for {other_pin net} $other_pins {
+          if {$net eq $name && ![is_output $other_masters $other_pin]} { lappend points [lrange [dict get $::spares $spare] 2 3] }
+        }
+      }
+      continue
+    }
+    set driver [patch_driver $name]
+    if {$driver ne ""} {
+      if {[dict exists $::mapped $driver]} {
+        lappend points [lrange [dict get $::spares [dict get $::mapped $driver]] 2 3]
+      } else {
+        lappend waiting $driver
+      }
+      continue
+    }
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match spare_c* [[$iterm getInst] getName]]} {
+        lappend points [centre [$iterm getInst]]
+      }
+    }
+  }
+  list $points $waiting
+}
+
+proc nearest_spare {masters x y} {
+  set best {}
+  set best_distance {}
+  dict for {name spare} $::spares {
+    lassign $spare master cluster sx sy
+    if {$master ni $masters || [dict exists $::taken $name]} continue
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
+# A cell waits for the patch cells that drive it. Where new cells drive each other in a loop, the
+# first cell with any placed neighbour goes ahead.
+set mapped {}
+set mapped_distance {}
+set taken {}
+set bound [expr {round($spare_bound * $units)}]
+while {[dict size $mapped] < [dict size $patch_cells]} {
+  set next {}
+  set fallback {}
+  dict for {cell entry} $patch_cells {
+    if {[dict exists $mapped $cell]} continue
+    lassign [joined_points $cell] points waiting
+    if {![llength $points]} continue
+    if {![llength $waiting]} {
+      set next [list $cell $points]
+      break
+    }
+    if {$fallback eq ""} { set fallback [list $cell $points] }
+  }
+  if {$next eq ""} { set next $fallback }
+  if {$next eq ""} {
+    error "no cell of the layout places the cells left: [lmap cell [dict keys $patch_cells] { if {[dict exists $mapped $cell]} continue; set cell }]"
+  }
+  lassign $next cell points
+  lassign [dict get $patch_cells $cell] masters pins kind
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  lassign [nearest_spare $masters $x $y] best best_distance
+  if {$best eq ""} { error "no free spare for $cell ($kind)" }
+  if {$best_distance > $bound} {
+    error [format "cell %s (%s): the nearest free spare %s is %.1f um from the middle of the cells it joins, beyond the bound of %.0f um" \
+      $cell $kind $best [expr {$best_distance / double($units)}] $spare_bound]
+  }
+  dict set mapped $cell $best
+  dict set taken $best 1
+  dict set mapped_distance $cell $best_distance
+  note [format "map %s -> %s (%s, cluster %s), %.1f um from the middle of the %d cells it joins" $cell $best \
+    {*}[lrange [dict get $spares $best] 0 1] [expr {$best_distance / double($units)}] [llength $points]]
+}
+
+# SPARE FLOPS
+# A mapped flop is clocked by its cluster's clock gate, whose GATE moves from the tie-low net to
+# the cluster's tie-high cell unless the patch moves the gate's pins itself. SCE may stay low,
+# because GATE high passes the clock in both modes.
+set flop_spares [lmap cell [dict keys $mapped] {
+  if {$spare_flop ni [lindex [dict get $patch_cells $cell] 0]} continue
+  set cell
+}]
+set gate_enables {}
+foreach cell $flop_spares {
+  set flop [$block findInst [dict get $mapped $cell]]
+  set clock_net [[$flop findITerm CLK] getNet]
+  set gate ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [[$iterm getInst] getName] }
+  }
+  if {$gate eq ""} { error "no clock gate drives [$flop getName]" }
+  dict set taken $gate 1
+  set own_moves [lmap {path net} $moves { if {![string match $gate/* $path]} continue; set path }]
+  if {[llength $own_moves] || [dict exists $gate_enables $gate]} continue
+  set cluster [lindex [dict get $spares [$flop getName]] 1]
+  set tie [$block findInst ${spare_prefix}${cluster}_tiehi_0]
+  if {$tie eq "NULL"} { error "cluster $cluster has no tie-high cell for the clock gate $gate" }
+  dict set gate_enables $gate [$tie getName]
+}
+
+# Unless the patch gives SCD and SCE, a flop is spliced into the nearest scan chain after the
+# nearest flop P on core_clk (rising) that is neither a synchroniser first stage nor the last
+# of its chain: SCD on P's Q, SCE on P's scan enable, and the flop after P takes the new Q.
+set chains {}
+set chain_header {}
+set splices {}
+set splice_flops [lmap cell $flop_spares {
+  if {[dict exists [lindex [dict get $patch_cells $cell] 1] SCD]} continue
+  set cell
+}]
+if {[llength $splice_flops]} {
+  set chain_file [expr {[info exists ::env(ROI_ECO_SCAN_CHAINS)] ? $::env(ROI_ECO_SCAN_CHAINS) : "$build_dir/place/scan_chains.txt"}]
+  if {![file exists $chain_file]} { error "no scan chain list $chain_file for the spare flops of the patch" }
+  set file [open $chain_file]
+  foreach line [split [read $file] \n] {
+    if {[string match #* $line]} {
+      lappend chain_header $line
+      continue
+    }
+    if {[string trim $line] eq ""} continue
+    lassign [regexp -all -inline {\S+} $line] chain order name clock edge
+    dict lappend chains $chain [list $name $clock $edge]
+  }
+  close $file
+}
+foreach cell $splice_flops {
+  set spare [dict get $mapped $cell]
+  lassign [lrange [dict get $spares $spare] 2 3] x y
+  set best {}
+  set best_distance {}
+  dict for {chain members} $chains {
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+      lassign [lindex $members $index] name clock edge
+      if {$clock ne "core_clk" || $edge ne "rise" || [string match *stage1* $name]} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "scan chain $chain names a missing flop $name" }
+      lassign [centre $inst] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $chain $index]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { error "no scan chain flop on core_clk for $cell" }
+  lassign $best chain index
+  set members [dict get $chains $chain]
+  set previous [lindex $members $index 0]
+  set following [lindex $members [expr {$index + 1}] 0]
+  dict set chains $chain [linsert $members [expr {$index + 1}] [list $spare core_clk rise]]
+  lappend splices $spare $previous $following
+  note [format "scan: %s into chain %s after %s (%.1f um) and before %s" $spare $chain $previous \
+    [expr {$best_distance / double($units)}] $following]
+}
+
+# PATCHED ENDPOINTS
+# Endpoints behind every moved pin, and the D and SCD of each new flop, whose slack the stage
+# reports before and after.
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set patched_endpoints {}
@@ -176,6 +394,17 @@ foreach {path net} $moves {
   foreach pin [get_fanout -from [sta::db_to_sta_pin [find_iterm $path]] -endpoints_only] {
     dict set patched_endpoints [get_full_name $pin] $pin
   }
+}
+foreach cell $flop_spares {
+  set flop [$block findInst [dict get $mapped $cell]]
+  foreach pin {D SCD} {
+    set pin [sta::db_to_sta_pin [$flop findITerm $pin]]
+    dict set patched_endpoints [get_full_name $pin] $pin
+  }
+}
+foreach {spare previous following} $splices {
+  set pin [sta::db_to_sta_pin [[$block findInst $following] findITerm SCD]]
+  dict set patched_endpoints [get_full_name $pin] $pin
 }
 set patched_endpoints [dict values $patched_endpoints]
 
@@ -216,61 +445,6 @@ if {$step eq "start"} {
   exit
 }
 
-# MAPPING
-# Each cell takes the nearest free spare of its kind from the middle of the pins that it will
-# join: pins of the layout on its nets, pins moved onto them, and cells already mapped.
-proc net_points {name} {
-  set points {}
-  set net [$::block findNet $name]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {![dict exists $::spares [[$iterm getInst] getName]]} { lappend points [centre [$iterm getInst]] }
-    }
-  }
-  foreach {path target} $::moves {
-    if {$target eq $name} { lappend points [centre [[find_iterm $path] getInst]] }
-  }
-  dict for {cell spare} $::mapped {
-    if {$name in [dict values [lindex [dict get $::patch_cells $cell] 1]]} {
-      lappend points [lrange [dict get $::spares $spare] 2 3]
-    }
-  }
-  return $points
-}
-
-set mapped {}
-set taken {}
-while {[dict size $mapped] < [dict size $patch_cells]} {
-  set progress 0
-  dict for {cell entry} $patch_cells {
-    if {[dict exists $mapped $cell]} continue
-    lassign $entry masters pins
-    set points {}
-    foreach net [dict values $pins] { lappend points {*}[net_points $net] }
-    if {![llength $points]} continue
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-    set best {}
-    set best_distance {}
-    dict for {name spare} $spares {
-      lassign $spare master cluster sx sy
-      if {$master ni $masters || [dict exists $taken $name]} continue
-      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $name
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} { error "no free spare for $cell ($masters)" }
-    dict set mapped $cell $best
-    dict set taken $best 1
-    note [format "map %s -> %s (%s, cluster %s), %.1f um from the middle of its pins" $cell $best \
-      {*}[lrange [dict get $spares $best] 0 1] [expr {$best_distance / double($units)}]]
-    incr progress
-  }
-  if {!$progress} { error "no pin of the layout places the cells left: [dict keys $patch_cells]" }
-}
-
 # CONNECTIONS
 # Every net that a pin joins or leaves is rerouted: the spares' tie nets, the nets of moved pins
 # before and after, and the new nets.
@@ -307,6 +481,30 @@ dict for {cell spare} $mapped {
 }
 foreach {path net} $moves {
   move_iterm [find_iterm $path] $net
+}
+
+dict for {gate tie} $gate_enables {
+  set output [[$block findInst $tie] findITerm L_HI]
+  if {[$output getNet] eq "NULL"} { move_iterm $output [string map {_tiehi_0 _one} $tie] }
+  set net [[$output getNet] getName]
+  move_iterm [[$block findInst $gate] findITerm GATE] $net
+  note "clock gate $gate: GATE on $net ($tie)"
+}
+
+foreach {spare previous following} $splices {
+  set flop [$block findInst $spare]
+  set previous [$block findInst $previous]
+  move_iterm [$flop findITerm SCD] [[[$previous findITerm Q] getNet] getName]
+  move_iterm [$flop findITerm SCE] [[[$previous findITerm SCE] getNet] getName]
+  move_iterm [[$block findInst $following] findITerm SCD] [[[$flop findITerm Q] getNet] getName]
+}
+
+# The timer must see core_clk at every new flop, through its clock gate.
+foreach cell $flop_spares {
+  set spare [dict get $mapped $cell]
+  set clocks [lmap clock [get_property [sta::db_to_sta_pin [[$block findInst $spare] findITerm CLK]] clocks] { get_name $clock }]
+  if {"core_clk" ni $clocks} { error "the timer sees no core_clk at $spare/CLK ($cell)" }
+  note "$cell: $spare/CLK clocked by [join $clocks]"
 }
 
 # Nets that the start database left without wires are routed too.
@@ -503,6 +701,22 @@ proc record_timing {name mode} {
   }
 }
 
+# Patched endpoints that miss setup or hold at either corner, after the hold rounds.
+set missed {}
+proc missed_endpoints {mode} {
+  foreach pin $::patched_endpoints {
+    foreach corner [dict keys $::corner_libs] {
+      foreach side {max min} {
+        set slack [endpoint_slack [list $pin] $corner $side]
+        if {$slack ne "" && $slack < 0.0} {
+          lappend ::missed [format "%s %s %s %s %.3f ns" [get_full_name $pin] $mode $corner \
+            [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+        }
+      }
+    }
+  }
+}
+
 # HOLD ON PATCHED PATHS
 # A patched endpoint short of hold at either corner gets a spare delay cell in front of it, from
 # the nearest cluster, sized by the shortfall, and the nets whose pins moved are routed again,
@@ -511,21 +725,6 @@ proc record_timing {name mode} {
 set delay_steps {0.1 sg13g2_buf_1 0.3 sg13g2_dlygate4sd1_1 1e9 sg13g2_dlygate4sd3_1}
 set hold_rounds 3
 set hold_cells 0
-
-proc nearest_spare {masters x y} {
-  set best {}
-  set best_distance {}
-  dict for {name spare} $::spares {
-    lassign $spare master cluster sx sy
-    if {$master ni $masters || [dict exists $::taken $name]} continue
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  return $best
-}
 
 proc repair_patched_hold {mode} {
   for {set round 1} {$round <= $::hold_rounds} {incr round} {
@@ -550,8 +749,8 @@ proc repair_patched_hold {mode} {
       foreach {limit master} $::delay_steps {
         if {$shortfall <= $limit} break
       }
-      set name [nearest_spare [list $master] $x $y]
-      if {$name eq ""} { set name [nearest_spare [concat [masters_of delay] [masters_of buf]] $x $y] }
+      set name [lindex [nearest_spare [list $master] $x $y] 0]
+      if {$name eq ""} { set name [lindex [nearest_spare [concat [masters_of delay] [masters_of buf]] $x $y] 0] }
       if {$name eq ""} { error "no free delay cell or buffer for hold at $pin" }
       dict set ::taken $name 1
       incr ::hold_cells
@@ -584,6 +783,7 @@ read_corner_parasitics $out
 record_timing after func
 repair_patched_hold func
 if {[dict size $hold_spares]} { record_timing after func }
+missed_endpoints func
 
 set_mode shift
 read_sdc $shift_sdc
@@ -591,6 +791,7 @@ set_propagated_clock [all_clocks]
 record_timing after shift
 repair_patched_hold shift
 if {[dict size [dict filter $hold_spares value shift]]} { record_timing after shift }
+missed_endpoints shift
 
 # CHANGE FIGURES
 # No cell may be added, removed, moved, resized or turned, fill included.
@@ -620,6 +821,19 @@ set file [open $out/rerouted_nets.txt w]
 puts $file [join [lsort [dict keys $rerouted_nets]] \n]
 close $file
 
+if {[llength $splices]} {
+  set file [open $out/scan_chains.txt w]
+  foreach line $chain_header { puts $file $line }
+  dict for {chain members} $chains {
+    set order 0
+    foreach member $members {
+      puts $file [join [list $chain $order {*}$member]]
+      incr order
+    }
+  }
+  close $file
+}
+
 set gds_layouts [concat [list $platform_dir/gds/sg13g2_stdcell.gds] \
   [lmap master $sram_masters { string cat $sram_dir/gds/$master.gds }]]
 exec strm2gds \
@@ -648,6 +862,18 @@ set used_count [llength [concat [dict values $mapped] [dict keys $hold_spares]]]
 note [format "spares used %d, free left %d" $used_count [expr {[dict size $spares] - $used_count}]]
 dict for {cell clusters} $used { note [format "  %-20s %2d  %s" $cell [llength $clusters] [join $clusters]] }
 note ""
+note "MAPPING (um from the middle of the cells each joins)"
+dict for {cell spare} $mapped {
+  lassign [dict get $spares $spare] master cluster
+  note [format "  %-16s %-26s c%-4s %7.1f" $cell $spare $cluster [expr {[dict get $mapped_distance $cell] / double($units)}]]
+}
+if {[llength $splices]} {
+  note ""
+  note "SCAN"
+  foreach {spare previous following} $splices { note "  $spare after $previous, before $following" }
+  note "  updated chain list $out/scan_chains.txt"
+}
+note ""
 note "NETS"
 note [format "nets_rerouted %6d" [dict size $rerouted_nets]]
 note [format "nets_released %6d" [dict size $released_nets]]
@@ -667,4 +893,11 @@ foreach mode {func shift} {
         [if {$ends_after eq ""} { string cat - } else { format %.3f $ends_after }]]
     }
   }
+}
+
+if {[llength $missed]} {
+  note ""
+  note "MISSED"
+  foreach line $missed { note "  $line" }
+  error "[llength $missed] patched endpoint checks miss timing: [join $missed {; }]"
 }
