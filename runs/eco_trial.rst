@@ -231,3 +231,233 @@ Not covered
 - At 57c16a6, which stops on a routing violation left, the stage ran the trial
   patch on the development database again, without sign-off, and reported the
   same spares, nets and slack as metal-1.
+
+Review cases
+------------
+
+Six patches were run through the stage on the release candidate of release
+2.2, whose spare clusters leave free sites beside each spare, once before the
+stage was changed (ebe3f9e) and once after (7216c06). Each ran as ``make
+spare-eco`` with four threads, from the routed database of that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Patch
+   * - review-1
+     - ``close_flags[1]`` takes the inverse of ``fill_mismatch``, one XOR2
+   * - review-2
+     - a term added to the loss flag ``close_flags[3]``, a NAND2 and a MUX2
+   * - review-3
+     - a register bit ``lost_seen`` on a spare flop, with the clock gate's
+       enable, a tie-high cell and the scan links written in the patch
+   * - review-4
+     - review-1's patch, with the hold threshold of a scratch copy of each
+       version raised from 0 to 0.5 ns so that the hold rounds run
+   * - review-5
+     - an 18-gate function of 22 ``rect`` bits of one merger entry, into
+       ``rect[6]`` of that entry
+   * - review-flop
+     - ``tests/eco_trial/spare_flop.patch``, the bit of review-3 as one cell
+       line with ``D``, ``RESET_B`` and ``Q``
+
+The review-3 patch named cluster 80 of an earlier layout. In this layout
+both versions put its flop in cluster 81, so the patch was run with 81.
+
+Before the change, a cell went to the spare nearest the middle of every pin
+on its nets, the loads of its input nets included. A cell on a net of many
+loads was pulled towards them, and each later cell of a chain took the
+earlier spares along. The stage passed whatever slack it reached, it could
+not splice or clock a spare flop, and a flop patch without scan links
+stopped on its open output:
+
+.. code-block:: text
+
+   Error: spare_eco.tcl, 336 net eco_lost_seen has 1 drivers and 0 loads after the patch
+
+Now a cell is placed from the cells that it joins (the drivers of its
+inputs, the pins moved onto its output and the mapped spares it drives), a
+spare beyond the spare bound of 280 um stops the stage, and a patched endpoint
+that misses setup or hold after the hold rounds fails the stage once its
+layout and report are written. A flop patch gets its cluster's gate enabled
+and a scan splice:
+
+.. code-block:: text
+
+   scan: spare_c81_sdfrbpq_1_1 into chain 11 after u_roi_merge.g_bank\[0\].count\[1\]$_DFF_P_ (19.0 um) and before u_roi_merge.g_bank\[0\].count\[24\]$_DFF_P_
+   clock gate spare_c81_slgcp_1_0: GATE on spare_c81_one (spare_c81_tiehi_0)
+   lost_seen: spare_c81_sdfrbpq_1_1/CLK clocked by core_clk
+   violations after routing: 0
+
+Distances are Manhattan, in um, from the middle of the points that each
+version maps from (every pin before, the joined cells after). Slack is that of
+the patched endpoints in ns, at the start and after the patch. Every run that
+routed left no routing, DRC or antenna violation, and no cell was added,
+removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Version
+     - Spares (cluster, distance)
+     - Nets rerouted
+     - Endpoints
+     - Setup, func slow
+     - Hold, func fast
+     - Stage
+   * - review-1
+     - before
+     - ``xor2_1`` c81 145.9
+     - 4
+     - 1
+     - 6.006 / 5.151
+     - 0.311 / 0.447
+     - passed
+   * - review-1
+     - after
+     - ``xor2_1`` c23 149.1
+     - 4
+     - 1
+     - 6.006 / 5.262
+     - 0.311 / 0.435
+     - passed
+   * - review-2
+     - before
+     - ``nand2_2`` c43 118.1, ``mux2_1`` c23 146.1
+     - 7
+     - 1
+     - 5.672 / 5.149
+     - 0.196 / 0.364
+     - passed
+   * - review-2
+     - after
+     - ``nand2_2`` c43 69.1, ``mux2_1`` c23 119.5
+     - 7
+     - 1
+     - 5.672 / 5.149
+     - 0.196 / 0.364
+     - passed
+   * - review-3
+     - before
+     - ``tiehi`` c81 39.1, ``sdfrbpq_1`` c81 48.9
+     - 7
+     - 1
+     - 6.789 / 7.168
+     - 0.275 / 0.189
+     - passed
+   * - review-3
+     - after
+     - ``tiehi`` c81 39.1, ``sdfrbpq_1`` c81 85.4
+     - 7
+     - 3
+     - 6.789 / 5.554
+     - 0.275 / 0.189
+     - passed
+   * - review-4
+     - before
+     - ``xor2_1`` c81 145.9, ``buf_1`` c81 and c23 in two hold rounds
+     - 8
+     - 1
+     - 6.006 / 4.849
+     - 0.311 / 0.567
+     - passed
+   * - review-4
+     - after
+     - ``xor2_1`` c23 149.1, ``buf_1`` c81 in one hold round
+     - 6
+     - 1
+     - 6.006 / 4.753
+     - 0.311 / 0.554
+     - passed
+   * - review-5
+     - before
+     - 18 in c7, c8, c13, c78, c79, c84, c87, 3.4 to 222.9 (111 to 522 from
+       the register, mean 383)
+     - 57 (2 released)
+     - 1
+     - 1.794 / -6.429
+     - 0.504 / 0.428
+     - passed
+   * - review-5
+     - after
+     - 18 in c7, c8, c12, c13, c78, c84, c87, 3.4 to 234.6 (111 to 502 from
+       the register, mean 338)
+     - 55
+     - 1
+     - 1.794 / -6.743
+     - 0.504 / 0.433
+     - failed on the endpoint
+   * - review-flop
+     - before
+     - ``sdfrbpq_1`` c81 115.6
+     - none
+     - none
+     - none
+     - none
+     - stopped on the open output
+   * - review-flop
+     - after
+     - ``sdfrbpq_1`` c81 113.2, its gate and tie-high cell
+     - 7
+     - 3
+     - 7.117 / 5.550
+     - 0.225 / 0.176
+     - passed
+
+In review-3 and review-flop the endpoints after the change are the flop's
+``D`` and ``SCD`` and the scan data pin of the next chain flop, so the worst
+of them is lower than the start's single endpoint. Shift hold at the fast
+corner on the same endpoints was 0.189 and 0.176 ns.
+
+Review-5 still reaches clusters 500 um from its register, because its inputs
+are spread. The 22 ``rect`` flops of the entry lie 64 to 523 um from
+``rect[6]``, and the cells follow their drivers. The mapping was within the
+bound for every cell, and the endpoint missed setup by 6.743 ns, so the stage
+wrote its layout and report and then failed:
+
+.. code-block:: text
+
+   MISSED
+     u_roi_merge.g_layer[0].u_merge_layer.g_sensor[0].g_entry[10].rect[6]$_DFF_P_/D func slow setup -6.743 ns
+   make: *** [Makefile:111: build/review5/spare_eco.done] Error 1
+
+Before the change the same patch reached -6.429 ns and ``make`` passed.
+
+The scan shift check ran on review-flop's netlist with the stage's chain list
+and passed (16 passed, 0 failed, chain 11 at 821 flops). With the chain list
+of the place stage it failed on chain 11 ("119 of 256 bits differ after 820
+cycles").
+
+Review-4 and review-5 were each run twice after the change from the same
+inputs. The reports, the lists of rerouted nets and the DEFs were identical,
+so the mapping, its distances and the hold rounds did not vary between runs.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- a flop without ``RESET_B`` stops the stage ("flop lost_seen gives no
+  RESET_B: a spare flop is held in reset, ...")
+- eight XOR2 cells on the same two bits stop it at the fifth ("cell x5
+  (xor2): the nearest free spare spare_c88_xor2_1_0 is 358.6 um from the
+  middle of the cells it joins, beyond the bound of 280 um")
+- the flop patch with a line that moves the gate's ``SCE`` onto its own tie
+  net, so that the stage leaves the gate alone and its enable low, stops it
+  ("the timer sees no core_clk at spare_c81_sdfrbpq_1_1/CLK (lost_seen)")
+- review-5 fails the stage on its patched endpoint, as above
+- the scan shift check fails on the old chain list, as above
+
+Not covered
+~~~~~~~~~~~
+
+- No sign-off check was run on these cases, and review-3 was not given the
+  scan shift check.
+- Review-4's figures come from scratch copies of the stage, not from the
+  stage in the repository.
+- The specification, section Spare cells, also moves the gate's test enable
+  to a ``scan_en`` buffer net. The stage leaves it low, because ``GATE`` high
+  passes the clock in both modes.
+- The block figures of the stage start at -0.060 ns func slow setup on this
+  database, the port-to-port path that the flow's timer gives no common-path
+  credit. Only review-3 (-0.062) and review-5 moved them.
