@@ -776,12 +776,17 @@ output is a known 0 in every mode. The lane clusters' gates are on
 clock input moved to that lane's leaf net, which the lane capture report then
 judges.
 
-Spare flops are not in the scan chains. A fix that uses one splices it into
-the nearest chain in metal: the previous flop's output to its scan data, its
-output to the next flop's scan data, its scan enable and its gate's test
-enable to the nearest ``scan_en`` buffer net; the chain list gains the flop,
-and the scan shift check runs on the new list. Shift hold on the two new links
-is judged at sign-off and mended with spare delay cells if short.
+Spare flops are not in the scan chains. When a fix uses one, the ECO stage
+moves the cluster gate's enable from the tie-low cell to the tie-high cell, so
+the gate passes the clock in every mode and its test enable can stay low, and
+splices the flop into the nearest ``core_clk`` chain: after the nearest chain
+flop that is neither a synchronizer's first stage nor the end of its chain,
+the flop takes that flop's output as scan data and its ``scan_en`` buffer net
+as scan enable, and the next flop's scan data moves to the new flop's output.
+The stage writes the new chain list beside the layout, and the scan shift
+check runs on it. The fix must name the flop's reset net, since a spare flop
+is held in reset. Shift hold on the new links is judged with the other
+patched endpoints and mended with spare delay cells if short.
 
 Names and protection
 ~~~~~~~~~~~~~~~~~~~~
