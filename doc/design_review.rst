@@ -284,3 +284,72 @@ gating checks of release 2.1 (run rel21) keep at least +0.830 ns of setup
 (``u_track_in.u_control_gate``, fed from the track port) and +0.246 ns of
 hold at sign-off, and the head address gates +1.58 ns of setup. The
 specification now lists the RTL changes of release 2.1 with their reasons.
+
+Release 2.2 change
+------------------
+
+Release 2.2 adds spare cells to the layout and a metal-only ECO stage that
+uses them. A reviewer who had no part in the change read the specification's
+section Spare cells, the place and clock tree stages and the ECO stage, and
+worked five fixes through them on the routed database of the release
+candidate: a flag condition inverted (one XOR2), a missing term in a compare
+(a NAND2 and a MUX2), one more register bit on a spare flop with its clock,
+reset and scan, a hold fix on a patched path, and an 18-gate fix in the
+middle of the merger array. The first, second and fourth went through with
+no routing violation and the block's slack unchanged; the first also passed
+sign-off's frozen, timing and routing checks. Five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A register bit on a spare flop: the stage stopped with a Metal1
+       spacing violation between the flop's new output wire and the delay
+       cell abutting it. Every one of the 184 spare flops had a
+       ``dlygate4sd3_1`` against its output side, and held nets cannot make
+       way, so no spare flop could be used.
+     - serious
+     - Each spare is followed by one free site, and each spare flop and
+       clock gate by two, where no cell but fill fits (commit ebe3f9e). The
+       base layers change, so the layout of release 2.2 was built again.
+     - The one-flop patch of the trial (``tests/eco_trial/spare_flop.patch``)
+       on the rebuilt candidate: routed with no violation, clocked by
+       ``core_clk``, and the scan shift check passes on the new chain list
+       (run record *Metal-only ECO trial*, section Review cases).
+   * - The 18-gate fix in the merger: the cells were mapped from the middle
+       of every pin on their nets, so a chain walked to clusters 394 to 510 um
+       from the register while nearer spares stayed free, and the stage
+       wrote a layout at -7.08 ns of setup without failing.
+     - moderate
+     - Cells are mapped from the cells that they join, a spare beyond the
+       280 um bound stops the stage, and a patched endpoint that misses setup
+       or hold fails it after its outputs are written (commit 7216c06). The
+       patch's own inputs lie 64 to 523 um apart, so its cells still reach
+       distant clusters, and the stage now fails on it.
+     - Cases review-1 to review-5 before and after the change, and a patch
+       of eight XOR2 cells that stops at the bound (section Review cases).
+   * - Using a spare flop took steps that were not written down: the cluster's
+       gate enable, the scan splice and the chain list had to be done by
+       hand, and no step wrote the new chain list for the scan shift check.
+     - moderate
+     - The stage requires the flop's reset net, moves the gate's enable to the
+       cluster's tie-high cell, splices the flop into the nearest chain and
+       writes the chain list beside the layout, and fails when the timer sees
+       no clock at the flop (commit 7216c06). README section Metal-only ECO.
+     - The one-flop patch above. The scan shift check fails on the old chain
+       list (chain 11) and passes on the new one; a flop patch without a
+       reset net stops the stage.
+   * - The README gave four as the default thread count, and the Makefile
+       has eight.
+     - minor
+     - README corrected (commit 5ae48bc).
+     - Reading.
+   * - The run record of the trial cited commits of a branch that was not
+       merged as such.
+     - minor
+     - The record names the commits of main (commit 5ae48bc).
+     - Reading.
