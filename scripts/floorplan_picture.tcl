@@ -154,7 +154,7 @@ set entries {}
 foreach {unit patterns group text} $units {
   lappend entries [unit_color $unit] $text
 }
-lappend entries #808080 "clock tree, repair buffers"
+lappend entries #808080 "clock tree, repair buffers, spares"
 set index 0
 foreach {color text} $entries {
   set x [expr {$left + (15 + ($index % 3) * 300) * $scale}]
