@@ -511,6 +511,18 @@ class ClockTrace:
         self.conflicts = []
 
 
+# A clock gate whose enables all come from tie-low cells passes no clock, and the timer sees no
+# clock behind it, so sign-off does not count it in the clock network.
+def held_off(netlist, view, connections, clock_pin):
+    for pin, net in connections:
+        if pin == clock_pin or view.pins[pin]["direction"] != "input":
+            continue
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] is None or not netlist.instances[driver[0]][0].endswith("_tielo"):
+            return False
+    return True
+
+
 def trace_clocks(netlist, views):
     trace = ClockTrace()
     for clock in CLOCK_PORTS:
@@ -531,7 +543,9 @@ def trace_clocks(netlist, views):
                 cell, connections = netlist.instances[instance]
                 view = views[cell]
                 outputs = [item for item in connections if view.pins[item[0]]["direction"] == "output"]
-                if view.clock_gate and view.pins[pin]["clock"]:
+                if view.clock_gate and view.pins[pin]["clock"] and held_off(netlist, view, connections, pin):
+                    trace.other.append((clock, f"{instance}.{pin} ({cell}, held off)"))
+                elif view.clock_gate and view.pins[pin]["clock"]:
                     if instance in trace.cells:
                         trace.conflicts.append(instance)
                         continue
