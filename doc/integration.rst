@@ -14,6 +14,125 @@ sections after Release 1.1 give release 1.0's figures (run final-3, clean
 rebuild of commit 1f58d5c), which later releases change only as their own
 sections state. Release 1.2 supersedes release 1.1, which was not signed off.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells placed by the flow and a scripted
+metal-only ECO stage that uses them (specification, section Spare cells; run
+record *Spare cells and release 2.2*). The RTL is release 2.1's. For the
+chip:
+
+- Function, latency, throughput, clock and port budgets: release 2.1's.
+- Pins and abstract: every signal pin stands where release 2.0 put it. The
+  LEF of release 2.2 equals release 2.1's line for line once the antenna
+  figures of the pins are left out, so the abstract is pin compatible with
+  releases 2.0 and 2.1.
+- Clock tree: ``core_clk`` insertion 2.309 / 1.035 ns and skew with the SRAM
+  clock pins 0.456 / 0.256 ns (slow / fast; release 2.1: 2.238 / 0.988 and
+  0.432 / 0.250 ns). The mean arrival at the registers, from which the port
+  budgets count, is 1.908 / 0.821 ns at sign-off (release 2.1: 1.965 /
+  0.827 ns).
+- Scan: 16 chains of release 2.1's lengths (821 flops at most). The spare
+  flops are not in the chains.
+- Power: 29.20 mW in the workload run at the typical corner (release 2.1:
+  28.66 mW), all from VDD. The spares themselves take 0.165 mW, nearly all
+  in the clock pins of their 92 held-off gates.
+- Static IR drop 0.063% on VDD and 0.118% on VSS, fed at the same assumed
+  200 um TopMetal2 grid.
+
+Spares
+~~~~~~
+
+The block holds 92 clusters of 24 spare cells and 7 tie cells, 2,852 cells
+and 40,897 um2 (4.9% of the placed cells, 3.5% of their area). Every
+standard cell has a spare of each kind within 241 um (Manhattan), against a
+stated bound of 280 um. By kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - inverter
+     - 184 ``inv_1``, 92 ``inv_4``
+   * - buffer
+     - 92 ``buf_2``, 92 ``buf_8``
+   * - delay
+     - 92 ``buf_1``, 92 ``dlygate4sd1_1``, 184 ``dlygate4sd3_1``
+   * - NAND2, NOR2
+     - 184 ``nand2_1``, 92 ``nand2_2``, 184 ``nor2_1``, 92 ``nor2_2``
+   * - AOI, OAI
+     - 92 ``a21oi_1``, 92 ``a22oi_1``, 92 ``o21ai_1``
+   * - MUX2, XOR2, XNOR2
+     - 92 each of ``mux2_1``, ``xor2_1``, ``xnor2_1``
+   * - scan flop, clock gate
+     - 184 ``sdfrbpq_1``, 92 ``slgcp_1``
+   * - tie
+     - 552 ``tielo``, 92 ``tiehi`` (free)
+
+Spare outputs are open and their inputs tied low, so the spares change no
+function and no timing at the ports. The spare clock gates hang on the
+``core_clk`` tree with their enables low.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A logic fix after tape-out changes only Metal1 to Metal5 and Via1 to Via4,
+nine masks. The base layers (the wells, Activ, GatPoly, the implants and
+Cont), TopVia1, TopMetal1 and the supply grid stay as they are, and so does
+every pin, so the abstract and the chip's routing over the block do not
+change.
+
+The chip team hands over the fix as a patch to the released RTL, with the
+failing case that it mends. The block team writes the gate-level patch
+against the released netlist (new cells by kind, pins moved between nets,
+nets named by a pin of the layout; README section Metal-only ECO), runs the
+ECO stage on the released database (``make spare-eco ECO_PATCH=...``) and
+signs the result off with a configuration whose ``[frozen]`` start is the
+released DEF, with the base layers, the pins and the outline kept, against a
+synthesis of the patched RTL (``signoff/roi_engine_trial.toml`` is the
+pattern). A fix that is released runs the whole sign-off on that
+configuration, the bench on the patched RTL, the project's own checks with
+the stage's chain list and the views. The chip then takes the block's new
+GDS, netlist, SPEF, Liberty views and SDC. The LEF stays as released.
+
+The trial of the stage (run record *Metal-only ECO trial*, run metal-3) made
+a two-gate change to a flag condition on release 2.2's database: no cell
+added, moved or resized, 7 nets rerouted, and sign-off's frozen, equiv,
+rtl, timing, routing, drc and lvs checks passed. The trial's layout is not
+released.
+
+The timing models of release 2.2 passed the same checks as before in run
+rel22 (6 of 6 for each mode against the sign-off figures, 50 of 50 against
+flat timing). Their port slack moved against release 2.1's as below (slow
+corner, ``make views-diff``); every port still meets its budget at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group and check
+     - Change (ns)
+     - Cause
+   * - ``byp_in`` setup / hold
+     - -0.44 to +0.01 / +0.02 to +0.44
+     - bypass stages placed again around the clusters
+   * - ``byp_out`` clock to output, latest
+     - -0.05 to +0.83
+     - as above; the spread over the bits is 0.84 ns (release 2.1: 0.67)
+   * - ``trk_data`` setup / hold
+     - -0.53 to +0.24 / -0.06 to +0.24
+     - track parser placed again
+   * - ``rst`` setup / hold
+     - -0.17 / -0.05
+     - ``rst`` to ``trk_ready``: its gate drives a longer wire to the pad
+       buffer
+   * - ``out_ready`` setup / hold
+     - -0.17 / +0.17
+     - as above, for the paths to the flags
+   * - lanes
+     - -0.12 to +0.16
+     - lane capture placed again, the tree rebuilt
+
 Release 2.1
 -----------
 

@@ -615,7 +615,9 @@ The macros take 1.045 mm2. The placement follows the data flow:
   bus are of equal length.
 - Every clock gate stands in the middle of the registers that it clocks, and
   the clock tree gives each unit a root buffer of its own, so that a unit hangs
-  on a single branch.
+  on a single branch. The tree builder may not copy these roots.
+- Since release 2.2, 92 clusters of spare cells stand over the core, about
+  300 um apart and closer in the control-heavy units (section Spare cells).
 - ``core_clk`` and the scan pins stay in the middle of the north edge. Since
   release 2.0, ``rst`` sits at the west end of the north edge next to
   ``trk_ready`` at the top of the track pins, and the flags at the east end

@@ -183,6 +183,37 @@ lines:
 The rtl check notes that 46 of 34,935 compare points (``u_track_extrap.bend_product``)
 rest on 20,000 random cycles and not on a proof. They are outside the patch.
 
+Trial on release 2.2
+--------------------
+
+Run metal-3 is the trial on the final database of the clean run rel22, the
+layout of release 2.2, with the stage of commit 2335ac4 (mapping from the
+cells that a new cell joins). It ran as ``ECO_START=<rel22>/build/final/roi_engine.odb
+make eco-trial THREADS=4`` in another clone of the same commit, so the
+release build was only read.
+
+.. code-block:: text
+
+   MAPPING (um from the middle of the cells each joins)
+     timeout_keep_n   spare_c81_inv_1_0          c81      67.3
+     timeout_flag     spare_c81_nor2_1_0         c81      51.9
+   cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0
+   nets_rerouted 7, nets_released 0
+   func slow setup   block -0.060 / -0.060, patched endpoint 3.969 / 3.461
+   func fast hold    block  0.035 /  0.035, patched endpoint 0.282 / 0.215
+   SIGNOFF PARTIAL roi_engine_trial (not signed off): 14 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+Sign-off passed frozen (base layers, pins and outline kept against the
+released DEF), equiv against a synthesis of the patched RTL, rtl against the
+patched RTL, every timing check, routing, drc and lvs. It counted
+``cells_added`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 7 (the two new
+nets, the register's old D net ``_06359_``, ``u_hit_sorter.fill_lost`` and
+the three tie nets of cluster 81 that the spares left), with setup slack +0.141 ns and hold slack +0.117 ns, the
+released layout's own figures, since the patched path has several
+nanoseconds of slack. The block's setup figure of the stage, -0.060 ns, is
+the path from ``rst`` to ``trk_ready``, whose common clock path the router's
+timer does not credit. The trial's layout is not released.
+
 Faults found on the way
 -----------------------
 

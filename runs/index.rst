@@ -225,6 +225,54 @@ Commit column gives, and reused its synthesized netlist.
      - 219 on 179 edges (0)
      - 0
      - 2,164,979 (61%)
+   * - hold-2
+     - 2dc35d1 (cts to final from rel21's placement)
+     - routed, filled (unit roots under dont_touch)
+     - +0.070 (router's timer)
+     - router's timer, 2,106 hold and delay cells
+     - not recorded
+     - 0
+     - not recorded
+   * - spares-1
+     - 139b636 and 7e276ef on release 2.1's flow, eight threads
+     - routed, filled, GDS, views, sign-off in three parts
+     - +0.054 (router's timer); +0.221 at sign-off
+     - sign-off +0.305 / +0.101
+     - 2 on 2 edges (0)
+     - 0
+     - 2,257,176 (64%)
+   * - spares-2
+     - 1beb0d7, clean clone, eight threads
+     - routed, filled; sign-off stopped by hand
+     - +0.023 (router's timer)
+     - +0.127 / +0.020 (router's timer)
+     - not recorded
+     - 0
+     - not recorded
+   * - spares-3
+     - 3ed47d3, clean clone, eight threads
+     - routed, filled; sign-off stopped by hand
+     - +0.027 (router's timer)
+     - +0.129 / +0.026 (router's timer)
+     - 4 on 4 edges (0)
+     - 0
+     - 2,203,444 (62%)
+   * - rel22
+     - d6a4bcd, clean clone, eight threads
+     - routed, filled, GDS, views, whole sign-off with every own check
+     - -0.060 (router's timer, ``rst`` to ``trk_ready``); +0.141 at sign-off
+     - sign-off +0.321 / +0.118, shift +0.117
+     - 689 on 508 edges (0)
+     - 0
+     - 2,203,968 (62%)
+   * - metal-3
+     - 2335ac4, ECO trial on rel22's final database
+     - metal-only ECO, frozen, equiv, rtl, timing, routing, drc, lvs
+     - +0.141 at sign-off
+     - sign-off +0.321 / +0.117
+     - not routed globally (7 nets rerouted)
+     - 0
+     - rel22's
 
 Records
 -------
@@ -244,9 +292,12 @@ Records
 - *Speed grade 120 MHz* (``speed_grade_120.rst``)
 - *Release 2.0* (``release_2.rst``)
 - *Power recovery* (``power_recovery.rst``)
+- *Hold cells and copies of the unit roots* (``hold_cells.rst``)
+- *Metal-only ECO trial* (``eco_trial.rst``)
+- *Spare cells and release 2.2* (``spares.rst``)
 
-``signoff.csv`` holds the main figures of release 2.1 under
-``roi_engine_120``, from run rel21, and those of releases 1.0 and 1.2 under
+``signoff.csv`` holds the main figures of release 2.2 under
+``roi_engine_120``, from run rel22, and those of releases 1.0 and 1.2 under
 ``roi_engine`` and ``roi_engine_eco1``, from run eco1-2, whose configurations
 are those of commit 753a861. The sign-off command writes it with ``--record``
 and compares every later run with it.
