@@ -319,7 +319,9 @@ sign-off's frozen, timing and routing checks. Five faults were found.
      - The one-flop patch of the trial (``tests/eco_trial/spare_flop.patch``)
        on the rebuilt candidate: routed with no violation, clocked by
        ``core_clk``, and the scan shift check passes on the new chain list
-       (run record *Metal-only ECO trial*, section Review cases).
+       (run record *Metal-only ECO trial*, section Review cases); on the
+       release layout sign-off's frozen, equiv, timing and routing checks
+       passed (run metal-4).
    * - The 18-gate fix in the merger: the cells were mapped from the middle
        of every pin on their nets, so a chain walked to clusters 394 to 510 um
        from the register while nearer spares stayed free, and the stage

@@ -214,6 +214,28 @@ nanoseconds of slack. The block's setup figure of the stage, -0.060 ns, is
 the path from ``rst`` to ``trk_ready``, whose common clock path the router's
 timer does not credit. The trial's layout is not released.
 
+Spare flop through sign-off
+---------------------------
+
+Run metal-4 took the one-flop patch (``tests/eco_trial/spare_flop.patch``,
+``lost_seen <= fill_lost`` on the hit sorter's reset) through the stage of
+commit 2335ac4 on rel22's final database. The flop went to
+``spare_c81_sdfrbpq_1_1``, 113.2 um from the cells it joins, its cluster's
+gate was enabled from the tie-high cell, and the flop was spliced into chain
+11 after ``u_roi_merge.g_bank[0].count[1]``. Seven nets were rerouted with no
+violation. The new register drives only the scan chain, so the design's
+function is unchanged, and a sign-off configuration with the released RTL,
+the released DEF as the frozen start and the base layers, pins and outline
+kept gave::
+
+   SIGNOFF PARTIAL flop_check (not signed off): 11 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, drc, lvs
+
+with frozen (0 changes on each kept item), equiv, every timing check
+(clocks 34 of 34, with the flop clocked by ``core_clk``) and routing
+passing, setup +0.141 ns and hold +0.117 ns. Sign-off's ``cells_added``
+figure reads 1 here, where the flag trial reads 0; which count of the newly
+clocked flop it makes was not traced. DRC and LVS were not run on this case.
+
 Faults found on the way
 -----------------------
 

@@ -273,6 +273,14 @@ Commit column gives, and reused its synthesized netlist.
      - not routed globally (7 nets rerouted)
      - 0
      - rel22's
+   * - metal-4
+     - 2335ac4, one spare flop on rel22's final database
+     - metal-only ECO, frozen, equiv, timing, routing
+     - +0.141 at sign-off
+     - sign-off +0.321 / +0.117
+     - not routed globally (7 nets rerouted)
+     - 0
+     - rel22's
 
 Records
 -------
