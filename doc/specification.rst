@@ -729,6 +729,13 @@ reports give the largest distance for each kind.
 
 Each cluster is put down as a block of three rows before the timing-driven
 placement, which places the design around it, and stays fixed from then on.
+The clusters go in there and not into the routed database of release 2.1,
+because the spare clock gates must be sinks that the tree builder balances,
+and because a cluster then takes its block of rows where the rule puts it,
+the dense merger array included, where a routed layout would offer only the
+gaps between placed cells. Release 2.1's layout is therefore built again: its placement,
+tree and repairs change, and with them its slack and its hold cells (run
+record *Spare cells and release 2.2*).
 One free site follows each spare and two follow each spare flop and clock
 gate, whose outputs sit at the cell's edge. No cell but fill fits in two
 sites, and the free sites give a metal fix room to reach the pins: with the
