@@ -337,9 +337,9 @@ track packet header is accepted.
      - Function
    * - ``8'h00``
      - ``CONTROL``
-     - [0] ``ROI_LIST``, [7:4] ``LANE_RESET``
+     - [0] ``ROI_LIST``, [1] ``KEEP_ALL`` (from release 2.3), [7:4] ``LANE_RESET``
      - 0
-     - ROI list frame for every event; hold lane 3..0 in reset
+     - ROI list frame for every event; keep every hit word; hold lane 3..0 in reset
    * - ``8'h01``
      - ``HALF``
      - [7:0] ``HALF_ROW``, [15:8] ``HALF_COL``, [23:16] ``CURV_GAIN``
@@ -371,6 +371,35 @@ track packet header is accepted.
      - 8
      - Trigger window ahead of the filling event
 
+Keeping every hit
+~~~~~~~~~~~~~~~~~
+
+From release 2.3, ``CONTROL`` bit 1 (``KEEP_ALL``) makes the engine keep every
+hit word of every sensor, as it does for a sensor over the limit, but without
+marking any sensor as over the limit. A hit word ahead of a frame's first
+start-of-row word is still dropped, and rows and CRCs are rebuilt as usual.
+The ROIs are predicted, merged, counted and listed as with the bit at 0, and
+the over-limit mask and every other flag and counter are unchanged. Header
+word 2 shows the bit as event flag 4. ``rst`` clears it. A ``CONTROL`` write
+sets all of its fields, so a write that sets a ``LANE_RESET`` bit must carry
+``KEEP_ALL`` as well to keep it at 1.
+
+The bit should be changed only while no event is open. An event is open from
+the acceptance of its track packet's header until the last word of its last
+output frame has been taken. A write made while no event is open applies to
+every later event. A write made while events are open has these outcomes:
+
+- Each data frame is rebuilt with the value that stands when the frame's first
+  word reaches the matcher, so a frame is rebuilt wholly with the old value or
+  wholly with the new one. Frames are reduced oldest event first, and a frame
+  reduced after one that took the new value takes it too.
+- Every frame of an event whose track packet follows the write takes the new
+  value.
+- Event flag 4 shows the value that stands when the event's header frame is
+  queued for output, which happens after the event has ended and before the
+  header's first word is offered. For an event that was open at the write it
+  can show either value, whichever way its frames were rebuilt.
+
 Output stream
 -------------
 
@@ -395,7 +424,8 @@ Event header frame, three words:
 
 Each sensor mask has bit ``s`` for sensor ``s``. The event flags are: bit 0
 timeout, bit 1 trigger mismatch, bit 2 ROI list present, bit 3 a frame was lost
-before it reached the FIFO.
+before it reached the FIFO, and from release 2.3 bit 4 ``KEEP_ALL`` (section
+Keeping every hit).
 
 ROI list frame, one word and then two words for each ROI, sensor by sensor in
 the order of the bank:

@@ -313,8 +313,9 @@ The matcher passes the sorter's word two cycles later as ``hm_valid``,
 ``hm_data``, ``hm_keep``, ``hm_first``, ``hm_last``, ``hm_trunc``,
 ``hm_sensor``, ``hm_bank`` and ``hm_crc_ok``, with two more bits a halfword:
 ``hm_sor`` (a start-of-row word) and ``hm_inroi`` (a hit word inside an ROI of
-its sensor, or any hit word of a sensor over the limit). Header halfwords have
-neither bit set.
+its sensor, or any hit word of a sensor over the limit or, from release 2.3, of
+a frame that started with ``KEEP_ALL`` set). Header halfwords have neither bit
+set.
 
 Rebuild to reassembly
 ~~~~~~~~~~~~~~~~~~~~~
@@ -566,6 +567,54 @@ change), and commit 9581843 adds ``!rst`` to that enable, with an assertion
 that the address holds through a reset cycle. The RTL of release 2.1 is frozen
 as of commit 9581843. Behaviour at the ports and the latencies are those of
 release 2.0.
+
+Release 2.3 (metal-only ECO 2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.3 adds ``CONTROL`` bit 1, ``KEEP_ALL`` (*Interface of the ROI
+engine*, section Keeping every hit), as a metal-only fix on release 2.2's
+routed database. The RTL, scripts and locked files of release 2.2 stay as they
+are, and make rebuilds release 2.2 from them. The RTL change and the new
+testbench run are patches in ``eco/`` that make applies to a copy, and the
+layout change is a gate-level patch that the flow's metal-only ECO stage maps
+onto spare cells (section Metal-only fix).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``track_in``
+     - register ``cfg_keep_all``, loaded from bit 1 of a ``CONTROL`` write and
+       cleared by ``rst`` with the other ``CONTROL`` bits; output ``keep_all``
+   * - ``hit_match``
+     - register ``frame_keep_all``, loaded from ``keep_all`` with each frame's
+       first word (``hs_valid`` and ``hs_first``); it is ORed into
+       ``dec_over``, so every hit word of the frame is marked in ROI
+   * - ``reassembly``
+     - event flag 4 of header word 2 is ``keep_all`` as it stands when the
+       header's second item enters the output queue
+
+The frame register gives each frame one value, because the decode stage
+already treats a frame as a whole (``dec_loaded``, ``dec_over``), and a write
+made while frames are reduced must leave every frame wholly rebuilt one way or
+the other. The first word of a frame carries H0 and H1 and no hit, so the
+register has settled before the frame's first hit word is decoded. The flag
+is read when the header is queued rather than kept with the event, because
+the interface asks for the value when the header frame is sent.
+
+``cfg_keep_all`` is built as the other ``CONTROL`` bits are: its D is
+``trk_data[1]`` with ``rst`` masked, shared with bit 1 of the other
+configuration registers, and it loads when the control register's clock enable
+is high, which includes reset cycles. ``frame_keep_all`` has no reset, like the
+decode registers beside it, because every frame loads it before its first hit
+word. Each is a spare flop whose spare clock gate takes the enable and scan
+enable of the existing logic, and the metal-only ECO stage splices it into the
+nearest scan chain. ``keep_all`` crosses the die from the track parser at the
+west edge to the matcher in the middle and the reassembly at the north-east,
+with spare buffers about every 500 um, and is timed without exception in both
+modes at both corners. With ``KEEP_ALL`` at 0 the block is release 2.2 cycle
+for cycle.
 
 Floorplan
 ---------
