@@ -406,6 +406,9 @@ def check_scan(checks, settings, design, chain_path):
     listed = [entry[1] for chain in chains.values() for entry in chain]
     duplicates = len(listed) - len(set(listed))
     missing = flops - set(listed)
+    spliced = {name for name in listed if name.startswith(spare) and name in components
+               and scan_pattern.fullmatch(components[name]["master"])}
+    flops |= spliced
     strangers = set(listed) - flops
     checks.item(not missing and not duplicates and not strangers, "every flop on a chain",
                 f"{len(set(listed))} of {len(flops)} scan flops listed, {duplicates} twice, "
@@ -556,13 +559,15 @@ def check_spares(checks, settings, design, lef):
                   for name, c in design["components"].items() if c["x"] is not None]
     bound = float(settings["spare_bound"])
     sizes = spare_report.read_cell_sizes(lef)
-    reach, spares, cells = spare_report.spare_reach(components, sizes, settings)
+    used = spare_report.used_spares(design["nets"], settings["spare_prefix"])
+    reach, spares, cells = spare_report.spare_reach(components, sizes, settings, used)
     missing = [master for master, (count, _, _) in reach.items() if not count]
     far = [(distance, master, cell) for master, (count, distance, cell) in reach.items()
            if count and distance > bound]
     worst = max((distance, master, cell) for master, (count, distance, cell) in reach.items() if count) \
         if len(missing) < len(reach) else None
-    detail = f"{sum(len(items) for items in spares.values())} spares, {len(missing)} of {len(reach)} kinds missing"
+    detail = (f"{sum(len(items) for items in spares.values())} free spares ({len(used)} taken), "
+              f"{len(missing)} of {len(reach)} kinds missing")
     if worst:
         detail += f", farthest {worst[0]:.1f} um ({worst[2]} to {worst[1]}) against {bound:.0f}"
     if far:

@@ -1,20 +1,28 @@
 #!/usr/bin/env bash
-# Usage: scripts/reset_xcheck.sh [RUN_LIST]   (from the project root)
+# Usage: [ROI_XCHECK_NETLIST=NETLIST] scripts/reset_xcheck.sh [RUN_LIST]   (from the project root)
 set -euo pipefail
 
+NETLIST=${ROI_XCHECK_NETLIST:-}
+CHECK=xcheck
 OUT=${ROI_BUILD:-build}/checks/reset_xcheck
+if [ -n "$NETLIST" ]; then
+  CHECK=xcheck_netlist
+  OUT=${ROI_BUILD:-build}/checks/reset_xcheck_netlist
+fi
 SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RUN_LIST=${1:-}
 mkdir -p "$OUT"
 
 give_up() {
-  echo "FAIL xcheck/$1"
+  echo "FAIL $CHECK/$1"
   echo "0 passed, 1 failed"
   exit 1
 }
 
 # The four-state simulator is reached through the hook that tools.mk exports. It takes a file
-# list, the top module and plusargs, and exits non-zero on $error.
+# list, the top module and plusargs, and exits non-zero on $error. With --netlist ahead of the
+# list it runs a gate-level netlist.
 [ -n "${ROI_SIM_FOUR_STATE:-}" ] || give_up "simulator: ROI_SIM_FOUR_STATE is not set"
 
 # RUNS
@@ -27,8 +35,18 @@ else
 fi
 
 # SOURCES
-RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${ROI_DESIGN:-design.json}") \
-  || give_up "sources: design.json not read"
+# A routed netlist given in ROI_XCHECK_NETLIST takes the place of the RTL, with the kit's cell
+# models. These hold the scan clock gate, so the model in tb/ is left out.
+if [ -n "$NETLIST" ]; then
+  [ -f "$NETLIST" ] || give_up "sources: no netlist $NETLIST"
+  DESIGN=("$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" "$NETLIST")
+  MODE=(--netlist)
+else
+  RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${ROI_DESIGN:-design.json}") \
+    || give_up "sources: design.json not read"
+  DESIGN=(tb/clock_gate_cell.sv $RTL)
+  MODE=()
+fi
 {
   echo "+define+FUNCTIONAL"
   echo "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -36,8 +54,7 @@ RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[
   echo "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   echo "$SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   echo "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  echo "tb/clock_gate_cell.sv"
-  for file in $RTL; do echo "$file"; done
+  for file in "${DESIGN[@]}"; do echo "$file"; done
   echo "tb/reset_xcheck_tb.sv"
 } > "$OUT/files.f"
 
@@ -48,17 +65,17 @@ for run in "${RUNS[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   log=$OUT/$name.log
   code=0
-  timeout 900 $ROI_SIM_FOUR_STATE "$OUT/files.f" reset_xcheck_tb $run > "$log" 2>&1 || code=$?
+  timeout 900 $ROI_SIM_FOUR_STATE "${MODE[@]}" "$OUT/files.f" reset_xcheck_tb $run > "$log" 2>&1 || code=$?
   while read -r status item text; do
-    echo "$status xcheck/$name/$item $text"
+    echo "$status $CHECK/$name/$item $text"
     if [ "$status" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
   done < <(sed -n 's/^XCHECK \(pass\|FAIL\) /\1 /p' "$log")
   done_line=$(grep -m1 '^XCHECK DONE' "$log" || true)
   if [ -z "$done_line" ]; then
-    echo "FAIL xcheck/$name/run exit code $code without a result, see $log"
+    echo "FAIL $CHECK/$name/run exit code $code without a result, see $log"
     failed=$((failed + 1))
   elif [ "$done_line" = "XCHECK DONE 0 failures" ] && [ "$code" -ne 0 ]; then
-    echo "FAIL xcheck/$name/run exit code $code, see $log"
+    echo "FAIL $CHECK/$name/run exit code $code, see $log"
     failed=$((failed + 1))
   fi
 done

@@ -5,7 +5,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from check_floorplan import read_settings, tcl_words
+from check_floorplan import read_def, read_settings, tcl_words
 
 BUCKET = 100.0                         # um, grid of the nearest-spare search
 NOT_LOGIC = re.compile(r"sg13g2_(fill|decap|antenna)|tap", re.I)
@@ -69,15 +69,31 @@ def center(component, sizes):
     return x + width / 2, y + height / 2
 
 
-def split_cells(components, sizes, prefix):
-    """Spares by master, and the logic cells they serve (no spare, fill, tap, diode or macro)."""
+def used_spares(nets, prefix):
+    """Spares that a fix has taken: a pin other than a clock input on a net that is neither a
+    cluster's tie net nor its spare clock."""
+    idle = re.compile(rf"{re.escape(prefix)}\d+_(tie\d+|clock)$")
+    used = set()
+    for net, terms in nets.items():
+        if idle.match(net.replace("\\", "")):
+            continue
+        for instance, pin in terms:
+            name = instance.replace("\\", "")
+            if name.startswith(prefix) and pin != "CLK":
+                used.add(name)
+    return used
+
+
+def split_cells(components, sizes, prefix, used=()):
+    """Free spares by master, and the logic cells they serve (no spare, fill, tap, diode or macro)."""
     spares, cells = defaultdict(list), []
     for component in components:
         name, master = component[:2]
         if master not in sizes:
             continue
         if name.startswith(prefix):
-            spares[master].append((name, *center(component, sizes)))
+            if name not in used:
+                spares[master].append((name, *center(component, sizes)))
         elif not NOT_LOGIC.search(master):
             cells.append((name, *center(component, sizes)))
     return spares, cells
@@ -112,9 +128,9 @@ def farthest(cells, points):
     return worst, worst_cell
 
 
-def spare_reach(components, sizes, settings):
-    """Per master of the plan: spare count and (largest distance, cell that sets it)."""
-    spares, cells = split_cells(components, sizes, settings["spare_prefix"])
+def spare_reach(components, sizes, settings, used=()):
+    """Per master of the plan: free spare count and (largest distance, cell that sets it)."""
+    spares, cells = split_cells(components, sizes, settings["spare_prefix"], used)
     reach = {}
     for master in spare_plan(settings):
         reach[master] = (len(spares.get(master, [])), *farthest(cells, spares.get(master, [])))
@@ -166,13 +182,14 @@ def main():
         settings = read_settings(args.settings)
         sizes = read_cell_sizes(args.lef)
         components = read_components(args.def_path)
+        used = used_spares(read_def(args.def_path)["nets"], settings["spare_prefix"])
     except (OSError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL  inputs: {error}")
         print("0 passed, 1 failed")
         return 1
 
     plan = spare_plan(settings)
-    reach, spares, cells = spare_reach(components, sizes, settings)
+    reach, spares, cells = spare_reach(components, sizes, settings, used)
     units, cluster_cells = cluster_units(components, sizes, settings, spares)
     spare_count = sum(len(items) for items in spares.values())
 
@@ -183,7 +200,11 @@ def main():
                      and not c[0].startswith(settings["spare_prefix"]))
     spare_area = sum(area(master) * len(items) for master, items in spares.items())
     lines.append(f"spares of {args.def_path}")
-    lines.append(f"clusters {len(units)}, spare and tie cells {spare_count}, {spare_area:.1f} um2")
+    lines.append(f"clusters {len(units)}, free spare and tie cells {spare_count}, {spare_area:.1f} um2")
+    masters = {name: master for name, master, *_ in components}
+    used_kinds = Counter(masters[name] for name in used if name in masters)
+    lines.append(f"spares taken by fixes {len(used)}" +
+                 (": " + ", ".join(f"{master} {count}" for master, count in sorted(used_kinds.items())) if used else ""))
     lines.append(f"logic cells {len(cells)} (fill, taps, antenna diodes and macros aside), {logic_area:.1f} um2")
     if cells:
         lines.append(f"spares {100.0 * spare_count / (spare_count + len(cells)):.2f}% of the placed cells, "
