@@ -125,10 +125,13 @@ foreach inst [$block getInsts] {
 }
 
 # PATCH
-# cell NAME KIND PIN=NET ...   a new cell on the nearest free spare of KIND
-# connect INST/PIN NET         moves a pin of the layout onto NET
+# cell NAME KIND [at=X,Y] PIN=NET ...   a new cell on the nearest free spare of KIND
+# connect INST/PIN NET                  moves a pin of the layout onto NET
 # A net is @INST/PIN (the net on that pin in the start database), a net of the layout by name,
-# or a new net, made on first use. Spare inputs that the patch leaves out stay tied low.
+# or a new net, made on first use. Spare inputs that the patch leaves out stay tied low. A pin
+# given as 1 goes to a logic one of the spare's cluster. A flop may also give gate.GATE and
+# gate.SCE, the enable and scan enable of its cluster's clock gate. at= places a cell (a repeater,
+# say) by the point given in um instead of by the middle of the cells it joins.
 proc find_iterm {path} {
   set index [string last / $path]
   set inst [$::block findInst [string range $path 0 [expr {$index - 1}]]]
@@ -150,6 +153,8 @@ set patch_lines [split [read $file] \n]
 close $file
 set patch_cells {}
 set moves {}
+set places {}
+set gate_pins {}
 foreach line $patch_lines {
   set line [string trim [regsub {#.*} $line {}]]
   if {$line eq ""} continue
@@ -161,14 +166,26 @@ foreach line $patch_lines {
       set pins {}
       foreach pair [lrange $words 3 end] {
         if {![regexp {^([^=]+)=(.+)$} $pair -> pin reference]} { error "bad connection $pair in: $line" }
-        dict set pins $pin [resolve_net $reference]
+        if {$pin eq "at"} {
+          if {![regexp {^([0-9.]+),([0-9.]+)$} $reference -> x y]} { error "bad place $reference in: $line" }
+          dict set places $name [list [expr {round($x * $units)}] [expr {round($y * $units)}]]
+          continue
+        }
+        if {[string match gate.* $pin]} {
+          if {[string range $pin 5 end] ni {GATE SCE}} { error "bad clock gate pin $pin in: $line" }
+          dict set gate_pins $name [string range $pin 5 end] [resolve_net $reference]
+          continue
+        }
+        dict set pins $pin [expr {$reference eq "1" ? "1" : [resolve_net $reference]}]
       }
       set masters [masters_of $kind]
+      if {[dict exists $gate_pins $name] && $spare_flop ni $masters} { error "$name is no flop, so it has no clock gate" }
       if {$spare_flop in $masters} {
         if {![dict exists $pins RESET_B]} {
-          error "flop $name gives no RESET_B: a spare flop is held in reset, so the patch must name a reset net or a tiehi output"
+          error "flop $name gives no RESET_B: a spare flop is held in reset, so the patch must name a reset net or 1"
         }
-        if {[is_tie_net [$block findNet [dict get $pins RESET_B]]] && ![is_high_net [dict get $pins RESET_B]]} {
+        set reset [dict get $pins RESET_B]
+        if {$reset ne "1" && [is_tie_net [$block findNet $reset]] && ![is_high_net $reset]} {
           error "flop $name has RESET_B on a tie-low net, which holds it in reset"
         }
         if {![dict exists $pins Q]} { error "flop $name gives no Q" }
@@ -185,6 +202,9 @@ foreach line $patch_lines {
       error "unknown patch line: $line"
     }
   }
+}
+dict for {cell enables} $gate_pins {
+  if {[dict size $enables] != 2} { error "flop $cell gives one of gate.GATE and gate.SCE without the other" }
 }
 note "patch: [dict size $patch_cells] cells, [expr {[llength $moves] / 2}] pin moves"
 
@@ -216,6 +236,7 @@ proc joined_points {cell} {
   set points {}
   set waiting {}
   dict for {pin name} $pins {
+    if {$name eq "1"} continue
     if {[is_output $masters $pin]} {
       foreach {path target} $::moves {
         if {$target eq $name} { lappend points [centre [[find_iterm $path] getInst]] }
@@ -274,6 +295,10 @@ while {[dict size $mapped] < [dict size $patch_cells]} {
   set fallback {}
   dict for {cell entry} $patch_cells {
     if {[dict exists $mapped $cell]} continue
+    if {[dict exists $places $cell]} {
+      set next [list $cell [list [dict get $places $cell]]]
+      break
+    }
     lassign [joined_points $cell] points waiting
     if {![llength $points]} continue
     if {![llength $waiting]} {
@@ -292,26 +317,28 @@ while {[dict size $mapped] < [dict size $patch_cells]} {
   set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
   lassign [nearest_spare $masters $x $y] best best_distance
   if {$best eq ""} { error "no free spare for $cell ($kind)" }
+  set origin [expr {[dict exists $places $cell] ? "the place given" : "the middle of the cells it joins"}]
   if {$best_distance > $bound} {
-    error [format "cell %s (%s): the nearest free spare %s is %.1f um from the middle of the cells it joins, beyond the bound of %.0f um" \
-      $cell $kind $best [expr {$best_distance / double($units)}] $spare_bound]
+    error [format "cell %s (%s): the nearest free spare %s is %.1f um from %s, beyond the bound of %.0f um" \
+      $cell $kind $best [expr {$best_distance / double($units)}] $origin $spare_bound]
   }
   dict set mapped $cell $best
   dict set taken $best 1
   dict set mapped_distance $cell $best_distance
-  note [format "map %s -> %s (%s, cluster %s), %.1f um from the middle of the %d cells it joins" $cell $best \
-    {*}[lrange [dict get $spares $best] 0 1] [expr {$best_distance / double($units)}] [llength $points]]
+  note [format "map %s -> %s (%s, cluster %s), %.1f um from %s (%d points)" $cell $best \
+    {*}[lrange [dict get $spares $best] 0 1] [expr {$best_distance / double($units)}] $origin [llength $points]]
 }
 
 # SPARE FLOPS
-# A mapped flop is clocked by its cluster's clock gate, whose GATE moves from the tie-low net to
-# the cluster's tie-high cell unless the patch moves the gate's pins itself. SCE may stay low,
-# because GATE high passes the clock in both modes.
+# A mapped flop is clocked by its cluster's clock gate. The patch may move the gate's GATE and
+# SCE onto nets of the layout (a gated register); otherwise GATE goes to the cluster's logic one
+# and SCE may stay low, because GATE high passes the clock in both modes.
 set flop_spares [lmap cell [dict keys $mapped] {
   if {$spare_flop ni [lindex [dict get $patch_cells $cell] 0]} continue
   set cell
 }]
 set gate_enables {}
+set gate_owner {}
 foreach cell $flop_spares {
   set flop [$block findInst [dict get $mapped $cell]]
   set clock_net [[$flop findITerm CLK] getNet]
@@ -321,12 +348,49 @@ foreach cell $flop_spares {
   }
   if {$gate eq ""} { error "no clock gate drives [$flop getName]" }
   dict set taken $gate 1
-  set own_moves [lmap {path net} $moves { if {![string match $gate/* $path]} continue; set path }]
-  if {[llength $own_moves] || [dict exists $gate_enables $gate]} continue
-  set cluster [lindex [dict get $spares [$flop getName]] 1]
-  set tie [$block findInst ${spare_prefix}${cluster}_tiehi_0]
-  if {$tie eq "NULL"} { error "cluster $cluster has no tie-high cell for the clock gate $gate" }
-  dict set gate_enables $gate [$tie getName]
+  set enables [expr {[dict exists $gate_pins $cell] ? [dict get $gate_pins $cell] : [dict create GATE 1]}]
+  if {[dict exists $gate_owner $gate] && [dict get $gate_enables $gate] ne $enables} {
+    error "$cell and [dict get $gate_owner $gate] share the clock gate $gate with different enables"
+  }
+  dict set gate_enables $gate $enables
+  dict set gate_owner $gate $cell
+}
+
+# LOGIC ONE
+# A pin that the patch ties to 1 goes to a spare inverter of its cluster whose input sits on
+# the cluster's tie-low net. The cluster's tie-high cell is not used: it has no connection at
+# all in the layout, so a netlist reader drops it, and sign-off then counts it as an added cell
+# once it drives a net.
+set one_cells {}
+proc cluster_one {cluster} {
+  if {[dict exists $::one_cells $cluster]} { return [dict get $::one_cells $cluster] }
+  foreach master {sg13g2_inv_1 sg13g2_inv_4} {
+    dict for {name spare} $::spares {
+      lassign $spare spare_master spare_cluster
+      if {$spare_master ne $master || $spare_cluster ne $cluster || [dict exists $::taken $name]} continue
+      set input [[[$::block findInst $name] findITerm A] getNet]
+      if {![is_tie_net $input] || [is_high_net [$input getName]]} continue
+      dict set ::taken $name 1
+      dict set ::one_cells $cluster [list $name ${::spare_prefix}${cluster}_one]
+      note "logic one of cluster $cluster: $name on [$input getName]"
+      return [dict get $::one_cells $cluster]
+    }
+  }
+  error "cluster $cluster has no free inverter on its tie-low net for a logic one"
+}
+proc cluster_of {inst_name} {
+  if {![regexp {^spare_c(\d+)_} $inst_name -> cluster]} { error "$inst_name is no spare" }
+  return $cluster
+}
+dict for {cell spare} $mapped {
+  dict for {pin net} [lindex [dict get $patch_cells $cell] 1] {
+    if {$net eq "1"} { cluster_one [cluster_of $spare] }
+  }
+}
+dict for {gate enables} $gate_enables {
+  dict for {pin net} $enables {
+    if {$net eq "1"} { cluster_one [cluster_of $gate] }
+  }
 }
 
 # Unless the patch gives SCD and SCE, a flop is spliced into the nearest scan chain after the
@@ -385,8 +449,8 @@ foreach cell $splice_flops {
 }
 
 # PATCHED ENDPOINTS
-# Endpoints behind every moved pin, and the D and SCD of each new flop, whose slack the stage
-# reports before and after.
+# Endpoints behind every moved pin, the D and SCD of each new flop and the enable of each clock
+# gate that the patch drives, whose slack the stage reports before and after.
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set patched_endpoints {}
@@ -404,6 +468,11 @@ foreach cell $flop_spares {
 }
 foreach {spare previous following} $splices {
   set pin [sta::db_to_sta_pin [[$block findInst $following] findITerm SCD]]
+  dict set patched_endpoints [get_full_name $pin] $pin
+}
+dict for {gate enables} $gate_enables {
+  if {[dict get $enables GATE] eq "1"} continue
+  set pin [sta::db_to_sta_pin [[$block findInst $gate] findITerm GATE]]
   dict set patched_endpoints [get_full_name $pin] $pin
 }
 set patched_endpoints [dict values $patched_endpoints]
@@ -471,24 +540,33 @@ proc move_iterm {iterm name} {
   dict set ::touched $name 1
 }
 
+dict for {cluster entry} $one_cells {
+  lassign $entry inverter net
+  move_iterm [[$block findInst $inverter] findITerm Y] $net
+}
+proc pin_net {inst net} {
+  if {$net ne "1"} { return $net }
+  lindex [dict get $::one_cells [cluster_of $inst]] 1
+}
+
 dict for {cell spare} $mapped {
   set inst [$block findInst $spare]
   dict for {pin net} [lindex [dict get $patch_cells $cell] 1] {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "$spare ([[$inst getMaster] getName]) has no pin $pin" }
-    move_iterm $iterm $net
+    move_iterm $iterm [pin_net $spare $net]
   }
 }
 foreach {path net} $moves {
   move_iterm [find_iterm $path] $net
 }
 
-dict for {gate tie} $gate_enables {
-  set output [[$block findInst $tie] findITerm L_HI]
-  if {[$output getNet] eq "NULL"} { move_iterm $output [string map {_tiehi_0 _one} $tie] }
-  set net [[$output getNet] getName]
-  move_iterm [[$block findInst $gate] findITerm GATE] $net
-  note "clock gate $gate: GATE on $net ($tie)"
+dict for {gate enables} $gate_enables {
+  dict for {pin net} $enables {
+    set net [pin_net $gate $net]
+    move_iterm [[$block findInst $gate] findITerm $pin] $net
+    note "clock gate $gate: $pin on $net"
+  }
 }
 
 foreach {spare previous following} $splices {
@@ -854,19 +932,23 @@ note ""
 note "CELLS"
 dict for {key value} $changes { note [format "cells_%-8s %6d" $key $value] }
 set used {}
-foreach name [concat [dict values $mapped] [dict keys $hold_spares]] {
+set one_spares [lmap entry [dict values $one_cells] { lindex $entry 0 }]
+set used_spares [concat [dict values $mapped] [dict keys $hold_spares] $one_spares]
+foreach name $used_spares {
   lassign [dict get $spares $name] master cluster
   dict lappend used [string range $master 7 end] "c$cluster"
 }
-set used_count [llength [concat [dict values $mapped] [dict keys $hold_spares]]]
+set used_count [llength $used_spares]
 note [format "spares used %d, free left %d" $used_count [expr {[dict size $spares] - $used_count}]]
 dict for {cell clusters} $used { note [format "  %-20s %2d  %s" $cell [llength $clusters] [join $clusters]] }
 note ""
-note "MAPPING (um from the middle of the cells each joins)"
+note "MAPPING (um from the middle of the cells each joins, or from the place given)"
 dict for {cell spare} $mapped {
   lassign [dict get $spares $spare] master cluster
-  note [format "  %-16s %-26s c%-4s %7.1f" $cell $spare $cluster [expr {[dict get $mapped_distance $cell] / double($units)}]]
+  set how [expr {[dict exists $places $cell] ? "placed" : "joined"}]
+  note [format "  %-16s %-26s c%-4s %7.1f %s" $cell $spare $cluster [expr {[dict get $mapped_distance $cell] / double($units)}] $how]
 }
+dict for {cluster entry} $one_cells { note [format "  %-16s %-26s c%-4s" "logic one" [lindex $entry 0] $cluster] }
 if {[llength $splices]} {
   note ""
   note "SCAN"
