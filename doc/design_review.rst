@@ -341,7 +341,7 @@ sign-off's frozen, timing and routing checks. Five faults were found.
      - The stage requires the flop's reset net, moves the gate's enable to the
        cluster's tie-high cell, splices the flop into the nearest chain and
        writes the chain list beside the layout, and fails when the timer sees
-       no clock at the flop (commit 7216c06). README section Metal-only ECO.
+       no clock at the flop (commit 7216c06). *Integration notes*, section Release 2.2 (ECO stage).
      - The one-flop patch above. The scan shift check fails on the old chain
        list (chain 11) and passes on the new one; a flop patch without a
        reset net stops the stage.

@@ -5,11 +5,14 @@ The ROI engine is one hard block for the data concentrator top. These notes
 give what the chip integration needs beyond the interface document: the views,
 the pins, the clock and port timing, scan, reset and supply.
 
-Every figure names the run that made it. Release 2.1 is the layout of the
-clean run rel21 of commit 9581843, and its section below gives what changed for
-the chip against release 2.0. Release 2.0 (commit 9853689) is the layout of
+Every figure names the run that made it. Release 2.2 (commit 1854501) is the
+layout of the clean run rel22 of commit d6a4bcd, and its section below gives
+what changed for the chip against release 2.1. Release 2.1 (commit 7b8b1bf) is
+the layout of the clean run rel21 of commit 9581843, and its section gives what
+changed against release 2.0. Release 2.0 (commit 9853689) is the layout of
 the clean run rel2 of commit cfbdab9, and its section gives what changed
-against release 1.2. The Pins section gives the pins of both. The other
+against release 1.2. The Pins section gives the pins of release 2.0, which
+releases 2.1 and 2.2 keep. The other
 sections after Release 1.1 give release 1.0's figures (run final-3, clean
 rebuild of commit 1f58d5c), which later releases change only as their own
 sections state. Release 1.2 supersedes release 1.1, which was not signed off.
@@ -19,8 +22,9 @@ Release 2.2
 
 Release 2.2 is release 2.1 with spare cells placed by the flow and a scripted
 metal-only ECO stage that uses them (specification, section Spare cells; run
-record *Spare cells and release 2.2*). The RTL is release 2.1's. For the
-chip:
+records *Spare cells and release 2.2*, *Metal-only ECO trial* and *Hold cells
+and copies of the unit roots*). The RTL and every limit are release 2.1's.
+For the chip:
 
 - Function, latency, throughput, clock and port budgets: release 2.1's.
 - Pins and abstract: every signal pin stands where release 2.0 put it. The
@@ -31,48 +35,100 @@ chip:
   clock pins 0.456 / 0.256 ns (slow / fast; release 2.1: 2.238 / 0.988 and
   0.432 / 0.250 ns). The mean arrival at the registers, from which the port
   budgets count, is 1.908 / 0.821 ns at sign-off (release 2.1: 1.965 /
-  0.827 ns).
+  0.827 ns). The tree builder no longer copies the unit root buffers onto
+  other branches, which had split units such as the matcher across two
+  top-level leaves. The hold cells are 2,208 (release 2.1: 2,636, release
+  2.0: 2,778).
 - Scan: 16 chains of release 2.1's lengths (821 flops at most). The spare
   flops are not in the chains.
 - Power: 29.20 mW in the workload run at the typical corner (release 2.1:
-  28.66 mW), all from VDD. The spares themselves take 0.165 mW, nearly all
-  in the clock pins of their 92 held-off gates.
+  28.66 mW), all from VDD, by group below. The spares themselves take
+  0.165 mW (section Spares).
 - Static IR drop 0.063% on VDD and 0.118% on VSS, fed at the same assumed
   200 um TopMetal2 grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW, ``make power-tables``)
+     - Release 2.2
+     - Release 2.1
+   * - Clock network
+     - 9.698
+     - 9.416
+   * - Registers
+     - 13.970
+     - 13.872
+   * - Combinational logic
+     - 2.239
+     - 2.082
+   * - SRAMs
+     - 3.275
+     - 3.273
+   * - Leakage
+     - 0.017
+     - 0.017
+   * - Total
+     - 29.200
+     - 28.660
+
+The SRAM figure is weighted as in release 2.1 (section Release 2.1). The
+event banks read 2.0 mW less than at their real access rate, and counted at
+that rate release 2.2 takes about 31.2 mW.
 
 Spares
 ~~~~~~
 
-The block holds 92 clusters of 24 spare cells and 7 tie cells, 2,852 cells
-and 40,897 um2 (4.9% of the placed cells, 3.5% of their area). Every
-standard cell has a spare of each kind within 241 um (Manhattan), against a
-stated bound of 280 um. By kind:
+The block holds 92 clusters of 24 spare cells and 7 tie cells, placed by a
+rule before the timing-driven placement: 2,852 cells and 40,897 um2 (4.9% of
+the placed cells, 3.5% of their area). Every standard cell has a spare of
+each kind within 241 um (Manhattan), against a stated bound of 280 um.
+``make reports`` writes the spares by kind and unit into ``spares.rpt``, and
+the floorplan check holds the bound. By kind:
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Cells
+     - Area (um2)
    * - inverter
      - 184 ``inv_1``, 92 ``inv_4``
+     - 2,003
    * - buffer
      - 92 ``buf_2``, 92 ``buf_8``
+     - 3,005
    * - delay
      - 92 ``buf_1``, 92 ``dlygate4sd1_1``, 184 ``dlygate4sd3_1``
+     - 5,008
    * - NAND2, NOR2
      - 184 ``nand2_1``, 92 ``nand2_2``, 184 ``nor2_1``, 92 ``nor2_2``
+     - 4,674
    * - AOI, OAI
      - 92 ``a21oi_1``, 92 ``a22oi_1``, 92 ``o21ai_1``
+     - 2,671
    * - MUX2, XOR2, XNOR2
      - 92 each of ``mux2_1``, ``xor2_1``, ``xnor2_1``
-   * - scan flop, clock gate
-     - 184 ``sdfrbpq_1``, 92 ``slgcp_1``
+     - 4,340
+   * - scan flop
+     - 184 ``sdfrbpq_1``
+     - 11,685
+   * - clock gate
+     - 92 ``slgcp_1``
+     - 2,838
    * - tie
      - 552 ``tielo``, 92 ``tiehi`` (free)
+     - 4,674
+   * - total
+     - 2,852
+     - 40,897
 
 Spare outputs are open and their inputs tied low, so the spares change no
-function and no timing at the ports. The spare clock gates hang on the
-``core_clk`` tree with their enables low.
+function and no timing at the ports. The two scan flops of each cluster sit
+behind its clock gate, which hangs on the ``core_clk`` tree with its enable
+low and is therefore held off. The spares take 0.165 mW, 0.164 mW of it in
+the clock pins of the 92 held-off gates. The other spares take only
+leakage.
 
 Metal-only fix
 ~~~~~~~~~~~~~~
@@ -85,8 +141,7 @@ change.
 
 The chip team hands over the fix as a patch to the released RTL, with the
 failing case that it mends. The block team writes the gate-level patch
-against the released netlist (new cells by kind, pins moved between nets,
-nets named by a pin of the layout; README section Metal-only ECO), runs the
+against the released netlist (section ECO stage below), runs the
 ECO stage on the released database (``make spare-eco ECO_PATCH=...``) and
 signs the result off with a configuration whose ``[frozen]`` start is the
 released DEF, with the base layers, the pins and the outline kept, against a
@@ -96,11 +151,96 @@ configuration, the bench on the patched RTL, the project's own checks with
 the stage's chain list and the views. The chip then takes the block's new
 GDS, netlist, SPEF, Liberty views and SDC. The LEF stays as released.
 
-The trial of the stage (run record *Metal-only ECO trial*, run metal-3) made
-a two-gate change to a flag condition on release 2.2's database: no cell
-added, moved or resized, 7 nets rerouted, and sign-off's frozen, equiv,
-rtl, timing, routing, drc and lvs checks passed. The trial's layout is not
+The trial of the stage (``make eco-trial``, run record *Metal-only ECO
+trial*, run metal-3) made a two-gate change to a flag condition on release
+2.2's database: no cell added, moved or resized, 7 nets rerouted, and
+sign-off's frozen, equiv, rtl, timing, routing, drc and lvs checks passed. The trial's layout is not
 released.
+
+ECO stage
+~~~~~~~~~
+
+``make spare-eco ECO_PATCH=FILE`` runs ``flow/spare_eco.tcl`` on the routed
+database named by ``ECO_START`` (``build/final/roi_engine.odb`` by default)
+and writes the patched layout with its report into ``ECO_OUT``
+(``build/spare_eco`` by default). The patch holds three kinds of line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``cell NAME KIND PIN=NET ...``
+     - a new cell, put on the nearest free spare of the kind (``inv``, ``buf``, ``delay``,
+       ``nand2``, ``nor2``, ``a21oi``, ``a22oi``, ``o21ai``, ``mux2``, ``xor2``, ``xnor2``,
+       ``flop``, ``clock_gate``, ``tiehi``) or of the cell named without the kit prefix
+       (``inv_4``, ``dlygate4sd3_1``)
+   * - ``connect INST/PIN NET``
+     - moves a pin of the layout onto another net
+   * - ``# ...``
+     - a comment
+
+A net is written as ``@INST/PIN``, the net on that pin in the start database,
+so that a patch does not depend on the names that synthesis gave its nets. A
+name that no net has makes a new net. Spare inputs that a patch leaves out
+stay on their tie-low cells. ``NAME`` only labels the cell in the patch and
+the report, and the spare keeps its own instance name.
+
+Each cell goes to the free spare of its kind nearest to the middle of the
+cells that it joins: the driver of each input net (a cell of the layout or a
+spare already mapped), the pins moved onto its output net, and the mapped
+spares that its output drives. The other loads of its input nets do not
+count, because a high-fanout input would pull the cell away from the logic it
+serves. A cell whose nearest free spare lies farther than the spare bound of
+the settings (280 um, Manhattan) stops the stage with the cell and kind
+named.
+
+The stage reconnects the pins, reroutes only the nets whose pins changed
+while every other net is held, extracts, and times both modes at both
+corners. A patched endpoint that misses hold gets a spare delay cell in front
+of it, in up to three rounds. The stage stops with an error if any cell was
+added, removed, moved, resized or turned, fill included. Its report
+(``spare_eco.rpt``) gives each mapping with its distance, the spares used by
+cell and cluster, the nets rerouted, and the setup and hold slack of the
+block and of the patched endpoints before and after. When a patched endpoint
+still misses setup or hold at either corner, the stage writes its outputs and
+report, lists the endpoints under ``MISSED`` and then fails, so that ``make``
+fails too. The target of ``make spare-eco`` is ``spare_eco.done``, which is
+written only when the stage passes.
+
+A register bit is written as ``cell NAME flop D=... RESET_B=... Q=...``, one
+line from which the stage clocks, resets and splices the flop. A spare flop is
+held in reset, so ``RESET_B`` must be given, either on a reset net or on the
+output of a ``tiehi`` cell. The stage then does the rest:
+
+- The cluster's clock gate has its ``GATE`` pin moved from the tie-low net to
+  the cluster's tie-high cell, so that the flop is clocked by ``core_clk`` in
+  both modes. A patch that moves the gate's pins itself keeps its own
+  connections. The gate's ``SCE`` stays low.
+- Unless the patch gives ``SCD`` and ``SCE``, the flop is spliced into the
+  nearest scan chain. The chain flop P is the nearest flop on the rising edge
+  of ``core_clk`` that is neither a synchronizer first stage (``*stage1*``)
+  nor the last of its chain. The new flop takes P's output as scan data and
+  P's scan enable net, and the flop that followed P takes the new output as
+  scan data. The chain list is read from ``ECO_SCAN_CHAINS``
+  (``build/place/scan_chains.txt`` by default), and the updated list is
+  written to ``scan_chains.txt`` in ``ECO_OUT`` for the scan shift check.
+- The flop's ``D`` and ``SCD``, and the scan data pin of the flop after it,
+  join the patched endpoints. The stage fails when the timer sees no
+  ``core_clk`` at the new flop.
+
+The scan shift check is then run on the patched netlist and the updated list,
+with its work folder under the stage's folder:
+
+.. code-block:: text
+
+   ROI_BUILD=build/eco bash scripts/scan_shift.sh build/eco/roi_engine.v build/eco/scan_chains.txt
+
+``tests/eco_trial/spare_flop.patch`` is a patch of one register bit
+(``lost_seen <= fill_lost`` in the hit sorter) for the stage alone.
+
+Port slack of the models
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timing models of release 2.2 passed the same checks as before in run
 rel22 (6 of 6 for each mode against the sign-off figures, 50 of 50 against
@@ -133,18 +273,25 @@ corner, ``make views-diff``); every port still meets its budget at sign-off.
      - -0.12 to +0.16
      - lane capture placed again, the tree rebuilt
 
+The track inputs still need about 1.2 ns of hold from outside at the slow
+corner, as in release 2.1, since the configuration registers behind them
+have no hold multiplexers. Sign-off holds them to the interface's budgets and
+passes.
+
 Release 2.1
 -----------
 
 Release 2.1 is release 2.0 with its power brought from 42.25 to 28.66 mW in
-the workload run at the typical corner (run record *Power recovery*). For the
-chip:
+the workload run at the typical corner (run record *Power recovery*). The RTL
+of release 2.1 is frozen as of commit 9581843, which mends the one fault that
+the design review of the gates found (*Design review*, section Release 2.1
+change). For the chip:
 
 - Function, latency, throughput, clock and port budgets: release 2.0's. The
   clock gates inside the block change no behaviour at the ports.
-- Pins and abstract: every signal pin stands where release 2.0 put it, on
-  the same layer, and the outline, the supply pins and the obstructions are
-  unchanged. Only the antenna figures of the pins changed. The abstract is pin
+- Pins and abstract: every signal pin stands where release 2.0 put it
+  (``flow/pins_release_2_0.txt``), on the same layer, and the outline, the
+  supply pins and the obstructions are unchanged. Only the antenna figures of the pins changed. The abstract is pin
   compatible with release 2.0.
 - Gating seen from outside: none. The 262 clock gates sit inside the block,
   behind ``core_clk``, and ``scan_en`` opens every gate, so the chip's scan
@@ -159,6 +306,26 @@ chip:
   0.747 ns).
 - Static IR drop 0.060% on VDD and 0.095% on VSS, fed at the same assumed
   200 um TopMetal2 grid.
+
+Inside the block, release 2.1 changed the following:
+
+- 102 clock gates on the register banks that hold their value in most
+  cycles, in the reassembly, frame rebuild, sorter, track parser, merger and
+  matcher, each through the ``clock_gate`` wrapper with the bank's load
+  condition as its enable and transparent in shift. The gated registers went
+  from 5,760 to 7,918 of 10,849, and the registers' power from 23.2 to
+  13.9 mW.
+- The single-port SRAM wrappers hold the write and read enables low with the
+  macro enable.
+- The clock tree gives each unit a root buffer of its own, so that a unit no
+  longer straddles two branches whose fast-corner arrivals differ, and every
+  clock gate stands in the middle of its registers. The hold cells are 2,636
+  (release 2.0: 2,778, release 1.2: 2,487).
+- The bypass stages stand a third and two thirds across the north band (see
+  the port slack below).
+- The flow's timer credits the common clock path of the two paths from port
+  to port, which it read 0.18 ns (setup) and 0.08 ns (hold) worse than
+  sign-off, so its repair rounds count them again.
 
 The block has one supply pair. VDD feeds the standard cells and both SRAM
 supplies (``VDD!`` and ``VDDARRAY!``), so all of the power below is drawn
@@ -211,7 +378,8 @@ corner, ``make views-diff``); every port still meets its budget at sign-off.
      - both bypass stages placed a third and two thirds across the die
    * - ``byp_out`` clock to output, latest
      - -0.74 to +0.65
-     - as above; the spread over the bits fell from 1.29 to 0.67 ns
+     - as above; the spread over the bits fell from 1.29 ns (release 1.2:
+       1.46 ns) to 0.67 ns at the slow corner
    * - ``trk_data`` setup / hold
      - -0.02 to +1.05 / -0.83 to -0.13
      - the configuration and header registers now load through clock
@@ -471,9 +639,9 @@ changed. The block's own worst path from ``rst`` to ``trk_ready`` kept its
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0's routed layout with functional ECO 1 (run record
-*Functional ECO 1 and release 1.1*). It was not signed off, and release 1.2
-replaces its layout. For the chip, it changed:
+Release 1.1 (commit 7755365, 115 MHz) is release 1.0's routed layout with
+functional ECO 1 (run record *Functional ECO 1 and release 1.1*). It was not
+signed off, and release 1.2 replaces its layout. For the chip, it changed:
 
 - Ports, pins and outline: nothing. The sign-off frozen check found the ports,
   the pin shapes, the pin order on each edge and the die and core outline of

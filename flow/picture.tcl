@@ -7,8 +7,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $out/$top.def
 
-# Supply wires hide the cells at this size, so they are left out of the picture. The README's
-# picture is the same at 900 pixels (ROI_PICTURE_WIDTH=900 ROI_PICTURE_FILE=doc/layout.png).
+# Supply wires hide the cells at this size, so they are left out of the picture.
 set width [expr {[info exists ::env(ROI_PICTURE_WIDTH)] ? $::env(ROI_PICTURE_WIDTH) : 2400}]
 set picture [expr {[info exists ::env(ROI_PICTURE_FILE)] ? $::env(ROI_PICTURE_FILE) : "$out/$top.png"}]
 save_image -width $width \

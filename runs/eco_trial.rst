@@ -27,6 +27,13 @@ The gate-level patch was written by hand from the netlist. What proves it is
 the sign-off comparison of the patched layout with a synthesis of the patched
 RTL (equiv) and with the patched RTL itself (rtl).
 
+``make eco-trial`` runs the trial from ``tests/eco_trial``: the RTL change
+(``rtl.patch``), its gate-level patch written from the released netlist
+(``gates.patch``), synthesis of a patched copy of the RTL in
+``build/trial/src``, the ECO stage, and the sign-off checks frozen, equiv,
+rtl, timing, routing, drc and lvs on ``signoff/roi_engine_trial.toml``, which
+compare the result with the start database and with the patched RTL.
+
 Runs
 ----
 

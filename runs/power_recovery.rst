@@ -475,8 +475,10 @@ SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record``, 41 minutes)::
    PASS  goals        3 of 3 items passed
    SIGNOFF PASS roi_engine_120: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Every own check and view check passed. Its worst setup path is a lane FIFO
-read (+0.236 ns), and its worst hold path ``rst`` to ``trk_ready``
+Every own check (lane capture, clock report, pointer skew, latency, current
+density, four-state reset, scan shift through all sixteen chains), the
+floorplan check and every view check passed. Its worst setup path is a lane
+FIFO read (+0.236 ns), and its worst hold path ``rst`` to ``trk_ready``
 (+0.102 ns at the fast corner). The gating checks keep at least +0.830 ns of
 setup and +0.246 ns of hold. Its 2,636 hold cells (2,685 with the other delay
 cells) take 0.136 mW.

@@ -173,10 +173,11 @@ Margins given away against release 2.1, each still inside its limit:
   the design was placed again around the clusters.
 - Power rises by 0.54 mW, to 29.20 mW against the goal of 38.0.
 
-Release 2.2 is commit 1854501, which adds these records to d6a4bcd. The
-release run at that commit on the build of rel22 (``signoff run
-signoff/roi_engine_120.toml -j 10 --release``, 28 minutes) compared the lock
-and the record, 16 of 16 figures::
+Release 2.2 is commit 1854501, which adds these records to d6a4bcd and
+leaves its layout stages as they are. The release run at that commit on the
+build of rel22 (``signoff run signoff/roi_engine_120.toml -j 10
+--release``, 28 minutes) compared the lock and the record, 16 of 16
+figures::
 
    SIGNOFF PASS roi_engine_120: 30 passed; not applicable: frozen, rebuilt, levels, faults
 

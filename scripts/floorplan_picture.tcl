@@ -141,7 +141,8 @@ foreach inst [$block getInsts] {
 }
 
 # LEGEND
-# Three columns under the die. Label positions are in microns, so pixel steps are scaled.
+# The units in three columns under the die, and the grey entry on a row of its own because its
+# text is longer than a column. Label positions are in microns, so pixel steps are scaled.
 set width 900
 set margin 100.0
 set die [$block getDieArea]
@@ -149,21 +150,23 @@ set left [expr {[$die xMin] / double($dbu) - $margin}]
 set right [expr {[$die xMax] / double($dbu) + $margin}]
 set top [expr {[$die yMax] / double($dbu) + $margin}]
 set scale [expr {($right - $left) / $width}]
+set legend_top [expr {[$die yMin] / double($dbu) - $margin}]
 
-set entries {}
-foreach {unit patterns group text} $units {
-  lappend entries [unit_color $unit] $text
-}
-lappend entries #808080 "clock tree, repair buffers, spares"
-set index 0
-foreach {color text} $entries {
-  set x [expr {$left + (15 + ($index % 3) * 300) * $scale}]
-  set y [expr {[$die yMin] / double($dbu) - $margin - ($index / 3) * 22 * $scale}]
+proc legend_entry {column row color text} {
+  set x [expr {$::left + (15 + $column * 300) * $::scale}]
+  set y [expr {$::legend_top - $row * 22 * $::scale}]
   add_label -position [list $x $y] -anchor {left center} -color $color -size 14 "\u25a0"
-  add_label -position [list [expr {$x + 20 * $scale}] $y] -anchor {left center} -color white -size 14 $text
+  add_label -position [list [expr {$x + 20 * $::scale}] $y] -anchor {left center} -color white -size 14 $text
+}
+
+set index 0
+foreach {unit patterns group text} $units {
+  legend_entry [expr {$index % 3}] [expr {$index / 3}] [unit_color $unit] $text
   incr index
 }
-set bottom [expr {$y - 22 * $scale}]
+set row [expr {($index + 2) / 3}]
+legend_entry 0 $row #808080 "clock tree, repair buffers, spares"
+set bottom [expr {$legend_top - ($row + 1) * 22 * $scale}]
 
 # IMAGE
 # A failed write is only a warning, so the file is checked.
