@@ -11,6 +11,13 @@ gds = "build/eco2/final/roi_engine.gds"
 [decks]
 extra_rules = false
 
+# The keepall run of release 2.3. A bench takes twelve runs at most, and release 2.2's twelve
+# stand, so it runs as a bench of its own from the patched copy.
+[[extra_bench]]
+top = "roi_engine_tb"
+files = ["build/eco2/src/tb/roi_engine_tb.sv"]
+plusargs = ["+test=keepall +cases=build/eco2/src/tests/cases"]
+
 [frozen]
 start = "build/final/roi_engine.def"
 keep = ["base_layers", "pins", "outline"]
