@@ -137,7 +137,7 @@ ECO_COPIED   = design.json $(shell find $(ECO_FOLDERS) -type f -not -path '*/__p
 ECO_CONFIG  := signoff/$(TOP)_eco2.toml
 ECO_RTL      = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
 
-.PHONY: eco2-src eco2-synth eco2-bench eco2 eco2-equiv
+.PHONY: eco2-src eco2-synth eco2-bench eco2
 
 $(ECO_DIR)/src.sha: FORCE
 	$(call stamp,$@,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py,$(ECO_PATCHES))
@@ -166,10 +166,33 @@ $(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha
 eco2-synth: $(ECO_SYNTH)
 
 # The bench of the copy runs in the copy, on its RTL or, with ECO_BENCH_NETLIST, on a netlist.
+# ECO_BENCH_RUNS names runs to play, by default all of them.
+ECO_BENCH_NETLIST ?=
+ECO_BENCH_RUNS    ?=
+
+ifeq ($(ECO_BENCH_NETLIST),)
 eco2-bench: $(ECO_SRC)/design.json
 	cd $(ECO_SRC)
 	RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(f.split("/src/", 1)[1] for f in json.load(open("design.json"))["files"]))')" \
-	  bash tb/run.sh
+	  bash tb/run.sh $(ECO_BENCH_RUNS)
+else
+# GATE-LEVEL BENCH
+# The kit's cell models are built on user-defined primitives, which the simulator cannot take,
+# so the cells are modelled from their Liberty functions and the clock gate from the copy's
+# tb/. Every register starts from a random value.
+ECO_CELLS := $(ECO_DIR)/cells/sg13g2_stdcell.v
+BENCH_RANDOM_START := +verilator+rand+reset+2
+
+$(ECO_CELLS): scripts/cell_models.sh $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	bash scripts/cell_models.sh $@ $(lastword $^)
+
+eco2-bench: $(ECO_SRC)/design.json $(ECO_CELLS)
+	[ -f "$(ECO_BENCH_NETLIST)" ] || { echo "ECO_BENCH_NETLIST: no file $(ECO_BENCH_NETLIST)"; exit 1; }
+	echo "bench of $(ECO_SRC) on $(ECO_BENCH_NETLIST)"
+	cd $(ECO_SRC)
+	RTL_FILES=$(abspath $(ECO_BENCH_NETLIST)) CELL_MODELS="$(abspath $(ECO_CELLS)) tb/clock_gate_cell.sv" \
+	  BENCH_ARGS="$(BENCH_RANDOM_START) $${BENCH_ARGS:-}" bash tb/run.sh $(ECO_BENCH_RUNS)
+endif
 
 # The metal-only ECO on release 2.2's routed database. Its layout files are made by that target
 # alone.
@@ -401,6 +424,9 @@ signoff: gds views
 	    $(SUBMAKE) LAYOUT=$$layout $$step || status=1
 	  done
 	done
+	echo "== eco2 bench on the patched RTL and on the ECO's netlist"
+	$(SUBMAKE) eco2-bench || status=1
+	$(SUBMAKE) eco2-bench ECO_BENCH_NETLIST=$(ECO_DIR)/final/$(TOP).v || status=1
 	$(SUBMAKE) mask-diff || status=1
 	exit $$status
 
@@ -416,8 +442,16 @@ CI_STEPS := function synth place check-place equiv early check-floorplan
 CI_ONLY  := lock,design,bench,coverage,mutants
 SUBMAKE  := $(MAKE) --no-print-directory
 
+# ECO 2's function checks on its patched copy run beside the flow steps, on cores of their own.
+CI_ECO_JOBS ?= 6
+
 ci:
 	@passed=0
+	mkdir -p $(BUILD)
+	{ $(SUBMAKE) eco2-src && $(SIGNOFF) run $(ECO_CONFIG) -j $(CI_ECO_JOBS) --only $(CI_ONLY) --out $(BUILD)/signoff_ci_eco2_function; } \
+	  > $(BUILD)/ci_eco2_function.log 2>&1 &
+	eco=$$!
+	trap 'kill $$eco 2> /dev/null || true' EXIT
 	for step in $(CI_STEPS); do
 	  echo "== $$step"
 	  if [ $$step = function ]; then
@@ -427,6 +461,12 @@ ci:
 	  fi
 	  passed=$$((passed + 1))
 	done
+	echo "== eco2-function"
+	status=0
+	wait $$eco || status=$$?
+	cat $(BUILD)/ci_eco2_function.log
+	[ $$status -eq 0 ] || { echo "$$passed passed, 1 failed"; exit 1; }
+	passed=$$((passed + 1))
 	echo "$$passed passed, 0 failed"
 
 # Setup paths of the functional mode under 0.5 ns of slack, grouped by the units or ports at

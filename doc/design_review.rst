@@ -355,3 +355,117 @@ sign-off's frozen, timing and routing checks. Five faults were found.
      - minor
      - The record names the commits of main (commit 5ae48bc).
      - Reading.
+
+Release 2.3 change
+------------------
+
+Release 2.3 adds ``CONTROL`` bit 1, ``KEEP_ALL``, as a metal-only fix on
+release 2.2's routed database: the RTL patch, the gate-level patch on spares,
+and the ECO stage's run eco2-2 (11 spares, 35 nets rerouted, no cell added). A
+reviewer who had no part in the change read the interface and specification
+sections, the four patches, the stage and its report, and worked the cases
+below through them on the routed netlist of eco2-2, tracing the new nets by
+name. ``keepall`` was played on the patched RTL and on the routed netlist
+(3,008 words, the same frame outcomes on both), the scan shift check and the
+four-state reset run were made on the new netlist, and the new paths were
+timed in both modes at both corners in the router's timer. No fault was found
+in the new logic or its timing. Two moderate and two minor faults were found
+around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A one-flop patch placed by cluster 23 on release 2.3's database mapped
+       onto that cluster's second flop, moved the cluster gate's enable from
+       ``hs_valid & hs_first`` to the logic one and passed. ``frame_keep_all``
+       would then load in every cycle, so a write while a frame is reduced
+       could split the frame. Cluster 5 had the same trap for
+       ``cfg_keep_all``. The stage counted a flop free whatever drove its
+       clock gate.
+     - moderate
+     - A spare flop whose cluster gate has its enable or test enable off the
+       tie-low net is taken, and the stage refuses to move such a gate's pins.
+       The spare report and the floorplan check count those flops as taken
+       (15 spares taken on eco2-2).
+     - The same one-flop patch on eco2-2's database (run eco2-r1) now maps to
+       cluster 43.
+   * - ``make eco2-equiv`` was declared with no rule and exited 0 having done
+       nothing, and the Makefile named a netlist mode of ``eco2-bench`` that
+       did not exist, so ``keepall`` had not been played on a netlist.
+     - moderate
+     - The empty target is gone: the equivalence of the ECO's netlist with
+       the patched RTL and its synthesis is sign-off's equiv and rtl on level
+       ``roi_engine_eco2``. ``eco2-bench`` gained a netlist mode
+       (``ECO_BENCH_NETLIST``).
+     - Sign-off of run rel23, equiv and rtl; ``keepall`` on the routed netlist
+       of the ECO.
+   * - With ``KEEP_ALL`` at 1 an event's frames are cut by the event bank once
+       its hit data exceed 496 entries less one a listed ROI, about eight
+       frames of 240 halfwords, well under what the lanes carry. The
+       interface said the bit keeps every hit word and did not give the bound,
+       and no case cuts a frame with the bit at 1.
+     - minor
+     - *Interface of the ROI engine*, section Keeping every hit, states the
+       bound and that cut frames are flagged as usual. The cut itself is
+       release 2.2's path for a sensor over the limit.
+     - Reading. No ``keepall`` case cuts a frame with the bit at 1; the
+       testbench notes list it as not covered.
+   * - The documents described the first run eco2-1 and the stage before
+       release 2.3: spare buffers about every 500 um where eco2-2 takes four
+       ``inv_1``, and a spare flop's gate moved to the tie-high cell with its
+       test enable low.
+     - minor
+     - Specification, sections Release 2.3, Kinds and Clock and scan of the
+       spare flops, and *Integration notes*, section Release 2.2 (ECO stage),
+       corrected.
+     - Reading.
+
+Cases worked and found correct:
+
+- A write right before an event's track packet. The write loads
+  ``cfg_keep_all`` in the cycle after its word is taken, and a frame reaches
+  the matcher only after its event's tracks are merged, so every frame of the
+  event and its flag 4 take the new value. Event 0x1112 of ``keepall`` shows it
+  on the RTL and on the netlist.
+- A write while a frame is reduced. ``_00941_`` is an AND2 of ``hs_first`` and
+  ``hs_valid`` and drives only the new gate's enable; the gating check leaves
+  +6.598 ns of setup (slow) and +0.319 ns of hold (fast). The first word
+  carries no hit, so from the second word on ``dec_over`` reads the value the
+  first word loaded. The two writes of ``keepall`` land 24 and 18 cycles into
+  a frame, and every frame matches one whole outcome, in order.
+- ``rst`` with the bit at 1. The gate enable ``_03572_`` is the control gate's
+  own, which includes ``rst``, and the D net ``_24364_`` is ``trk_data[1]``
+  with ``rst`` masked, shared with bit 1 of six other registers. The write in
+  the first cycle that ``trk_ready`` allows takes effect (event 0x1158).
+  ``frame_keep_all`` has no reset, but ``rst`` clears ``hs_valid``,
+  ``dec_hit`` and the lanes, so every hit after ``rst`` follows a first word
+  that reloads it (event 0x1148).
+- Scan. The new flops sit in chain 14 after ``u_track_extrap.intercept_u[0][10]``
+  and in chain 8 after ``u_hit_match.g_entry[14].shadow[10]``, on the rising
+  edge of ``core_clk``, and each gate's test enable is on a ``scan_en``
+  buffer net. The scan shift check passes 16 of 16 chains on the new chain
+  list, and fails chains 8 and 14 on release 2.2's.
+- A sensor over the limit with the ROI list on. Only ``dec_over`` takes the
+  bit; events 0x1100 and 0x1101 show the over mask, 24 ROIs and the list frame
+  unchanged.
+- The new long nets. The repeaters run at 0.68 to 0.88 ns of slew and 0.113 to
+  0.132 pF at the slow corner (limits 2.507 ns and 0.3 pF). The control gate's
+  enable lost 0.135 ns of setup to the new load (+0.536 to +0.401 ns) and bit 60
+  of the output queue 0.233 ns to the new MUX2 (+0.577 to +0.344 ns). The
+  port paths into the new flop and its enable leave +1.684 and +0.831 ns of
+  setup and +0.368 and +0.448 ns of hold, ``keep_all`` into the matcher and the
+  reassembly +5.244 and +2.986 ns, and the new chain links +0.167 and +0.221 ns
+  of shift hold.
+- The four-state reset run on the new netlist. With a 20-cycle ``rst`` it
+  passes and ``keep_all`` is 0 from the second reset cycle. With a one-cycle
+  ``rst`` it fails as on release 2.2's netlist, because the lane
+  acknowledgement synchronizers have no reset (*Integration notes*, section
+  Release 2.3), and the new flops change nothing there.
+- The bit-60 MUX2 selects ``keep_all`` for header item B alone, and the old D
+  net drove only the four moved pins; the old D net of ``dec_over`` had no
+  other load; the spare gates of the repeaters' clusters stay held off.

@@ -210,13 +210,19 @@ written only when the stage passes.
 
 A register bit is written as ``cell NAME flop D=... RESET_B=... Q=...``, one
 line from which the stage clocks, resets and splices the flop. A spare flop is
-held in reset, so ``RESET_B`` must be given, either on a reset net or on the
-output of a ``tiehi`` cell. The stage then does the rest:
+held in reset, so ``RESET_B`` must be given, either on a reset net or as 1.
+Since release 2.3 a pin given as 1 goes to a logic one of the spare's cluster,
+a spare inverter whose input sits on the tie-low net, and ``at=X,Y`` places a
+cell (a repeater, say) by a point in um instead of by the cells it joins. The
+stage then does the rest:
 
-- The cluster's clock gate has its ``GATE`` pin moved from the tie-low net to
-  the cluster's tie-high cell, so that the flop is clocked by ``core_clk`` in
-  both modes. A patch that moves the gate's pins itself keeps its own
-  connections. The gate's ``SCE`` stays low.
+- The cluster's clock gate takes the ``gate.GATE`` and ``gate.SCE`` nets that
+  the flop's line gives (a gated register), or else has its ``GATE`` pin moved
+  to the cluster's logic one, so that the flop is clocked by ``core_clk`` in
+  both modes with ``SCE`` low. Release 2.2's stage used the tie-high cell for
+  this, which sign-off then counted as an added cell. A flop whose cluster
+  gate already has an enable of the layout is not free, and the stage refuses
+  to move such a gate's pins.
 - Unless the patch gives ``SCD`` and ``SCE``, the flop is spliced into the
   nearest scan chain. The chain flop P is the nearest flop on the rising edge
   of ``core_clk`` that is neither a synchronizer first stage (``*stage1*``)

@@ -384,6 +384,12 @@ word 2 shows the bit as event flag 4. ``rst`` clears it. A ``CONTROL`` write
 sets all of its fields, so a write that sets a ``LANE_RESET`` bit must carry
 ``KEEP_ALL`` as well to keep it at 1.
 
+Kept hit words take bank space as section Event bank limits gives it: an
+event has 496 entries (1,984 halfwords) for the rows of its eight frames, less
+one entry for each ROI of a requested list. With the bit at 1 an event
+whose hit data exceed that has its frames cut and flagged truncated, where
+the same event with the bit at 0 may fit.
+
 The bit should be changed only while no event is open. An event is open from
 the acceptance of its track packet's header until the last word of its last
 output frame has been taken. A write made while no event is open applies to

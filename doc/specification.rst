@@ -612,7 +612,8 @@ word. Each is a spare flop whose spare clock gate takes the enable and scan
 enable of the existing logic, and the metal-only ECO stage splices it into the
 nearest scan chain. ``keep_all`` crosses the die from the track parser at the
 west edge to the matcher in the middle and the reassembly at the north-east,
-with spare buffers about every 500 um, and is timed without exception in both
+through four spare inverters, one a cluster, about 550 um apart, and is
+timed without exception in both
 modes at both corners. With ``KEEP_ALL`` at 0 the block is release 2.2 cycle
 for cycle.
 
@@ -735,8 +736,9 @@ design already uses. Each cluster holds:
      - the clock of the cluster's spare flops, or of a new enable group
    * - tie
      - ``sg13g2_tielo`` (6), ``sg13g2_tiehi`` (1)
-     - the spares' inputs; the tie-high cell stands free for a fix that needs
-       a constant 1
+     - the spares' inputs; the tie-high cell stands free (from release 2.3 a
+       fix takes a constant 1 from a spare inverter on the tie-low net
+       instead, section Clock and scan of the spare flops)
 
 A cluster is 24 spare cells and 7 tie cells, about 445 um2.
 
@@ -812,8 +814,8 @@ A spare flop can reach ``core_clk`` in three ways:
        corner (a disabled gate of release 2.1), and the branches that reach
        the clusters; the flops draw no clock power
      - balanced by the tree builder, through the gate
-     - as above, and move the gate's enable from the tie-low cell to the
-       tie-high cell or to an enable net
+     - as above, and move the gate's enable from the tie-low cell to a
+       logic one or to an enable net
    * - clock tied off
      - none
      - a clock pin joined to a leaf net by a fix adds an unbalanced load and
@@ -835,15 +837,22 @@ clock input moved to that lane's leaf net, which the lane capture report then
 judges.
 
 Spare flops are not in the scan chains. When a fix uses one, the ECO stage
-moves the cluster gate's enable from the tie-low cell to the tie-high cell, so
-the gate passes the clock in every mode and its test enable can stay low, and
-splices the flop into the nearest ``core_clk`` chain: after the nearest chain
+either moves the cluster gate's enable and test enable onto nets of the
+layout that the fix names (a gated register, as in release 2.3), or moves the
+enable to a logic one, so the gate passes the clock in every mode and its
+test enable can stay low. The logic one is a spare inverter of the cluster
+whose input sits on the tie-low net. The tie-high cell has no connection at
+all in the layout, so a netlist reader leaves it out, and sign-off counts it
+as an added cell once it drives a net (run record *Metal-only ECO 2*). Once a
+cluster's gate has an enable of the layout, the cluster's other flop counts
+as taken, because a register there would load with that enable. The stage
+then splices the flop into the nearest ``core_clk`` chain: after the nearest chain
 flop that is neither a synchronizer's first stage nor the end of its chain,
 the flop takes that flop's output as scan data and its ``scan_en`` buffer net
 as scan enable, and the next flop's scan data moves to the new flop's output.
 The stage writes the new chain list beside the layout, and the scan shift
-check runs on it. The fix must name the flop's reset net, since a spare flop
-is held in reset. Shift hold on the new links is judged with the other
+check runs on it. The fix must name the flop's reset net, or 1 for none, since
+a spare flop is held in reset. Shift hold on the new links is judged with the other
 patched endpoints and mended with spare delay cells if short.
 
 Names and protection

@@ -85,11 +85,27 @@ proc is_high_net {name} {
 }
 
 # A spare is free while its inputs sit on tie nets (or, for a clock pin, on its clock) and its
-# outputs drive nothing but other spares.
+# outputs drive nothing but other spares. A flop is also taken once an earlier fix has given its
+# cluster's clock gate an enable, since a new register there would load with that enable.
+proc gate_is_held {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne $::spare_clock_gate} { return 1 }
+    foreach pin {GATE SCE} {
+      if {![is_tie_net [[$gate findITerm $pin] getNet]] || [is_high_net [[[$gate findITerm $pin] getNet] getName]]} { return 0 }
+    }
+  }
+  return 1
+}
+
 proc spare_is_free {inst} {
   foreach iterm [signal_iterms $inst] {
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getName] eq $::spare_flop && ![gate_is_held $net]} {
+      return 0
+    }
     if {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {$load ne $iterm && ![string match spare_c* [[$load getInst] getName]]} { return 0 }
@@ -348,6 +364,12 @@ foreach cell $flop_spares {
   }
   if {$gate eq ""} { error "no clock gate drives [$flop getName]" }
   dict set taken $gate 1
+  foreach pin {GATE SCE} {
+    set net [[[$block findInst $gate] findITerm $pin] getNet]
+    if {![is_tie_net $net] || [is_high_net [$net getName]]} {
+      error "clock gate $gate of $cell already has $pin on [$net getName], which an earlier fix gave it"
+    }
+  }
   set enables [expr {[dict exists $gate_pins $cell] ? [dict get $gate_pins $cell] : [dict create GATE 1]}]
   if {[dict exists $gate_owner $gate] && [dict get $gate_enables $gate] ne $enables} {
     error "$cell and [dict get $gate_owner $gate] share the clock gate $gate with different enables"

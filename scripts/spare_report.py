@@ -81,6 +81,11 @@ def used_spares(nets, prefix):
             name = instance.replace("\\", "")
             if name.startswith(prefix) and pin != "CLK":
                 used.add(name)
+    # A flop behind a clock gate that a fix has enabled would load with that enable.
+    for net, terms in nets.items():
+        names = [(instance.replace("\\", ""), pin) for instance, pin in terms]
+        if any(pin == "GCLK" and name in used for name, pin in names):
+            used.update(name for name, pin in names if pin == "CLK" and name.startswith(prefix))
     return used
 
 
