@@ -237,6 +237,15 @@ floorplan-picture:
 	  || { tail -20 $(PICTURE_DIR)/floorplan_picture.log; exit 1; }
 	grep '^units:' $(PICTURE_DIR)/floorplan_picture.log
 
+# Picture of ECO 2's nets over the macros' outlines, from its routed DEF and rerouted net list.
+.PHONY: eco-picture
+eco-picture:
+	ROI_PICTURE_DEF=$(ECO_DIR)/final/$(TOP).def ROI_PICTURE_NETS=$(ECO_DIR)/final/rerouted_nets.txt \
+	  ROI_PICTURE_FILE=$(ECO_DIR)/final/$(TOP)_eco.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit scripts/eco_picture.tcl > $(ECO_DIR)/final/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/final/eco_picture.log; exit 1; }
+	grep '^eco picture:' $(ECO_DIR)/final/eco_picture.log
+
 # FINAL VIEWS
 # final.tcl writes these beside its database.
 $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb ;

@@ -281,6 +281,42 @@ Commit column gives, and reused its synthesized netlist.
      - not routed globally (7 nets rerouted)
      - 0
      - rel22's
+   * - eco2-1
+     - 533f902 with ``eco/keep_all.eco`` of ``buf_8`` repeaters, on rel22's final
+       database
+     - metal-only ECO; partial sign-off: frozen, equiv, rtl, structure, timing,
+       routing, antenna, drc, lvs (16 passed)
+     - +0.141 at sign-off
+     - sign-off +0.321 / +0.117
+     - not routed globally (36 nets rerouted, 2 released)
+     - 0
+     - rel22's
+   * - eco2-2
+     - 533f902, on rel22's final database
+     - metal-only ECO; floorplan check 40 of 40, 35 nets rerouted
+     - -0.060 (router's timer, as rel22), patched endpoints +0.344
+     - patched endpoints +0.504 / +0.167
+     - not routed globally (35 nets rerouted, 0 released)
+     - 0
+     - rel22's
+   * - pre23
+     - 77c2f4e, clean clone, eight threads
+     - rel22's DEF and eco2-2's byte for byte; sign-off stopped before the
+       review's fixes (every check reached had passed)
+     - as rel22 and eco2-2
+     - as rel22 and eco2-2
+     - as rel22
+     - 0
+     - rel22's
+   * - eco2-r1
+     - a20f5a8's stage, the review's one-flop patch on eco2-2's database
+     - metal-only ECO; the flop maps to cluster 43, not to cluster 23 whose
+       gate the fix holds
+     - -0.060 (router's timer)
+     - as eco2-2
+     - not routed globally
+     - 0
+     - rel22's
 
 Records
 -------
@@ -303,6 +339,7 @@ Records
 - *Hold cells and copies of the unit roots* (``hold_cells.rst``)
 - *Metal-only ECO trial* (``eco_trial.rst``)
 - *Spare cells and release 2.2* (``spares.rst``)
+- *Metal-only ECO 2 (release 2.3)* (``eco_2.rst``)
 
 ``signoff.csv`` holds the main figures of release 2.2 under
 ``roi_engine_120``, from run rel22, and those of releases 1.0 and 1.2 under
