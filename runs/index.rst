@@ -342,7 +342,9 @@ Records
 - *Metal-only ECO 2 (release 2.3)* (``eco_2.rst``)
 
 ``signoff.csv`` holds the main figures of release 2.2 under
-``roi_engine_120``, from run rel22, and those of releases 1.0 and 1.2 under
+``roi_engine_120``, from run rel22 (run rel23 wrote the same values), those of
+release 2.3 under ``roi_engine_eco2``, from run rel23, and those of releases
+1.0 and 1.2 under
 ``roi_engine`` and ``roi_engine_eco1``, from run eco1-2, whose configurations
 are those of commit 753a861. The sign-off command writes it with ``--record``
 and compares every later run with it.

@@ -41,3 +41,17 @@ roi_engine_eco1,setup_slack_ns,0.195059
 roi_engine_eco1,synth_cells,45714
 roi_engine_eco1,timed_endpoints,46180
 roi_engine_eco1,wire_length_um,4.66364e+06
+roi_engine_eco2,bench_lane_words_per_cycle,2
+roi_engine_eco2,cell_area_um2,1.15946e+06
+roi_engine_eco2,core_area_um2,3.55428e+06
+roi_engine_eco2,die_area_um2,3.64225e+06
+roi_engine_eco2,excepted_endpoints,328
+roi_engine_eco2,exceptions,10
+roi_engine_eco2,hold_slack_ns,0.117346
+roi_engine_eco2,max_delays_ns,2
+roi_engine_eco2,period_ns,8.333
+roi_engine_eco2,power_mw,29.2038
+roi_engine_eco2,setup_slack_ns,0.141241
+roi_engine_eco2,synth_cells,41416
+roi_engine_eco2,timed_endpoints,46342
+roi_engine_eco2,wire_length_um,4.7095e+06
