@@ -5,17 +5,192 @@ The ROI engine is one hard block for the data concentrator top. These notes
 give what the chip integration needs beyond the interface document: the views,
 the pins, the clock and port timing, scan, reset and supply.
 
-Every figure names the run that made it. Release 2.2 (commit 1854501) is the
-layout of the clean run rel22 of commit d6a4bcd, and its section below gives
-what changed for the chip against release 2.1. Release 2.1 (commit 7b8b1bf) is
+Every figure names the run that made it. Release 2.3 (commit 5dfc86b) is
+release 2.2's layout with a metal-only fix, built in the clean run rel23 of
+commit a623a20, and its section below gives what changed for the chip against
+release 2.2. Release 2.2 (commit 1854501) is the layout of the clean run
+rel22 of commit d6a4bcd, and its section gives what changed for the chip
+against release 2.1. Release 2.1 (commit 7b8b1bf) is
 the layout of the clean run rel21 of commit 9581843, and its section gives what
 changed against release 2.0. Release 2.0 (commit 9853689) is the layout of
 the clean run rel2 of commit cfbdab9, and its section gives what changed
 against release 1.2. The Pins section gives the pins of release 2.0, which
-releases 2.1 and 2.2 keep. The other
-sections after Release 1.1 give release 1.0's figures (run final-3, clean
+releases 2.1, 2.2 and 2.3 keep. The other sections after Release 1.1 give release 1.0's figures (run final-3, clean
 rebuild of commit 1f58d5c), which later releases change only as their own
 sections state. Release 1.2 supersedes release 1.1, which was not signed off.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's routed layout with ``CONTROL`` bit 1,
+``KEEP_ALL``, added in metal and vias alone on spare cells (run record
+*Metal-only ECO 2 (release 2.3)*). Its layout is built by ``make eco2`` on the
+database that ``make`` rebuilds for release 2.2, with the gate-level patch
+``eco/keep_all.eco``, and signed off on ``signoff/roi_engine_eco2.toml``
+against a synthesis of the patched RTL. The figures below are from the clean
+run rel23 of commit a623a20 and the release run at commit 5dfc86b on its
+build.
+
+The new bit
+~~~~~~~~~~~
+
+As the chip sees it (*Interface of the ROI engine*, section Keeping every hit):
+
+- ``CONTROL`` (``8'h00``) bit 1 is ``KEEP_ALL``, reset 0 and cleared by
+  ``rst``. It is written like the other ``CONTROL`` bits and takes effect in
+  the cycle after its word is accepted. A ``CONTROL`` write sets every field,
+  so software that sets a ``LANE_RESET`` bit must write ``KEEP_ALL`` with it
+  to keep it at 1.
+- With the bit at 1 the matcher keeps every hit word of every sensor and sets
+  no over-limit bit for it. ROIs, the ROI list frame, the masks, the other
+  flags and the counters are as with the bit at 0. Kept hits take event bank
+  space, so a busy event can have frames cut and flagged truncated that would
+  fit with the bit at 0.
+- Header word 2 carries the bit as event flag 4 ([28]).
+- The bit should be changed only while no event is open. What a write does
+  while frames are being reduced is stated in the interface's section.
+- With the bit at 0 the block is release 2.2 cycle for cycle: the twelve bench
+  runs of release 2.2 pass unchanged on the patched RTL and on release 2.3's
+  routed netlist, and so does the run ``keepall`` that exercises the bit
+  (``make eco2-bench``, and with ``ECO_BENCH_NETLIST`` on the netlist).
+
+Pins, abstract and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Pins and abstract: unchanged. Release 2.3's LEF equals release 2.2's byte
+  for byte in run rel23, antenna figures included.
+- Timing at sign-off: the block's worst setup and hold slack at each mode and
+  corner equal release 2.2's to the picosecond: setup +0.141 ns (slow,
+  ``func``, ``rst`` to ``trk_ready``) and hold +0.118 ns (``func``) and
+  +0.117 ns (``shift``) at the fast corner. The ECO's own endpoints keep +0.344 ns of
+  setup at the slow corner and +0.167 ns of hold at the fast corner (ECO
+  stage, flow timer). ``keep_all`` reaches the matcher and the reassembly with
+  +5.244 and +2.986 ns of setup (*Design review*, section Release 2.3 change).
+- Clock tree: ``core_clk`` insertion 2.312 / 1.037 ns and skew with the SRAM
+  clock pins 0.462 / 0.257 ns (slow / fast; release 2.2: 2.309 / 1.035 and
+  0.456 / 0.256 ns). The four spare flops behind the two spare clock gates
+  taken now count as sinks (9,861 against 9,857).
+- Port slack of the timing models against release 2.2's, from the same build
+  (``make views-diff LAYOUT=eco2``, 48 groups): the track inputs' setup slack
+  moved by -0.195 to +0.006 ns (worst ``trk_valid``, slow) and their hold
+  slack by -0.001 to +0.028 ns, since the control register's gate enable now
+  drives one more clock gate; ``trk_ready`` moved by -0.004 ns, and every
+  other port by less than 0.001 ns. Every port still meets its budget at
+  sign-off.
+- Scan: 16 chains. Chains 8 and 14 take one new flop each (822 flops, from
+  821); the chain list is ``build/eco2/final/scan_chains.txt``. The scan shift
+  check passes on every chain of that list.
+- Power: 29.204 mW in the workload run at the typical corner (release 2.2:
+  29.200 mW), with the bit at 0 as in release 2.2's workload.
+
+Masks
+~~~~~
+
+The fix changes nine masks: Metal1 to Metal5 and Via1 to Via4. ``make
+mask-diff`` compares release 2.3's GDS with release 2.2's of the same build,
+layer by layer over the flattened top cell, as exact polygons and as merged
+XOR area (run rel23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes removed / added
+     - XOR area (um2)
+   * - Metal1
+     - 77 / 99
+     - 13.3
+   * - Via1
+     - 30 / 42
+     - 2.4
+   * - Metal2
+     - 295 / 357
+     - 146.4
+   * - Via2
+     - 100 / 128
+     - 8.2
+   * - Metal3
+     - 260 / 341
+     - 542.5
+   * - Via3
+     - 27 / 47
+     - 2.7
+   * - Metal4
+     - 112 / 191
+     - 794.4
+   * - Via4
+     - 32 / 61
+     - 3.3
+   * - Metal5
+     - 101 / 130
+     - 1,572.0
+
+No other of the 34 layers in the GDS changed: the base layers (Activ,
+GatPoly, Cont, NWell, pSD), the pin and text layers, TopVia1 and TopMetal1 are
+equal shape for shape. The report is ``build/eco2/reports/mask_diff.rpt``.
+This is a record for the chip team, not a sign-off check; sign-off's frozen
+check holds the base layers, the pins and the outline.
+
+Handed over
+~~~~~~~~~~~
+
+The views are written as for release 2.2, from ``build/eco2``: the GDS
+``build/eco2/final/roi_engine.gds``, and in ``build/eco2/views`` the LEF, the
+netlist, the SPEF and Liberty model of each corner and the SDC of each mode.
+In run rel23 the views passed their checks: the abstract read back, the
+constraints timed the block as sign-off did (6 of 6 for each mode), the models
+agreed with flat timing (50 of 50) and their port slack was compared with
+release 2.2's (48 groups). The SDCs equal release 2.2's but for the header
+line naming the folder. The chip takes the new GDS, netlist, SPEF, Liberty
+views and SDC. The LEF may stay as released.
+
+Reset at power-up
+~~~~~~~~~~~~~~~~~
+
+The four-state reset run on release 2.3's routed netlist passes with a
+20-cycle ``rst`` and fails with a one-cycle ``rst`` (10 of 20 items failed in
+run rel23): ``trk_ready``, ``out_valid`` and the flags stay unknown. Release
+2.2's netlist fails in the same way; its release judged the RTL, where the
+run passes. The lane reset acknowledgement synchronizers have no reset, so in
+the first cycles after a one-cycle ``rst`` at power-up the reset sequencer
+reads an unknown acknowledgement and its state stays unknown in a four-state
+simulation. By the RTL of the sequencer, the synchronizers hold 0 or 1 in
+silicon: where any of them holds 0 the sequencer waits for every
+acknowledgement as intended, and where all four hold 1 it releases the lane
+requests in the first cycle after ``rst``, after the lane domains were reset
+by the asynchronous assertion; the lanes then leave reset on their own clocks
+as usual. This reading was not simulated. Until a respin gives the synchronizers a reset, the
+chip should hold ``rst`` for at least 20 ``core_clk`` cycles at power-up, the
+case that passes on the netlist. A later one-cycle ``rst`` starts from known
+synchronizers.
+
+Rebuilding 2.2 and 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both releases are rebuilt from one commit (release 2.3's, or any later one on
+this line) in a clean clone with an empty ``build``: ``make signoff`` builds
+release 2.2's layout in ``build/final`` at the pinned eight threads, then the
+ECO in ``build/eco2``, and signs off both levels. Its own checks run on both
+layouts, then the bench of ``eco/`` on the patched RTL and netlist and the mask
+comparison. Release 2.2's RTL, scripts and locked files are those of this
+commit; the RTL, model, bench and case changes of 2.3 are patches under
+``eco/`` that ``make eco2-src`` applies to a copy in ``build/eco2/src``. Run
+rel23 wrote these files (SHA-256, first 16 hex digits), which a rebuild
+reproduces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``build/final/roi_engine.def`` (2.2)
+     - 54b3bb45c272dcc2
+   * - ``build/final/roi_engine.gds`` (2.2)
+     - df0d47c8ef452130
+   * - ``build/eco2/final/roi_engine.def`` (2.3)
+     - a60a4171332eff13
+   * - ``build/eco2/final/roi_engine.gds`` (2.3)
+     - a0f4a8c8e1826c96
 
 Release 2.2
 -----------
@@ -1000,7 +1175,8 @@ Reset
 ``rst`` is synchronous to ``core_clk`` and active high. The sequence is:
 
 1. ``core_clk`` runs and ``scan_en`` is low.
-2. ``rst`` is high for at least one ``core_clk`` cycle.
+2. ``rst`` is high for at least one ``core_clk`` cycle. At power-up, hold it
+   for at least 20 cycles (section Release 2.3, Reset at power-up).
 3. The block asserts the reset of every lane domain asynchronously and holds
    it until each lane has acknowledged through a synchronizer. This works with
    a lane clock stopped.

@@ -317,6 +317,16 @@ Commit column gives, and reused its synthesized netlist.
      - not routed globally
      - 0
      - rel22's
+   * - rel23
+     - a623a20, clean clone, eight threads; release run at 5dfc86b
+     - release 2.2 and ECO 2 routed, filled, GDS, views; SIGNOFF PASS for
+       ``roi_engine_120`` and ``roi_engine_eco2``; own checks pass but the
+       four-state reset run on the netlist with a one-cycle ``rst``
+     - +0.141 at sign-off, both layouts
+     - sign-off +0.321 / +0.118, shift +0.117, both layouts
+     - 689 on 508 edges (0), as rel22; ECO 35 nets rerouted
+     - 0
+     - 2,203,968 (62%)
 
 Records
 -------
