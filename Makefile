@@ -522,6 +522,13 @@ reset-xcheck:
 	ROI_SIM_FOUR_STATE=$(SIM_FOUR_STATE) ROI_DESIGN=$(LAYOUT_DESIGN) ROI_BUILD=$(LAYOUT_DIR) ROI_XCHECK_NETLIST=$(XCHECK_NETLIST) \
 	  bash scripts/reset_xcheck.sh
 
+# A diagnosis of the one-cycle reset on the routed netlist, not one of the checks: the same run
+# with the lane acknowledgement synchronizers started at 0, 1 or mixed values.
+.PHONY: reset-xcheck-presets
+reset-xcheck-presets:
+	ROI_SIM_FOUR_STATE=$(SIM_FOUR_STATE) ROI_DESIGN=$(LAYOUT_DESIGN) ROI_BUILD=$(LAYOUT_DIR) ROI_XCHECK_NETLIST=$(FINAL_NET) \
+	  ROI_XCHECK_PRESETS=1 bash scripts/reset_xcheck.sh
+
 scan-shift:
 	ROI_BUILD=$(LAYOUT_DIR) bash scripts/scan_shift.sh $(FINAL_NET) $(LAYOUT_CHAINS)
 
@@ -555,8 +562,6 @@ reports:
 	$(PYTHON) scripts/spare_report.py --def $(FINAL_DEF) --report $(REPORTS)/spares.rpt || status=1
 	exit $$status
 
-# The sign-off power by group, unit, register class, clock tree, SRAM and buffer kind, with the
-# enabled share of each clock gate in the RTL workload run.
 # The layers that ECO 2 changed against release 2.2's GDS, with shape counts: a record for the
 # chip team, not a check.
 MASK_DIFF_REPORT := $(ECO_DIR)/reports/mask_diff.rpt
@@ -567,6 +572,8 @@ mask-diff: $(BUILD)/final/$(TOP).gds
 	$(PYTHON) scripts/mask_diff.py --before $(BUILD)/final/$(TOP).gds --after $(ECO_DIR)/final/$(TOP).gds \
 	  --top $(TOP) --jobs $(THREADS) --report $(MASK_DIFF_REPORT)
 
+# The sign-off power by group, unit, register class, clock tree, SRAM and buffer kind, with the
+# enabled share of each clock gate in the RTL workload run.
 power-tables:
 	BENCH_ARGS=+gate_share tb/run.sh workload
 	mkdir -p $(REPORTS)

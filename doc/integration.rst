@@ -154,15 +154,21 @@ run rel23): ``trk_ready``, ``out_valid`` and the flags stay unknown. Release
 run passes. The lane reset acknowledgement synchronizers have no reset, so in
 the first cycles after a one-cycle ``rst`` at power-up the reset sequencer
 reads an unknown acknowledgement and its state stays unknown in a four-state
-simulation. By the RTL of the sequencer, the synchronizers hold 0 or 1 in
-silicon: where any of them holds 0 the sequencer waits for every
-acknowledgement as intended, and where all four hold 1 it releases the lane
-requests in the first cycle after ``rst``, after the lane domains were reset
-by the asynchronous assertion; the lanes then leave reset on their own clocks
-as usual. This reading was not simulated. Until a respin gives the synchronizers a reset, the
-chip should hold ``rst`` for at least 20 ``core_clk`` cycles at power-up, the
-case that passes on the netlist. A later one-cycle ``rst`` starts from known
-synchronizers.
+simulation. In silicon the synchronizers hold 0 or 1. ``make
+reset-xcheck-presets LAYOUT=eco2`` runs the same one-cycle reset on the
+routed netlist with the eight synchronizer flops started at given values and
+every other register unknown. In run rel23's build, on release 2.3's netlist
+and on release 2.2's, it passed 40 of 40 items: from all four synchronizers
+at 0 and from two mixed patterns (0101, 1110) ``trk_ready`` rose 6 cycles
+after ``rst`` fell, and from all four at 1 after 4 cycles, since the
+sequencer then releases the lane requests in the first cycle after ``rst``,
+when the lane domains have already been reset by the asynchronous assertion.
+With one synchronizer left unknown the run fails as without presets. The
+lanes were idle in these runs, so a frame arriving during such a reset was
+not simulated. Until a respin gives the synchronizers a reset, the chip
+should hold ``rst`` for at least 20 ``core_clk`` cycles at power-up, the case
+that passes on the netlist from unknown synchronizers. A later one-cycle
+``rst`` starts from known synchronizers.
 
 Rebuilding 2.2 and 2.3
 ~~~~~~~~~~~~~~~~~~~~~~

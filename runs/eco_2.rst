@@ -148,7 +148,12 @@ port slack against release 2.2 48 groups. The four-state reset run on the
 routed netlist passed with a 20-cycle ``rst`` and failed with a one-cycle one
 (10 passed, 10 failed), as on release 2.2's netlist (*Integration notes*,
 section Release 2.3), so ``make signoff`` ended with an error; every other
-step passed. The bench of the patched copy passed its thirteen runs
+step passed. The diagnosis that followed on the same build (``make
+reset-xcheck-presets`` with ``LAYOUT=eco2`` and ``LAYOUT=release``, added
+after run rel23) started the lane acknowledgement synchronizers from all 0,
+all 1, 0101 and 1110: 40 of 40 items passed on each netlist, and the bad
+input with lane 3's synchronizer left unknown failed all 10 items. The
+one-cycle failure comes from those eight flops alone. The bench of the patched copy passed its thirteen runs
 (twelve locked, keepall) on the patched RTL and on the fix's routed netlist.
 The same own checks on release 2.2's layout passed (7 of 7 steps).
 
