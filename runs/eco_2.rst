@@ -263,3 +263,9 @@ is caught only by ``queuedcrc``, as in release 2.2; none of the survivors
 lies in the new logic. The goals held: no cell added, removed, moved or resized, 35 nets
 rerouted against the ceiling of 35, power 29.204 mW against 38.0.
 
+The kit's extra DRC rules, ``make drc-extra LAYOUT=eco2`` on release 2.3's
+GDS of run rel23 (two threads, beside the sign-off runs), gave ``PASS drc 3
+of 3 items passed`` in 93 minutes; the SRAMs are black boxes there and
+density was not checked. CI (``.ci/run``) on a clean clone of commit 45a831b
+with an empty ``HOME`` passed its eight steps in 262 s, ECO 2's function
+checks on the patched copy included.
