@@ -9,6 +9,7 @@ module hit_match #(
   // ROI BANKS
   input  logic [1:0][7:0][5:0] bank_count,
   input  logic [1:0][7:0]      bank_over,
+  input  logic                 keep_all,
   output logic                 match_rd_en,
   output logic                 match_rd_bank,
   output logic [7:0]           match_rd_addr,
@@ -318,9 +319,19 @@ module hit_match #(
   logic             dec_crc_ok;
   logic             dec_over;
   logic             dec_loaded;
+  logic             frame_keep_all;
   logic [1:0]       dec_sor;
   logic [1:0]       dec_hit;
   logic [1:0][9:0]  dec_row;
+
+  // KEEP_ALL is taken once a frame, with its first word, so that a write
+  // while frames are reduced leaves each frame wholly kept or wholly matched.
+  // The first word holds no hit, so no hit sees the value before it is taken.
+  always_ff @(posedge clk) begin
+    if (hs_valid && hs_first) begin
+      frame_keep_all <= keep_all;
+    end
+  end
 
   // A hit ahead of the first start-of-row word belongs to no row and is
   // dropped, also on a sensor over the limit.
@@ -346,7 +357,7 @@ module hit_match #(
     dec_sensor <= hs_sensor;
     dec_bank   <= hs_bank;
     dec_crc_ok <= hs_crc_ok;
-    dec_over   <= bank_over[hs_bank][hs_sensor];
+    dec_over   <= bank_over[hs_bank][hs_sensor] | frame_keep_all;
     dec_loaded <= hs_first ? hs_load : frame_loaded;
     dec_row[1] <= row_current;
     dec_row[0] <= word_sor[1] ? upper_half[9:0] : row_current;

@@ -11,6 +11,7 @@ module lane_rx #(
   // CORE
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        ack_clear,
   input  logic        lane_rst_req,
   output logic        lane_rst_ack,
   output logic [8:0]  frames_ready,
@@ -346,14 +347,22 @@ module lane_rx #(
   end
 
   // RESET ACKNOWLEDGE
-  // Left without reset because the core is held in reset until this very
-  // signal returns.
+  // The two flops are cleared asynchronously by the registered core reset, so
+  // that a one-cycle rst leaves neither unknown, and the first stage still
+  // samples the lane's reset state alone, with no gate in front of its D. In
+  // shift the clear is held off, as the lane reset is, so that shift data in
+  // the clear register never reaches the reset pins and both flops stay on
+  // their chain.
+  logic ack_sync_clear;
+
+  assign ack_sync_clear = ack_clear & ~scan_en;
+
   sync_bits #(
     .WIDTH       (1),
-    .ASYNC_RESET (1'b0)
+    .ASYNC_RESET (1'b1)
   ) u_ack_sync (
     .clk      (core_clk),
-    .rst      (1'b0),
+    .rst      (ack_sync_clear),
     .async_in (lane_rst),
     .sync_out (lane_rst_ack)
   );

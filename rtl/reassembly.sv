@@ -10,6 +10,7 @@ module reassembly (
   input  logic                 ev_close,
   input  logic [7:0]           ev_missing,
   input  logic [3:0]           ev_flags,
+  input  logic                 keep_all,
   output logic [1:0]           asm_ready,
   output logic                 space_low,
   output logic [1:0]           bank_done,
@@ -944,7 +945,7 @@ module reassembly (
 
   assign trunc_mask = frame_present[pipe_b_bank] & frame_trunc[pipe_b_bank];
   assign crc_mask   = frame_present[pipe_b_bank] & ~frame_crc_ok[pipe_b_bank];
-  assign flag_byte  = {4'h0, event_flags[pipe_b_bank][2], event_list[pipe_b_bank],
+  assign flag_byte  = {3'h0, keep_all, event_flags[pipe_b_bank][2], event_list[pipe_b_bank],
                        event_flags[pipe_b_bank][1:0]};
 
   always_comb begin

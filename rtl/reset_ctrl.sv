@@ -6,6 +6,7 @@ module reset_ctrl (
   input  logic [3:0] lane_rst_ack,
   input  logic [3:0] lane_idle,
   output logic       core_rst,
+  output logic       ack_clear,
   output logic [3:0] lane_rst_req,
   output logic [3:0] lane_stop,
   output logic [3:0] lane_clear,
@@ -25,6 +26,18 @@ module reset_ctrl (
   logic              all_acked;
 
   assign all_acked = &lane_rst_ack;
+
+  // ACKNOWLEDGEMENT CLEAR
+  // rst registered once, for the asynchronous clear of the lane acknowledgement
+  // synchronizers. It has no reset of its own: the first edge that samples rst
+  // high sets it, so after a one-cycle rst the synchronizers read 0 from that
+  // edge on, and the sequencers below wait in RESET for the acknowledgements
+  // to come back through them. A register, not the port, drives the clear, so
+  // it changes only just after a core_clk edge, and its recovery and removal
+  // are timed like any other core path.
+  always_ff @(posedge clk) begin
+    ack_clear <= rst;
+  end
 
   // LANE SEQUENCERS
   // The request is a flop of its own because it drives the asynchronous

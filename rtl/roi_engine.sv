@@ -59,6 +59,7 @@ module roi_engine #(
 
   // RESET
   logic       core_rst;
+  logic       ack_clear;
   logic [3:0] lane_rst_req;
   logic [3:0] lane_rst_ack;
   logic [3:0] lane_stop;
@@ -68,6 +69,7 @@ module roi_engine #(
 
   // CONFIGURATION
   logic        cfg_roi_list;
+  logic        cfg_keep_all;
   logic [3:0]  cfg_lane_reset;
   logic [7:0]  cfg_half_row;
   logic [7:0]  cfg_half_col;
@@ -189,6 +191,7 @@ module roi_engine #(
     .lane_rst_ack   (lane_rst_ack),
     .lane_idle      (lane_idle),
     .core_rst       (core_rst),
+    .ack_clear      (ack_clear),
     .lane_rst_req   (lane_rst_req),
     .lane_stop      (lane_stop),
     .lane_clear     (lane_clear),
@@ -214,6 +217,7 @@ module roi_engine #(
       .scan_en      (scan_en),
       .core_clk     (core_clk),
       .core_rst     (core_rst),
+      .ack_clear    (ack_clear),
       .lane_rst_req (lane_rst_req[lane]),
       .lane_rst_ack (lane_rst_ack[lane]),
       .frames_ready (frames_ready[lane]),
@@ -240,6 +244,7 @@ module roi_engine #(
     .tk_trigger     (tk_trigger),
     .tk_list        (tk_list),
     .cfg_roi_list   (cfg_roi_list),
+    .cfg_keep_all   (cfg_keep_all),
     .cfg_lane_reset (cfg_lane_reset),
     .cfg_half_row   (cfg_half_row),
     .cfg_half_col   (cfg_half_col),
@@ -374,6 +379,7 @@ module roi_engine #(
     .scan_en       (scan_en),
     .bank_count    (bank_count),
     .bank_over     (bank_over),
+    .keep_all      (cfg_keep_all),
     .match_rd_en   (match_rd_en),
     .match_rd_bank (match_rd_bank),
     .match_rd_addr (match_rd_addr),
@@ -449,6 +455,7 @@ module roi_engine #(
     .ev_close      (ev_close),
     .ev_missing    (ev_missing),
     .ev_flags      (ev_flags),
+    .keep_all      (cfg_keep_all),
     .asm_ready     (asm_ready),
     .space_low     (space_low),
     .bank_done     (bank_done),

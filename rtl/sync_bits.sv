@@ -1,7 +1,7 @@
 // Two-flop synchronizer for a Gray-coded or level bus.
 module sync_bits #(
   parameter int WIDTH       = 1,
-  parameter bit ASYNC_RESET = 1'b0   // 1 in the lane domains
+  parameter bit ASYNC_RESET = 1'b0   // 1 in the lane domains and the acknowledgement
 ) (
   input  logic             clk,
   input  logic             rst,

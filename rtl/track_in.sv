@@ -20,6 +20,7 @@ module track_in (
 
   // CONFIGURATION
   output logic        cfg_roi_list,
+  output logic        cfg_keep_all,
   output logic [3:0]  cfg_lane_reset,
   output logic [7:0]  cfg_half_row,
   output logic [7:0]  cfg_half_col,
@@ -227,9 +228,11 @@ module track_in (
   always_ff @(posedge control_clk) begin
     if (rst) begin
       cfg_roi_list   <= 1'b0;
+      cfg_keep_all   <= 1'b0;
       cfg_lane_reset <= 4'd0;
     end else begin
       cfg_roi_list   <= trk_data[0];
+      cfg_keep_all   <= trk_data[1];
       cfg_lane_reset <= trk_data[7:4];
     end
   end
