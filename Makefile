@@ -122,86 +122,6 @@ spare-eco: $(ECO_OUT)/spare_eco.done
 eco-trial:
 	THREADS=$(THREADS) bash tests/eco_trial/run.sh
 
-# ECO 2 (RELEASE 2.3)
-# Release 2.2's RTL, bench, model and cases with every patch of eco/ applied in name order, in a
-# copy whose design.json points into it. The copy is resynthesized, and the gate-level patch
-# eco/keep_all.eco goes onto the spares of release 2.2's routed database. Release 2.2 itself is
-# left as it is.
-ECO_DIR     := $(BUILD)/eco2
-ECO_SRC     := $(ECO_DIR)/src
-ECO_SYNTH   := $(ECO_DIR)/synth/$(TOP).v
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_GATES   := eco/keep_all.eco
-ECO_FOLDERS := rtl tb model tests
-ECO_COPIED   = design.json $(shell find $(ECO_FOLDERS) -type f -not -path '*/__pycache__/*' | sort)
-ECO_CONFIG  := signoff/$(TOP)_eco2.toml
-ECO_RTL      = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
-
-.PHONY: eco2-src eco2-synth eco2-bench eco2
-
-$(ECO_DIR)/src.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py,$(ECO_PATCHES))
-
-$(ECO_SRC)/design.json: $(ECO_DIR)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_FOLDERS) design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do
-	  patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch --quiet < $$patch
-	done
-	$(PYTHON) scripts/eco_design.py $@ --prefix $(ECO_SRC) $(addprefix --folder ,$(ECO_FOLDERS))
-
-eco2-src: $(ECO_SRC)/design.json
-
-$(ECO_DIR)/synth/inputs.sha: $(ECO_SRC)/design.json FORCE
-	$(call stamp,$@,$(ECO_DIR)/src.sha $(SDC_FUNC) $(SYNTH_SCRIPT),$(PARAMS) $(SYNTH_VERSION))
-
-$(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha
-	export ROI_BUILD=$(ECO_DIR)
-	export ROI_RTL="$(ECO_RTL)"
-	$(SYNTH_RUN) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040|^cells|^registers|^area|slack' $(ECO_DIR)/synth/synth.log
-	$(PYTHON) $(LOG_CHECK) $(ECO_DIR)/synth/synth.log
-
-eco2-synth: $(ECO_SYNTH)
-
-# The bench of the copy runs in the copy, on its RTL or, with ECO_BENCH_NETLIST, on a netlist.
-# ECO_BENCH_RUNS names runs to play, by default all of them.
-ECO_BENCH_NETLIST ?=
-ECO_BENCH_RUNS    ?=
-
-ifeq ($(ECO_BENCH_NETLIST),)
-eco2-bench: $(ECO_SRC)/design.json
-	cd $(ECO_SRC)
-	RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(f.split("/src/", 1)[1] for f in json.load(open("design.json"))["files"]))')" \
-	  bash tb/run.sh $(ECO_BENCH_RUNS)
-else
-# GATE-LEVEL BENCH
-# The kit's cell models are built on user-defined primitives, which the simulator cannot take,
-# so the cells are modelled from their Liberty functions and the clock gate from the copy's
-# tb/. Every register starts from a random value.
-ECO_CELLS := $(ECO_DIR)/cells/sg13g2_stdcell.v
-BENCH_RANDOM_START := +verilator+rand+reset+2
-
-$(ECO_CELLS): scripts/cell_models.sh $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-	bash scripts/cell_models.sh $@ $(lastword $^)
-
-eco2-bench: $(ECO_SRC)/design.json $(ECO_CELLS)
-	[ -f "$(ECO_BENCH_NETLIST)" ] || { echo "ECO_BENCH_NETLIST: no file $(ECO_BENCH_NETLIST)"; exit 1; }
-	echo "bench of $(ECO_SRC) on $(ECO_BENCH_NETLIST)"
-	cd $(ECO_SRC)
-	RTL_FILES=$(abspath $(ECO_BENCH_NETLIST)) CELL_MODELS="$(abspath $(ECO_CELLS)) tb/clock_gate_cell.sv" \
-	  BENCH_ARGS="$(BENCH_RANDOM_START) $${BENCH_ARGS:-}" bash tb/run.sh $(ECO_BENCH_RUNS)
-endif
-
-# The metal-only ECO on release 2.2's routed database. Its layout files are made by that target
-# alone.
-eco2: $(ECO_SYNTH) $(BUILD)/final/$(TOP).odb
-	$(SUBMAKE) spare-eco ECO_START=$(BUILD)/final/$(TOP).odb ECO_PATCH=$(ECO_GATES) ECO_OUT=$(ECO_DIR)/final
-
-$(addprefix $(ECO_DIR)/final/$(TOP).,odb def v gds):
-	@[ -f $@ ] || { echo "$@ is missing: make eco2 builds it"; exit 1; }
-
 # Constraints, macros and supplies of the placed database, read back on their own.
 $(BUILD)/place/checks.log: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) tools/stage_checks.tcl
 	ROI_DB=$< $(ROUTER_RUN) tools/stage_checks.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
@@ -210,14 +130,8 @@ $(BUILD)/place/checks.log: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) tools/stage_che
 
 check-place: $(BUILD)/place/checks.log
 
-# ECO 2's layout is checked on its routed DEF, with its chain list and without the spares it took.
-ifeq ($(LAYOUT),eco2)
-check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(BUILD)/floorplan/$(TOP).def --chains $(LAYOUT_CHAINS)
-else
 check-floorplan: $(BUILD)/place/$(TOP).odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def
-endif
 
 # Picture of a stage's DEF, by default the placed one.
 picture: $(BUILD)/place/$(TOP).odb
@@ -237,15 +151,6 @@ floorplan-picture:
 	  || { tail -20 $(PICTURE_DIR)/floorplan_picture.log; exit 1; }
 	grep '^units:' $(PICTURE_DIR)/floorplan_picture.log
 
-# Picture of ECO 2's nets over the macros' outlines, from its routed DEF and rerouted net list.
-.PHONY: eco-picture
-eco-picture:
-	ROI_PICTURE_DEF=$(ECO_DIR)/final/$(TOP).def ROI_PICTURE_NETS=$(ECO_DIR)/final/rerouted_nets.txt \
-	  ROI_PICTURE_FILE=$(ECO_DIR)/final/$(TOP)_eco.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -gui -exit scripts/eco_picture.tcl > $(ECO_DIR)/final/eco_picture.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/final/eco_picture.log; exit 1; }
-	grep '^eco picture:' $(ECO_DIR)/final/eco_picture.log
-
 # FINAL VIEWS
 # final.tcl writes these beside its database.
 $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb ;
@@ -256,26 +161,13 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 
 gds: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
-# LAYOUTS
-# Views, the project's checks and the records judge release 2.2's routed layout and its sign-off
-# run, or with LAYOUT=eco2 the layout of ECO 2 with its patched RTL and its own sign-off run.
-LAYOUT ?= release
-
-ifeq ($(LAYOUT),eco2)
-LAYOUT_DIR    := $(ECO_DIR)
-LAYOUT_SYNTH  := $(ECO_SYNTH)
-LAYOUT_DESIGN := $(ECO_SRC)/design.json
-LAYOUT_CHAINS := $(ECO_DIR)/final/scan_chains.txt
-SIGNOFF_DIR   := $(BUILD)/signoff/$(TOP)_eco2
-else ifeq ($(LAYOUT),release)
+# LAYOUT
+# Views, the project's checks and the records judge the routed layout and its sign-off run.
 LAYOUT_DIR    := $(BUILD)
 LAYOUT_SYNTH  := $(BUILD)/synth/$(TOP).v
 LAYOUT_DESIGN := design.json
 LAYOUT_CHAINS := $(BUILD)/place/scan_chains.txt
 SIGNOFF_DIR   := $(BUILD)/signoff/$(TOP)_120
-else
-$(error LAYOUT is release or eco2, not $(LAYOUT))
-endif
 
 FINAL_DEF := $(LAYOUT_DIR)/final/$(TOP).def
 FINAL_NET := $(LAYOUT_DIR)/final/$(TOP).v
@@ -338,14 +230,20 @@ views-models: $(VIEW_LIBS)
 	$(PYTHON) scripts/model_compare.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) --views $(VIEW_DIR) \
 	  --report $(REPORTS)/views_models.rpt
 
-# Port slack of the timing models against those of release 2.1, whose model comparison report
-# is kept in runs/, and for ECO 2 against release 2.2 of the same build.
-RELEASE_MODELS := runs/views_models_2_1.rpt
+# Port slack of the timing models, and the LEF, against those of release 2.3, whose model
+# comparison report and LEF are kept in runs/. The chip keeps its floorplan, so the LEF must be
+# 2.3's but for antenna figures.
+RELEASE_MODELS := runs/views_models_2_3.rpt
+RELEASE_LEF    := runs/views_2_3.lef
 
 .PHONY: views-diff
 views-diff:
-	$(PYTHON) scripts/views_diff.py --before $(if $(filter eco2,$(LAYOUT)),$(BUILD)/reports/views_models.rpt,$(RELEASE_MODELS)) \
-	  --after $(REPORTS)/views_models.rpt --report $(REPORTS)/views_diff.rpt
+	@status=0
+	$(PYTHON) scripts/views_diff.py --before $(RELEASE_MODELS) --after $(REPORTS)/views_models.rpt \
+	  --report $(REPORTS)/views_diff.rpt || status=1
+	$(PYTHON) scripts/lef_compare.py --before $(RELEASE_LEF) --after $(VIEW_DIR)/$(TOP).lef \
+	  --report $(REPORTS)/lef_compare.rpt || status=1
+	exit $$status
 
 # BENCH
 bench:
@@ -415,35 +313,20 @@ SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 
 signoff: gds views
 	@status=0
-	$(SUBMAKE) eco2 || status=1
-	$(SUBMAKE) LAYOUT=eco2 views || status=1
 	$(SUBMAKE) floorplan-picture || status=1
-	$(SUBMAKE) floorplan-picture PICTURE_STAGE=eco2/final || status=1
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_120.log 2>&1 &
-	release=$$!
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_eco2.log 2>&1 &
-	eco=$$!
-	wait $$release || status=1
-	wait $$eco || status=1
-	cat $(SIGNOFF_LOGS)/$(TOP)_120.log $(SIGNOFF_LOGS)/$(TOP)_eco2.log
-	for layout in release eco2; do
-	  for step in checks check-floorplan views-timing views-models views-diff reports; do
-	    echo "== $$layout $$step"
-	    $(SUBMAKE) LAYOUT=$$layout $$step || status=1
-	  done
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_120.log 2>&1 || status=1
+	cat $(SIGNOFF_LOGS)/$(TOP)_120.log
+	for step in checks check-floorplan views-timing views-models views-diff reports; do
+	  echo "== $$step"
+	  $(SUBMAKE) $$step || status=1
 	done
-	echo "== eco2 bench on the patched RTL and on the ECO's netlist"
-	$(SUBMAKE) eco2-bench || status=1
-	$(SUBMAKE) eco2-bench ECO_BENCH_NETLIST=$(ECO_DIR)/final/$(TOP).v || status=1
-	$(SUBMAKE) mask-diff || status=1
 	exit $$status
 
-# The kit's extra DRC rules, which whole runs leave out, in a run of their own (over an hour), on
-# release 2.2's GDS or with LAYOUT=eco2 on ECO 2's.
-DRC_EXTRA_CONFIG := signoff/$(TOP)$(if $(filter eco2,$(LAYOUT)),_eco2)_extra_drc.toml
+# The kit's extra DRC rules, which whole runs leave out, in a run of their own (over an hour).
+DRC_EXTRA_CONFIG := signoff/$(TOP)_extra_drc.toml
 
-drc-extra: $(if $(filter eco2,$(LAYOUT)),$(ECO_DIR)/final/$(TOP).gds,gds)
+drc-extra: gds
 	$(SIGNOFF) run $(DRC_EXTRA_CONFIG) -j $(THREADS) --only drc --out $(LAYOUT_DIR)/signoff_extra_drc
 
 # CI
@@ -451,16 +334,9 @@ CI_STEPS := function synth place check-place equiv early check-floorplan
 CI_ONLY  := lock,design,bench,coverage,mutants
 SUBMAKE  := $(MAKE) --no-print-directory
 
-# ECO 2's function checks on its patched copy run beside the flow steps, on cores of their own.
-CI_ECO_JOBS ?= 6
-
 ci:
 	@passed=0
 	mkdir -p $(BUILD)
-	{ $(SUBMAKE) eco2-src && $(SIGNOFF) run $(ECO_CONFIG) -j $(CI_ECO_JOBS) --only $(CI_ONLY) --out $(BUILD)/signoff_ci_eco2_function; } \
-	  > $(BUILD)/ci_eco2_function.log 2>&1 &
-	eco=$$!
-	trap 'kill $$eco 2> /dev/null || true' EXIT
 	for step in $(CI_STEPS); do
 	  echo "== $$step"
 	  if [ $$step = function ]; then
@@ -470,12 +346,6 @@ ci:
 	  fi
 	  passed=$$((passed + 1))
 	done
-	echo "== eco2-function"
-	status=0
-	wait $$eco || status=$$?
-	cat $(BUILD)/ci_eco2_function.log
-	[ $$status -eq 0 ] || { echo "$$passed passed, 1 failed"; exit 1; }
-	passed=$$((passed + 1))
 	echo "$$passed passed, 0 failed"
 
 # Setup paths of the functional mode under 0.5 ns of slack, grouped by the units or ports at
@@ -561,16 +431,6 @@ reports:
 	$(SUBMAKE) power-tables || status=1
 	$(PYTHON) scripts/spare_report.py --def $(FINAL_DEF) --report $(REPORTS)/spares.rpt || status=1
 	exit $$status
-
-# The layers that ECO 2 changed against release 2.2's GDS, with shape counts: a record for the
-# chip team, not a check.
-MASK_DIFF_REPORT := $(ECO_DIR)/reports/mask_diff.rpt
-
-.PHONY: mask-diff
-mask-diff: $(BUILD)/final/$(TOP).gds
-	mkdir -p $(dir $(MASK_DIFF_REPORT))
-	$(PYTHON) scripts/mask_diff.py --before $(BUILD)/final/$(TOP).gds --after $(ECO_DIR)/final/$(TOP).gds \
-	  --top $(TOP) --jobs $(THREADS) --report $(MASK_DIFF_REPORT)
 
 # The sign-off power by group, unit, register class, clock tree, SRAM and buffer kind, with the
 # enabled share of each clock gate in the RTL workload run.
