@@ -1181,8 +1181,9 @@ Reset
 ``rst`` is synchronous to ``core_clk`` and active high. The sequence is:
 
 1. ``core_clk`` runs and ``scan_en`` is low.
-2. ``rst`` is high for at least one ``core_clk`` cycle. At power-up, hold it
-   for at least 20 cycles (section Release 2.3, Reset at power-up).
+2. ``rst`` is high for at least one ``core_clk`` cycle, at power-up too, from
+   release 3.0 on. Release 2.3 needs 20 cycles at power-up (section Release
+   2.3, Reset at power-up).
 3. The block asserts the reset of every lane domain asynchronously and holds
    it until each lane has acknowledged through a synchronizer. This works with
    a lane clock stopped.

@@ -432,6 +432,45 @@ pointers into the lanes, the lane reset requests and acknowledgements, and
 the frame data inside the FIFO macros. Each Gray bus passes a two-flop
 synchronizer with a bit-to-bit skew of at most 2 ns.
 
+.. list-table:: Crossings (the sign-off configuration names each)
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+     - Bound
+   * - frame count, 9-bit Gray
+     - ``frame_gray`` (``rx_clk<i>``)
+     - ``u_count_sync`` (``core_clk``)
+     - two-flop synchronizer, cleared synchronously by ``core_rst`` or the
+       acknowledgement
+     - 2 ns from clock to the first stage, so the bit-to-bit skew is under 2 ns
+   * - release pointer, 10-bit Gray
+     - ``release_gray`` (``core_clk``)
+     - ``u_release_sync`` (``rx_clk<i>``)
+     - two-flop synchronizer, cleared asynchronously by the lane reset
+     - 2 ns, as above
+   * - lane reset request
+     - ``lane_rst_req`` (``core_clk``)
+     - ``u_reset_sync`` (``rx_clk<i>``)
+     - asynchronous assertion, release through two flops of the lane clock,
+       held off by ``scan_en``
+     - 2 ns to the asynchronous clear
+   * - lane reset acknowledgement
+     - ``u_reset_sync.stage2`` (``rx_clk<i>``)
+     - ``u_ack_sync`` (``core_clk``)
+     - two-flop synchronizer; from release 3.0 its flops are cleared
+       asynchronously by ``ack_clear``, a ``core_clk`` register, held off by
+       ``scan_en``
+     - 2 ns to the first stage
+   * - frame data and descriptors
+     - FIFO write port (``rx_clk<i>``)
+     - FIFO read port (``core_clk``)
+     - inside the two-port SRAM; a word is read only after the frame count
+       that covers it has passed its synchronizer
+     - none needed
+
 A lane reset is a handshake. The sorter stops choosing frames of the lane,
 reads those it has already chosen, and then ``reset_ctrl`` asserts
 ``lane_rst_req``. A ``LANE_RESET`` bit cleared before that cancels the reset.
@@ -616,6 +655,57 @@ through four spare inverters, one a cluster, about 550 um apart, and is
 timed without exception in both
 modes at both corners. With ``KEEP_ALL`` at 0 the block is release 2.2 cycle
 for cycle.
+
+Release 3.0 (full-layer respin)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 is a full mask set: release 2.3's function built again from the
+RTL, at 8.333 ns, in release 2.2's outline, pins, supply straps and spare
+cluster plan. ``KEEP_ALL`` behaves at the ports as in release 2.3 (*Interface
+of the ROI engine*, section Keeping every hit). The RTL changes against
+release 2.3's patched RTL, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``track_in``, ``hit_match``, ``reassembly``, ``roi_engine``
+     - ``KEEP_ALL`` written into the source: ``cfg_keep_all`` is bit 1 of the
+       ``CONTROL`` register beside ``cfg_roi_list``, ``frame_keep_all`` is
+       loaded with each frame's first word and ORed into ``dec_over``, and
+       event flag 4 is ``keep_all`` as the header is queued, as the table of
+       section Release 2.3 gives them (commit 26553d6)
+     - release 2.3 held the change only as patches applied to a copy; the
+       spare flops, spare clock gates and spare inverters of its gate-level
+       patch do not carry over, and synthesis maps the registers and the
+       ``keep_all`` net as any other
+   * - ``reset_ctrl``, ``lane_rx``
+     - register ``ack_clear`` (``rst`` registered once, no reset of its own)
+       clears the two flops of each lane's acknowledgement synchronizer
+       (``u_ack_sync``) asynchronously, through an AND with ``~scan_en``
+       (commit 26553d6)
+     - the four-state reset run on release 2.3's routed netlist failed with a
+       one-cycle ``rst`` (10 of 20 items in run rel23, and on release 2.2's
+       netlist too): the synchronizers had no reset, so the lane sequencers
+       took their unknown value in the first reset cycles and kept it
+
+Nothing else in the RTL changed. The acknowledgement clear keeps the
+synchronizer's structure: the first stage samples the lane's reset state
+alone, with no gate in front of its D, because the clear acts on the flops'
+reset pins. The clear comes from a register, not from the ``rst`` port, so it
+changes only just after a ``core_clk`` edge and cannot glitch. Its recovery
+and removal against ``core_clk`` at the synchronizer flops are timed in the
+functional mode without an exception. In shift ``scan_en`` holds the clear
+off, as it holds off the lane resets (section Reset and crossings), so shift
+data in ``ack_clear`` never reaches a reset pin; the clear is then a constant
+and has no timing arc, and both synchronizer flops and ``ack_clear`` stay on
+their ``core_clk`` chains. A one-cycle ``rst`` sets ``ack_clear`` at the edge
+that samples it, which clears both stages within that cycle, while the lane
+sequencers enter their reset state at the same edge; from the next edge on the
+sequencers read 0 until the lanes' reset state has come through the two
+stages, and the engine completes its reset as with a long ``rst``.
 
 Floorplan
 ---------
