@@ -447,6 +447,182 @@ at some time while the lane's ``LANE_RESET`` bit was set. An event can be
 activated up to nine frames before it opens, so an event that opens after the
 bit was cleared keeps the lane's frames.
 
+Registers without a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst`` may be a pulse of a single cycle (*Interface of the ROI engine*,
+section Resets). Call edge 0 the first ``core_clk`` edge that samples it high.
+Edge 0 sets ``core_rst``, every ``lane_rst_req`` and ``ack_clear``. With
+``scan_en`` low each lane domain enters reset asynchronously at once,
+``ack_clear`` holds the acknowledgement synchronizers clear until edge 1, and
+they take the lane reset state at edges 2 and 3. The sequencers release the
+requests at edge 4 and ``core_rst`` falls at edge 5, so the units sample
+``core_rst`` high at edges 1 to 5 and leave reset at edge 6. Every register
+reset to a constant holds its reset value from edge 1, and the lane domains,
+the DDR capture stage included, hold the lane reset.
+
+The registers below have no reset, or in the case of ``reset_marked`` no
+constant reset value. Apart from ``ack_clear`` and the bypass stages, none is
+read except through a qualifier that is reset (a valid bit, a count or a
+state), and each qualifier is set only at or after the edge that writes the
+register. Until then an unknown value after power-up, or a stale one after a
+later reset, reaches no port, control decision, flag, counter or crossing. The
+SRAM macros hold no registers: their contents are read only under the lane
+frame counts, the ROI bank status and the frame table, and their read outputs
+go only into registers of the rows below.
+
+3.0's synthesized netlist (the synthesis of commit 26553d6) holds 10,852
+registers: 1,008 with an asynchronous reset, 981 with a synchronous reset to a
+constant, 4 whose reset loads another register (``reset_marked``) and 8,859
+without a reset. A register is counted without a reset when its reset pin is
+tied inactive and, with ``rst`` and ``core_rst`` high, ``scan_en`` low and
+every other input and register unknown, its D input is not a constant or its
+clock gate is not open. ``ack_clear``, whose D input is ``rst``, is counted
+with them. Each unit's count is that of its RTL less the bits that synthesis
+removed as unused or constant: 28 product bits in ``track_extrap`` and
+``ev_flags[2]`` in ``hit_sorter``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Count in 3.0's synthesized netlist
+     - Qualifier
+     - Why safe
+   * - ``reset_ctrl``
+     - ``ack_clear``
+     - 1
+     - none, loaded from ``rst``
+     - Written at every edge with ``rst``: high from edge 0 to edge 1 after a
+       one-cycle ``rst``, then low. It is unknown only before the first edge
+       after power-up, and only clears the acknowledgement synchronizers.
+   * - ``lane_rx`` (x4)
+     - ``rd_data``, the FIFO read-data register
+     - 128
+     - ``head_arrive``, ``hs_valid``
+     - Written every cycle from the macro. The sorter takes it only two cycles
+       after a read it issued: as a descriptor with ``head_arrive`` and as
+       ``hs_data`` with ``hs_valid``. ``core_rst`` clears both, and the
+       lane's clear clears ``head_arrive``.
+   * - ``bypass_pipe``
+     - ``stage``, ``byp_out``
+     - 192
+     - none
+     - A two-cycle delay of ``byp_in``, which the interface defines without
+       ``rst``. It feeds no other logic; after power-up ``byp_out`` is unknown
+       for two edges whatever ``rst`` does.
+   * - ``track_in``
+     - ``tk_word``; ``tk_trigger``, ``tk_list``
+     - 49
+     - ``tk_valid``, ``tk_begin``
+     - ``tk_word`` is written every cycle and read only behind ``tk_valid``.
+       ``tk_trigger`` and ``tk_list`` are written when a track header is
+       taken, at least one cycle before that packet's ``tk_begin``; no word is
+       taken before ``trk_ready`` rises after edge 6.
+   * - ``track_extrap``
+     - stage 1 to 3 data and products, ``ex_sensor``, ``ex_rect``,
+       ``ex_trigger``, ``ex_list``, ``list_pipe``, ``trigger_pipe``
+     - 429
+     - ``valid_pipe``, ``begin_pipe``, ``end_pipe``
+     - Written every cycle, each word beside its control bit in the reset
+       pipeline. ``ex_valid`` is ``valid_pipe[2]`` and the hit term, so no
+       unknown intercept can raise it.
+   * - ``roi_merge``
+     - ``packet_trigger``, ``packet_list``; bank status (trigger, list,
+       counts, limit flags, total) of both banks; ``fetch_address``,
+       ``write_address``, ``write_rect``; ``read_bank``
+     - 234
+     - ``state``, ``bank_full``, ``write_valid``
+     - The packet registers are written at ``ex_begin`` in ``IDLE`` and copied
+       into a bank's status at ``DONE``, the edge that sets its
+       ``bank_full``; the status is used only for a full bank. The write
+       registers are written every cycle and used with ``write_valid``.
+       ``read_bank`` is written with each bank read and selects the read data
+       one cycle later.
+   * - ``merge_layer`` (x2)
+     - ROI entries (4 sensors by ``ROIS_PER_SENSOR``); ``update_rect``,
+       ``update_sensor``, ``update_select``
+     - 4,812
+     - ``count``, ``update_merge``, ``update_append``, ``update_over``
+     - An entry is compared only below its sensor's count, which ``core_rst``
+       and each clear set to 0, and an append writes the entry at the count
+       at the edge that raises the count. The stage-2 registers are written
+       every cycle and used only with the three reset decision bits or in
+       ``WRITE``; ``update_select`` is 0 from edge 2.
+   * - ``hit_sorter``
+     - lane descriptors; head classes and ``class_bank``; fields of the next,
+       after and waiting frames; fields and position of the frame being read;
+       ``ev_missing``, ``ev_flags``
+     - 459
+     - ``head_valid``, ``class_valid``, ``next_valid``, ``after_valid``,
+       ``wait_valid``, ``read_valid``, ``ev_close``
+     - Each field is written at the edge that sets its valid bit (descriptor
+       with ``head_arrive``, next, after and waiting frames with the commit,
+       shift or promotion, the read frame with ``promote``), and the choice,
+       ``lane_idle``, the release pointer target and the counters read it
+       only under that bit. The classes are written every cycle and used only
+       through ``class_valid`` for the filling bank, which is full.
+       ``ev_missing`` and ``ev_flags`` are written at the edge that raises
+       ``ev_close``.
+   * - ``hit_sorter``
+     - ``reset_marked``
+     - 4
+     - ``core_rst``, reset value ``cfg_lane_reset``
+     - Its reset loads ``cfg_lane_reset``, which is cleared at edge 1, so it
+       is unknown (or stale) after edge 1 and 0 from edge 2, three edges
+       before ``core_rst`` falls.
+   * - ``hit_match``
+     - shadow and active ROI entries; ``row_current``; ``frame_keep_all``;
+       decode and output data
+     - 1,269
+     - ``shadow_valid``, ``active_valid``, ``row_seen``, ``dec_valid``,
+       ``dec_hit``, ``hm_valid``
+     - The shadow entries that a load marks in ``shadow_valid`` are written
+       by that load before its swap, which copies them into the active set
+       at the edge that sets ``active_valid``; only entries marked there are
+       compared. ``row_current`` is used once ``row_seen`` is set by a
+       start-of-row word of the frame. ``frame_keep_all`` is written with each
+       frame's first word, which holds no hit, and is used only with
+       ``dec_hit``. The data stages are written every cycle and read under
+       ``dec_valid`` and ``hm_valid``.
+   * - ``frame_rebuild``
+     - reduction, placement and done data; ``crc``, ``crc_saved``; hold entry
+       data, entry and bank; ``fr_wr_bank``, ``fr_wr_addr``, ``fr_wr_data``,
+       ``fr_wr_mask``
+     - 348
+     - ``red_valid``, ``red_first``, ``red_rewind``, ``place_valid``,
+       ``hold_mask``, ``fr_wr_en``, ``done_valid``, ``fr_done``
+     - ``crc`` is written with each word and starts from zero at a frame's
+       first word, and the first word after a reset is a first word.
+       ``crc_saved`` is written at each pending start-of-row word and read only
+       by the rewind behind it. The hold registers are written every cycle
+       with ``hold_mask``; the other stages are written every cycle and used
+       under their valid bits.
+   * - ``reassembly``
+     - event registers and frame table of both banks; copy buffer and
+       ``copy_inflight_sensor``; ``seq_tail``, ``seq_addr``, ``read_addr``;
+       item pipe kinds, banks and formats; output FIFO entries; ``out_data``
+     - 938
+     - ``bank_state``, ``event_closed``, ``frame_present``, ``copy_fill``,
+       ``copy_inflight``, ``seq_state``, ``read_en``, ``pipe_b_valid``,
+       ``out_count``, ``out_valid``
+     - The event registers are written at ``ev_open`` and ``ev_close`` and
+       read only while the bank is complete or being sent. A frame table
+       entry is written at the edge that sets its ``frame_present`` bit. The
+       sequencer registers are written in ``SEQ_PICK`` or ``SEQ_LIST_HEAD``
+       before every state that reads them (``seq_addr`` holds through reset
+       cycles); ``read_addr`` is written every cycle and used with
+       ``read_en``. The copy buffer, pipe and FIFO entries are written at the
+       edge that counts them, and ``copy_inflight_sensor`` every cycle for
+       ``copy_inflight``. ``out_data`` is a port: it is unknown or stale only
+       while ``out_valid`` is low, and the interface gives it meaning only
+       with ``out_valid``.
+
+This is an argument from the RTL. The four-state reset check
+(``make reset-xcheck``) covers the control outputs only, and no run checks
+each register listed here.
+
 RTL freeze
 ----------
 
