@@ -522,13 +522,6 @@ reset-xcheck:
 	ROI_SIM_FOUR_STATE=$(SIM_FOUR_STATE) ROI_DESIGN=$(LAYOUT_DESIGN) ROI_BUILD=$(LAYOUT_DIR) ROI_XCHECK_NETLIST=$(XCHECK_NETLIST) \
 	  bash scripts/reset_xcheck.sh
 
-# A diagnosis of the one-cycle reset on the routed netlist, not one of the checks: the same run
-# with the lane acknowledgement synchronizers started at 0, 1 or mixed values.
-.PHONY: reset-xcheck-presets
-reset-xcheck-presets:
-	ROI_SIM_FOUR_STATE=$(SIM_FOUR_STATE) ROI_DESIGN=$(LAYOUT_DESIGN) ROI_BUILD=$(LAYOUT_DIR) ROI_XCHECK_NETLIST=$(FINAL_NET) \
-	  ROI_XCHECK_PRESETS=1 bash scripts/reset_xcheck.sh
-
 scan-shift:
 	ROI_BUILD=$(LAYOUT_DIR) bash scripts/scan_shift.sh $(FINAL_NET) $(LAYOUT_CHAINS)
 

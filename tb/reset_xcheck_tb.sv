@@ -67,42 +67,6 @@ module reset_xcheck_tb;
     .scan_out      (scan_out)
   );
 
-`ifdef ROI_ACK_PRESET
-  // POWER-UP VALUES OF THE LANE ACKNOWLEDGEMENT SYNCHRONIZERS (routed netlist only)
-  // The two flops of each lane's acknowledgement synchronizer have no reset. In silicon they
-  // power up at 0 or 1; here the lanes set in +ack_lanes (4 bits) hold the bits of +ack_values
-  // until the flops have captured them on the reset's first edge (stage 2) and second edge
-  // (stage 1), as silicon would hold them, and every other register stays unknown. A lane left
-  // out of +ack_lanes keeps an unknown synchronizer.
-  initial begin
-    int unsigned lanes_arg;
-    int unsigned values_arg;
-    bit [3:0] lanes;
-    bit [3:0] values;
-    if (!$value$plusargs("ack_lanes=%d", lanes_arg)) lanes_arg = 15;
-    if (!$value$plusargs("ack_values=%d", values_arg)) values_arg = 0;
-    lanes = lanes_arg[3:0];
-    values = values_arg[3:0];
-    $display("XCHECK preset lanes %b values %b", lanes, values);
-    if (lanes[0]) begin force dut.\g_lane[0].u_lane_rx.u_ack_sync.stage1 = values[0]; force dut.\g_lane[0].u_lane_rx.u_ack_sync.stage2 = values[0]; end
-    if (lanes[1]) begin force dut.\g_lane[1].u_lane_rx.u_ack_sync.stage1 = values[1]; force dut.\g_lane[1].u_lane_rx.u_ack_sync.stage2 = values[1]; end
-    if (lanes[2]) begin force dut.\g_lane[2].u_lane_rx.u_ack_sync.stage1 = values[2]; force dut.\g_lane[2].u_lane_rx.u_ack_sync.stage2 = values[2]; end
-    if (lanes[3]) begin force dut.\g_lane[3].u_lane_rx.u_ack_sync.stage1 = values[3]; force dut.\g_lane[3].u_lane_rx.u_ack_sync.stage2 = values[3]; end
-    repeat (6) @(posedge core_clk);
-    #1;
-    if (lanes[0]) release dut.\g_lane[0].u_lane_rx.u_ack_sync.stage2 ;
-    if (lanes[1]) release dut.\g_lane[1].u_lane_rx.u_ack_sync.stage2 ;
-    if (lanes[2]) release dut.\g_lane[2].u_lane_rx.u_ack_sync.stage2 ;
-    if (lanes[3]) release dut.\g_lane[3].u_lane_rx.u_ack_sync.stage2 ;
-    @(posedge core_clk);
-    #1;
-    if (lanes[0]) release dut.\g_lane[0].u_lane_rx.u_ack_sync.stage1 ;
-    if (lanes[1]) release dut.\g_lane[1].u_lane_rx.u_ack_sync.stage1 ;
-    if (lanes[2]) release dut.\g_lane[2].u_lane_rx.u_ack_sync.stage1 ;
-    if (lanes[3]) release dut.\g_lane[3].u_lane_rx.u_ack_sync.stage1 ;
-  end
-`endif
-
   logic [7:0] control;
   assign control = {trk_ready, out_valid, out_sof, out_eof,
                     flag_mismatch, flag_overflow, flag_crc, flag_timeout};
