@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: [ROI_XCHECK_NETLIST=NETLIST] scripts/reset_xcheck.sh [RUN_LIST]
+# Usage: [ROI_XCHECK_NETLIST=NETLIST[.gz]] scripts/reset_xcheck.sh [RUN_LIST]
 #        (from the project root)
 set -euo pipefail
 
@@ -27,19 +27,26 @@ give_up() {
 [ -n "${ROI_SIM_FOUR_STATE:-}" ] || give_up "simulator: ROI_SIM_FOUR_STATE is not set"
 
 # RUNS
-# A long reset and a pulse of one cycle, which the interface allows.
+# A long reset and a pulse of one cycle with the lanes idle, a pulse of one cycle cut into a
+# frame of lane 0, and a lane reset after a pulse of one cycle (tb/reset_xcheck_tb.sv).
 if [ -n "$RUN_LIST" ]; then
   [ -f "$RUN_LIST" ] || give_up "runs: no file $RUN_LIST"
   mapfile -t RUNS < <(grep -v '^\s*$' "$RUN_LIST")
 else
-  RUNS=("+rst_cycles=20" "+rst_cycles=1")
+  RUNS=("+rst_cycles=20" "+rst_cycles=1" "+rst_cycles=1 +scenario=cut_frame"
+        "+rst_cycles=1 +scenario=lane_reset")
 fi
 
 # SOURCES
 # A routed netlist given in ROI_XCHECK_NETLIST takes the place of the RTL, with the kit's cell
 # models. These hold the scan clock gate, so the model in tb/ is left out.
+# A netlist ending in .gz is unpacked into the output folder first.
 if [ -n "$NETLIST" ]; then
   [ -f "$NETLIST" ] || give_up "sources: no netlist $NETLIST"
+  if [ "${NETLIST%.gz}" != "$NETLIST" ]; then
+    gzip -dc "$NETLIST" > "$OUT/netlist.v" || give_up "sources: $NETLIST not unpacked"
+    NETLIST=$OUT/netlist.v
+  fi
   DESIGN=("$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" "$NETLIST")
   MODE=(--netlist)
 else
@@ -66,6 +73,7 @@ for run in "${RUNS[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   log=$OUT/$name.log
   code=0
+  start=$(date +%s%N)
   timeout 900 $ROI_SIM_FOUR_STATE "${MODE[@]}" "$OUT/files.f" reset_xcheck_tb $run > "$log" 2>&1 || code=$?
   while read -r status item text; do
     echo "$status $CHECK/$name/$item $text"
@@ -79,6 +87,7 @@ for run in "${RUNS[@]}"; do
     echo "FAIL $CHECK/$name/run exit code $code, see $log"
     failed=$((failed + 1))
   fi
+  echo "time $CHECK/$name $(awk -v start="$start" -v end="$(date +%s%N)" 'BEGIN { printf "%.1f", (end - start) / 1e9 }') s"
 done
 
 echo "$passed passed, $failed failed"
