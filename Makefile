@@ -514,9 +514,10 @@ current-density:
 	  --tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --cell-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(MACROS),--cell-lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
 
-# The four-state reset run takes the RTL of the layout's design, and with XCHECK_NETLIST a routed
-# netlist in its place. ECO 2's layout is judged on its netlist.
-XCHECK_NETLIST ?= $(if $(filter eco2,$(LAYOUT)),$(FINAL_NET))
+# The four-state reset check runs on the layout's routed netlist, since the RTL's four-state run
+# can leave known a register that the netlist leaves unknown after a one-cycle rst. With
+# XCHECK_NETLIST= it runs the RTL of the layout's design instead.
+XCHECK_NETLIST ?= $(FINAL_NET)
 
 reset-xcheck:
 	ROI_SIM_FOUR_STATE=$(SIM_FOUR_STATE) ROI_DESIGN=$(LAYOUT_DESIGN) ROI_BUILD=$(LAYOUT_DIR) ROI_XCHECK_NETLIST=$(XCHECK_NETLIST) \
