@@ -384,20 +384,14 @@ current-density:
 	  --tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --cell-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(MACROS),--cell-lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
 
-# The four-state reset run takes the RTL of the layout's design, and with XCHECK_NETLIST a routed
-# netlist in its place. ECO 2's layout is judged on its netlist.
-XCHECK_NETLIST ?= $(if $(filter eco2,$(LAYOUT)),$(FINAL_NET))
+# The four-state reset check runs on the layout's routed netlist, since the RTL's four-state run
+# can leave known a register that the netlist leaves unknown after a one-cycle rst. With
+# XCHECK_NETLIST= it runs the RTL of the layout's design instead.
+XCHECK_NETLIST ?= $(FINAL_NET)
 
 reset-xcheck:
 	ROI_SIM_FOUR_STATE=$(SIM_FOUR_STATE) ROI_DESIGN=$(LAYOUT_DESIGN) ROI_BUILD=$(LAYOUT_DIR) ROI_XCHECK_NETLIST=$(XCHECK_NETLIST) \
 	  bash scripts/reset_xcheck.sh
-
-# A diagnosis of the one-cycle reset on the routed netlist, not one of the checks: the same run
-# with the lane acknowledgement synchronizers started at 0, 1 or mixed values.
-.PHONY: reset-xcheck-presets
-reset-xcheck-presets:
-	ROI_SIM_FOUR_STATE=$(SIM_FOUR_STATE) ROI_DESIGN=$(LAYOUT_DESIGN) ROI_BUILD=$(LAYOUT_DIR) ROI_XCHECK_NETLIST=$(FINAL_NET) \
-	  ROI_XCHECK_PRESETS=1 bash scripts/reset_xcheck.sh
 
 scan-shift:
 	ROI_BUILD=$(LAYOUT_DIR) bash scripts/scan_shift.sh $(FINAL_NET) $(LAYOUT_CHAINS)

@@ -1,22 +1,14 @@
 #!/usr/bin/env bash
-# Usage: [ROI_XCHECK_NETLIST=NETLIST [ROI_XCHECK_PRESETS=1]] scripts/reset_xcheck.sh [RUN_LIST]
+# Usage: [ROI_XCHECK_NETLIST=NETLIST[.gz]] scripts/reset_xcheck.sh [RUN_LIST]
 #        (from the project root)
 set -euo pipefail
 
 NETLIST=${ROI_XCHECK_NETLIST:-}
 CHECK=xcheck
 OUT=${ROI_BUILD:-build}/checks/reset_xcheck
-PRESETS=${ROI_XCHECK_PRESETS:-}
 if [ -n "$NETLIST" ]; then
   CHECK=xcheck_netlist
   OUT=${ROI_BUILD:-build}/checks/reset_xcheck_netlist
-fi
-# With ROI_XCHECK_PRESETS the lane acknowledgement synchronizers of the netlist start from given
-# values instead of unknown ones (tb/reset_xcheck_tb.sv, ROI_ACK_PRESET). This is a diagnosis of
-# the one-cycle reset, not the four-state reset check, which is the run without presets.
-if [ -n "$PRESETS" ]; then
-  CHECK=xcheck_presets
-  OUT=${ROI_BUILD:-build}/checks/reset_xcheck_presets
 fi
 SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -35,26 +27,26 @@ give_up() {
 [ -n "${ROI_SIM_FOUR_STATE:-}" ] || give_up "simulator: ROI_SIM_FOUR_STATE is not set"
 
 # RUNS
-# A long reset and a pulse of one cycle, which the interface allows. With presets: a one-cycle
-# reset from all four synchronizers at 0, all at 1, and two mixed patterns.
-if [ -n "$PRESETS" ] && [ -z "$NETLIST" ]; then
-  give_up "presets: ROI_XCHECK_PRESETS needs a netlist in ROI_XCHECK_NETLIST"
-fi
+# A long reset and a pulse of one cycle with the lanes idle, a pulse of one cycle cut into a
+# frame of lane 0, and a lane reset after a pulse of one cycle (tb/reset_xcheck_tb.sv).
 if [ -n "$RUN_LIST" ]; then
   [ -f "$RUN_LIST" ] || give_up "runs: no file $RUN_LIST"
   mapfile -t RUNS < <(grep -v '^\s*$' "$RUN_LIST")
-elif [ -n "$PRESETS" ]; then
-  RUNS=("+rst_cycles=1 +ack_values=0" "+rst_cycles=1 +ack_values=15" "+rst_cycles=1 +ack_values=5"
-        "+rst_cycles=1 +ack_values=14")
 else
-  RUNS=("+rst_cycles=20" "+rst_cycles=1")
+  RUNS=("+rst_cycles=20" "+rst_cycles=1" "+rst_cycles=1 +scenario=cut_frame"
+        "+rst_cycles=1 +scenario=lane_reset")
 fi
 
 # SOURCES
 # A routed netlist given in ROI_XCHECK_NETLIST takes the place of the RTL, with the kit's cell
 # models. These hold the scan clock gate, so the model in tb/ is left out.
+# A netlist ending in .gz is unpacked into the output folder first.
 if [ -n "$NETLIST" ]; then
   [ -f "$NETLIST" ] || give_up "sources: no netlist $NETLIST"
+  if [ "${NETLIST%.gz}" != "$NETLIST" ]; then
+    gzip -dc "$NETLIST" > "$OUT/netlist.v" || give_up "sources: $NETLIST not unpacked"
+    NETLIST=$OUT/netlist.v
+  fi
   DESIGN=("$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" "$NETLIST")
   MODE=(--netlist)
 else
@@ -65,7 +57,6 @@ else
 fi
 {
   echo "+define+FUNCTIONAL"
-  if [ -n "$PRESETS" ]; then echo "+define+ROI_ACK_PRESET"; fi
   echo "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   echo "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
@@ -82,6 +73,7 @@ for run in "${RUNS[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   log=$OUT/$name.log
   code=0
+  start=$(date +%s%N)
   timeout 900 $ROI_SIM_FOUR_STATE "${MODE[@]}" "$OUT/files.f" reset_xcheck_tb $run > "$log" 2>&1 || code=$?
   while read -r status item text; do
     echo "$status $CHECK/$name/$item $text"
@@ -95,6 +87,7 @@ for run in "${RUNS[@]}"; do
     echo "FAIL $CHECK/$name/run exit code $code, see $log"
     failed=$((failed + 1))
   fi
+  echo "time $CHECK/$name $(awk -v start="$start" -v end="$(date +%s%N)" 'BEGIN { printf "%.1f", (end - start) / 1e9 }') s"
 done
 
 echo "$passed passed, $failed failed"
