@@ -578,6 +578,12 @@ the two cycles before is still a complete transfer. An output frame cut by the r
 first transfer after the reset can take place in the first cycle in which
 ``trk_ready`` or ``out_valid`` is high again.
 
+A frame in progress on a lane when ``rst`` is first sampled high is lost
+whole, even where its frame bit stays high after the reset: none of its
+halfwords reaches the output and no status counter counts it. The lane takes
+the first frame that starts after a halfword with its frame bit low, once the
+reset has completed.
+
 A lane is reset alone by setting its bit of ``LANE_RESET``. The engine stops
 choosing frames from that lane, and the reset starts once it has read the
 lane's frames that it had already chosen (the frame in progress and those
