@@ -469,3 +469,194 @@ Cases worked and found correct:
 - The bit-60 MUX2 selects ``keep_all`` for header item B alone, and the old D
   net drove only the four moved pins; the old D net of ``dec_over`` had no
   other load; the spare gates of the repeaters' clusters stay held off.
+
+Release 3.0 change
+------------------
+
+Release 3.0 is a full-layer respin of release 2.3. It takes ``KEEP_ALL`` into
+the RTL source, clears the lane acknowledgement synchronizers
+(``g_lane[*].u_lane_rx.u_ack_sync``) asynchronously from ``ack_clear``, which
+is ``rst`` registered once and ANDed with ``~scan_en``, returns to a one-cycle
+``rst`` at power-up, and changes the spare clusters: each cluster's tie-high
+cell drives its spare flops' ``RESET_B``, and in each lane one cluster clocks
+its two spare flops from ``rx_clk<lane>`` with its clock gate held off on
+``core_clk``. The review read the RTL difference against release 2.3's
+patched RTL, the 3.0 RTL of ``reset_ctrl``, ``lane_rx``, ``sync_bits`` and
+``reset_sync``, the ``KEEP_ALL`` logic in ``track_in``, ``hit_match`` and
+``reassembly``, and the spare change to the settings, place and clock tree
+stages as proposed for release 3.0 (not yet on this branch). It also read
+*Interface of the ROI engine*, sections Configuration registers, Keeping
+every hit, Event bank limits and Resets, the specification's sections Reset
+and crossings, Registers without a reset, Release 2.3, Release 3.0 and Spare
+cells, *Integration notes*, sections Scan and Reset, both constraint modes,
+the crossing entries of the sign-off configuration, the scan swap and the
+chain stitching of the place stage, the metal-only ECO stage's spare search,
+flop handling and chain splice, the spare report and the floorplan check's
+spare and scan items, the bench list and the test generator. The cases were
+worked by reading alone. No simulation, flow step or sign-off check was run
+for this review, and the worktree holds no 3.0 layout. Not read: the sorter,
+the rebuild and the reassembly beyond the flag byte, the scan shift bench, the
+lane capture script beyond its capture and insertion items, and the sign-off
+command's own crossing rules. One serious, two moderate and three minor
+faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``KEEP_ALL`` is in 3.0's source (commit 26553d6), but no run of the
+       release sets it. The ``keepall`` bench case and the model's
+       ``KEEP_ALL`` left main with the ECO 2 chain (commit 3583565). The twelve
+       bench runs of the bench list and the extra ``queuedcrc`` run never
+       write ``CONTROL`` bit 1, the reference model has no ``KEEP_ALL``, and
+       the test generator's lane reset writes ``CONTROL`` as bit 0 and
+       ``LANE_RESET`` alone, so it would clear the bit. A fault in
+       ``frame_keep_all``, in its OR into ``dec_over`` or in event flag 4 of
+       3.0's RTL or netlists would pass every bench run and the gate-level
+       check, and sign-off's mutants in that logic would survive. Only the
+       equivalence of the netlists with the RTL, and release 2.3's run on its
+       patched copy at 2.3's commit, stand behind the function.
+     - serious
+     - Fix: to be filled in by the design team. Proposed: bring the
+       ``keepall`` case and the model's ``KEEP_ALL`` into main's bench and
+       model, with a write during reduction, a write before a track packet,
+       ``rst`` with the bit at 1, and an event whose kept hits exceed the
+       bank space, and have the generator's lane reset carry bit 1.
+     - Covered by: to be run (``keepall`` on 3.0's RTL and on its
+       synthesized and routed netlists through sign-off's bench and
+       gate-level checks, and sign-off's mutants on ``hit_match`` and
+       ``reassembly``).
+   * - The floorplan check's spare count (``used_spares``) treats a spare
+       pin as idle only on a net named ``spare_c<N>_tie<digits>`` or
+       ``spare_c<N>_clock``. The new tie-high net is ``spare_c<N>_tiehi``, so
+       on 3.0's placed layout every spare flop (``RESET_B``) and every
+       tie-high cell (``L_HI``) counts as taken by a fix, three cells in
+       every cluster. The item "spares within reach" then finds no free
+       ``sg13g2_sdfrbpq_1`` and no free ``sg13g2_tiehi`` and fails, and the
+       280 um bound for spare flops is no longer measured.
+     - moderate
+     - Fix: to be filled in by the design team. Proposed: count the cluster's
+       tie-high net as idle in the spare report, and add a bad input with a
+       flop taken off the tie-high net.
+     - Covered by: to be run (the floorplan check on 3.0's placed and final
+       layouts, with the spare flops counted free).
+   * - A spare flop on a lane clock counts as free in the metal-only ECO
+       stage, because its clock net is driven by a buffer of the lane tree
+       and the stage's held-gate test passes any clock net whose driver is
+       no spare clock gate. The stage maps flops by distance alone, so a
+       ``core_clk`` register fixed in a lane's core side (the FIFO read
+       data, the release pointer, the count or acknowledgement
+       synchronizers) maps onto the lane cluster beside it. The stage then
+       looks up ``GATE`` and ``SCE`` on the lane tree's buffer and stops on a
+       script error, or stops with "no clock gate drives" where the flop sits
+       on the port net. A register in a lane domain, the purpose of the
+       change, cannot be made at all: the stage requires ``core_clk`` at
+       every new flop and splices it into a ``core_clk`` chain, which would
+       mix clocks in a chain against the shift constraints.
+     - moderate
+     - Fix: to be filled in by the design team. Proposed: the stage reads
+       each spare flop's clock, maps a flop only onto spares of the clock
+       that the patch names, takes no clock gate for a lane flop, and splices
+       a lane flop into that lane's chain after a rising-edge flop that is no
+       synchronizer first stage.
+     - Covered by: to be run (a one-flop ``core_clk`` patch placed by a lane
+       cluster, which must map to a ``core_clk`` spare, and a one-flop patch
+       on ``rx_clk0``, through the stage, the scan shift check on the new
+       chain list and sign-off's timing and crossing checks).
+   * - A change of ``scan_en`` with ``ack_clear`` at 1 (for example shift
+       entered while ``rst`` is high, or a capture whose shift data left a 1
+       in ``ack_clear``) asserts or releases the clear of both
+       ``u_ack_sync`` flops at the ``scan_en`` edge, asynchronously to
+       ``core_clk``. The path from ``scan_en`` to their reset pins is a
+       constant in both constraint modes and is timed in neither, as for the
+       lane reset synchronizers. A release near a ``core_clk`` edge can leave
+       a flop metastable or lose the first shifted bit. *Integration notes*,
+       section Scan, gives no rule for ``scan_en`` edges against the clocks,
+       and does not say that the acknowledgement synchronizers are held off
+       in shift or that ``rst`` must follow shift before functional use.
+     - minor
+     - Fix: to be filled in by the design team. Proposed: state in the
+       integration notes that ``scan_en`` changes only while every clock is
+       quiet, for at least one shift period each side, that the
+       acknowledgement synchronizers are held off in shift as the lane resets
+       are, and that ``rst`` follows shift.
+     - Covered by: to be run (the scan shift check with ``scan_en`` raised
+       while ``rst`` is high, on 3.0's routed netlist).
+   * - The specification's sections Kinds and Clock and scan of the spare
+       flops still describe release 2.3's spares: the tie-high cell stands
+       free, a spare flop's reset is held active so that its output is a
+       known 0, and the lane clusters' flops sit behind their gates on
+       ``core_clk``. With the 3.0 change a spare flop behind a held-off gate
+       has its reset released and is never clocked, so its output is unknown
+       in a four-state run of the routed netlist (it drives nothing), and
+       eight flops run on the lane clocks. Section Release 3.0 lists no flow
+       change, and the ECO stage's comment on the logic one still says that
+       the tie-high cell has no connection.
+     - minor
+     - Fix: to be filled in by the design team. Proposed: describe the 3.0
+       spares in sections Release 3.0, Kinds and Clock and scan of the spare
+       flops, and let the stage take a logic one from the cluster's tie-high
+       net.
+     - Covered by: reading.
+   * - *Interface of the ROI engine*, section Keeping every hit, says that with
+       the bit at 1 every flag and counter other than the kept hits is
+       unchanged, and two paragraphs later that an event whose kept hits
+       exceed the bank space has its frames cut and flagged truncated. Such
+       an event differs in the truncated-frame mask of header word 1 and in
+       ``flag_overflow``.
+     - minor
+     - Fix: to be filled in by the design team. Proposed: say that the
+       truncation flags follow the kept data, and that the other flags and
+       counters are unchanged.
+     - Covered by: reading, and the bank-space event of the ``keepall`` case
+       proposed above.
+
+Cases worked and found correct:
+
+- A one-cycle ``rst`` at power-up with every register unknown. Edge 0 sets
+  ``ack_clear``, ``core_rst`` and every ``lane_rst_req``. The clear holds both
+  ``u_ack_sync`` flops at 0 until just after edge 1, the sequencers wait in
+  ``RESET`` on ``all_acked``, the first stage takes the lane reset state at
+  edge 2, and the requests fall at edge 4 and ``core_rst`` at edge 5, as
+  section Registers without a reset gives them. ``ack_clear`` is unknown only
+  before edge 0.
+- A one-cycle ``rst`` while frames arrive. The lane domains enter reset
+  asynchronously from edge 0, ``core_clear`` holds the frame count
+  synchronizer and the release pointer from edge 1 until the acknowledgement
+  falls after the lane's release, and the cut frame is lost whole, as section
+  Resets states. The clear adds no path into the lane.
+- ``rst`` during a lane reset, and ``rst`` with a lane clock stopped. The lane
+  reset state stays high, the acknowledgement is cleared and comes back two
+  edges later, and the sequencers complete the engine reset. A lane whose
+  clock is stopped waits in ``RELEASE`` and stays held until its clock
+  returns, as in release 2.3. ``LANE_RESET`` with a
+  stopped clock does not touch ``ack_clear``.
+- The crossing. The first stage's D is still the lane reset state with no
+  core gate in front of it, the clear acts on the reset pins, and
+  ``ack_clear`` is a ``core_clk`` register, so the clear is a same-domain
+  path whose recovery and removal are timed in the functional mode. The
+  ``scan_en`` AND in front of the lane reset state is release 2.3's, and the
+  crossing entry of the sign-off configuration still names the right start
+  and end.
+- Scan. ``ack_clear`` and both ``u_ack_sync`` flops are ``core_clk`` scan
+  flops. The place stage stitches each ``stage1`` straight into its own
+  ``stage2`` and stops when a chain would end on a first stage. In shift the
+  clear is a constant 0, so shift data in ``ack_clear`` reaches no reset pin,
+  and recovery and removal have no arc there.
+- ``KEEP_ALL`` in the RTL against release 2.3's patched RTL. The register,
+  its load with a frame's first word, the OR into ``dec_over`` and flag 4 at
+  header queueing are unchanged, a write during reduction leaves each frame
+  wholly one way, ``rst`` clears ``cfg_keep_all``, and the bank overflow takes
+  the sensor-over-limit path. This rests on reading and on release 2.3's
+  runs only (first fault above).
+- Spare flops on a lane clock in timing and crossings. ``D``, ``SCD`` and
+  ``SCE`` sit on tie-low nets and ``RESET_B`` on the tie-high net, and ``Q``
+  is open, so no data path and no crossing starts or ends at them, and they
+  are on no chain. They add one sink a lane to the tree, next to the capture
+  flops. Whether this moves a lane's insertion, capture skew or capture hold
+  was not judged, because no 3.0 layout was at hand. The lane capture report
+  and sign-off's timing on 3.0's layout are to be run for it.
