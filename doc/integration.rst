@@ -155,7 +155,7 @@ run passes. The lane reset acknowledgement synchronizers have no reset, so in
 the first cycles after a one-cycle ``rst`` at power-up the reset sequencer
 reads an unknown acknowledgement and its state stays unknown in a four-state
 simulation. In silicon the synchronizers hold 0 or 1. ``make
-reset-xcheck-presets LAYOUT=eco2`` runs the same one-cycle reset on the
+reset-xcheck-presets LAYOUT=eco2`` (at release 2.3's records, commit 4a783da) runs the same one-cycle reset on the
 routed netlist with the eight synchronizer flops started at given values and
 every other register unknown. In run rel23's build, on release 2.3's netlist
 and on release 2.2's, it passed 40 of 40 items: from all four synchronizers
@@ -165,16 +165,18 @@ sequencer then releases the lane requests in the first cycle after ``rst``,
 when the lane domains have already been reset by the asynchronous assertion.
 With one synchronizer left unknown the run fails as without presets. The
 lanes were idle in these runs, so a frame arriving during such a reset was
-not simulated. Until a respin gives the synchronizers a reset, the chip
-should hold ``rst`` for at least 20 ``core_clk`` cycles at power-up, the case
+not simulated. Release 3.0 gives the synchronizers a reset (section Release
+3.0). With release 2.3 the chip should hold ``rst`` for at least 20
+``core_clk`` cycles at power-up, the case
 that passes on the netlist from unknown synchronizers. A later one-cycle
 ``rst`` starts from known synchronizers.
 
 Rebuilding 2.2 and 2.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Both releases are rebuilt from one commit (release 2.3's, or any later one on
-this line) in a clean clone with an empty ``build``: ``make signoff`` builds
+Both releases are rebuilt from release 2.3's commit 5dfc86b (main no longer
+holds the ECO 2 chain from release 3.0 on) in a clean clone with an empty
+``build``: ``make signoff`` builds
 release 2.2's layout in ``build/final`` at the pinned eight threads, then the
 ECO in ``build/eco2``, and signs off both levels. Its own checks run on both
 layouts, then the bench of ``eco/`` on the patched RTL and netlist and the mask
