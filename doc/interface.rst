@@ -381,7 +381,7 @@ start-of-row word is still dropped, and rows and CRCs are rebuilt as usual.
 The ROIs are predicted, merged, counted and listed as with the bit at 0, and
 the over-limit mask is unchanged. The other flags and counters follow the
 frames as they are kept: a frame cut for bank space (below) is flagged
-truncated, in the truncated-frame mask and ``flag_overflow``, as with the bit
+truncated, in header word 1 and ``flag_overflow``, as with the bit
 at 0. Header word 2 shows the bit as event flag 4. ``rst`` clears it. A ``CONTROL`` write
 sets all of its fields, so a write that sets a ``LANE_RESET`` bit must carry
 ``KEEP_ALL`` as well to keep it at 1.
