@@ -1175,7 +1175,17 @@ lists every flop in chain order (10,675 scan flops on final-3).
 
 A chain of length L shows its first bit at ``scan_out`` after L periods, or
 L - 1 for chains 0 to 3, which start with falling-edge flops. In shift the
-lane reset synchronizers are held off and the clock gates are open.
+lane reset synchronizers are held off and the clock gates are open. From
+release 3.0 the clear of the lane acknowledgement synchronizers (from
+``ack_clear``, ``rst`` registered once) is held off too, and the
+synchronizers and ``ack_clear`` stay on their ``core_clk`` chains.
+
+``scan_en`` changes with every clock stopped, or at least one shift period
+away from any clock edge: an edge of ``scan_en`` while a shifted 1 stands in
+a lane reset request or in ``ack_clear`` sets or releases that asynchronous
+clear at once, out of step with the clocks, and neither mode times it.
+After shift the flops hold shift data, so a functional test after a scan
+test starts with ``rst`` (one cycle is enough from release 3.0).
 
 Reset
 -----
