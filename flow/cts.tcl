@@ -71,13 +71,17 @@ set_dont_touch [get_cells unit_clock_*]
 
 # CLOCK TREES
 # One call builds all five trees. The lanes hold no clock gate, and their capture flops share
-# leaf buffers beside the lane pins, so the skew limit of the core serves them too.
+# leaf buffers beside the lane pins, so the skew limit of the core serves them too. The two spare
+# flops of one cluster a lane hang on the lane's clock net from placement on (spare_lane_clocks)
+# and are built into its tree as plain sinks.
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew_core
 report_cts -out_file $out/cts.rpt
 
 # SPARE FLOPS
+# Every spare flop, behind its cluster's gate or on a lane clock, is kept out of every repair
+# from here on, as the other spares are from placement on.
 set spare_flops {}
 foreach inst [$block getInsts] {
   if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] getName] eq $spare_flop} {

@@ -513,6 +513,15 @@ proc spare_cluster {cluster x y} {
     [$flop findITerm CLK] connect $clock
   }
 
+  # The tie-high cell drives the flops' reset pins, so that it stands in the netlist.
+  set high [odb::dbNet_create $::block ${prefix}_tiehi]
+  [[lindex [dict get $insts $::spare_tie_high] 0] findITerm L_HI] connect $high
+  foreach flop [dict get $insts $::spare_flop] {
+    foreach pin $::spare_high_pins {
+      [$flop findITerm $pin] connect $high
+    }
+  }
+
   set loads {}
   foreach {master count} $::spare_cells {
     foreach inst [dict get $insts $master] {
@@ -587,19 +596,39 @@ foreach key [sorted_keys $control_units] {
   }
 }
 
-# Lanes, beside the capture flops of each lane clock
+# Lanes, beside the capture group of each lane: the flops whose D takes a data or frame pin of
+# the lane. The first placement leaves the pins out, so these flops lie by the logic that they
+# feed, and the timing-driven placement then pulls them towards the pins. The cluster aims half
+# way between the middle of the lane's pins and that of its capture flops. Aimed at the middle
+# of all the lane's flops, as before release 3.0, the clusters of run rel23 lay 100 to 500 um
+# from the capture groups, in the FIFO channels.
+proc lane_capture_flops {lane} {
+  set flops {}
+  set pins {}
+  foreach bterm [$::block getBTerms] {
+    if {![regexp "^(rx_data${lane}\\\[\\d+\\\]|rx_frame${lane})\$" [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match $::scan_flop_pattern [[[$iterm getInst] getMaster] getName]]} {
+        lappend flops [$iterm getInst]
+      }
+    }
+  }
+  list $pins $flops
+}
+
+set lane_capture {}
 foreach clock $lane_clocks {
   regexp {(\d+)$} $clock -> lane
-  set points {}
-  foreach inst $scan_flops {
-    if {[lindex [dict get $domain $inst] 0] ne $clock} continue
-    if {![regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> index] || $index != $lane} continue
-    lappend points [location $inst]
+  lassign [lane_capture_flops $lane] pins flops
+  if {[llength $pins] != 9 || [llength $flops] != 18} {
+    error "lane $lane: [llength $pins] data and frame pins and [llength $flops] capture flops, 9 and 18 expected"
   }
-  if {![llength $points]} {
-    error "lane $lane: no capture flops on $clock"
-  }
-  lappend targets [list {*}[middle $points] lane "g_lane\[$lane\]"]
+  dict set lane_capture $lane $flops
+  set pin_middle [middle $pins]
+  set flop_middle [middle [lmap inst $flops { location $inst }]]
+  lappend targets [list {*}[lmap a $pin_middle b $flop_middle { expr {($a + $b) / 2} }] lane "g_lane\[$lane\]"]
 }
 
 set core_clock_net [[$block findBTerm core_clk] getNet]
@@ -748,8 +777,56 @@ foreach inst $bypass_flops {
 detailed_placement
 check_placement -verbose
 
+# SPARE FLOPS ON THE LANE CLOCKS
+# For each lane of spare_lane_clocks, the cluster nearest the middle of the lane's capture flops
+# as placed, one cluster a lane, has its flops moved from its clock gate onto rx_clk<lane>, the
+# port's net, from which the tree builder takes them as sinks of the lane's tree. The gate's
+# output is left open. The flops stay on their tie nets: D, SCD and SCE low, RESET_B high.
+set cluster_clocks {}
+foreach lane $spare_lane_clocks {
+  set flop_middle [middle [lmap inst [dict get $lane_capture $lane] { location $inst }]]
+  set best {}
+  set best_distance Inf
+  foreach cluster $clusters {
+    lassign $cluster index x y
+    if {[dict exists $cluster_clocks $index]} continue
+    set distance [expr {abs($x - [lindex $flop_middle 0]) + abs($y - [lindex $flop_middle 1])}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "lane $lane: no cluster left for its clock" }
+  set lane_net [[$block findBTerm rx_clk$lane] getNet]
+  set prefix $spare_prefix$best
+  set gate [$block findInst ${prefix}_[string map {sg13g2_ {}} $spare_clock_gate]_0]
+  set gated [$block findNet ${prefix}_clock]
+  if {$lane_net eq "NULL" || $gate eq "NULL" || $gated eq "NULL"} {
+    error "lane $lane: cluster $best has no clock gate or clock net, or rx_clk$lane no net"
+  }
+  set flops {}
+  foreach iterm [$gated getITerms] {
+    if {[[$iterm getInst] getName] ne [$gate getName]} { lappend flops [$iterm getInst] }
+  }
+  if {[llength $flops] != [dict get $spare_cells $spare_flop]} {
+    error "lane $lane: cluster $best has [llength $flops] flops behind its gate"
+  }
+  foreach flop $flops {
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $lane_net
+  }
+  $gate setDoNotTouch 0
+  [$gate findITerm GCLK] disconnect
+  $gate setDoNotTouch 1
+  odb::dbNet_destroy $gated
+  dict set cluster_clocks $best rx_clk$lane
+  puts [format "lane %d: cluster %s, %.1f um from the middle of its capture flops, flops on rx_clk%d" \
+    $lane $prefix [expr {$best_distance / double($dbu)}] $lane]
+}
+
 # SPARE LIST
-# A tile or cover cluster serves the unit of most registers within spare_unit_reach of it.
+# A tile or cover cluster serves the unit of most registers within spare_unit_reach of it. The
+# last column is the clock of the cluster's spare flops.
 set registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -786,15 +863,16 @@ foreach inst $spare_insts {
   dict lappend spare_places $cluster [location $inst]
 }
 set file [open $out/spares.txt w]
-puts $file [format "%-9s %9s %9s %-16s %s" #cluster x y unit reason]
+puts $file [format "%-9s %9s %9s %-16s %-7s %s" #cluster x y unit reason clock]
 foreach cluster $clusters {
   lassign $cluster index - - reason unit
   lassign [middle [dict get $spare_places $spare_prefix$index]] x y
   if {$unit eq ""} {
     set unit [nearby_unit $x $y]
   }
-  puts $file [format "%-9s %9.2f %9.2f %-16s %s" $spare_prefix$index [expr {double($x) / $dbu}] \
-    [expr {double($y) / $dbu}] $unit $reason]
+  set clock [expr {[dict exists $cluster_clocks $index] ? [dict get $cluster_clocks $index] : "core_clk"}]
+  puts $file [format "%-9s %9.2f %9.2f %-16s %-7s %s" $spare_prefix$index [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] $unit $reason $clock]
 }
 close $file
 

@@ -116,8 +116,14 @@ set dont_use_cells {
 
 # SPARES
 # Each cluster holds these cells (master and count), laid down in a block of spare_rows rows.
-# The tie-low cells take every spare input, spare_tie_fanout loads each, and the tie-high cell
-# stands free for a fix.
+# The tie-high cell drives the RESET_B pins of the cluster's spare flops, and the tie-low cells
+# take every other spare input, spare_tie_fanout loads each. RESET_B is active low, so 1 is its
+# idle value: a spare flop is then what synthesis makes of a register without reset (its RESET_B
+# on a tie-high cell), and its output stays open, so its state reaches nothing. With a load the
+# tie-high cell stands in the netlist, and a fix takes a logic one from its net without sign-off
+# counting a cell as added; a tie-high cell with no connection is left out of the netlist, and
+# connecting it counted as an added cell (run record Metal-only ECO 2, section Cells added by
+# sign-off's count).
 set spare_prefix spare_c               ;# spare_c<cluster>_<cell>
 set spare_cells {
   sg13g2_inv_1          2
@@ -144,6 +150,8 @@ set spare_flop sg13g2_sdfrbpq_1
 set spare_clock_gate sg13g2_slgcp_1
 set spare_ties {sg13g2_tielo 6 sg13g2_tiehi 1}
 set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_high_pins {RESET_B}          ;# spare flop inputs on the tie-high net
 set spare_tie_fanout 8
 set spare_rows 3
 set spare_gap 1                        ;# free sites after each spare, for pin access in a metal fix; no cell but fill fits in two
@@ -155,6 +163,15 @@ set spare_cover 240.0                  ;# from any cell to a cluster, at the fir
 set spare_cover_step 10.0              ;# grid of free sites that the cover counts as cells
 set spare_bound 280.0                  ;# from any cell to a spare of each kind, when placed
 set spare_unit_reach 50.0              ;# registers that name the unit a cluster serves
+
+# Lanes whose spare flops take the lane clock. For each, the cluster nearest the middle of the
+# lane's capture flops (the flops whose D takes a data or frame pin of the lane) as placed has its
+# two spare flops on rx_clk<lane> directly, without the cluster's clock gate: the lanes hold no
+# clock gate, a register of theirs with an enable takes a multiplexer, and a spare flop hung
+# on the lane's tree as one of its sinks is balanced by the tree builder with the capture flops,
+# where a held-off gated branch is balanced only coarsely against the free leaves. The cluster's
+# clock gate stays on core_clk, held off, with its output open.
+set spare_lane_clocks {0 1 2 3}
 
 # TIMING CORNERS
 # Repair and reports after placement run at both corners in one session. The SRAMs have no
