@@ -513,12 +513,12 @@ proc spare_cluster {cluster x y} {
     [$flop findITerm CLK] connect $clock
   }
 
-  # The tie-high cell drives the flops' reset pins, so that it stands in the netlist.
+  # The tie-high cell drives the inputs of spare_high_pins, so that it stands in the netlist.
   set high [odb::dbNet_create $::block ${prefix}_tiehi]
   [[lindex [dict get $insts $::spare_tie_high] 0] findITerm L_HI] connect $high
-  foreach flop [dict get $insts $::spare_flop] {
-    foreach pin $::spare_high_pins {
-      [$flop findITerm $pin] connect $high
+  foreach {master pin} $::spare_high_pins {
+    foreach inst [dict get $insts $master] {
+      [$inst findITerm $pin] connect $high
     }
   }
 

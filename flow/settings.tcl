@@ -116,14 +116,16 @@ set dont_use_cells {
 
 # SPARES
 # Each cluster holds these cells (master and count), laid down in a block of spare_rows rows.
-# The tie-high cell drives the RESET_B pins of the cluster's spare flops, and the tie-low cells
-# take every other spare input, spare_tie_fanout loads each. RESET_B is active low, so 1 is its
-# idle value: a spare flop is then what synthesis makes of a register without reset (its RESET_B
-# on a tie-high cell), and its output stays open, so its state reaches nothing. With a load the
-# tie-high cell stands in the netlist, and a fix takes a logic one from its net without sign-off
-# counting a cell as added; a tie-high cell with no connection is left out of the netlist, and
-# connecting it counted as an added cell (run record Metal-only ECO 2, section Cells added by
-# sign-off's count).
+# The tie-high cell drives input B of the cluster's sg13g2_nand2_1 spares, and the tie-low cells
+# take every other spare input, spare_tie_fanout loads each. A NAND with B at 1 and A at 0 still
+# gives a constant output, which stays open. With a load the tie-high cell stands in the netlist,
+# and a fix takes a logic one from its net without sign-off counting a cell as added; a tie-high
+# cell with no connection is left out of the netlist, and connecting it counted as an added cell
+# (run record Metal-only ECO 2, section Cells added by sign-off's count). The spare flops keep
+# RESET_B on the tie-low net, held in reset, as in release 2.2: with their RESET_B on the tie-high
+# net the tree builder built core_clk from 3,103 cells, inverter pairs among them, against 2,248
+# to 2,320 with RESET_B low, and the wire grew by 3% (trial runs on release 3.0's flow, run record
+# Release 3.0, section Spares).
 set spare_prefix spare_c               ;# spare_c<cluster>_<cell>
 set spare_cells {
   sg13g2_inv_1          2
@@ -151,7 +153,7 @@ set spare_clock_gate sg13g2_slgcp_1
 set spare_ties {sg13g2_tielo 6 sg13g2_tiehi 1}
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
-set spare_high_pins {RESET_B}          ;# spare flop inputs on the tie-high net
+set spare_high_pins {sg13g2_nand2_1 B}  ;# spare inputs on the tie-high net (master and pin)
 set spare_tie_fanout 8
 set spare_rows 3
 set spare_gap 1                        ;# free sites after each spare, for pin access in a metal fix; no cell but fill fits in two
