@@ -84,6 +84,49 @@ proc is_high_net {name} {
   return 0
 }
 
+# Clock port that reaches a flop's clock pin through buffers, inverters and clock gates, with its
+# edge, or an empty list.
+proc flop_clock {inst} {
+  set inverted 0
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] [expr {$inverted ? "fall" : "rise"}]] }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    switch -glob [[$driver getMaster] getName] {
+      sg13g2_inv_* { set inverted [expr {!$inverted}]; set next A }
+      sg13g2_buf_* - sg13g2_dlygate* { set next A }
+      sg13g2_*gcp_* { set next CLK }
+      default { return {} }
+    }
+    set net [[$driver findITerm $next] getNet]
+  }
+  return {}
+}
+
+# The spare clock gate that drives a spare flop's clock pin, or an empty string for a flop on a
+# lane clock, which hangs on the lane's tree directly.
+proc flop_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {$master eq $::spare_clock_gate && [string match $::spare_prefix* [$driver getName]]} { return [$driver getName] }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # A spare is free while its inputs sit on tie nets (or, for a clock pin, on its clock) and its
 # outputs drive nothing but other spares. A flop is also taken once an earlier fix has given its
 # cluster's clock gate an enable, since a new register there would load with that enable.
@@ -99,18 +142,25 @@ proc gate_is_held {net} {
   return 1
 }
 
+# An input on the tie-high net is idle, as one on a tie-low net is, but for a clock gate's enable:
+# a gate whose GATE a fix moved there passes the clock.
 proc spare_is_free {inst} {
+  set flop [expr {[[$inst getMaster] getName] eq $::spare_flop}]
+  set gate [expr {[[$inst getMaster] getName] eq $::spare_clock_gate}]
   foreach iterm [signal_iterms $inst] {
     set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
     if {$net eq "NULL"} continue
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getName] eq $::spare_flop && ![gate_is_held $net]} {
+    if {$pin eq "CLK" && $flop && ![gate_is_held $net]} {
       return 0
     }
     if {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {$load ne $iterm && ![string match spare_c* [[$load getInst] getName]]} { return 0 }
       }
-    } elseif {[[$iterm getMTerm] getName] ne "CLK" && ![is_tie_net $net]} {
+    } elseif {$pin ne "CLK" && ![is_tie_net $net]} {
+      return 0
+    } elseif {$gate && $pin ne "CLK" && [is_high_net [$net getName]]} {
       return 0
     }
   }
@@ -122,15 +172,25 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A free spare flop's clock is traced to its port once, at the start.
 set spares {}
+set spare_clocks {}
 set spare_masters [concat {*}[dict values $spare_kinds]]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} continue
   set master [[$inst getMaster] getName]
   if {$master ni $spare_masters || ![spare_is_free $inst]} continue
   dict set spares [$inst getName] [list $master $cluster {*}[centre $inst]]
+  if {$master eq $spare_flop} {
+    set source [flop_clock $inst]
+    if {[lindex $source 1] ne "rise"} { error "spare flop [$inst getName] has no clock traced to a port on its rising edge" }
+    dict set spare_clocks [$inst getName] [lindex $source 0]
+  }
 }
 note "free spares at the start: [dict size $spares]"
+set flop_counts {}
+dict for {name clock} $spare_clocks { dict incr flop_counts $clock }
+note "free spare flops by clock: [lsort -stride 2 $flop_counts]"
 if {![dict size $spares]} { error "$start_db holds no free spare" }
 
 # START STATE
@@ -141,13 +201,14 @@ foreach inst [$block getInsts] {
 }
 
 # PATCH
-# cell NAME KIND [at=X,Y] PIN=NET ...   a new cell on the nearest free spare of KIND
-# connect INST/PIN NET                  moves a pin of the layout onto NET
+# cell NAME KIND [at=X,Y] [clock=CLOCK] PIN=NET ...   a new cell on the nearest free spare of KIND
+# connect INST/PIN NET                                moves a pin of the layout onto NET
 # A net is @INST/PIN (the net on that pin in the start database), a net of the layout by name,
-# or a new net, made on first use. Spare inputs that the patch leaves out stay tied low. A pin
-# given as 1 goes to a logic one of the spare's cluster. A flop may also give gate.GATE and
-# gate.SCE, the enable and scan enable of its cluster's clock gate. at= places a cell (a repeater,
-# say) by the point given in um instead of by the middle of the cells it joins.
+# or a new net, made on first use. Spare inputs that the patch leaves out stay on their tie cells.
+# A pin given as 1 goes to a logic one of the spare's cluster. A flop takes a spare flop on the
+# clock port given by clock= (core_clk by default), and may also give gate.GATE and gate.SCE, the
+# enable and scan enable of its cluster's clock gate, where its spare flop has one. at= places a
+# cell (a repeater, say) by the point given in um instead of by the middle of the cells it joins.
 proc find_iterm {path} {
   set index [string last / $path]
   set inst [$::block findInst [string range $path 0 [expr {$index - 1}]]]
@@ -171,6 +232,7 @@ set patch_cells {}
 set moves {}
 set places {}
 set gate_pins {}
+set flop_clocks {}
 foreach line $patch_lines {
   set line [string trim [regsub {#.*} $line {}]]
   if {$line eq ""} continue
@@ -187,6 +249,11 @@ foreach line $patch_lines {
           dict set places $name [list [expr {round($x * $units)}] [expr {round($y * $units)}]]
           continue
         }
+        if {$pin eq "clock"} {
+          if {[$block findBTerm $reference] eq "NULL"} { error "clock $reference is no port, in: $line" }
+          dict set flop_clocks $name $reference
+          continue
+        }
         if {[string match gate.* $pin]} {
           if {[string range $pin 5 end] ni {GATE SCE}} { error "bad clock gate pin $pin in: $line" }
           dict set gate_pins $name [string range $pin 5 end] [resolve_net $reference]
@@ -196,6 +263,8 @@ foreach line $patch_lines {
       }
       set masters [masters_of $kind]
       if {[dict exists $gate_pins $name] && $spare_flop ni $masters} { error "$name is no flop, so it has no clock gate" }
+      if {[dict exists $flop_clocks $name] && $spare_flop ni $masters} { error "$name is no flop, so it takes no clock=" }
+      if {$spare_flop in $masters && ![dict exists $flop_clocks $name]} { dict set flop_clocks $name core_clk }
       if {$spare_flop in $masters} {
         if {![dict exists $pins RESET_B]} {
           error "flop $name gives no RESET_B: a spare flop is held in reset, so the patch must name a reset net or 1"
@@ -285,12 +354,14 @@ proc joined_points {cell} {
   list $points $waiting
 }
 
-proc nearest_spare {masters x y} {
+# A flop takes only a spare flop on its clock.
+proc nearest_spare {masters x y {clock {}}} {
   set best {}
   set best_distance {}
   dict for {name spare} $::spares {
     lassign $spare master cluster sx sy
     if {$master ni $masters || [dict exists $::taken $name]} continue
+    if {$clock ne "" && $master eq $::spare_flop && [dict get $::spare_clocks $name] ne $clock} continue
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $name
@@ -331,8 +402,9 @@ while {[dict size $mapped] < [dict size $patch_cells]} {
   lassign [dict get $patch_cells $cell] masters pins kind
   set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-  lassign [nearest_spare $masters $x $y] best best_distance
-  if {$best eq ""} { error "no free spare for $cell ($kind)" }
+  set clock [expr {[dict exists $flop_clocks $cell] ? [dict get $flop_clocks $cell] : ""}]
+  lassign [nearest_spare $masters $x $y $clock] best best_distance
+  if {$best eq ""} { error "no free spare for $cell ($kind[expr {$clock ne "" ? " on $clock" : ""}])" }
   set origin [expr {[dict exists $places $cell] ? "the place given" : "the middle of the cells it joins"}]
   if {$best_distance > $bound} {
     error [format "cell %s (%s): the nearest free spare %s is %.1f um from %s, beyond the bound of %.0f um" \
@@ -346,9 +418,11 @@ while {[dict size $mapped] < [dict size $patch_cells]} {
 }
 
 # SPARE FLOPS
-# A mapped flop is clocked by its cluster's clock gate. The patch may move the gate's GATE and
-# SCE onto nets of the layout (a gated register); otherwise GATE goes to the cluster's logic one
-# and SCE may stay low, because GATE high passes the clock in both modes.
+# A mapped flop on core_clk is clocked by its cluster's clock gate. The patch may move the gate's
+# GATE and SCE onto nets of the layout (a gated register); otherwise GATE goes to the cluster's
+# logic one and SCE may stay low, because GATE high passes the clock in both modes. A spare flop
+# on a lane clock hangs on the lane's tree directly, as the lanes hold no clock gate: it is
+# clocked as it stands, and a register with an enable takes a multiplexer in the patch.
 set flop_spares [lmap cell [dict keys $mapped] {
   if {$spare_flop ni [lindex [dict get $patch_cells $cell] 0]} continue
   set cell
@@ -357,12 +431,14 @@ set gate_enables {}
 set gate_owner {}
 foreach cell $flop_spares {
   set flop [$block findInst [dict get $mapped $cell]]
-  set clock_net [[$flop findITerm CLK] getNet]
-  set gate ""
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} { set gate [[$iterm getInst] getName] }
+  set gate [flop_gate $flop]
+  if {$gate eq ""} {
+    if {[dict exists $gate_pins $cell]} {
+      error "flop $cell takes [$flop getName] on [dict get $flop_clocks $cell], which has no clock gate: give its enable through a mux2"
+    }
+    note "flop $cell: [$flop getName] hangs on the tree of [dict get $flop_clocks $cell] with no clock gate"
+    continue
   }
-  if {$gate eq ""} { error "no clock gate drives [$flop getName]" }
   dict set taken $gate 1
   foreach pin {GATE SCE} {
     set net [[[$block findInst $gate] findITerm $pin] getNet]
@@ -379,13 +455,30 @@ foreach cell $flop_spares {
 }
 
 # LOGIC ONE
-# A pin that the patch ties to 1 goes to a spare inverter of its cluster whose input sits on
-# the cluster's tie-low net. The cluster's tie-high cell is not used: it has no connection at
-# all in the layout, so a netlist reader drops it, and sign-off then counts it as an added cell
-# once it drives a net.
+# A pin that the patch ties to 1 goes to the net of its cluster's tie-high cell, which drives the
+# spare flops' RESET_B from placement on (release 3.0) and so stands in the netlist; the cell is
+# not used up. A tie-high cell with no connection at all, as in the layouts of releases 2.2 and
+# 2.3, is left out by a netlist reader, and sign-off counts it as an added cell once it drives a
+# net. For a fix on such a layout the logic one still comes from a spare inverter of the cluster
+# whose input sits on the cluster's tie-low net, the route of release 2.3's fix; that inverter is
+# then taken.
 set one_cells {}
+proc tie_high_net {cluster} {
+  set inst [$::block findInst ${::spare_prefix}${cluster}_[string map {sg13g2_ {}} $::spare_tie_high]_0]
+  if {$inst eq "NULL"} { return "" }
+  set net [[$inst findITerm L_HI] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} { return "" }
+  return $net
+}
 proc cluster_one {cluster} {
   if {[dict exists $::one_cells $cluster]} { return [dict get $::one_cells $cluster] }
+  set high [tie_high_net $cluster]
+  if {$high ne ""} {
+    set tie [[lindex [lmap iterm [$high getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getInst]
+    dict set ::one_cells $cluster [list [$tie getName] [$high getName] tiehi]
+    note "logic one of cluster $cluster: [$tie getName] on [$high getName]"
+    return [dict get $::one_cells $cluster]
+  }
   foreach master {sg13g2_inv_1 sg13g2_inv_4} {
     dict for {name spare} $::spares {
       lassign $spare spare_master spare_cluster
@@ -393,12 +486,12 @@ proc cluster_one {cluster} {
       set input [[[$::block findInst $name] findITerm A] getNet]
       if {![is_tie_net $input] || [is_high_net [$input getName]]} continue
       dict set ::taken $name 1
-      dict set ::one_cells $cluster [list $name ${::spare_prefix}${cluster}_one]
-      note "logic one of cluster $cluster: $name on [$input getName]"
+      dict set ::one_cells $cluster [list $name ${::spare_prefix}${cluster}_one inverter]
+      note "logic one of cluster $cluster: $name on [$input getName] (its tie-high cell has no load)"
       return [dict get $::one_cells $cluster]
     }
   }
-  error "cluster $cluster has no free inverter on its tie-low net for a logic one"
+  error "cluster $cluster has neither a tie-high cell with a load nor a free inverter on its tie-low net for a logic one"
 }
 proc cluster_of {inst_name} {
   if {![regexp {^spare_c(\d+)_} $inst_name -> cluster]} { error "$inst_name is no spare" }
@@ -416,8 +509,10 @@ dict for {gate enables} $gate_enables {
 }
 
 # Unless the patch gives SCD and SCE, a flop is spliced into the nearest scan chain after the
-# nearest flop P on core_clk (rising) that is neither a synchroniser first stage nor the last
-# of its chain: SCD on P's Q, SCE on P's scan enable, and the flop after P takes the new Q.
+# nearest flop P on the rising edge of its own clock that is neither a synchroniser first stage
+# nor the last of its chain: SCD on P's Q, SCE on P's scan enable, and the flop after P takes the
+# new Q. Chains never cross clocks, so a spare flop on rx_clk<k> goes into lane chain k, after
+# one of its rising-edge flops, which follow the falling-edge ones, and the order stays.
 set chains {}
 set chain_header {}
 set splices {}
@@ -442,13 +537,14 @@ if {[llength $splice_flops]} {
 }
 foreach cell $splice_flops {
   set spare [dict get $mapped $cell]
+  set want [dict get $flop_clocks $cell]
   lassign [lrange [dict get $spares $spare] 2 3] x y
   set best {}
   set best_distance {}
   dict for {chain members} $chains {
     for {set index 0} {$index < [llength $members] - 1} {incr index} {
       lassign [lindex $members $index] name clock edge
-      if {$clock ne "core_clk" || $edge ne "rise" || [string match *stage1* $name]} continue
+      if {$clock ne $want || $edge ne "rise" || [string match *stage1* $name]} continue
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { error "scan chain $chain names a missing flop $name" }
       lassign [centre $inst] px py
@@ -459,12 +555,12 @@ foreach cell $splice_flops {
       }
     }
   }
-  if {$best eq ""} { error "no scan chain flop on core_clk for $cell" }
+  if {$best eq ""} { error "no scan chain flop on the rising edge of $want for $cell" }
   lassign $best chain index
   set members [dict get $chains $chain]
   set previous [lindex $members $index 0]
   set following [lindex $members [expr {$index + 1}] 0]
-  dict set chains $chain [linsert $members [expr {$index + 1}] [list $spare core_clk rise]]
+  dict set chains $chain [linsert $members [expr {$index + 1}] [list $spare $want rise]]
   lappend splices $spare $previous $following
   note [format "scan: %s into chain %s after %s (%.1f um) and before %s" $spare $chain $previous \
     [expr {$best_distance / double($units)}] $following]
@@ -550,6 +646,8 @@ proc move_iterm {iterm name} {
     note "new net $name"
   }
   set old [$iterm getNet]
+  # A pin that already sits on the net (a spare flop's RESET_B on the tie-high net) stays.
+  if {$old ne "NULL" && [$old getName] eq $name} return
   set objects [lmap object [list [$iterm getInst] $old $net] { if {$object eq "NULL"} continue; set object }]
   set flags [lmap object $objects { $object isDoNotTouch }]
   foreach object $objects { $object setDoNotTouch 0 }
@@ -563,8 +661,10 @@ proc move_iterm {iterm name} {
 }
 
 dict for {cluster entry} $one_cells {
-  lassign $entry inverter net
-  move_iterm [[$block findInst $inverter] findITerm Y] $net
+  lassign $entry cell net route
+  if {$route eq "inverter"} {
+    move_iterm [[$block findInst $cell] findITerm Y] $net
+  }
 }
 proc pin_net {inst net} {
   if {$net ne "1"} { return $net }
@@ -599,11 +699,43 @@ foreach {spare previous following} $splices {
   move_iterm [[$block findInst $following] findITerm SCD] [[[$flop findITerm Q] getNet] getName]
 }
 
-# The timer must see core_clk at every new flop, through its clock gate.
+# TIE-HIGH LOADS
+# A tie-high cell that a patch leaves with no load drops out of the netlist, as the unconnected
+# cells of releases 2.2 and 2.3 did, and sign-off's cell count would then miss it (a removed cell,
+# by the count that found the added one; no such layout has been signed off). Where the patch
+# moved every load off a cluster's tie-high net (both spare flops onto reset nets, with their gate
+# on enables of the layout), the first input on a tie-low net of a free spare of the cluster, no
+# flop or clock gate, moves onto the tie-high net. The spare stays free, as an input at 1 is as
+# idle as one at 0 behind an open output.
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![is_high_net $name]} continue
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {[llength $loads]} continue
+  set cluster [cluster_of [[[lindex [$net getITerms] 0] getInst] getName]]
+  set moved ""
+  dict for {spare entry} $spares {
+    lassign $entry master spare_cluster
+    if {$spare_cluster ne $cluster || [dict exists $taken $spare] || $master in [list $spare_flop $spare_clock_gate]} continue
+    foreach iterm [signal_iterms [$block findInst $spare]] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+      if {![is_tie_net [$iterm getNet]] || [is_high_net [[$iterm getNet] getName]]} continue
+      move_iterm $iterm $name
+      set moved "$spare/[[$iterm getMTerm] getName]"
+      break
+    }
+    if {$moved ne ""} break
+  }
+  if {$moved eq ""} { error "the tie-high net $name of cluster $cluster is left with no load, and no free spare of the cluster can take it" }
+  note "tie-high net $name keeps a load: $moved"
+}
+
+# The timer must see each new flop's clock at its clock pin, through its clock gate if it has one.
 foreach cell $flop_spares {
   set spare [dict get $mapped $cell]
+  set want [dict get $flop_clocks $cell]
   set clocks [lmap clock [get_property [sta::db_to_sta_pin [[$block findInst $spare] findITerm CLK]] clocks] { get_name $clock }]
-  if {"core_clk" ni $clocks} { error "the timer sees no core_clk at $spare/CLK ($cell)" }
+  if {$want ni $clocks} { error "the timer sees no $want at $spare/CLK ($cell)" }
   note "$cell: $spare/CLK clocked by [join $clocks]"
 }
 
@@ -954,7 +1086,7 @@ note ""
 note "CELLS"
 dict for {key value} $changes { note [format "cells_%-8s %6d" $key $value] }
 set used {}
-set one_spares [lmap entry [dict values $one_cells] { lindex $entry 0 }]
+set one_spares [lmap entry [dict values $one_cells] { if {[lindex $entry 2] ne "inverter"} continue; lindex $entry 0 }]
 set used_spares [concat [dict values $mapped] [dict keys $hold_spares] $one_spares]
 foreach name $used_spares {
   lassign [dict get $spares $name] master cluster
@@ -970,7 +1102,10 @@ dict for {cell spare} $mapped {
   set how [expr {[dict exists $places $cell] ? "placed" : "joined"}]
   note [format "  %-16s %-26s c%-4s %7.1f %s" $cell $spare $cluster [expr {[dict get $mapped_distance $cell] / double($units)}] $how]
 }
-dict for {cluster entry} $one_cells { note [format "  %-16s %-26s c%-4s" "logic one" [lindex $entry 0] $cluster] }
+dict for {cluster entry} $one_cells {
+  note [format "  %-16s %-26s c%-4s %s" "logic one" [lindex $entry 0] $cluster \
+    [expr {[lindex $entry 2] eq "tiehi" ? "tie-high net [lindex $entry 1], shared" : "inverter on the tie-low net"}]]
+}
 if {[llength $splices]} {
   note ""
   note "SCAN"

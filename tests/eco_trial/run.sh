@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Trial of the metal-only ECO stage on a routed database: patched RTL copy, its synthesis, the
-# gate-level patch on the spares, and sign-off against the start and the patched RTL.
+# gate-level patch on the spares, and sign-off against the start and the patched RTL. Since
+# release 3.0 the patch takes a spare flop whose clock gate takes its logic one from the
+# cluster's tie-high cell, which sign-off must count as no added cell.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -40,5 +42,5 @@ make --no-print-directory spare-eco ECO_START=$trial/start/roi_engine.odb ECO_PA
   ECO_OUT=$trial/final THREADS=$threads
 
 # SIGN-OFF
-signoff run signoff/roi_engine_trial.toml -j $threads --only frozen,equiv,rtl,timing,routing,drc,lvs \
+signoff run signoff/roi_engine_trial.toml -j $threads --only frozen,equiv,rtl,structure,timing,routing,drc,lvs \
   --out build/signoff_trial
