@@ -559,8 +559,14 @@ reports:
 	ROI_MODE=func $(PYTHON) scripts/sta_corners.py --tool "$(SIGNOFF_TIMER)" --layout $(FINAL_DEF) \
 	  --spef-dir $(SIGNOFF_DIR)/parasitics --report $(REPORTS)/bypass_arrivals.rpt scripts/bypass_arrivals.tcl || status=1
 	$(SUBMAKE) power-tables || status=1
-	$(PYTHON) scripts/spare_report.py --def $(FINAL_DEF) --report $(REPORTS)/spares.rpt || status=1
+	$(SUBMAKE) spare-report || status=1
 	exit $$status
+
+# The spares of the layout by kind, unit and clock, with the farthest cell from a free spare of
+# each kind and the farthest register from a free spare flop on its own clock.
+.PHONY: spare-report
+spare-report:
+	$(PYTHON) scripts/spare_report.py --def $(FINAL_DEF) --report $(REPORTS)/spares.rpt
 
 # The layers that ECO 2 changed against release 2.2's GDS, with shape counts: a record for the
 # chip team, not a check.

@@ -69,17 +69,25 @@ def center(component, sizes):
     return x + width / 2, y + height / 2
 
 
+# A clock gate's enables on a cluster's tie-high net pass the clock: that is a fix's logic one.
+# Any other spare input there (the spare flops' RESET_B, or the input that the ECO stage puts
+# there to keep the tie-high cell loaded) is idle, as on a tie-low net.
+ENABLE_PINS = {"GATE", "SCE"}
+
+
 def used_spares(nets, prefix):
     """Spares that a fix has taken: a pin other than a clock input on a net that is neither a
-    cluster's tie net nor its spare clock."""
+    cluster's tie-low net nor its spare clock, nor its tie-high net but for a clock gate's enable."""
     idle = re.compile(rf"{re.escape(prefix)}\d+_(tie\d+|clock)$")
+    high = re.compile(rf"{re.escape(prefix)}\d+_tiehi$")
     used = set()
     for net, terms in nets.items():
         if idle.match(net.replace("\\", "")):
             continue
+        tie_high = bool(high.match(net.replace("\\", "")))
         for instance, pin in terms:
             name = instance.replace("\\", "")
-            if name.startswith(prefix) and pin != "CLK":
+            if name.startswith(prefix) and pin != "CLK" and not (tie_high and pin not in ENABLE_PINS):
                 used.add(name)
     # A flop behind a clock gate that a fix has enabled would load with that enable.
     for net, terms in nets.items():
@@ -142,6 +150,89 @@ def spare_reach(components, sizes, settings, used=()):
     return reach, spares, cells
 
 
+# CLOCKS
+# A flop's clock is traced from its clock pin through buffers, inverters and clock gates to a port.
+THROUGH = {"sg13g2_buf_": "A", "sg13g2_dlygate": "A", "sg13g2_inv_": "A"}
+OUTPUTS = {"X", "Y", "GCLK", "Q", "Q_N", "L_HI", "L_LO"}
+
+
+class Tracer:
+    def __init__(self, design):
+        self.components = design["components"]
+        self.pin_net, self.driver = {}, {}
+        for net, terms in design["nets"].items():
+            for instance, pin in terms:
+                self.pin_net[(instance, pin)] = net
+                if instance == "PIN":
+                    # A port drives its net unless a cell does (an output port).
+                    self.driver.setdefault(net, ("PIN", pin))
+                elif pin in OUTPUTS:
+                    self.driver[net] = (instance, pin)
+        self.cache = {}
+
+    def port(self, net, through_gates=True, inverters=True):
+        """Port that drives a net through the cells named, or None."""
+        key = (net, through_gates, inverters)
+        if key in self.cache:
+            return self.cache[key]
+        start, found = net, None
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None:
+                break
+            instance, pin = source
+            if instance == "PIN":
+                found = pin.replace("\\", "")
+                break
+            master = self.components.get(instance, {}).get("master", "")
+            step = next((input_pin for prefix, input_pin in THROUGH.items() if master.startswith(prefix)), None)
+            if step == "A" and master.startswith("sg13g2_inv_") and not inverters:
+                step = None
+            if step is None and through_gates and "gcp_" in master:
+                step = "CLK"
+            if step is None:
+                break
+            net = self.pin_net.get((instance, step))
+        self.cache[(start, through_gates, inverters)] = found
+        return found
+
+    def clock(self, instance):
+        net = self.pin_net.get((instance, "CLK"))
+        return self.port(net) if net else None
+
+
+def clock_reach(design, sizes, settings, used):
+    """For core_clk and each lane clock: free spare flops on it, and the farthest register from
+    one (all its registers; for a lane its capture flops too, those whose D takes a lane pin)."""
+    prefix = settings["spare_prefix"]
+    flop = settings["spare_flop"]
+    pattern = re.compile(settings["scan_flop_pattern"].replace("*", ".*"))
+    tracer = Tracer(design)
+    spares, registers, capture = defaultdict(list), defaultdict(list), defaultdict(list)
+    for instance, component in design["components"].items():
+        if component["x"] is None or component["master"] not in sizes:
+            continue
+        name = instance.replace("\\", "")
+        point = (name, *center((name, component["master"], component["x"], component["y"], component["orient"]), sizes))
+        if name.startswith(prefix):
+            if component["master"] == flop and name not in used:
+                spares[tracer.clock(instance)].append(point)
+        elif pattern.fullmatch(component["master"]):
+            clock = tracer.clock(instance)
+            registers[clock].append(point)
+            d_net = tracer.pin_net.get((instance, "D"))
+            source = tracer.port(d_net, through_gates=False, inverters=False) if d_net else None
+            if source and re.fullmatch(r"rx_(data\d+\[\d+\]|frame\d+)", source):
+                capture[clock].append(point)
+    clocks = ["core_clk"] + [f"rx_clk{lane}" for lane in tcl_words(settings["spare_lane_clocks"])]
+    result = {}
+    for clock in clocks:
+        result[clock] = (spares.get(clock, []), farthest(registers.get(clock, []), spares.get(clock, [])),
+                         farthest(capture.get(clock, []), spares.get(clock, [])), len(registers.get(clock, [])),
+                         len(capture.get(clock, [])))
+    return result
+
+
 # UNITS
 def cluster_units(components, sizes, settings, spares):
     """Unit of each cluster (most registers within spare_unit_reach of its middle, else the nearest
@@ -187,7 +278,8 @@ def main():
         settings = read_settings(args.settings)
         sizes = read_cell_sizes(args.lef)
         components = read_components(args.def_path)
-        used = used_spares(read_def(args.def_path)["nets"], settings["spare_prefix"])
+        design = read_def(args.def_path)
+        used = used_spares(design["nets"], settings["spare_prefix"])
     except (OSError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL  inputs: {error}")
         print("0 passed, 1 failed")
@@ -225,6 +317,33 @@ def main():
     others = sorted(set(spares) - set(plan))
     for master in others:
         lines.append(f"{master:24s} {len(spares[master]):6d} {area(master) * len(spares[master]):10.1f}  not in the plan")
+    lines.append("")
+
+    # Spare flops by clock. A fix's register needs a spare flop on its own clock: core_clk within
+    # the spare bound of every core_clk register, and each lane clock of spare_lane_clocks within
+    # the bound of the lane's capture flops. The farthest of the lane's other registers (its FIFO
+    # write logic along the channel) is a figure only, since one cluster a lane cannot reach them.
+    bound = float(settings["spare_bound"])
+    lines.append(f"{'clock':9s} {'spare_flops':>11s} {'registers':>9s} {'farthest_um':>11s} "
+                 f"{'capture':>7s} {'capture_um':>10s}  clusters")
+    for clock, (flops, (far, far_cell), (cap, cap_cell), count, capture_count) in \
+            clock_reach(design, sizes, settings, used).items():
+        clusters = sorted({int(re.match(rf"{re.escape(settings['spare_prefix'])}(\d+)_", name).group(1))
+                           for name, *_ in flops})
+        shown = ", ".join(f"c{c}" for c in clusters) if clock != "core_clk" else f"{len(clusters)} clusters"
+        lines.append(f"{clock:9s} {len(flops):11d} {count:9d} {far if far is not None else float('nan'):11.1f} "
+                     f"{capture_count:7d} {cap if cap is not None else float('nan'):10.1f}  {shown}")
+        if not flops:
+            failures.append(f"{clock}: no free spare flop on it")
+        elif clock == "core_clk":
+            if not count:
+                failures.append("core_clk: no register traced to it")
+            elif far > bound:
+                failures.append(f"core_clk: register {far_cell} {far:.1f} um from a spare flop on its clock, bound {bound:.0f}")
+        elif capture_count != 18:
+            failures.append(f"{clock}: {capture_count} capture flops traced, 18 expected")
+        elif cap > bound:
+            failures.append(f"{clock}: capture flop {cap_cell} {cap:.1f} um from a spare flop on its clock, bound {bound:.0f}")
     lines.append("")
     lines.append(f"{'unit':20s} {'clusters':>8s} {'cells':>6s}")
     unit_cells = Counter()
