@@ -739,6 +739,24 @@ foreach cell $flop_spares {
   note "$cell: $spare/CLK clocked by [join $clocks]"
 }
 
+# A new flop takes data from registers of its own clock only: one of another clock in the cone of
+# its D would be a crossing that no synchronizer guards, as when a lane register's patch forgets
+# clock=. Ports are left out of this check, the timer's crossing bounds being the SDC's.
+foreach cell $flop_spares {
+  set spare [dict get $mapped $cell]
+  set want [dict get $flop_clocks $cell]
+  set foreign {}
+  foreach start [get_fanin -to [sta::db_to_sta_pin [[$block findInst $spare] findITerm D]] -startpoints_only] {
+    if {![get_property $start is_register_clock]} continue
+    foreach clock [get_property $start clocks] {
+      if {[get_name $clock] ne $want} { dict set foreign [get_name $clock] [get_full_name $start] }
+    }
+  }
+  if {[dict size $foreign]} {
+    error "flop $cell on $want takes data from [join [lmap {clock pin} $foreign { string cat $pin " ($clock)" }] {, }]: give clock= of its data"
+  }
+}
+
 # Nets that the start database left without wires are routed too.
 set unrouted 0
 foreach net [$block getNets] {
