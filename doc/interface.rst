@@ -388,8 +388,8 @@ sets all of its fields, so a write that sets a ``LANE_RESET`` bit must carry
 
 Kept hit words take bank space as section Event bank limits gives it: an
 event has 496 entries (1,984 halfwords) for the rows of its eight frames, less
-one entry for each ROI of a requested list, and a frame whose kept hits
-reach the last nine of those entries may be cut there. With the bit at 1 an event
+one entry for each ROI of a requested list, and an event whose kept hits
+come within eleven entries of the end of that space may have a frame cut. With the bit at 1 an event
 whose hit data exceed that has its frames cut and flagged truncated, where
 the same event with the bit at 0 may fit.
 
@@ -526,19 +526,24 @@ Each event is rebuilt into a bank of 512 entries of 64 bits. When an event
 begins filling, the engine reserves one entry for each ROI of its list (when
 requested) and two entries for the header and trailer of each of its eight
 frames. Hit words are admitted only into the space that remains. While a
-frame is read, the engine stops reading once nine or fewer entries of that
-space are free, since up to eight entries of words are then still on their
-way to the bank. It ends the frame with a CRC over what was written, flags it
-truncated and drops the rest of it from the lane. The event's later frames
-are cut in the same way from their start. The exact cut point depends on the
-timing of the words in flight:
+frame is read, the engine stops reading once its count of the space shows
+eight or fewer entries free. For a few cycles at the start and end of each
+frame that count holds up to three of the frames' header and trailer
+entries both as written and as reserved, so it can stop with up to eleven
+entries of the space truly free, and up to eight entries of words are then
+still on their way to the bank. It ends the frame being read with a CRC over
+what was written, flags it truncated and drops the rest of it from the lane.
+The event's later frames are cut in the same way from their start. The exact
+cut point depends on the timing of the words in flight:
 
-- an event whose hit data leave ten or more entries of the space free is
+- an event whose hit data leave twelve or more entries of the space free is
   never cut;
 - an event whose hit data would need more than the space always has a frame
   cut, and no frame is written past the space;
-- in between, the frame that reaches the last nine entries may be cut there
-  or kept whole, and up to nine entries can stay unused.
+- in between, either no frame is cut, or the frame being read when the count
+  reaches its end is cut where it stands, possibly at its start, with every
+  later frame of the event cut from its start; up to eleven entries can stay
+  unused.
 
 Throughput
 ~~~~~~~~~~
