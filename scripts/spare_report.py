@@ -201,7 +201,7 @@ class Tracer:
         return self.port(net) if net else None
 
 
-def clock_reach(design, sizes, settings, used):
+def clock_reach(design, sizes, settings, used, lanes):
     """For core_clk and each lane clock: free spare flops on it, and the farthest register from
     one (all its registers; for a lane its capture flops too, those whose D takes a lane pin)."""
     prefix = settings["spare_prefix"]
@@ -224,7 +224,7 @@ def clock_reach(design, sizes, settings, used):
             source = tracer.port(d_net, through_gates=False, inverters=False) if d_net else None
             if source and re.fullmatch(r"rx_(data\d+\[\d+\]|frame\d+)", source):
                 capture[clock].append(point)
-    clocks = ["core_clk"] + [f"rx_clk{lane}" for lane in tcl_words(settings["spare_lane_clocks"])]
+    clocks = ["core_clk"] + [f"rx_clk{lane}" for lane in lanes]
     result = {}
     for clock in clocks:
         result[clock] = (spares.get(clock, []), farthest(registers.get(clock, []), spares.get(clock, [])),
@@ -280,6 +280,7 @@ def main():
         components = read_components(args.def_path)
         design = read_def(args.def_path)
         used = used_spares(design["nets"], settings["spare_prefix"])
+        lanes = tcl_words(settings["spare_lane_clocks"])
     except (OSError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL  inputs: {error}")
         print("0 passed, 1 failed")
@@ -327,7 +328,7 @@ def main():
     lines.append(f"{'clock':9s} {'spare_flops':>11s} {'registers':>9s} {'farthest_um':>11s} "
                  f"{'capture':>7s} {'capture_um':>10s}  clusters")
     for clock, (flops, (far, far_cell), (cap, cap_cell), count, capture_count) in \
-            clock_reach(design, sizes, settings, used).items():
+            clock_reach(design, sizes, settings, used, lanes).items():
         clusters = sorted({int(re.match(rf"{re.escape(settings['spare_prefix'])}(\d+)_", name).group(1))
                            for name, *_ in flops})
         shown = ", ".join(f"c{c}" for c in clusters) if clock != "core_clk" else f"{len(clusters)} clusters"
