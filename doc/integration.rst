@@ -311,6 +311,20 @@ low and is therefore held off. The spares take 0.165 mW, 0.164 mW of it in
 the clock pins of the 92 held-off gates. The other spares take only
 leakage.
 
+For release 3.0 the flow changes the clusters in two ways (run record *Spare
+cells and release 2.2*, section Release 3.0: tie-high loads and lane clocks;
+run spares-5, a build of the layout stages on release 3.0's RTL, not a
+release). Each cluster's tie-high cell drives the ``RESET_B`` pins of its two
+spare flops, so that it stands in the netlist and a fix takes a logic one
+from it with no cell added; the flops' inputs are otherwise still low and
+their outputs open. And in each lane the cluster nearest the lane's capture
+flops hangs its two spare flops on ``rx_clkN`` directly, as sinks of the
+lane's tree; that cluster's clock gate stays on ``core_clk``, held off, with
+its output open. In run spares-5 these were clusters 65, 7, 27 and 54 for
+lanes 0 to 3, and every lane budget kept its limit (lane capture skew at most
+0.034 ns, data spread at most 0.091 ns, port registers at most 0.022 ns from
+their clock's mean arrival, window slack at least 1.953 ns).
+
 Metal-only fix
 ~~~~~~~~~~~~~~
 
@@ -335,8 +349,12 @@ GDS, netlist, SPEF, Liberty views and SDC. The LEF stays as released.
 The trial of the stage (``make eco-trial``, run record *Metal-only ECO
 trial*, run metal-3) made a two-gate change to a flag condition on release
 2.2's database: no cell added, moved or resized, 7 nets rerouted, and
-sign-off's frozen, equiv, rtl, timing, routing, drc and lvs checks passed. The trial's layout is not
-released.
+sign-off's frozen, equiv, rtl, timing, routing, drc and lvs checks passed.
+Since release 3.0 the trial also takes a spare flop whose clock gate takes
+its logic one from the cluster's tie-high cell (same record, section Trial
+on release 3.0, run metal-5 on a build of release 3.0's RTL): no cell added,
+moved or resized, 13 nets rerouted, and the same checks with structure
+passed. The trial's layout is not released.
 
 ECO stage
 ~~~~~~~~~
@@ -355,7 +373,8 @@ and writes the patched layout with its report into ``ECO_OUT``
      - a new cell, put on the nearest free spare of the kind (``inv``, ``buf``, ``delay``,
        ``nand2``, ``nor2``, ``a21oi``, ``a22oi``, ``o21ai``, ``mux2``, ``xor2``, ``xnor2``,
        ``flop``, ``clock_gate``, ``tiehi``) or of the cell named without the kit prefix
-       (``inv_4``, ``dlygate4sd3_1``)
+       (``inv_4``, ``dlygate4sd3_1``); a flop takes ``clock=PORT`` for a spare flop on that
+       clock (``core_clk`` when left out)
    * - ``connect INST/PIN NET``
      - moves a pin of the layout onto another net
    * - ``# ...``
@@ -390,31 +409,47 @@ fails too. The target of ``make spare-eco`` is ``spare_eco.done``, which is
 written only when the stage passes.
 
 A register bit is written as ``cell NAME flop D=... RESET_B=... Q=...``, one
-line from which the stage clocks, resets and splices the flop. A spare flop is
-held in reset, so ``RESET_B`` must be given, either on a reset net or as 1.
-Since release 2.3 a pin given as 1 goes to a logic one of the spare's cluster,
-a spare inverter whose input sits on the tie-low net, and ``at=X,Y`` places a
-cell (a repeater, say) by a point in um instead of by the cells it joins. The
-stage then does the rest:
+line from which the stage clocks, resets and splices the flop. ``RESET_B``
+must be given, either on a reset net or as 1: release 2.2's and 2.3's spare
+flops are held in reset, and release 3.0's sit on the tie-high net, where a
+register without reset keeps its pin. A pin given as 1 goes to a logic one of
+the spare's cluster: since release 3.0 the net of the cluster's tie-high
+cell, which the spare flops' ``RESET_B`` pins load, so that the cell is in
+the netlist and sign-off counts no cell added. On a layout whose tie-high
+cells have no connection (releases 2.2 and 2.3) the logic one is still a
+spare inverter whose input sits on the tie-low net, as in release 2.3's fix.
+``at=X,Y`` places a cell (a repeater, say) by a point in um instead of by the
+cells it joins. The stage then does the rest:
 
-- The cluster's clock gate takes the ``gate.GATE`` and ``gate.SCE`` nets that
-  the flop's line gives (a gated register), or else has its ``GATE`` pin moved
-  to the cluster's logic one, so that the flop is clocked by ``core_clk`` in
-  both modes with ``SCE`` low. Release 2.2's stage used the tie-high cell for
-  this, which sign-off then counted as an added cell. A flop whose cluster
-  gate already has an enable of the layout is not free, and the stage refuses
-  to move such a gate's pins.
+- A flop takes only a free spare flop whose clock pin traces to the port of
+  its ``clock=`` (``core_clk`` by default). In each lane one cluster's spare
+  flops hang on ``rx_clkN`` directly, without a clock gate, as the lanes hold
+  none: such a flop is clocked as it stands, and a register with an enable
+  takes a ``mux2`` in the patch; ``gate.GATE`` on it stops the stage.
+- On ``core_clk`` the cluster's clock gate takes the ``gate.GATE`` and
+  ``gate.SCE`` nets that the flop's line gives (a gated register), or else
+  has its ``GATE`` pin moved to the cluster's logic one, so that the flop is
+  clocked by ``core_clk`` in both modes with ``SCE`` low. A flop whose
+  cluster gate already has an enable of the layout is not free, and the stage
+  refuses to move such a gate's pins.
 - Unless the patch gives ``SCD`` and ``SCE``, the flop is spliced into the
-  nearest scan chain. The chain flop P is the nearest flop on the rising edge
-  of ``core_clk`` that is neither a synchronizer first stage (``*stage1*``)
-  nor the last of its chain. The new flop takes P's output as scan data and
-  P's scan enable net, and the flop that followed P takes the new output as
-  scan data. The chain list is read from ``ECO_SCAN_CHAINS``
-  (``build/place/scan_chains.txt`` by default), and the updated list is
-  written to ``scan_chains.txt`` in ``ECO_OUT`` for the scan shift check.
+  nearest scan chain of its own clock, as chains never cross clocks. The
+  chain flop P is the nearest flop on the rising edge of the flop's clock
+  that is neither a synchronizer first stage (``*stage1*``) nor the last of
+  its chain, so a flop on ``rx_clkN`` goes into lane chain N among its
+  rising-edge flops, after the falling-edge ones. The new flop takes P's
+  output as scan data and P's scan enable net, and the flop that followed P
+  takes the new output as scan data. The chain list is read from
+  ``ECO_SCAN_CHAINS`` (``build/place/scan_chains.txt`` by default), and the
+  updated list is written to ``scan_chains.txt`` in ``ECO_OUT`` for the scan
+  shift check. A spare flop that no fix takes is on no chain.
+- A patch that moves every load off a cluster's tie-high net (both spare
+  flops onto reset nets) would leave the cell out of the netlist; the stage
+  then moves the first tie-low input of a free spare of that cluster onto the
+  tie-high net, and fails where the cluster has none.
 - The flop's ``D`` and ``SCD``, and the scan data pin of the flop after it,
   join the patched endpoints. The stage fails when the timer sees no
-  ``core_clk`` at the new flop.
+  clock of the flop's ``clock=`` at the new flop.
 
 The scan shift check is then run on the patched netlist and the updated list,
 with its work folder under the stage's folder:

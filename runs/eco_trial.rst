@@ -521,3 +521,141 @@ Not covered
 - The block figures of the stage start at -0.060 ns func slow setup on this
   database, the port-to-port path that the flow's timer gives no common-path
   credit. Only review-3 (-0.062) and review-5 moved them.
+
+Trial on release 3.0
+--------------------
+
+Release 3.0's clusters give the tie-high cell a load (the spare flops'
+``RESET_B``) and hang one cluster's spare flops on each lane clock (run
+record *Spare cells and release 2.2*, section Release 3.0: tie-high loads
+and lane clocks). The trial now takes a spare flop and a logic one from the
+tie-high cell. Its RTL change delays the loss flag by a register without
+reset and lets it clear the timeout flag::
+
+   always_ff @(posedge clk) begin
+     lost_seen <= fill_lost;
+   end
+   close_flags <= {fill_lost, 1'b0, fill_mismatch, timed_out & ~all_done & ~lost_seen};
+
+and its gate-level patch is a flop, an inverter and a NOR2:
+
+.. code-block:: text
+
+   cell lost_seen flop D=@u_hit_sorter.fill_lost$_SDFFE_PP0P_/Q RESET_B=1 Q=eco_lost_seen
+   cell timeout_keep_n inv A=@u_hit_sorter.close_flags[0]$_SDFF_PP0_/D Y=eco_close_timeout_n
+   cell timeout_flag nor2 A=eco_close_timeout_n B=eco_lost_seen Y=eco_close_timeout
+   connect u_hit_sorter.close_flags[0]$_SDFF_PP0_/D eco_close_timeout
+
+``RESET_B=1`` leaves the flop's reset where the layout puts it, on the
+tie-high net, and the flop's clock gate takes its ``GATE`` from the same
+net, so that the flop is clocked by ``core_clk`` in both modes.
+
+Run metal-5 is ``make eco-trial THREADS=4`` at commit 3134f7f on the routed
+database of run spares-5 (a build of release 3.0's RTL with the flow of
+commit 1d63cc9). A first run at commit d9922c6, before the stage's clock
+check of the flop's data, gave the same report, nets and sign-off figures.
+The stage's report:
+
+.. code-block:: text
+
+   map lost_seen -> spare_c45_sdfrbpq_1_0 (sg13g2_sdfrbpq_1, cluster 45), 98.3 um from the middle of the cells it joins (1 points)
+   map timeout_keep_n -> spare_c42_inv_4_0 (sg13g2_inv_4, cluster 42), 16.4 um from the middle of the cells it joins (1 points)
+   map timeout_flag -> spare_c45_nor2_1_0 (sg13g2_nor2_1, cluster 45), 57.9 um from the middle of the cells it joins (3 points)
+   logic one of cluster 45: spare_c45_tiehi_0 on spare_c45_tiehi
+   scan: spare_c45_sdfrbpq_1_0 into chain 6 after u_reassembly.g_event\[1\].trigger\[2\]$_DFF_P_ (6.2 um) and before u_reassembly.g_event\[1\].trigger\[5\]$_DFF_P_
+   clock gate spare_c45_slgcp_1_0: GATE on spare_c45_tiehi
+   lost_seen: spare_c45_sdfrbpq_1_0/CLK clocked by core_clk
+   cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0
+   nets_rerouted 13, nets_released 0
+   func slow setup   block 0.054 / 0.054, patched endpoints 5.134 / 4.790
+   func fast hold    block 0.023 / 0.023, patched endpoints 0.202 / 0.076
+
+The 13 rerouted nets are the three new nets, the register's old D net
+``_06609_``, ``u_hit_sorter.fill_lost``, the scan splice's two nets
+(``u_reassembly.g_event[1].trigger[2]`` and the scan enable net ``net3317``),
+the tie-high net ``spare_c45_tiehi`` that the gate's ``GATE`` joined, and
+the five tie-low nets that the taken spares left. Sign-off
+(``signoff run signoff/roi_engine_trial.toml -j 4 --only
+frozen,equiv,rtl,structure,timing,routing,drc,lvs``, 18 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL roi_engine_trial (not signed off): 15 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, crossings, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - metal-5
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 13
+   * - frozen (base layers, pins, outline)
+     - 3 of 3 passed, 0 changes each
+   * - equiv, rtl, structure
+     - 6 of 6, 7 of 7, 6 of 6 passed
+   * - setup slack, func slow (ns)
+     - +0.197, as the start
+   * - hold slack, func fast / shift fast (ns)
+     - +0.078 / +0.078, against +0.102 at the start
+   * - routing, drc, lvs
+     - 6 of 6, 3 of 3 (0 violations), 12 of 12 passed
+
+The rtl check proved 10,808 of 10,853 registers' next states and left the
+rest to 64 random runs of 20,000 cycles, with no difference. The scan shift
+check on metal-5's netlist and chain list passed 16 of 16 chains (chain 6 at
+822 flops). The floorplan check on its routed DEF, with its chain list, kept
+every scan rule but failed two items: the spare flop kind is 281.5 um from
+``u_hit_match.g_entry[4].shadow[26]`` once cluster 45's flops are taken
+(bound 280), and the rule for clock gates, which follows buffers alone,
+finds 260 gates without registers behind spares-5's inverter tree (run
+record *Spare cells and release 2.2*, section Weaknesses). Hold falls to
++0.078 ns at one of the patched endpoints, which the stage puts at +0.076 ns
+on its own extraction; the stage repairs only negative slack, so this stays
+short of the flow's margin of 0.1 ns while it passes sign-off.
+
+Two more patches ran through the stage alone on the same database:
+
+- Run lane-flop-1, ``make spare-eco
+  ECO_PATCH=tests/eco_trial/lane_flop.patch ECO_OUT=build/lane_flop``: a
+  flop on ``rx_clk2`` (``clock=rx_clk2``) from lane 2's rising-edge frame
+  flop. It took ``spare_c27_sdfrbpq_1_0`` (119.8 um), which hangs on the
+  tree of ``rx_clk2`` with no clock gate, kept its ``RESET_B`` on the
+  tie-high net, and went into lane chain 2 after the rising-edge flop
+  ``g_lane[2].u_lane_rx.half[9]`` (7.1 um). 0 cells added, 6 nets rerouted,
+  patched endpoints +18.728 ns setup (slow) and +0.180 ns hold (fast). The
+  scan shift check on its netlist and chain list (``ROI_BUILD=build/lane_flop
+  bash scripts/scan_shift.sh ...``) passed 16 of 16 chains, chain 2 at 251
+  flops, and the floorplan check's scan rules on its DEF passed (every flop
+  on a chain, lane chains on their own clock, falling edge first).
+- Run tie-high-1, ``tests/eco_trial/tie_high_load.patch``: both spare flops
+  of cluster 12 on a reset net of the layout and on the enables of a clock
+  gate of the layout, so that nothing was left on ``spare_c12_tiehi``. The
+  stage moved ``spare_c12_dlygate4sd3_1_0/A`` onto it ("tie-high net
+  spare_c12_tiehi keeps a load"), routed 14 nets with one held net released,
+  and added no cell; ``spare_report.py`` on its DEF counts the two flops and
+  the gate taken and the delay cell free.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- ``lane_flop.patch`` with ``clock=rx_clk2`` taken out maps the flop onto a
+  ``core_clk`` spare flop of cluster 67 and stops the stage: "flop lane_seen
+  on core_clk takes data from g_lane[2].u_lane_rx.rise_frame$_DFF_PP0_/CLK
+  (rx_clk2): give clock= of its data".
+- ``spare_report.py`` on release 2.3's final DEF fails the four lane clocks
+  ("no free spare flop on it"), and on spares-5's DEF with a copy of the
+  settings whose spare bound is 100 um it fails ``core_clk`` and the capture
+  flops of lanes 1 to 3.
+
+Not covered
+~~~~~~~~~~~
+
+- Sign-off was not run on lane-flop-1 or tie-high-1, and the floorplan
+  check's clock gate rule fails on their routed DEFs as on spares-5's (run
+  record *Spare cells and release 2.2*, section Weaknesses).
+- The bench was not run on the trial's patched RTL; its function rests on
+  the equiv and rtl checks.
+- The stage's error where a cluster has no free spare to keep its tie-high
+  net loaded was not reached.

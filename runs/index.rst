@@ -327,6 +327,55 @@ Commit column gives, and reused its synthesized netlist.
      - 689 on 508 edges (0), as rel22; ECO 35 nets rerouted
      - 0
      - 2,203,968 (62%)
+   * - base30
+     - 26553d6 (release 3.0's RTL with release 2.3's flow), for comparison;
+       synthesized netlist of spares-5
+     - routed, filled, GDS; sign-off's timing group (8 passed)
+     - +0.018 (router's timer); +0.206 at sign-off
+     - sign-off +0.316 / +0.104, shift +0.104
+     - 39 on 38 edges (0)
+     - 0
+     - 2,207,713 (62%)
+   * - spares-5
+     - 1d63cc9 (release 3.0's spares)
+     - routed, filled, GDS; sign-off's timing, structure, crossings and equiv
+       (11 passed); lane capture 42 of 42, clock report 8 of 8, floorplan
+       check 40 of 40, spare report passed
+     - +0.054 (router's timer); +0.197 at sign-off
+     - sign-off +0.309 / +0.102, shift +0.102
+     - 185 on 158 edges (0)
+     - 0
+     - 2,210,938 (62%)
+   * - metal-5
+     - 3134f7f, ``make eco-trial`` on spares-5's final database
+     - metal-only ECO (a spare flop, its gate on the tie-high net); frozen,
+       equiv, rtl, structure, timing, routing, drc, lvs (15 passed),
+       ``cells_added`` 0
+     - +0.197 at sign-off
+     - sign-off +0.273 / +0.078, shift +0.078
+     - not routed globally (13 nets rerouted)
+     - 0
+     - spares-5's
+   * - lane-flop-1
+     - 3134f7f, ``tests/eco_trial/lane_flop.patch`` on spares-5's final
+       database
+     - metal-only ECO (a spare flop on ``rx_clk2`` into lane chain 2); scan
+       shift 16 of 16
+     - patched endpoints +18.728 (router's timer)
+     - patched endpoints +0.532 / +0.180
+     - not routed globally (6 nets rerouted)
+     - 0
+     - spares-5's
+   * - tie-high-1
+     - 3134f7f, ``tests/eco_trial/tie_high_load.patch`` on spares-5's final
+       database
+     - metal-only ECO (both spare flops of cluster 12 off the tie-high net,
+       which keeps a delay cell's input)
+     - patched endpoints +4.770 (router's timer)
+     - patched endpoints +0.492 / +0.171
+     - not routed globally (14 nets rerouted, 1 released)
+     - 0
+     - spares-5's
 
 Records
 -------

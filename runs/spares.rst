@@ -187,3 +187,299 @@ environment passed its seven steps in 567 s, beside the release run.
 
 Not checked: the bench on a netlist with a spare in use, which only the ECO
 trial's equivalence checks cover.
+
+Release 3.0: tie-high loads and lane clocks
+-------------------------------------------
+
+Release 3.0 is a respin of all layers, so the spare clusters could change
+where release 2.3's fix had met their limits (run record *Metal-only ECO 2
+(release 2.3)*, section Cells added by sign-off's count). Two changes went
+in, each with its reason in ``flow/settings.tcl`` (section SPARES):
+
+- Each cluster's tie-high cell drives the ``RESET_B`` pins of the cluster's
+  two spare flops (commit 1d63cc9). ``RESET_B`` is active low, so 1 is its
+  idle value, and a spare flop then stands as synthesis leaves a register
+  without reset, whose ``RESET_B`` is on a tie-high cell. Its output is open,
+  so its state reaches nothing. The cell now stands in the netlist, and a
+  fix takes a logic one from its net with no cell added. The ECO stage does
+  so (commit d9922c6); it keeps the route of release 2.3, a spare inverter on
+  the tie-low net, only for a layout whose tie-high cells have no connection
+  (releases 2.2 and 2.3), so that a later fix on those chips can still be
+  written.
+- In each lane the cluster nearest the lane's capture flops, as placed, has
+  its two spare flops on ``rx_clkN`` directly (``spare_lane_clocks``). The
+  lanes hold no clock gate; their registers with an enable take a
+  multiplexer, and a spare flop hung on the lane's tree is one of its sinks,
+  which the tree builder balances with the capture flops, where a held-off
+  gated branch would be balanced only coarsely against the free leaves
+  (*Integration notes*, section Spares). A register added at a lane input
+  then gets the capture flops' clock arrival. The cluster's clock gate stays
+  on ``core_clk``, held off, with its output open. The lane cluster of the
+  placement rule now aims half way between the lane's pins and its capture
+  flops of the first placement, which leaves the pins out; aimed at the
+  middle of all the lane's flops, as before, release 2.3's clusters lay 100
+  to 500 um from the capture groups, in the FIFO channels.
+
+Scan: a spare flop that no fix takes is on no chain (``SCD``, ``SCE`` and
+``D`` low), whatever its clock. When a fix takes one on ``rx_clkN``, the
+ECO stage splices it into lane chain N after a rising-edge flop of that
+chain, which come after the falling-edge ones, so the chain keeps one clock
+and its order. The shift constraints time it as they time the lane's chain
+(the lane clock at 50 ns, ``scan_in`` and ``scan_out`` of chain N at the
+mean arrival of ``rx_clkN``), and the stage repairs hold on it in both
+modes.
+
+Runs, each ``make gds THREADS=4`` from an empty folder on release 3.0's RTL
+(commit 26553d6's synthesized netlist, 41,559 cells), then sign-off's
+timing group with four jobs on the build:
+
+- base30: the layout stages of commit 26553d6, the spares as in release 2.3,
+  for comparison (``signoff run ... --only timing``: 8 passed).
+- spares-5: commit 1d63cc9 (``signoff run signoff/roi_engine_120.toml -j 4
+  --only timing,structure,crossings,equiv --out build/signoff_spares``:
+  ``SIGNOFF PARTIAL roi_engine_120 (not signed off): 11 passed``).
+
+The flow ran in about 10 minutes a build, and each sign-off part in about
+5 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel23 (release 2.3)
+     - base30
+     - spares-5
+   * - Clusters (spare and tie cells)
+     - 92 (2,852)
+     - 92 (2,852)
+     - 91 (2,821)
+   * - Farthest cell from a free spare of each kind (um, bound 280)
+     - 240.6
+     - 249.2 (the tie-high cell; 241.9 for the other kinds)
+     - 244.3
+   * - Spare flops on ``core_clk``, farthest ``core_clk`` register (um)
+     - 184, 238.3
+     - 184, 227.8
+     - 174, 232.6
+   * - Spare flops on each lane clock, farthest capture flop (um)
+     - none
+     - none
+     - 2 each; 68.5, 142.6, 135.5, 144.2 for lanes 0 to 3
+   * - Setup slack, sign-off, ``func`` slow (ns)
+     - +0.141
+     - +0.206
+     - +0.197
+   * - Hold slack, sign-off, ``func`` fast / ``shift`` fast (ns)
+     - +0.117 / +0.117
+     - +0.104 / +0.104
+     - +0.102 / +0.102
+   * - Hold cells (named ``hold*``)
+     - 2,208
+     - 2,210
+     - 2,188
+   * - ``core_clk`` tree: cells, kind, levels
+     - 2,016 buffers, 7 to 11
+     - 2,076 buffers, 7 to 11
+     - 2,894 buffers and inverters, 8 to 13
+   * - Clock skew, sign-off figure (ns)
+     - 0.434
+     - 0.303
+     - 0.278
+   * - Overflow after global routing
+     - 689 on 508 edges (0)
+     - 39 on 38 edges (0)
+     - 185 on 158 edges (0)
+   * - Cell area, utilization
+     - 2,203,968 um2, 62%
+     - 2,207,713 um2, 62%
+     - 2,210,938 um2, 62%
+   * - Power, workload run, typical (mW, goal 38.0)
+     - 29.200
+     - 29.095
+     - 29.319
+
+The rel23 column is release 2.2's layout as run rel23 rebuilt it, which
+release 2.3 keeps but for its fix (release 2.3 itself: power 29.204 mW,
+clock skew 0.439 ns, the farthest spare of each kind 240.6 um with the taken
+spares left out; its lanes were not touched). The farthest distances are
+those of ``spare_report.py`` on each final DEF
+(``make spare-report``; for rel23 and base30 with a copy of the settings
+that names no lane clock), which in spares-5 names a repair buffer beside the
+south-east FIFO stack for most kinds. Power is sign-off's power check alone
+(``--only power``) on spares-5 and base30, and the figure recorded for rel23.
+Of spares-5's 0.22 mW over base30, its instance table puts 0.12 mW in the
+clock tree's cells, 0.05 mW in the registers, 0.017 mW in the eight spare
+flops on the lane clocks and 0.017 mW more in the other spares. base30
+runs release 2.3's flow files (nothing under ``flow``, ``constraints`` or
+``tools`` changed between commits a623a20 and 26553d6) on release 3.0's RTL,
+at four threads where rel23 ran at eight: base30 against spares-5 shows what
+the spare change did, and rel23 against base30 what the RTL and the run did.
+
+The lanes at sign-off's parasitics (``make lane-capture`` and, for the port
+registers' distance from their clock's mean arrival over all its sinks,
+sign-off's clocks check), slow / fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Run
+     - Capture skew (ns, limit 0.5)
+     - Data spread rise, fall (ns, limit 0.4)
+     - Window slack setup, hold (ns)
+     - Port registers from the mean (ns, limit 0.6)
+   * - 0
+     - rel23
+     - 0.013 / 0.011
+     - 0.029, 0.025 / 0.009, 0.009
+     - 2.209, 2.036 / 2.249, 2.253
+     - 0.015 / 0.012
+   * - 0
+     - spares-5
+     - 0.009 / 0.008
+     - 0.032, 0.016 / 0.010, 0.005
+     - 2.278, 1.953 / 2.304, 2.199
+     - 0.005 / 0.007
+   * - 1
+     - rel23
+     - 0.004 / 0.015
+     - 0.126, 0.037 / 0.049, 0.014
+     - 2.195, 2.043 / 2.243, 2.263
+     - 0.005 / 0.009
+   * - 1
+     - spares-5
+     - 0.034 / 0.012
+     - 0.091, 0.078 / 0.038, 0.025
+     - 2.163, 2.026 / 2.258, 2.229
+     - 0.021 / 0.006
+   * - 2
+     - rel23
+     - 0.019 / 0.016
+     - 0.034, 0.026 / 0.010, 0.009
+     - 2.173, 2.035 / 2.231, 2.266
+     - 0.015 / 0.013
+   * - 2
+     - spares-5
+     - 0.022 / 0.024
+     - 0.058, 0.037 / 0.019, 0.014
+     - 2.224, 1.996 / 2.244, 2.254
+     - 0.013 / 0.015
+   * - 3
+     - rel23
+     - 0.023 / 0.018
+     - 0.102, 0.070 / 0.031, 0.023
+     - 2.167, 2.068 / 2.230, 2.280
+     - 0.022 / 0.013
+   * - 3
+     - spares-5
+     - 0.009 / 0.008
+     - 0.043, 0.024 / 0.013, 0.009
+     - 2.200, 2.001 / 2.260, 2.234
+     - 0.022 / 0.011
+
+Every lane figure of spares-5 stays inside its limit by a wide margin, and
+the lane clocks' sign-off checks passed (clocks 34 of 34, slack 36 of 36).
+The flow's clock report of spares-5 (``build/final/clocks.rpt``) counts 253
+sinks on each lane clock, the two spare flops among them, against 251.
+
+Clusters that took a lane clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The place stage of spares-5 chose one cluster a lane, the nearest to the
+middle of the lane's 18 capture flops after detailed placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Cluster (placement rule)
+     - From the capture flops' middle (um)
+     - Farthest capture flop (um)
+   * - 0
+     - c65 (lane)
+     - 23.5
+     - 68.5
+   * - 1
+     - c7 (tile)
+     - 69.1
+     - 142.6
+   * - 2
+     - c27 (tile)
+     - 82.4
+     - 135.5
+   * - 3
+     - c54 (control, ``u_hit_match``)
+     - 83.1
+     - 144.2
+
+The lane clusters of lanes 1 to 3 (c66, c67, c68) stayed on ``core_clk``:
+the timing-driven placement put the capture groups of lanes 1 and 3 at the
+mouths of the FIFO channels (their middles at y = 226 and 235 um on the
+placed DEF) and lane 2's at y = 87 um, away from where the lane clusters
+aimed, and a tile or control cluster lay nearer. No other cluster took a lane clock: the lanes' other registers, the
+FIFO write logic along the channels, lie up to 549 to 768 um from a lane
+spare flop (``spares.rpt``), so a fix there has no spare flop on its clock
+within the bound, and giving more clusters the lane clocks would take their
+flops from the core registers beside them, whose farthest spare flop on
+``core_clk`` is already 232.6 um away.
+
+ECO stage on release 3.0's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage of commit 3134f7f ran on spares-5's routed database (run record
+*Metal-only ECO trial*, section Trial on release 3.0): ``make eco-trial
+THREADS=4`` (run metal-5) took a spare flop on ``core_clk`` whose clock gate
+took its logic one from the cluster's tie-high cell, and sign-off counted
+``cells_added`` 0 where release 2.2's one-flop patch had read 1. A flop on
+``rx_clk2`` (run lane-flop-1) went into lane chain 2 with no clock gate, and
+a patch that moved both ``RESET_B`` pins of one cluster off its tie-high net
+(run tie-high-1) left the net a spare's input as its load.
+
+Weaknesses
+~~~~~~~~~~
+
+- One cluster a lane. A fix in a lane's FIFO write logic, up to 768 um from
+  the lane's spare flops, has no spare flop on its clock within the bound.
+  ``spare_report.py`` gives the figure but holds only the capture flops to
+  the bound.
+- The lane cluster of the placement rule is aimed before the timing-driven
+  placement, which moved the capture groups of lanes 1 and 3 into the FIFO
+  channels' mouths; lanes 1 to 3 took a tile or control cluster instead, and
+  the lane clusters c66 to c68 serve ``core_clk`` beside the pins.
+- The spare flops are no longer held in reset. Behind a held-off gate a core
+  spare flop keeps an unknown state in four-state simulation, and a lane
+  spare flop loads 0 from its first clock edge; their outputs are open, so
+  no port sees it. The four-state reset run and the gate-level bench were
+  not run on spares-5.
+- The two spare flops of each lane cluster toggle their clock pins at the
+  lane clock: 0.017 mW for the eight at sign-off's workload.
+- spares-5's tree builder built ``core_clk`` from buffers and inverters
+  (2,894 cells, 8 to 13 levels), where base30's and rel23's are buffers
+  alone (2,076 and 2,016). Nothing in the flow asks for either; the
+  placement differs with the clusters. It costs about 0.12 mW against
+  base30, and met every clock target. The floorplan check's rule for clock
+  gates follows buffers alone, so on spares-5's routed DEF it finds 260 of
+  349 gates without registers; ``make check-floorplan`` reads the placed
+  DEF, where it passed 40 of 40, but the check of an ECO layout
+  (``LAYOUT=eco2``) reads the routed one and would fail there.
+- The farthest cell from a free spare of each kind grew from 240.6 to
+  244.3 um, and the core spare flops fell from 184 to 174.
+- The spare flop kind has no margin around cluster 45. After run metal-5
+  took its flop with the gate enabled, which takes the cluster's second
+  flop too, the floorplan check on metal-5's DEF finds
+  ``u_hit_match.g_entry[4].shadow[26]`` 281.5 um from a free spare flop
+  (bound 280); the next flops lie in clusters 23 and 50. The lane clocks do
+  not enter here, since the check counts spare flops of every clock.
+- Lane 3 took a control cluster of the matcher (c54) for its clock, whose
+  two flops the matcher's registers beside it then lack; its other spares
+  stay with the matcher, and no ``core_clk`` register lies farther than
+  232.6 um from a free spare flop on its clock.
+- A patch must name a lane register's clock (``clock=``). The stage stops on
+  a flop whose ``D`` cone holds a register of another clock, but not on one
+  fed from a lane's ports alone.
+- The trial's patched endpoint keeps +0.078 ns of hold at sign-off (fast),
+  short of the flow's repair margin of 0.1 ns; the stage repairs only
+  negative slack.
+- The stage's keep-a-load rule was seen to work once (tie-high-1); that
+  sign-off would count a tie-high cell left without a load as removed is
+  reasoned from release 2.3's added cell, not tried.
