@@ -449,7 +449,10 @@ cells it joins. The stage then does the rest:
   tie-high net, and fails where the cluster has none.
 - The flop's ``D`` and ``SCD``, and the scan data pin of the flop after it,
   join the patched endpoints. The stage fails when the timer sees no
-  clock of the flop's ``clock=`` at the new flop.
+  clock of the flop's ``clock=`` at the new flop, and when a register of
+  another clock lies in the cone of its ``D`` (a crossing with no
+  synchronizer, as when a lane register's line lacks ``clock=``); data from
+  ports alone is not checked so.
 
 The scan shift check is then run on the patched netlist and the updated list,
 with its work folder under the stage's folder:
@@ -459,7 +462,9 @@ with its work folder under the stage's folder:
    ROI_BUILD=build/eco bash scripts/scan_shift.sh build/eco/roi_engine.v build/eco/scan_chains.txt
 
 ``tests/eco_trial/spare_flop.patch`` is a patch of one register bit
-(``lost_seen <= fill_lost`` in the hit sorter) for the stage alone.
+(``lost_seen <= fill_lost`` in the hit sorter) for the stage alone;
+``lane_flop.patch`` takes a spare flop on ``rx_clk2``, and
+``tie_high_load.patch`` moves every load off one cluster's tie-high net.
 
 Port slack of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~

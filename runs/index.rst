@@ -339,8 +339,9 @@ Commit column gives, and reused its synthesized netlist.
    * - spares-5
      - 1d63cc9 (release 3.0's spares)
      - routed, filled, GDS; sign-off's timing, structure, crossings and equiv
-       (11 passed); lane capture 42 of 42, clock report 8 of 8, floorplan
-       check 40 of 40, spare report passed
+       (11 passed), power (7 of 7) and gatesim (24 of 24); lane capture 42 of
+       42, clock report 8 of 8, floorplan check 40 of 40, four-state reset 20
+       of 20 on the netlist, spare report passed
      - +0.054 (router's timer); +0.197 at sign-off
      - sign-off +0.309 / +0.102, shift +0.102
      - 185 on 158 edges (0)

@@ -240,7 +240,9 @@ timing group with four jobs on the build:
   ``SIGNOFF PARTIAL roi_engine_120 (not signed off): 11 passed``).
 
 The flow ran in about 10 minutes a build, and each sign-off part in about
-5 minutes.
+5 minutes. On spares-5 sign-off's power check alone (``--only power``) passed
+7 of 7 and its gate-level bench (``--only gatesim``) 24 of 24; on base30 the
+power check passed 7 of 7.
 
 .. list-table::
    :header-rows: 1
@@ -449,8 +451,11 @@ Weaknesses
 - The spare flops are no longer held in reset. Behind a held-off gate a core
   spare flop keeps an unknown state in four-state simulation, and a lane
   spare flop loads 0 from its first clock edge; their outputs are open, so
-  no port sees it. The four-state reset run and the gate-level bench were
-  not run on spares-5.
+  no port sees it. The four-state reset run on spares-5's routed netlist
+  (``make reset-xcheck XCHECK_NETLIST=build/final/roi_engine.v``) passed 20
+  of 20 items, with a 20-cycle and a one-cycle ``rst``, and sign-off's
+  gate-level bench (``--only gatesim``) 24 of 24, from random starts and
+  from all ones.
 - The two spare flops of each lane cluster toggle their clock pins at the
   lane clock: 0.017 mW for the eight at sign-off's workload.
 - spares-5's tree builder built ``core_clk`` from buffers and inverters
