@@ -316,10 +316,13 @@ leakage.
 For release 3.0 the flow changes the clusters in two ways (run record *Spare
 cells and release 2.2*, section Release 3.0: tie-high loads and lane clocks;
 run spares-5, a build of the layout stages on release 3.0's RTL, not a
-release). Each cluster's tie-high cell drives the ``RESET_B`` pins of its two
-spare flops, so that it stands in the netlist and a fix takes a logic one
-from it with no cell added; the flops' inputs are otherwise still low and
-their outputs open. And in each lane the cluster nearest the lane's capture
+release). Each cluster's tie-high cell drives input B of its two
+``sg13g2_nand2_1`` spares, so that it stands in the netlist and a fix takes a
+logic one from it with no cell added; every other spare input is still low,
+the spare flops are held in reset as in release 2.2, and the outputs are
+open. Run spares-5 had the tie-high cell on the spare flops' ``RESET_B``
+instead, which the release moved (run record *Spare cells and release 2.2*,
+section Tie-high load on NAND inputs). And in each lane the cluster nearest the lane's capture
 flops hangs its two spare flops on ``rx_clkN`` directly, as sinks of the
 lane's tree; that cluster's clock gate stays on ``core_clk``, held off, with
 its output open. In run spares-5 these were clusters 65, 7, 27 and 54 for
@@ -412,12 +415,11 @@ written only when the stage passes.
 
 A register bit is written as ``cell NAME flop D=... RESET_B=... Q=...``, one
 line from which the stage clocks, resets and splices the flop. ``RESET_B``
-must be given, either on a reset net or as 1: release 2.2's and 2.3's spare
-flops are held in reset, and release 3.0's sit on the tie-high net, where a
-register without reset keeps its pin. A pin given as 1 goes to a logic one of
-the spare's cluster: since release 3.0 the net of the cluster's tie-high
-cell, which the spare flops' ``RESET_B`` pins load, so that the cell is in
-the netlist and sign-off counts no cell added. On a layout whose tie-high
+must be given, either on a reset net or as 1, since a spare flop is held in
+reset. A pin given as 1 goes to a logic one of the spare's cluster: since
+release 3.0 the net of the cluster's tie-high cell, which two spare NAND
+inputs load, so that the cell is in the netlist and sign-off counts no cell
+added. On a layout whose tie-high
 cells have no connection (releases 2.2 and 2.3) the logic one is still a
 spare inverter whose input sits on the tie-low net, as in release 2.3's fix.
 ``at=X,Y`` places a cell (a repeater, say) by a point in um instead of by the

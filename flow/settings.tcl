@@ -124,8 +124,8 @@ set dont_use_cells {
 # (run record Metal-only ECO 2, section Cells added by sign-off's count). The spare flops keep
 # RESET_B on the tie-low net, held in reset, as in release 2.2: with their RESET_B on the tie-high
 # net the tree builder built core_clk from 3,103 cells, inverter pairs among them, against 2,248
-# to 2,320 with RESET_B low, and the wire grew by 3% (trial runs on release 3.0's flow, run record
-# Release 3.0, section Spares).
+# to 2,320 with RESET_B low (run record Spare cells and release 2.2, section Tie-high load on NAND
+# inputs, which gives the power and wire of both).
 set spare_prefix spare_c               ;# spare_c<cluster>_<cell>
 set spare_cells {
   sg13g2_inv_1          2

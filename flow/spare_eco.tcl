@@ -455,8 +455,8 @@ foreach cell $flop_spares {
 }
 
 # LOGIC ONE
-# A pin that the patch ties to 1 goes to the net of its cluster's tie-high cell, which drives the
-# spare flops' RESET_B from placement on (release 3.0) and so stands in the netlist; the cell is
+# A pin that the patch ties to 1 goes to the net of its cluster's tie-high cell, which drives
+# inputs of spare_high_pins from placement on (release 3.0) and so stands in the netlist; the cell is
 # not used up. A tie-high cell with no connection at all, as in the layouts of releases 2.2 and
 # 2.3, is left out by a netlist reader, and sign-off counts it as an added cell once it drives a
 # net. For a fix on such a layout the logic one still comes from a spare inverter of the cluster
@@ -646,7 +646,7 @@ proc move_iterm {iterm name} {
     note "new net $name"
   }
   set old [$iterm getNet]
-  # A pin that already sits on the net (a spare flop's RESET_B on the tie-high net) stays.
+  # A pin that already sits on the net (an input of spare_high_pins on the tie-high net) stays.
   if {$old ne "NULL" && [$old getName] eq $name} return
   set objects [lmap object [list [$iterm getInst] $old $net] { if {$object eq "NULL"} continue; set object }]
   set flags [lmap object $objects { $object isDoNotTouch }]

@@ -546,9 +546,12 @@ and its gate-level patch is a flop, an inverter and a NOR2:
    cell timeout_flag nor2 A=eco_close_timeout_n B=eco_lost_seen Y=eco_close_timeout
    connect u_hit_sorter.close_flags[0]$_SDFF_PP0_/D eco_close_timeout
 
-``RESET_B=1`` leaves the flop's reset where the layout puts it, on the
-tie-high net, and the flop's clock gate takes its ``GATE`` from the same
-net, so that the flop is clocked by ``core_clk`` in both modes.
+In run metal-5 ``RESET_B=1`` left the flop's reset where that layout put it,
+on the tie-high net. On the release layout, whose spare flops are held in
+reset on the tie-low net (run record *Spare cells and release 2.2*, section
+Tie-high load on NAND inputs), the stage moves ``RESET_B`` to the tie-high
+net. The flop's clock gate takes its ``GATE`` from the same net, so that the
+flop is clocked by ``core_clk`` in both modes.
 
 Run metal-5 is ``make eco-trial THREADS=4`` at commit 3134f7f on the routed
 database of run spares-5 (a build of release 3.0's RTL with the flow of

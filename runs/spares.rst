@@ -488,3 +488,77 @@ Weaknesses
 - The stage's keep-a-load rule was seen to work once (tie-high-1); that
   sign-off would count a tie-high cell left without a load as removed is
   reasoned from release 2.3's added cell, not tried.
+
+Tie-high load on NAND inputs
+----------------------------
+
+With the tie-high cell on the spare flops' ``RESET_B`` (commit 1d63cc9), the
+tree builder built ``core_clk`` from buffers and inverters: 2,894 cells in
+run spares-5 at four threads and 3,103 in a sign-off run of commit b60bb87
+at eight threads, against 2,076 to 2,182 buffers in release 2.3 and in
+base30. Trial layouts at eight threads (``make final``, scratch clones, the
+``core_clk`` tree counted in the stage's ``cts.rpt``) separated the causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Spare flops' ``RESET_B``
+     - Lane clocks on spare flops
+     - Tree cells
+   * - release 2.3's spare flow on 3.0's RTL
+     - tie-low
+     - no
+     - 2,248
+   * - 3.0's spare flow, tie-high load left off
+     - tie-low
+     - yes
+     - 2,276
+   * - 3.0's spare flow, no lane clocks
+     - tie-high
+     - no
+     - 3,103
+   * - 3.0's spare flow, tie-high cell on the NAND inputs
+     - tie-low
+     - yes
+     - 2,320
+
+The tie-high load on ``RESET_B`` alone made the difference, so commit
+eaa4e1c moved it to input B of the cluster's two ``sg13g2_nand2_1`` spares,
+whose idle outputs stay constant and open, and the spare flops went back to
+the tie-low net, held in reset as in release 2.2. Sign-off runs on main's
+build, at eight threads, before and after (the whole command, record check
+aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b60bb87 (``RESET_B`` load)
+     - eaa4e1c (NAND load)
+   * - ``core_clk`` tree cells
+     - 3,103
+     - 2,320, buffers only
+   * - Placed cells
+     - 59,673
+     - 58,731
+   * - Wire (m)
+     - 4.855
+     - 4.806
+   * - Power, typical (mW); clock network
+     - 29.319; 9.759
+     - 29.506; 9.967
+   * - Setup, slow / hold, fast (ns)
+     - +0.197 / +0.102
+     - +0.214 / +0.103
+
+The NAND load took 942 cells and 49 mm of wire off the layout, but its
+buffer tree drew 0.21 mW more than the tree with inverter pairs, so the power
+went up by 0.19 mW. Both lie within the spread of the 3.0 layouts built this
+way (29.10 to 29.51 mW; run record *Release 3.0*). The ECO stage takes its
+logic one from the tie-high net either way; on the release layout it moves a
+taken flop's ``RESET_B`` from the tie-low net to it (make eco-trial, run
+metal-6 in the run record *Metal-only ECO trial*). Run tie-high-1, which moved
+both ``RESET_B`` pins off the tie-high net, was a case of the earlier layout
+and was not run on the NAND load.
+

@@ -70,7 +70,7 @@ def center(component, sizes):
 
 
 # A clock gate's enables on a cluster's tie-high net pass the clock: that is a fix's logic one.
-# Any other spare input there (the spare flops' RESET_B, or the input that the ECO stage puts
+# Any other spare input there (the inputs of spare_high_pins, or the input that the ECO stage puts
 # there to keep the tie-high cell loaded) is idle, as on a tie-low net.
 ENABLE_PINS = {"GATE", "SCE"}
 
