@@ -883,6 +883,13 @@ sequencers enter their reset state at the same edge; from the next edge on the
 sequencers read 0 until the lanes' reset state has come through the two
 stages, and the engine completes its reset as with a long ``rst``.
 
+The layout flow of release 3.0 is release 2.3's, stage for stage, with two
+changes to the spare clusters (section Spare cells): each cluster's tie-high
+cell drives two spare NAND inputs, so that a fix takes a logic one from it
+without an added cell, and in each lane one cluster clocks its two spare
+flops from the lane's clock. The placement rule's lane cluster now aims half
+way between the lane's pins and its capture flops.
+
 Floorplan
 ---------
 
@@ -1002,9 +1009,11 @@ design already uses. Each cluster holds:
      - the clock of the cluster's spare flops, or of a new enable group
    * - tie
      - ``sg13g2_tielo`` (6), ``sg13g2_tiehi`` (1)
-     - the spares' inputs; the tie-high cell stands free (from release 2.3 a
-       fix takes a constant 1 from a spare inverter on the tie-low net
-       instead, section Clock and scan of the spare flops)
+     - the spares' inputs. From release 3.0 the tie-high cell drives input B
+       of the two ``sg13g2_nand2_1`` spares and gives a fix its constant 1;
+       in releases 2.2 and 2.3 it stood free, and a fix took its 1 from a
+       spare inverter on the tie-low net (section Clock and scan of the
+       spare flops)
 
 A cluster is 24 spare cells and 7 tie cells, about 445 um2.
 
@@ -1097,19 +1106,25 @@ the tree builder balanced the unit roots differently at the fast corner, and
 the layout took 2,926 hold cells instead of 2,110. Because the enable is tied
 low, the timer sees no clock at the spare flops. A flop's data,
 scan data and scan enable are tied low and its reset is held active, so its
-output is a known 0 in every mode. The lane clusters' gates are on
-``core_clk`` too: a new register in a lane clock domain needs its gate's
-clock input moved to that lane's leaf net, which the lane capture report then
-judges.
+output is a known 0 in every mode. From release 3.0, in each lane the
+cluster nearest the lane's capture flops as placed has its two spare flops on
+``rx_clk<lane>`` directly, as sinks of the lane's tree beside the capture
+flops, with no gate (the lanes hold no clock gate); that cluster's gate stays
+on ``core_clk``, held off, with its output open. The lane capture report and
+sign-off's clock checks judge the lane trees with them. In releases 2.2 and
+2.3 every gate and flop was on ``core_clk``.
 
 Spare flops are not in the scan chains. When a fix uses one, the ECO stage
 either moves the cluster gate's enable and test enable onto nets of the
 layout that the fix names (a gated register, as in release 2.3), or moves the
 enable to a logic one, so the gate passes the clock in every mode and its
-test enable can stay low. The logic one is a spare inverter of the cluster
-whose input sits on the tie-low net. The tie-high cell has no connection at
-all in the layout, so a netlist reader leaves it out, and sign-off counts it
-as an added cell once it drives a net (run record *Metal-only ECO 2*). Once a
+test enable can stay low. The logic one is the net of the cluster's
+tie-high cell, which from release 3.0 drives two spare NAND inputs and so
+stands in the netlist. In releases 2.2 and 2.3 the tie-high cell had no
+connection, a netlist reader left it out, and sign-off counted it as an
+added cell once it drove a net (run record *Metal-only ECO 2*), so the logic
+one was a spare inverter of the cluster whose input sat on the tie-low net;
+the stage still takes that route on such a layout. Once a
 cluster's gate has an enable of the layout, the cluster's other flop counts
 as taken, because a register there would load with that enable. The stage
 then splices the flop into the nearest ``core_clk`` chain: after the nearest chain
@@ -1117,8 +1132,11 @@ flop that is neither a synchronizer's first stage nor the end of its chain,
 the flop takes that flop's output as scan data and its ``scan_en`` buffer net
 as scan enable, and the next flop's scan data moves to the new flop's output.
 The stage writes the new chain list beside the layout, and the scan shift
-check runs on it. The fix must name the flop's reset net, or 1 for none, since
-a spare flop is held in reset. Shift hold on the new links is judged with the other
+check runs on it. A flop on a lane clock (``clock=rx_clk<lane>`` in the
+patch) takes a spare flop of that lane's cluster and is spliced into that
+lane's chain after a rising-edge flop, so the falling-edge flops stay first
+and the chain keeps one clock. The fix must name the flop's reset net, or 1
+for none, since a spare flop is held in reset. Shift hold on the new links is judged with the other
 patched endpoints and mended with spare delay cells if short.
 
 Names and protection
