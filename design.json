@@ -69,13 +69,13 @@
       "+test=config",
       "+test=errors",
       "+test=lanereset",
-      "+test=linerate",
-      "+test=overflow",
-      "+test=overlimit",
-      "+test=random",
+      "+test=linerate,random",
+      "+test=overflow,overlimit",
       "+test=reset",
       "+test=short",
-      "+test=timeout"
+      "+test=timeout",
+      "+test=keepall,keepflag",
+      "+test=keepbank"
     ]
   },
   "spec": "doc/specification.rst",

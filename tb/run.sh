@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Usage: tb/run.sh [RUN ...]   (from the project root; no argument runs every case)
+# Usage: tb/run.sh [RUN ...]   (from the project root; no argument plays the runs of design.json
+# and every other case set; RUN is a case set, or several separated by commas)
 # BENCH_ARGS=+gate_share adds each clock gate's enabled and total cycles to the run's log.
 set -euo pipefail
 
@@ -53,8 +54,24 @@ verilator --binary --timing --timescale 1ns/1ps --top-module roi_engine_tb \
   || { grep -m5 '%Error' "$OUT/logs/build.log"; echo "bench build failed, see $OUT/logs/build.log"; exit 1; }
 
 # RUNS
+# With no argument: the runs of design.json, as sign-off plays them, then every case set of
+# tests/cases that none of them plays, alone. A run names one case set or several separated by
+# commas.
 if [ $# -eq 0 ]; then
-  set -- $(ls tests/cases/*_control.hex | sed 's|.*/||; s|_control.hex||')
+  set -- $(python3 - <<'PY'
+import json, os
+runs = []
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    arguments = entry.split()
+    tests = [a[len("+test="):] for a in arguments if a.startswith("+test=")]
+    if len(tests) != 1 or len(arguments) != 1:
+        raise SystemExit(f"tb/run.sh plays only runs of one +test argument, not {entry!r}")
+    runs.append(tests[0])
+played = {name for run in runs for name in run.split(",")}
+sets = sorted(f[:-len("_control.hex")] for f in os.listdir("tests/cases") if f.endswith("_control.hex"))
+print(" ".join(runs + [name for name in sets if name not in played]))
+PY
+)
 fi
 
 failed=0
@@ -70,6 +87,6 @@ for run in "$@"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-13s %-4s %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -m1 'BENCH FAIL\|FIGURE' "$log" || true)"
+  printf '%-19s %-4s %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -m1 'BENCH FAIL\|FIGURE' "$log" || true)"
 done
 exit $((failed > 0))
