@@ -617,6 +617,14 @@ timed without exception in both
 modes at both corners. With ``KEEP_ALL`` at 0 the block is release 2.2 cycle
 for cycle.
 
+In release 3.0 the model, testbench and cases of that patch are part of the
+testbench itself. Its sign-off runs take several case sets each where needed,
+so that ``keepall`` is one of the twelve and sign-off's gate-level check plays
+it, and the case sets ``keepflag`` and ``keepbank`` check flag 4 at a write
+and the event bank space with ``KEEP_ALL`` at 1 (*Top-level testbench*,
+sections Runs and case sets, Flag 4 at a write, and Kept hits against the
+event bank).
+
 Floorplan
 ---------
 
