@@ -155,7 +155,7 @@ run passes. The lane reset acknowledgement synchronizers have no reset, so in
 the first cycles after a one-cycle ``rst`` at power-up the reset sequencer
 reads an unknown acknowledgement and its state stays unknown in a four-state
 simulation. In silicon the synchronizers hold 0 or 1. ``make
-reset-xcheck-presets LAYOUT=eco2`` runs the same one-cycle reset on the
+reset-xcheck-presets LAYOUT=eco2`` (at release 2.3's records, commit 4a783da) runs the same one-cycle reset on the
 routed netlist with the eight synchronizer flops started at given values and
 every other register unknown. In run rel23's build, on release 2.3's netlist
 and on release 2.2's, it passed 40 of 40 items: from all four synchronizers
@@ -165,16 +165,18 @@ sequencer then releases the lane requests in the first cycle after ``rst``,
 when the lane domains have already been reset by the asynchronous assertion.
 With one synchronizer left unknown the run fails as without presets. The
 lanes were idle in these runs, so a frame arriving during such a reset was
-not simulated. Until a respin gives the synchronizers a reset, the chip
-should hold ``rst`` for at least 20 ``core_clk`` cycles at power-up, the case
+not simulated. Release 3.0 gives the synchronizers a reset (section Release
+3.0). With release 2.3 the chip should hold ``rst`` for at least 20
+``core_clk`` cycles at power-up, the case
 that passes on the netlist from unknown synchronizers. A later one-cycle
 ``rst`` starts from known synchronizers.
 
 Rebuilding 2.2 and 2.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Both releases are rebuilt from one commit (release 2.3's, or any later one on
-this line) in a clean clone with an empty ``build``: ``make signoff`` builds
+Both releases are rebuilt from release 2.3's commit 5dfc86b (main no longer
+holds the ECO 2 chain from release 3.0 on) in a clean clone with an empty
+``build``: ``make signoff`` builds
 release 2.2's layout in ``build/final`` at the pinned eight threads, then the
 ECO in ``build/eco2``, and signs off both levels. Its own checks run on both
 layouts, then the bench of ``eco/`` on the patched RTL and netlist and the mask
@@ -1173,7 +1175,17 @@ lists every flop in chain order (10,675 scan flops on final-3).
 
 A chain of length L shows its first bit at ``scan_out`` after L periods, or
 L - 1 for chains 0 to 3, which start with falling-edge flops. In shift the
-lane reset synchronizers are held off and the clock gates are open.
+lane reset synchronizers are held off and the clock gates are open. From
+release 3.0 the clear of the lane acknowledgement synchronizers (from
+``ack_clear``, ``rst`` registered once) is held off too, and the
+synchronizers and ``ack_clear`` stay on their ``core_clk`` chains.
+
+``scan_en`` changes with every clock stopped, or at least one shift period
+away from any clock edge: an edge of ``scan_en`` while a shifted 1 stands in
+a lane reset request or in ``ack_clear`` sets or releases that asynchronous
+clear at once, out of step with the clocks, and neither mode times it.
+After shift the flops hold shift data, so a functional test after a scan
+test starts with ``rst`` (one cycle is enough from release 3.0).
 
 Reset
 -----
@@ -1181,8 +1193,9 @@ Reset
 ``rst`` is synchronous to ``core_clk`` and active high. The sequence is:
 
 1. ``core_clk`` runs and ``scan_en`` is low.
-2. ``rst`` is high for at least one ``core_clk`` cycle. At power-up, hold it
-   for at least 20 cycles (section Release 2.3, Reset at power-up).
+2. ``rst`` is high for at least one ``core_clk`` cycle, at power-up too, from
+   release 3.0 on. Release 2.3 needs 20 cycles at power-up (section Release
+   2.3, Reset at power-up).
 3. The block asserts the reset of every lane domain asynchronously and holds
    it until each lane has acknowledged through a synchronizer. This works with
    a lane clock stopped.

@@ -379,14 +379,17 @@ hit word of every sensor, as it does for a sensor over the limit, but without
 marking any sensor as over the limit. A hit word ahead of a frame's first
 start-of-row word is still dropped, and rows and CRCs are rebuilt as usual.
 The ROIs are predicted, merged, counted and listed as with the bit at 0, and
-the over-limit mask and every other flag and counter are unchanged. Header
-word 2 shows the bit as event flag 4. ``rst`` clears it. A ``CONTROL`` write
+the over-limit mask is unchanged. The other flags and counters follow the
+frames as they are kept: a frame cut for bank space (below) is flagged
+truncated, in header word 1 and ``flag_overflow``, as with the bit
+at 0. Header word 2 shows the bit as event flag 4. ``rst`` clears it. A ``CONTROL`` write
 sets all of its fields, so a write that sets a ``LANE_RESET`` bit must carry
 ``KEEP_ALL`` as well to keep it at 1.
 
 Kept hit words take bank space as section Event bank limits gives it: an
 event has 496 entries (1,984 halfwords) for the rows of its eight frames, less
-one entry for each ROI of a requested list. With the bit at 1 an event
+one entry for each ROI of a requested list, and its frames are cut once they
+reach the last eight of those entries. With the bit at 1 an event
 whose hit data exceed that has its frames cut and flagged truncated, where
 the same event with the bit at 0 may fit.
 
@@ -522,10 +525,15 @@ Event bank limits
 Each event is rebuilt into a bank of 512 entries of 64 bits. When an event
 begins filling, the engine reserves one entry for each ROI of its list (when
 requested) and two entries for the header and trailer of each of its eight
-frames. Hit words are admitted only into the space that remains. When a frame
-reaches the end of that space, the engine stops reading it, ends the frame with
-a CRC over what was written, flags it truncated and drops the rest of it from
-the lane.
+frames. Hit words are admitted only into the space that remains. The engine
+stops reading the lanes' hit words for the event once eight or fewer entries
+of that space are free, since up to eight entries of words are then still on
+their way to the bank. It ends the frame being read with a CRC over what was
+written, flags it truncated and drops the rest of it from the lane. The
+event's later frames are cut in the same way from their start. A frame is
+therefore cut when its hit data reach the last eight entries of the space,
+and up to eight entries can stay unused; an event whose hit data end more than
+eight entries before the end of the space is never cut.
 
 Throughput
 ~~~~~~~~~~
@@ -577,6 +585,12 @@ samples ``rst`` high until the reset has completed, so a word on the output in
 the two cycles before is still a complete transfer. An output frame cut by the reset has no ``out_eof``. The
 first transfer after the reset can take place in the first cycle in which
 ``trk_ready`` or ``out_valid`` is high again.
+
+A frame in progress on a lane when ``rst`` is first sampled high is lost
+whole, even where its frame bit stays high after the reset: none of its
+halfwords reaches the output and no status counter counts it. The lane takes
+the first frame that starts after a halfword with its frame bit low, once the
+reset has completed.
 
 A lane is reset alone by setting its bit of ``LANE_RESET``. The engine stops
 choosing frames from that lane, and the reset starts once it has read the
