@@ -75,7 +75,7 @@
       "+test=short",
       "+test=timeout",
       "+test=keepall,keepflag",
-      "+test=keepbank"
+      "+test=keepbank,keepedge"
     ]
   },
   "spec": "doc/specification.rst",
