@@ -14,19 +14,19 @@ roi_engine,synth_cells,44447
 roi_engine,timed_endpoints,45484
 roi_engine,wire_length_um,4.5371e+06
 roi_engine_120,bench_lane_words_per_cycle,2
-roi_engine_120,cell_area_um2,1.15946e+06
+roi_engine_120,cell_area_um2,1.16748e+06
 roi_engine_120,core_area_um2,3.55428e+06
 roi_engine_120,die_area_um2,3.64225e+06
 roi_engine_120,excepted_endpoints,328
 roi_engine_120,exceptions,10
-roi_engine_120,hold_slack_ns,0.117346
+roi_engine_120,hold_slack_ns,0.103303
 roi_engine_120,max_delays_ns,2
 roi_engine_120,period_ns,8.333
-roi_engine_120,power_mw,29.1995
-roi_engine_120,setup_slack_ns,0.141241
-roi_engine_120,synth_cells,41319
-roi_engine_120,timed_endpoints,46330
-roi_engine_120,wire_length_um,4.70465e+06
+roi_engine_120,power_mw,29.5057
+roi_engine_120,setup_slack_ns,0.214402
+roi_engine_120,synth_cells,41551
+roi_engine_120,timed_endpoints,46350
+roi_engine_120,wire_length_um,4.80582e+06
 roi_engine_eco1,bench_lane_words_per_cycle,2
 roi_engine_eco1,cell_area_um2,1.16391e+06
 roi_engine_eco1,core_area_um2,3.55428e+06
