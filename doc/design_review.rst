@@ -521,15 +521,16 @@ faults were found.
        equivalence of the netlists with the RTL, and release 2.3's run on its
        patched copy at 2.3's commit, stand behind the function.
      - serious
-     - Fix: to be filled in by the design team. Proposed: bring the
-       ``keepall`` case and the model's ``KEEP_ALL`` into main's bench and
-       model, with a write during reduction, a write before a track packet,
-       ``rst`` with the bit at 1, and an event whose kept hits exceed the
-       bank space, and have the generator's lane reset carry bit 1.
-     - Covered by: to be run (``keepall`` on 3.0's RTL and on its
-       synthesized and routed netlists through sign-off's bench and
-       gate-level checks, and sign-off's mutants on ``hit_match`` and
-       ``reassembly``).
+     - Fix: the ``keepall`` run, the model's ``KEEP_ALL`` and the bench
+       changes of release 2.3 in main's testbench (commit 0bd681e), with the
+       new case sets ``keepflag`` (writes during reduction and while a header
+       is held; flag 4 tied to how the frames were rebuilt, and writes with a
+       ``LANE_RESET`` bit that carry or drop bit 1), ``keepbank`` and
+       ``keepedge`` (kept hits against the bank space); ``keepall,keepflag``
+       and ``keepbank,keepedge`` are sign-off runs (*Top-level testbench*).
+     - Covered by: sign-off's bench and gate-level checks in run rel30
+       (the twelve runs on the RTL and on the synthesized and routed
+       netlists), coverage 100% / 100%, mutants 28 of 30 / 17 of 20 at the release (29 of 30 with the extra run queuedcrc).
    * - The floorplan check's spare count (``used_spares``) treats a spare
        pin as idle only on a net named ``spare_c<N>_tie<digits>`` or
        ``spare_c<N>_clock``. The new tie-high net is ``spare_c<N>_tiehi``, so
@@ -539,11 +540,13 @@ faults were found.
        ``sg13g2_sdfrbpq_1`` and no free ``sg13g2_tiehi`` and fails, and the
        280 um bound for spare flops is no longer measured.
      - moderate
-     - Fix: to be filled in by the design team. Proposed: count the cluster's
-       tie-high net as idle in the spare report, and add a bad input with a
-       flop taken off the tie-high net.
-     - Covered by: to be run (the floorplan check on 3.0's placed and final
-       layouts, with the spare flops counted free).
+     - Fix: the spare report counts a spare input on the tie-high net as
+       idle, and only a clock gate's enable there as taken (commit 48dfa3a);
+       from commit eaa4e1c the tie-high cell loads two spare NAND inputs and
+       the spare flops stay on the tie-low net.
+     - Covered by: the floorplan check (40 of 40) and the spare report on run
+       rel30's layout; the report fails on a clock gate enabled from the
+       tie-high net, as after the trial fix of run metal-6.
    * - A spare flop on a lane clock counts as free in the metal-only ECO
        stage, because its clock net is driven by a buffer of the lane tree
        and the stage's held-gate test passes any clock net whose driver is
@@ -558,15 +561,15 @@ faults were found.
        every new flop and splices it into a ``core_clk`` chain, which would
        mix clocks in a chain against the shift constraints.
      - moderate
-     - Fix: to be filled in by the design team. Proposed: the stage reads
-       each spare flop's clock, maps a flop only onto spares of the clock
-       that the patch names, takes no clock gate for a lane flop, and splices
-       a lane flop into that lane's chain after a rising-edge flop that is no
-       synchronizer first stage.
-     - Covered by: to be run (a one-flop ``core_clk`` patch placed by a lane
-       cluster, which must map to a ``core_clk`` spare, and a one-flop patch
-       on ``rx_clk0``, through the stage, the scan shift check on the new
-       chain list and sign-off's timing and crossing checks).
+     - Fix: the stage maps a flop only onto spare flops of the clock that
+       the patch names (``clock=``, ``core_clk`` by default), takes no clock
+       gate for a lane flop and splices it into its lane's chain after a
+       rising-edge flop, and stops on a new flop whose D cone holds a
+       register of another clock (commits d9922c6 and 3134f7f).
+     - Covered by: run lane-flop-1 (a flop on ``rx_clk2`` into lane chain 2,
+       scan shift 16 of 16) and the same patch without ``clock=``, which
+       stops the stage; both on run spares-5's layout (run record *Spare
+       cells and release 2.2*), not rerun on the release layout.
    * - A change of ``scan_en`` with ``ack_clear`` at 1 (for example shift
        entered while ``rst`` is high, or a capture whose shift data left a 1
        in ``ack_clear``) asserts or releases the clear of both
@@ -579,13 +582,9 @@ faults were found.
        and does not say that the acknowledgement synchronizers are held off
        in shift or that ``rst`` must follow shift before functional use.
      - minor
-     - Fix: to be filled in by the design team. Proposed: state in the
-       integration notes that ``scan_en`` changes only while every clock is
-       quiet, for at least one shift period each side, that the
-       acknowledgement synchronizers are held off in shift as the lane resets
-       are, and that ``rst`` follows shift.
-     - Covered by: to be run (the scan shift check with ``scan_en`` raised
-       while ``rst`` is high, on 3.0's routed netlist).
+     - Fix: *Integration notes*, section Scan, states the three rules
+       (commit 176d98b).
+     - Covered by: reading only; no run raises ``scan_en`` with ``rst`` high.
    * - The specification's sections Kinds and Clock and scan of the spare
        flops still describe release 2.3's spares: the tie-high cell stands
        free, a spare flop's reset is held active so that its output is a
@@ -597,11 +596,11 @@ faults were found.
        change, and the ECO stage's comment on the logic one still says that
        the tie-high cell has no connection.
      - minor
-     - Fix: to be filled in by the design team. Proposed: describe the 3.0
-       spares in sections Release 3.0, Kinds and Clock and scan of the spare
-       flops, and let the stage take a logic one from the cluster's tie-high
-       net.
-     - Covered by: reading.
+     - Fix: the specification's spare sections and section Release 3.0
+       describe release 3.0's spares (commit 73128cc), and the ECO stage
+       takes its logic one from the tie-high net (commit d9922c6).
+     - Covered by: reading, and the ECO trial of run metal-6 (logic one from
+       the tie-high net, ``cells_added`` 0).
    * - *Interface of the ROI engine*, section Keeping every hit, says that with
        the bit at 1 every flag and counter other than the kept hits is
        unchanged, and two paragraphs later that an event whose kept hits
@@ -609,11 +608,12 @@ faults were found.
        an event differs in the truncated-frame mask of header word 1 and in
        ``flag_overflow``.
      - minor
-     - Fix: to be filled in by the design team. Proposed: say that the
-       truncation flags follow the kept data, and that the other flags and
-       counters are unchanged.
-     - Covered by: reading, and the bank-space event of the ``keepall`` case
-       proposed above.
+     - Fix: the section says that the flags and counters follow the kept
+       frames (commit bc05211); section Event bank limits gives the cut as
+       the engine has it (commit a30dba0).
+     - Covered by: ``keepbank`` and ``keepedge``, whose cut events must show
+       the truncated frames in header word 1 and ``flag_overflow`` (run
+       rel30).
 
 Cases worked and found correct:
 
@@ -658,5 +658,8 @@ Cases worked and found correct:
   is open, so no data path and no crossing starts or ends at them, and they
   are on no chain. They add one sink a lane to the tree, next to the capture
   flops. Whether this moves a lane's insertion, capture skew or capture hold
-  was not judged, because no 3.0 layout was at hand. The lane capture report
-  and sign-off's timing on 3.0's layout are to be run for it.
+  was not judged in the review, because no 3.0 layout was at hand. On run
+  rel30's layout (where ``RESET_B`` is back on the tie-low net, commit
+  eaa4e1c) the lane capture report passed 42 of 42 (capture skew at most
+  0.042 ns, spread at most 0.151 ns, windows at least +1.847 ns) and
+  sign-off's clock and timing checks passed.

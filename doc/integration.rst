@@ -5,7 +5,9 @@ The ROI engine is one hard block for the data concentrator top. These notes
 give what the chip integration needs beyond the interface document: the views,
 the pins, the clock and port timing, scan, reset and supply.
 
-Every figure names the run that made it. Release 2.3 (commit 5dfc86b) is
+Every figure names the run that made it. Release 3.0 (commit 983b964) is a
+full mask set built from the RTL in the clean run rel30, and its section gives
+what changed for the chip against release 2.3. Release 2.3 (commit 5dfc86b) is
 release 2.2's layout with a metal-only fix, built in the clean run rel23 of
 commit a623a20, and its section below gives what changed for the chip against
 release 2.2. Release 2.2 (commit 1854501) is the layout of the clean run
@@ -15,9 +17,114 @@ the layout of the clean run rel21 of commit 9581843, and its section gives what
 changed against release 2.0. Release 2.0 (commit 9853689) is the layout of
 the clean run rel2 of commit cfbdab9, and its section gives what changed
 against release 1.2. The Pins section gives the pins of release 2.0, which
-releases 2.1, 2.2 and 2.3 keep. The other sections after Release 1.1 give release 1.0's figures (run final-3, clean
+releases 2.1 to 3.0 keep. The other sections after Release 1.1 give release 1.0's figures (run final-3, clean
 rebuild of commit 1f58d5c), which later releases change only as their own
 sections state. Release 1.2 supersedes release 1.1, which was not signed off.
+
+Release 3.0
+-----------
+
+Release 3.0 is a full mask set: release 2.3's function built again from the
+RTL at 8.333 ns, in release 2.2's outline, with the same pin places and
+TopMetal1 supply straps (specification, section Release 3.0). The figures
+below are from the clean run rel30 of commit 80b1193 and the release run at
+commit 983b964 on its build.
+
+What the chip changes
+~~~~~~~~~~~~~~~~~~~~~
+
+- Views: the chip takes the new GDS, netlist, SPEF, Liberty models and SDCs
+  from ``build/final`` and ``build/views``. The LEF equals release 2.3's but
+  for antenna figures: ``make views-diff`` compares it line by line with
+  release 2.3's LEF, kept in ``runs/views_2_3.lef`` (3,037 lines equal,
+  343 pins, in run rel30), so the chip's floorplan, pin access and TopMetal2
+  straps stand.
+- Reset: ``rst`` may be a single cycle at power-up again (section Reset). The
+  20-cycle advice applies to release 2.3 only (section Release 2.3, Reset at
+  power-up). The lane reset acknowledgement synchronizers are cleared by
+  ``rst`` registered once, held off by ``scan_en`` (section Scan).
+- ``KEEP_ALL``: unchanged at the ports (*Interface of the ROI engine*,
+  section Keeping every hit). The interface now states the bank space rule as
+  the engine has always had it: an event that leaves twelve or more entries
+  of its space free is never cut, and within the last eleven entries a frame
+  may be cut (section Event bank limits). With ``KEEP_ALL`` at 1 that decides
+  where a frame of an event that fills its bank is cut.
+- Spares: the 91 clusters follow release 2.2's plan and 280 um bound. Each
+  cluster's tie-high cell drives two spare inputs, so it stands in the
+  netlist and a fix takes a logic one from its net. In each lane one cluster
+  has its two spare flops on ``rx_clk<lane>`` (section Release 2.2, Spares,
+  which gives release 3.0's spares too).
+
+Port slack of the models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models of release 3.0 passed their checks in run rel30 (6 of 6
+for each mode against the sign-off figures, 50 of 50 against flat timing).
+Their port slack moved against release 2.3's as below (slow corner, ``make
+views-diff``, which reads release 2.3's model report kept in
+``runs/views_models_2_3.rpt``); every port still meets its budget at
+sign-off, and the lane windows keep at least +1.85 ns (lane capture report).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group and check
+     - Change (ns)
+     - Cause
+   * - ``trk_data`` setup / hold
+     - -0.96 to +0.89 / -0.10 to +0.77
+     - track parser placed again; the smallest setup slack of the group is
+       +7.51 ns (2.3: +6.94) and the largest hold need 1.26 ns (2.3: 1.23)
+   * - ``byp_in`` setup / hold, ``byp_out`` clock to output, latest
+     - -0.40 to +0.26 / -0.26 to +0.35, -0.78 to +0.18
+     - bypass stages placed again; smallest ``byp_out`` slack +4.72 ns (2.3:
+       +4.73)
+   * - lanes, setup / hold
+     - +0.02 to +0.24 / -0.26 to -0.05
+     - the lane trees reach the capture flops 0.03 to 0.21 ns later than in
+       release 2.3 (0.82 to 1.01 ns at the slow corner), so the inputs need
+       up to 0.23 ns more hold from outside (at most 0.52 ns, lane 0); the
+       layouts of release 3.0's RTL spread by as much without the lane-clock
+       spare flops
+   * - ``rst`` setup / hold
+     - +0.47 / -0.21
+     - ``rst`` to ``trk_ready`` and to the reset registers placed again;
+       the hold need is 0.60 ns (2.3: 0.39)
+   * - ``out_ready`` setup / hold, outputs clock to output
+     - +0.25 / 0.00, -0.27 to +0.13
+     - output stage placed again
+
+The track inputs still need about 1.3 ns of hold from outside at the slow
+corner, since the configuration registers behind them have no hold
+multiplexers. Sign-off holds every input to the interface's budgets and
+passes.
+
+Rebuilding 3.0 and 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is rebuilt on main: ``make signoff`` in a clean clone of
+983b964 (or a later commit of this line) with an empty ``build`` and the
+pinned eight threads. Release 2.3 and release 2.2 are rebuilt from release
+2.3's commit 5dfc86b as section Release 2.3 says; main no longer holds the
+ECO 2 chain. Run rel30 wrote these files (SHA-256, first 16 hex digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``build/synth/roi_engine.v``
+     - 482176141ccdb8b6
+   * - ``build/final/roi_engine.def``
+     - f288dc207f7cf788
+   * - ``build/final/roi_engine.v``
+     - 3e2ae3e7a26ae881
+   * - ``build/views/roi_engine.lef``
+     - c5567c208d17aadf
+
+The GDS differs from build to build only in the modification times that its
+library and structure records carry (run rel30 and run try-4 wrote the same
+DEF, and their GDS files were equal with those 533 time fields zeroed).
 
 Release 2.3
 -----------
@@ -29,7 +136,9 @@ database that ``make`` rebuilds for release 2.2, with the gate-level patch
 ``eco/keep_all.eco``, and signed off on ``signoff/roi_engine_eco2.toml``
 against a synthesis of the patched RTL. The figures below are from the clean
 run rel23 of commit a623a20 and the release run at commit 5dfc86b on its
-build.
+build. The make targets, files and levels that this section names are those
+of release 2.3's commit 5dfc86b (and of its records up to 4a783da); main no
+longer holds them from release 3.0 on.
 
 The new bit
 ~~~~~~~~~~~

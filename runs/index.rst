@@ -377,6 +377,55 @@ Commit column gives, and reused its synthesized netlist.
      - not routed globally (14 nets rerouted, 1 released)
      - 0
      - spares-5's
+   * - try-1
+     - 26553d6 at eight threads (release 3.0's RTL, release 2.3's flow)
+     - routed, filled, GDS, views; sign-off's slack, electrical, clocks and
+       crossings (4 passed), then every layout and logic check but the
+       function ones (18 passed); the same figures as base30
+     - +0.018 (router's timer); +0.206 at sign-off
+     - sign-off +0.316 / +0.104, shift +0.104; power 29.095 mW
+     - 71 on 69 edges (0)
+     - 0
+     - 2,207,713 (62%)
+   * - try-3
+     - b60bb87 (1d63cc9 merged: tie-high load on the spare flops'
+       ``RESET_B``)
+     - routed, filled, GDS, views; whole sign-off, record aside (29 passed);
+       ``core_clk`` tree of 3,103 cells with inverter pairs
+     - +0.054 (router's timer); +0.197 at sign-off
+     - sign-off +0.102 (fast); power 29.319 mW
+     - not kept
+     - 0
+     - 1,166,432 um2 of cells at sign-off
+   * - try-4
+     - eaa4e1c (tie-high load on two spare NAND inputs)
+     - routed, filled, GDS, views; whole sign-off, record aside (29 passed);
+       own checks, floorplan check, view checks and spare report passed;
+       ``make drc-extra`` on its GDS (PASS, 3 of 3 items in 2,630 s, density not checked)
+     - +0.027 (router's timer); +0.214 at sign-off
+     - sign-off +0.314 / +0.103, shift +0.103; power 29.506 mW
+     - 148 on 118 edges (0)
+     - 0
+     - 2,211,981 (62%)
+   * - metal-6
+     - bb0b1ac, ``make eco-trial`` on try-4's final database
+     - metal-only ECO (a spare flop without reset, its gate and ``RESET_B``
+       on the tie-high net); frozen, equiv, rtl, structure, timing, routing,
+       drc, lvs (15 passed), ``cells_added`` 0, 14 nets rerouted; the spare
+       report then fails one register at 284.5 um from a free spare flop
+     - +0.214 at sign-off
+     - sign-off +0.095 (fast)
+     - not routed globally (14 nets rerouted)
+     - 0
+     - try-4's
+   * - rel30
+     - 80b1193, clean clone, eight threads; release run at 983b964
+     - routed, filled, GDS, views; SIGNOFF PASS for ``roi_engine_120`` (29 passed), every own and view check passed, exit 0 in 28 minutes; release run SIGNOFF PASS (30 passed, record 16 of 16)
+     - +0.027 (router's timer); +0.214 at sign-off
+     - sign-off +0.314 / +0.103, shift +0.103; power 29.51 mW
+     - 148 on 118 edges (0)
+     - 0
+     - 2,211,981 (62%)
 
 Records
 -------
@@ -400,11 +449,12 @@ Records
 - *Metal-only ECO trial* (``eco_trial.rst``)
 - *Spare cells and release 2.2* (``spares.rst``)
 - *Metal-only ECO 2 (release 2.3)* (``eco_2.rst``)
+- *Release 3.0* (``release_3_0.rst``)
 
-``signoff.csv`` holds the main figures of release 2.2 under
-``roi_engine_120``, from run rel22 (run rel23 wrote the same values), those of
-release 2.3 under ``roi_engine_eco2``, from run rel23, and those of releases
-1.0 and 1.2 under
-``roi_engine`` and ``roi_engine_eco1``, from run eco1-2, whose configurations
-are those of commit 753a861. The sign-off command writes it with ``--record``
-and compares every later run with it.
+``signoff.csv`` holds the main figures of release 3.0 under
+``roi_engine_120``, from run rel30, those of release 2.3 under
+``roi_engine_eco2``, from run rel23 (a level that main no longer builds), and
+those of releases 1.0 and 1.2 under ``roi_engine`` and ``roi_engine_eco1``,
+from run eco1-2, whose configurations are those of commit 753a861. The
+sign-off command writes it with ``--record`` and compares every later run
+with it.
