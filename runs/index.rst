@@ -426,6 +426,20 @@ Commit column gives, and reused its synthesized netlist.
      - 148 on 118 edges (0)
      - 0
      - 2,211,981 (62%)
+   * - rel32
+     - 719d74e, clean clone, eight threads, on a replaced machine; release
+       run and ``make drc-extra`` on its build
+     - routed, filled, GDS, views; SIGNOFF PASS for ``roi_engine_120`` (28
+       passed, lock not applicable outside the project folder), every own
+       and view check passed, exit 0 in 22 minutes; the same figures as
+       rel30 and the same layout picture, byte for byte; release run SIGNOFF
+       PASS (30 passed, lock 2 of 2, record 16 of 16); ``make drc-extra`` on
+       its own GDS PASS (3 of 3 items in 2,183 s, density not checked)
+     - +0.027 (router's timer); +0.214 at sign-off
+     - sign-off +0.314 / +0.103, shift +0.103; power 29.51 mW
+     - 148 on 118 edges (0)
+     - 0
+     - 2,211,981 (62%)
 
 Records
 -------

@@ -246,6 +246,23 @@ signoff/roi_engine_120.toml -j 8 --release``): ``SIGNOFF PASS roi_engine_120: 30
 
 ``make drc-extra`` (the kit's extra rules, density not checked): PASS drc, 3 of 3 items, in 2,630 s on the GDS of run try-4 (commit eaa4e1c's layout), whose DEF and netlist equal run rel30's and whose GDS equals rel30's with the 533 modification-time fields of its library and structure records zeroed; the SRAMs are black boxes and density was not checked.
 
+Run rel32 rebuilt commit 719d74e (release 3.0 with documentation commits
+only) on a replaced machine: ``make signoff THREADS=8 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build gave exit 0 in
+22 minutes, ``SIGNOFF PASS roi_engine_120: 28 passed; not applicable: lock,
+frozen, rebuilt, levels, faults, record`` (lock is compared only in the
+project folder), every own and view check passed with the counts above, the
+same figures line as run rel30, ``runs/signoff.csv`` unchanged, and a layout
+picture equal byte for byte to ``doc/layout.png``. On that build, from the
+project folder, ``signoff run signoff/roi_engine_120.toml -j 7 --release
+--out build/signoff_release`` printed ``SIGNOFF PASS roi_engine_120: 30
+passed; not applicable: frozen, rebuilt, levels, faults`` (lock 2 of 2,
+record 16 of 16, mutants 28 of 30 and 17 of 20 with the same five survivors,
+coverage 100% of lines and branches) in 13 minutes, and ``make drc-extra
+THREADS=8`` on rel32's own GDS printed ``PASS drc 3 of 3 items passed`` in
+2,183 s (SRAMs black boxes, density not checked). CI on a clean clone of
+719d74e with an empty environment: 7 of 7 steps passed in 238 s.
+
 ``runs/signoff.csv`` holds run rel30's figures under ``roi_engine_120``
 (commit 983b964). CI (``.ci/run`` on a clean clone of 983b964 with an empty
 environment): 7 of 7 steps passed in 285 s (lock not applicable there, since the clone has no locked files beside it).
