@@ -15,7 +15,8 @@ OPENROAD ?= openroad
 PDK_ROOT ?= /opt/pdk
 KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SDC_DIR  := /opt/signoff
-CONFIG   := signoff/$(TOP)_120.toml
+LEVEL    := $(TOP)_compact
+CONFIG   := signoff/$(LEVEL).toml
 
 RTL       := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC  := constraints/$(TOP)_func.sdc
@@ -167,7 +168,7 @@ LAYOUT_DIR    := $(BUILD)
 LAYOUT_SYNTH  := $(BUILD)/synth/$(TOP).v
 LAYOUT_DESIGN := design.json
 LAYOUT_CHAINS := $(BUILD)/place/scan_chains.txt
-SIGNOFF_DIR   := $(BUILD)/signoff/$(TOP)_120
+SIGNOFF_DIR   := $(BUILD)/signoff/$(LEVEL)
 
 FINAL_DEF := $(LAYOUT_DIR)/final/$(TOP).def
 FINAL_NET := $(LAYOUT_DIR)/final/$(TOP).v
@@ -315,8 +316,8 @@ signoff: gds views
 	@status=0
 	$(SUBMAKE) floorplan-picture || status=1
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(TOP)_120.log 2>&1 || status=1
-	cat $(SIGNOFF_LOGS)/$(TOP)_120.log
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(LEVEL).log 2>&1 || status=1
+	cat $(SIGNOFF_LOGS)/$(LEVEL).log
 	for step in checks check-floorplan views-timing views-models views-diff reports; do
 	  echo "== $$step"
 	  $(SUBMAKE) $$step || status=1

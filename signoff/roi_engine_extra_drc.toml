@@ -1,5 +1,5 @@
-include = ["signoff/roi_engine_120.limits.toml", "signoff/roi_engine_power.toml"]
-name = "roi_engine_120"
+include = ["signoff/roi_engine_compact.limits.toml", "signoff/roi_engine_power.toml"]
+name = "roi_engine_compact"
 design = "design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Trial of the metal-only ECO stage, never released: the patched RTL, its synthesis, and the
 # layout that the stage made from the start database's spares.
-include = ["signoff/roi_engine_120.limits.toml", "signoff/roi_engine_power.toml", "signoff/roi_engine_design.toml"]
+include = ["signoff/roi_engine_compact.limits.toml", "signoff/roi_engine_power.toml", "signoff/roi_engine_design.toml"]
 design = "build/trial/src/design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/roi_engine_120.limits.toml", "signoff/roi_engine_power.toml", "signoff/roi_engine_design.toml"]
+include = ["signoff/roi_engine_compact.limits.toml", "signoff/roi_engine_power.toml", "signoff/roi_engine_design.toml"]
 design = "design.json"
 
 [files]
