@@ -98,17 +98,19 @@ edge_group [ports scan_en {scan_in*} {scan_out*}] top [expr {$middle + 10}] [exp
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
-# RELEASE 2.0 PINS
-# The chip holds the abstract of release 2.0, and the pin placer slides whole groups by a few
-# tracks within their ranges when the netlist changes (up to 14 um for the output stream), so
-# every pin returns to its place in release 2.0.
-set file [open $frozen_pins]
-foreach line [split [read $file] \n] {
-  if {[string match #* $line] || [string trim $line] eq ""} continue
-  lassign $line name layer x y width height
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+# FROZEN PINS
+# A release that keeps an earlier abstract lists every pin's place in frozen_pins: the pin placer
+# slides whole groups by a few tracks within their ranges when the netlist changes (up to 14 um
+# for the output stream), so every pin returns to its listed place. Release 4.0 lists none.
+if {$frozen_pins ne ""} {
+  set file [open $frozen_pins]
+  foreach line [split [read $file] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  }
+  close $file
 }
-close $file
 
 # REPORT
 set report [open $out/pins.rpt w]

@@ -41,9 +41,10 @@ set route_pitch_x 0.48
 set route_pitch_y 0.42
 set signal_layers Metal1-Metal5
 
-# Width and height of the die, frozen with the RTL. They were sized from the netlist at 53%
-# of the core for cells and macros; empty, the die is sized again at every run.
-set frozen_die {2699.04 1349.46}
+# Width and height of the die. Release 4.0 takes a 2:1 outline of at most 2,913,800 um2 (80%
+# of release 3.0's 2,699.04 x 1,349.46 um): 313 rows and 4,982 sites inside the margins. Empty,
+# the die is sized again at every run from the target utilization.
+set frozen_die {2411.52 1205.82}
 
 # MACROS
 # Every SRAM has its signal pins on the south edge of its LEF (Metal2) and its supply pins on
@@ -70,7 +71,10 @@ set macro_stacks {
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set pin_spacing_tracks 2
-set frozen_pins flow/pins_release_2_0.txt  ;# every signal pin's place in release 2.0
+# Release 4.0 places its pins by the groups below, with no frozen list. Each pin keeps the edge
+# and the order along it of release 3.0, whose pins are release 2.0's (reference list).
+set frozen_pins {}
+set reference_pins flow/pins_release_2_0.txt
 set lane_pin_offset 20.0               ;# from the stack's edge to the lane's first pin
 set lane_pin_span 60.0
 
