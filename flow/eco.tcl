@@ -61,7 +61,7 @@ proc eco_round {name misses} {
     repair_hold
   }
   if {"max" in $misses} {
-    repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_last_gasp
+    repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -skip_last_gasp
   }
 
   set locked {}
@@ -150,6 +150,11 @@ foreach mode {func shift} {
       if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} continue
       set name
     }]
+    # Nets kept from placement on (the port nets) stay kept after the shift rounds.
+    set kept_nets [lmap name $kept_nets {
+      if {[[sta::sta_to_db_net [get_nets $name]] isDoNotTouch]} continue
+      set name
+    }]
     set_dont_touch [get_cells $kept_cells]
     set_dont_touch [get_nets $kept_nets]
     note "shift rounds keep [llength $kept_cells] cells and [llength $kept_nets] nets of port paths under $port_path_slack ns of functional setup slack"
@@ -159,12 +164,12 @@ foreach mode {func shift} {
     report_corners $out/before_shift.rpt "constraints $shift_sdc, extracted parasitics before the shift rounds"
   }
   for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set misses [concat [corner_misses 0.0] [electrical_misses]]
+    set misses [concat [corner_misses $eco_setup_margin] [electrical_misses]]
     note "$mode round $round, misses before: [expr {[llength $misses] ? $misses : "none"}]"
     if {![llength $misses]} break
     eco_round ${mode}_round_$round $misses
   }
-  set left [concat [corner_misses 0.0] [electrical_misses]]
+  set left [concat [corner_misses $eco_setup_margin] [electrical_misses]]
   note "$mode misses after: [expr {[llength $left] ? $left : "none"}]"
 }
 

@@ -751,6 +751,22 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
 # buffered only with -case_ports.
 estimate_parasitics -placement
 buffer_ports
+
+# Every net between a port and its buffer is kept as it is from here on, so that no repair takes
+# the buffer off or puts its own in its place. In the first placement of release 4.0 (trial c1)
+# setup repair here replaced the buffer of scan_in[1] by one of its own, which the tree stage's
+# repair then removed, and sign-off failed the port without a buffer. The clock ports, whose
+# nets the tree builder takes, and scan_en, whose net repair buffers with -case_ports, stay free.
+set port_nets {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] in [concat core_clk $lane_clocks scan_en]} continue
+  lappend port_nets {*}[get_nets -of_objects $port]
+}
+foreach port [all_outputs] {
+  lappend port_nets {*}[get_nets -of_objects $port]
+}
+set_dont_touch $port_nets
+
 repair_design -case_ports
 repair_timing -setup -skip_pin_swap
 

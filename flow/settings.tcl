@@ -337,6 +337,10 @@ set lane_port_spread 0.6
 # extracted wires, in both modes.
 set setup_margin 0.2
 set hold_margin 0.1
+# On the routed database setup is repaired where it reads under 0.1 ns on extracted wires. At 0,
+# the first routed layout of release 4.0 (trial c1) kept an a22oi_1 driving 58 fF over 284 um of
+# the event bank channel on a bank read path, which sign-off read at +0.068 ns.
+set eco_setup_margin 0.1
 
 # Corners and sides that miss: setup under the floor (the setup margin unless given), or hold
 # short of the margin that repair aims at, as a list of corner and max or min.
