@@ -901,11 +901,13 @@ way between the lane's pins and its capture flops.
 Floorplan
 ---------
 
-The die is a rectangle with an aspect of 2:1, long edge south, sized so that
-cells and macros fill 53% of the core. Signals route on Metal1 to Metal5. The
-grid uses the Metal1 rails, TopMetal1 vertical straps (the block's supply
-pins) and Metal5 horizontal straps over the SRAMs to reach their Metal4 supply
-pins. TopMetal2 is the chip's.
+The die is a rectangle with an aspect of 2:1, long edge south. Releases 1.0
+to 3.0 sized it so that cells and macros filled 53% of the core (2,699.04 x
+1,349.46 um); release 4.0 takes 2,411.52 x 1,205.82 um (section Release 4.0
+floorplan). Signals route on Metal1 to Metal5. The grid uses the Metal1
+rails, TopMetal1 vertical straps (the block's supply pins) and Metal5
+horizontal straps over the SRAMs to reach their Metal4 supply pins. TopMetal2
+is the chip's.
 
 .. list-table::
    :header-rows: 1
@@ -954,6 +956,153 @@ The macros take 1.045 mm2. The placement follows the data flow:
   ``trk_ready`` at the top of the track pins, and the flags at the east end
   next to ``out_ready`` at the top of the east edge, because ``trk_ready``
   depends combinationally on ``rst`` and each flag on ``out_ready``.
+
+Release 4.0 floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 lays out release 3.0's netlist again in at most 80% of its die
+area, 2,913,800 um2, as a 2:1 rectangle with the long edge south. This is the
+plan, written before the first whole run; the runs that judged it are in the
+run record *Compact derivative, release 4.0*.
+
+*Outline.* 2,411.52 x 1,205.82 um (2,907,839 um2, 99.8% of the goal): the
+core keeps release 3.0's margins of 21 sites and 3 rows and holds 4,982 sites
+by 313 rows, 2,391.36 x 1,183.14 um. One row more would take the die over the
+goal. With 3.0's synthesized cells (828,363 um2 at synthesis) and the macros
+(1,044,505 um2) the starting utilization is 66.2% of the core, against 52.7%
+in 3.0. After the tree, hold, repair and spare cells, the standard cells are
+expected near 65 to 70% of the core outside the macros and halos, against
+under 50% in 3.0.
+
+*Macros.* Release 3.0's topology stands, since it follows the data flow and
+every stack still fits at full size: the west column holds the FIFO stack of
+lanes 0 and 1 (529.54 um), a 20 um gap and the ROI bank stack (337.56 um), 887
+um of the 1,183 um core height, and leaves 176 um under the north band for the
+track parser and the extrapolator (317 um in 3.0); the east column holds the
+FIFO stack of lanes 2 and 3 and, 37 um above it, the event bank stack (492.68
+um) under the north band. Each stack stands against the core edge on which it
+has no pins: the FIFO stacks in the south-west and south-east corners, the ROI
+banks on the west edge, and the event banks behind a 40 um corridor on the
+east edge. In every stack the lower macro is flipped (pins up) and the upper
+one upright (pins down), so that all pins face the channel between them, and
+the channels open towards the middle of the die (FIFO and ROI stacks) or
+towards the output pins (event banks). What shrinks is the open middle: 1,020
+um between the FIFO stacks (1,308 in 3.0) and 970 um between the ROI and the
+event banks (1,258).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Orientation
+   * - Lane 0 FIFO
+     - (10.08, 11.34)
+     - flipped, pins north
+   * - Lane 1 FIFO
+     - (10.08, 321.30)
+     - upright, pins south
+   * - Lane 2 FIFO
+     - (1,715.52, 11.34)
+     - flipped, pins north
+   * - Lane 3 FIFO
+     - (1,715.52, 321.30)
+     - upright, pins south
+   * - ROI bank 0
+     - (10.08, 563.22)
+     - flipped, pins north
+   * - ROI bank 1
+     - (10.08, 782.46)
+     - upright, pins south
+   * - Event bank 0
+     - (1,576.80, 578.34)
+     - flipped, pins north
+   * - Event bank 1
+     - (1,576.80, 880.74)
+     - upright, pins south
+
+*Channels and halos.* Each SRAM has all its signal pins on one edge (Metal2),
+376 on a FIFO, 266 on an ROI bank and 348 on an event bank, about half of them
+BIST and bit-mask pins held constant by tie cells. The channels keep 3.0's
+widths, because release 3.0's congestion map (run base30) shows no overflow in
+any channel or at a channel mouth but the east mouth of the ROI banks, and
+because each channel is sized from the wires that cross it, not from its
+cells:
+
+- FIFO channels, 90 um: the write logic and read registers of both lanes, and
+  the lanes' roughly 150 used pins a macro. The read data path from B_DOUT to
+  the lane's read register is the second-worst path of the block, so the
+  registers stay at the pins.
+- ROI bank channel, 100 um, a soft placement blockage for wires only: about
+  210 used pins of both banks leave by its east mouth on Metal3 and Metal5,
+  240 tracks on each layer, about 65% of the capacity left after the global
+  router's adjustments. Narrower, the horizontal demand at the mouth rises
+  while the overflow that 3.0 shows sits in vertical wires turning north at
+  the upper bank's north-east corner, which a narrower channel would not
+  relieve.
+- Event bank channel, 110 um, for the reassembly's read registers and read
+  multiplexers, which must sit at the pins: the event bank read path (6.7 ns
+  of clock to output at the slow corner) is the worst register path of the
+  block. About 140 used pins a bank: write data enter from the west mouth,
+  read data leave to the east mouth and the output pins.
+- Halo 10 um round every macro, and the rows of each channel are cut 10 um
+  from the pin edges; hold buffers for the SRAM inputs go in the channel rows
+  next to the halo, where the inputs' wires are.
+- Gaps between pinless edges: 20 um between the west stacks, 37 um between
+  the east ones; cells may use them.
+
+*East corridor and north band.* The 40 um corridor east of the event banks
+carries ``out_ready`` from its pin, at the top of the east edge, down past the
+upper event bank to the read logic in the channel, since no wire can cross a
+bank north to south. The north band, 120 um, holds no macro: the bypass bus
+crosses it in three wires of equal length, with its two stages a third and two
+thirds of the way across (797 and 1,594 um from the core's west edge, in
+four columns of 24 flops that take 91 um of the band's height).
+
+*Pins.* Every pin keeps its edge and its order along the edge from release 3.0
+(whose pins are release 2.0's) and moves along the edge with the macros it
+serves: lanes 0 and 1 from 20 um east of the south-west FIFO stack (unmoved),
+lanes 2 and 3 ending 20 um west of the south-east stack (287.5 um further west
+than in 3.0); the track pins on the west edge above the ROI banks, with
+``trk_ready`` at the top of them and the bypass inputs in the band above; the
+output stream on the east edge at the event bank channel, ``out_ready`` at the
+top of the east edge under the bypass outputs; ``rst`` at the west end of the
+north edge, the flags at its east end, ``core_clk`` and the scan pins in its
+middle. The floorplan check compares every pin's edge and order with release
+2.0's pin list, and the LEF comparison reports each pin's move against release
+3.0's LEF.
+
+*Capture regions.* Each lane's capture flops, the 18 flops whose D takes a
+data or frame pin of the lane, stand in a block of three columns by six rows
+(about 55 x 23 um) in the lowest rows beside the lane's pins on the south
+edge, in the order of the pins: lanes 0 and 1 in the open area east of the
+south-west stack, lanes 2 and 3 west of the south-east stack, pushed apart and
+out of the stacks' halos where the blocks would meet. The flow puts them there
+before the timing-driven placement and keeps them through it. Left free, the
+placement pulled the capture flops of lanes 1 and 2 up to 780 um into the FIFO
+channels, towards the lanes' write logic, and their data spread from pin to
+capture flop rose to 0.28 ns (release 3.0: at most 0.15 ns).
+
+*Clock tree, hold and repair cells.* The tree's root buffer stands below
+``core_clk`` in the middle of the north edge and each unit keeps a root buffer
+of its own; the tree's buffers stand among the registers they drive, and its
+trunk routes on Metal4 and Metal5. Hold buffers go beside the SRAM input pins
+in the channels and beside the capture flops; repair buffers stand on the long
+paths between units, across the open middle. The port path pad of
+``trk_ready`` stays beside its pin.
+
+*Supply grid.* Layers and rules as release 3.0: Metal1 rails, TopMetal1
+straps of 2.2 um as the block's supply pins, Metal5 straps over the SRAMs to
+their Metal4 pins, TopMetal2 the chip's. The TopMetal1 straps are pitched for
+the new width: 40 pairs at 59.52 um (124 Metal2 tracks), VDD from 20 um east of
+the core's west edge, so that the last VSS strap stands 20.32 um from the
+east edge, as the first VDD strap stands 20 um from the west one (3.0: 60 um,
+44 pairs). The IR analysis feeds the straps at an assumed 200 um TopMetal2
+grid as before, and the current density is checked against the technology
+LEF again.
+
+*Spares.* The cluster plan of release 2.2 with its 280 um bound, on tiles
+scaled to the smaller core (section Spare cells).
 
 Spare cells
 -----------

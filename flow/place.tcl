@@ -61,6 +61,109 @@ foreach {stage port} {stage byp_in byp_out byp_out} fraction $bypass_fractions {
   }
 }
 
+# LANE CAPTURE FLOPS
+# The capture flops of a lane, the flops whose D takes one of its data or frame pins, in the order
+# of the pins from west to east, with the pins' places.
+proc lane_capture_flops {lane} {
+  set entries {}
+  foreach bterm [$::block getBTerms] {
+    if {![regexp "^(rx_data${lane}\\\[\\d+\\\]|rx_frame${lane})\$" [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pin_flops {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match $::scan_flop_pattern [[[$iterm getInst] getMaster] getName]]} {
+        lappend pin_flops [$iterm getInst]
+      }
+    }
+    lappend entries [list [lindex $pin 0] $pin $pin_flops]
+  }
+  set pins {}
+  set flops {}
+  foreach entry [lsort -integer -index 0 $entries] {
+    lappend pins [lindex $entry 1]
+    lappend flops {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lindex $entry 2]]
+  }
+  list $pins $flops
+}
+
+# Each lane's 18 capture flops stand in a block of capture_columns columns beside the lane's pins,
+# in the lowest rows, centred on the pins where the neighbouring block and the FIFO stacks' halos
+# allow, and stay there through global placement; legalization may nudge them. A column holds
+# the rise and fall flops of consecutive pins. Left to the timing-driven placement, the flops of
+# lanes 1 and 2 were pulled up to 780 um away into the FIFO channels, towards the write logic
+# (trial c2), and their pin-to-capture data spread rose to 0.28 ns against 0.15 ns in 3.0.
+set core [$block getCoreArea]
+set row_list {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_list [list [$box yMin] [$row getOrient] [$box xMin] [$box xMax]]
+}
+set row_list [lsort -integer -index 0 $row_list]
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set column_pitch [ord::microns_to_dbu $capture_column_pitch]
+set capture_flops {}
+set lane_blocks {}
+foreach clock $lane_clocks {
+  regexp {(\d+)$} $clock -> lane
+  lassign [lane_capture_flops $lane] pins flops
+  if {[llength $pins] != 9 || [llength $flops] != 18} {
+    error "lane $lane: [llength $pins] data and frame pins and [llength $flops] capture flops, 9 and 18 expected"
+  }
+  set xs [lmap pin $pins { lindex $pin 0 }]
+  set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set width [expr {$capture_columns * $column_pitch}]
+  # The free stretch of the lowest rows around the pins, between the halos of the macros there.
+  set low [$core xMin]
+  set high [$core xMax]
+  set halo [ord::microns_to_dbu $macro_halo]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] > [$core yMin] + 10 * [ord::microns_to_dbu $row_height]} continue
+    if {[$box xMax] <= $middle_x} { set low [expr {max($low, [$box xMax] + $halo)}] }
+    if {[$box xMin] >= $middle_x} { set high [expr {min($high, [$box xMin] - $halo)}] }
+  }
+  lappend lane_blocks [list $lane [expr {$middle_x - $width / 2}] $width $low $high $flops]
+}
+# Blocks in order from west to east, pushed apart where they would overlap, first eastwards from
+# their lower bounds, then westwards from their upper ones.
+set lane_blocks [lsort -integer -index 1 $lane_blocks]
+set gap [ord::microns_to_dbu $capture_column_pitch]
+set previous_end -1e12
+set placed_blocks {}
+foreach entry $lane_blocks {
+  lassign $entry lane x0 width low high flops
+  set x0 [expr {max($x0, $low, $previous_end + $gap)}]
+  set previous_end [expr {$x0 + $width}]
+  lappend placed_blocks [list $lane $x0 $width $low $high $flops]
+}
+set next_start 1e12
+set lane_blocks {}
+foreach entry [lreverse $placed_blocks] {
+  lassign $entry lane x0 width low high flops
+  set x0 [expr {min($x0, $high - $width, $next_start - $gap - $width)}]
+  if {$x0 < $low} { error "lane $lane: no room for its capture block between [expr {$low / 1000.0}] and [expr {$high / 1000.0}] um" }
+  set next_start $x0
+  set lane_blocks [linsert $lane_blocks 0 [list $lane $x0 $flops]]
+}
+foreach entry $lane_blocks {
+  lassign $entry lane x0 flops
+  set x0 [expr {[$core xMin] + int(ceil(double($x0 - [$core xMin]) / $site_dbu)) * $site_dbu}]
+  set rows_high [expr {[llength $flops] / $capture_columns}]
+  set slot 0
+  foreach flop $flops {
+    set column [expr {$slot / $rows_high}]
+    lassign [lindex $row_list [expr {$slot % $rows_high}]] y orient
+    $flop setOrient $orient
+    $flop setLocation [expr {$x0 + $column * $column_pitch}] $y
+    $flop setPlacementStatus FIRM
+    lappend capture_flops $flop
+    incr slot
+  }
+  puts [format "lane %s: capture block at x %.2f um, %d flops" $lane [expr {$x0 / 1000.0}] [llength $flops]]
+}
+
 # SCAN DOMAINS
 # Each scan flop is traced back from its clock pin through buffers, inverters and clock gates
 # to a clock port, counting the inversions to find its active edge.
@@ -601,22 +704,8 @@ foreach key [sorted_keys $control_units] {
 # feed, and the timing-driven placement then pulls them towards the pins. The cluster aims half
 # way between the middle of the lane's pins and that of its capture flops. Aimed at the middle
 # of all the lane's flops, as before release 3.0, the clusters of run rel23 lay 100 to 500 um
-# from the capture groups, in the FIFO channels.
-proc lane_capture_flops {lane} {
-  set flops {}
-  set pins {}
-  foreach bterm [$::block getBTerms] {
-    if {![regexp "^(rx_data${lane}\\\[\\d+\\\]|rx_frame${lane})\$" [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "D" && [string match $::scan_flop_pattern [[[$iterm getInst] getMaster] getName]]} {
-        lappend flops [$iterm getInst]
-      }
-    }
-  }
-  list $pins $flops
-}
+# from the capture groups, in the FIFO channels. Since release 4.0 the capture flops stand in
+# their blocks beside the pins (section LANE CAPTURE FLOPS).
 
 set lane_capture {}
 foreach clock $lane_clocks {
@@ -785,7 +874,7 @@ foreach port $port_path_pads {
 }
 
 # DETAILED PLACEMENT
-foreach inst $bypass_flops {
+foreach inst [concat $bypass_flops $capture_flops] {
   $inst setPlacementStatus PLACED
 }
 # The spares stay FIRM, on the legal sites they were given. Released to the legalizer, a third

@@ -84,7 +84,7 @@ set ground_net VSS
 set rail_width 0.44
 set strap_layer TopMetal1
 set strap_width 2.2
-set strap_pitch 60.0
+set strap_pitch 59.52                   ;# 40 pairs over the core of release 4.0, 124 Metal2 tracks
 set strap_offset 20.0
 set sram_strap_layer Metal5
 set sram_strap_width 4.0
@@ -108,6 +108,8 @@ set place_density 0.62
 set place_seed 1
 set place_routing_target 0.9           ;# routing demand over planned capacity
 set port_path_pads {trk_ready}         ;# outputs of short paths from port to port
+set capture_columns 3                 ;# columns of a lane's block of capture flops beside its pins
+set capture_column_pitch 19.2          ;# 40 sites: a scan flop of 16.8 um and room to reach its pins
 set bypass_fractions {0.3333 0.6667}   ;# bypass stages, share of the core width from the west
 set bypass_columns 4
 set bypass_pitch 24.0
