@@ -965,7 +965,7 @@ area, 2,913,800 um2, as a 2:1 rectangle with the long edge south. This is the
 plan, written before the first whole run; the runs that judged it are in the
 run record *Compact derivative, release 4.0*.
 
-*Outline.* 2,411.52 x 1,205.82 um (2,907,839 um2, 99.8% of the goal): the
+*Outline.* 2,411.52 x 1,205.82 um (2,907,859 um2, 99.8% of the goal): the
 core keeps release 3.0's margins of 21 sites and 3 rows and holds 4,982 sites
 by 313 rows, 2,391.36 x 1,183.14 um. One row more would take the die over the
 goal. With 3.0's synthesized cells (828,363 um2 at synthesis) and the macros
