@@ -131,8 +131,13 @@ $(BUILD)/place/checks.log: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) tools/stage_che
 
 check-place: $(BUILD)/place/checks.log
 
+# The placed layout against the floorplan, the level's die-area goal and the reference pins. It
+# reports the starting utilization and, where the routed DEF is newer than the placed one, the
+# routed utilization.
 check-floorplan: $(BUILD)/place/$(TOP).odb
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def
+	routed=
+	if [ $(BUILD)/final/$(TOP).def -nt $(BUILD)/place/$(TOP).def ]; then routed="--routed $(BUILD)/final/$(TOP).def"; fi
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --limits signoff/$(LEVEL).limits.toml $$routed
 
 # Picture of a stage's DEF, by default the placed one.
 picture: $(BUILD)/place/$(TOP).odb

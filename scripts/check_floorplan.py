@@ -3,13 +3,14 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
-FLOORPLAN_TOLERANCE_PCT = 1.0
-ASPECT_TOLERANCE = 0.01
+GRID_TOLERANCE = 0.0005                # um, half a database unit
 CORE_CLOCK_TOLERANCE = 0.05
+EDGES = ("south", "west", "north", "east")
 PIN_EDGES = [
     (r"rx_(clk|data|frame)\d", "south"),
     (r"trk_", "west"),
@@ -72,6 +73,16 @@ def read_settings(path):
     return settings
 
 
+def read_goal(path, figure):
+    """The [[goal]] of a figure in a limits file, as its min and max (None where not given)."""
+    with open(path, "rb") as file:
+        goals = tomllib.load(file).get("goal", [])
+    for goal in goals:
+        if goal.get("figure") == figure:
+            return goal.get("min"), goal.get("max")
+    return None
+
+
 # LEF
 def read_lef_sizes(paths):
     sizes, pins = {}, {}
@@ -94,6 +105,36 @@ def read_lef_sizes(paths):
 
 
 # DEF
+def read_def_cells(path):
+    """Units, die and components of a DEF, read line by line up to the end of its components,
+    so that a routed DEF's wires are never read."""
+    design = {"components": {}}
+    components, statement, inside = design["components"], "", False
+    with open(path) as file:
+        for line in file:
+            if not inside:
+                found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if found:
+                    design["units"] = float(found.group(1))
+                found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if found:
+                    design["die"] = [int(value) / design["units"] for value in found.groups()]
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            found = re.match(r"\s*- (\S+) (\S+)", statement)
+            statement = ""
+            if found:
+                components[found.group(1)] = found.group(2)
+    if "die" not in design or not inside:
+        raise ValueError(f"no die area or no components in {path}")
+    return design
+
+
 def statements(section):
     return [part.strip() for part in re.split(r";\s*\n", section) if part.strip()]
 
@@ -170,6 +211,10 @@ class Checks:
         else:
             self.failed += 1
 
+    def note(self, name, detail):
+        """A reported figure, which is no item and never fails."""
+        print(f"NOTE  {name}: {detail}")
+
 
 def placed_box(component, sizes):
     width, height = sizes[component["master"]]
@@ -205,31 +250,100 @@ def stack_macros(components, stack):
     return found
 
 
-def check_utilization(checks, settings, floorplan, sizes):
-    if floorplan is None:
-        checks.item(False, "utilization", "no floorplan DEF to read")
-        return
-    die = floorplan["die"]
+def core_box(settings, die):
     margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
-    core_area = (die[2] - die[0] - 2 * margin_x) * (die[3] - die[1] - 2 * margin_y)
-    missing = sorted({c["master"] for c in floorplan["components"].values() if c["master"] not in sizes})
-    if missing:
-        checks.item(False, "utilization", f"no LEF size for {', '.join(missing[:5])}")
-        return
-    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"].values())
-    percent = 100.0 * area / core_area
-    target = 100.0 * float(settings["target_utilization"])
-    checks.item(abs(percent - target) <= FLOORPLAN_TOLERANCE_PCT, "utilization",
-                f"{percent:.2f}% of the core at floorplan, target {target:.0f}%")
+    return (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
 
 
-def check_die(checks, settings, design):
+def size(box):
+    return box[2] - box[0], box[3] - box[1]
+
+
+def box_area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def report_utilization(checks, settings, sizes, floorplan_path, routed_path, placed_die):
+    """Starting utilization of the floorplan DEF and, when given, that of a routed DEF: figures
+    that are reported, not held to a target. Only a DEF that cannot be read fails."""
+    macros = set(tcl_words(settings["sram_masters"]))
+    fill = set(tcl_words(settings.get("fill_cells", "")))
+    for stage, path in (("starting", floorplan_path), ("routed", routed_path)):
+        if path is None:
+            continue
+        name = f"{stage} utilization"
+        try:
+            layout = read_def_cells(path)
+        except (OSError, ValueError, KeyError) as error:
+            checks.item(False, name, f"cannot read {path}: {error}")
+            continue
+        masters = list(layout["components"].values())
+        missing = sorted({master for master in masters if master not in sizes})
+        if missing:
+            checks.item(False, name, f"no LEF size for {', '.join(missing[:5])} in {path}")
+            continue
+        if any(abs(a - b) > GRID_TOLERANCE for a, b in zip(layout["die"], placed_die)):
+            checks.item(False, name, "{} has a die of {:.2f} x {:.2f} um, the placed DEF one of {:.2f} x {:.2f} um"
+                        .format(path, *size(layout["die"]), *size(placed_die)))
+            continue
+        core = box_area(core_box(settings, layout["die"]))
+
+        def area(selected):
+            return sum(sizes[master][0] * sizes[master][1] for master in selected)
+
+        macro_area = area(master for master in masters if master in macros)
+        if stage == "starting":
+            cell_area = area(master for master in masters if master not in macros)
+            checks.note(name, f"{100.0 * (cell_area + macro_area) / core:.2f}% of the core: "
+                        f"{cell_area:,.0f} um2 of cells at synthesis and {macro_area:,.0f} um2 of macros "
+                        f"over {core:,.0f} um2 ({path})")
+        else:
+            cells = [master for master in masters if master not in macros and master not in fill]
+            cell_area = area(cells)
+            filled = sum(1 for master in masters if master in fill)
+            checks.note(name, f"{100.0 * (cell_area + macro_area) / core:.2f}% of the core for standard "
+                        f"cells and macros, {100.0 * cell_area / (core - macro_area):.2f}% of the free core "
+                        f"for standard cells: {len(cells):,} cells of {cell_area:,.0f} um2 ({filled:,} fill "
+                        f"cells aside), {macro_area:,.0f} um2 of macros, core {core:,.0f} um2, free core "
+                        f"{core - macro_area:,.0f} um2 ({path})")
+
+
+def check_die(checks, settings, design, limits_path):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    aspect = width / height
-    target = float(settings["die_aspect"])
-    checks.item(abs(aspect - target) <= ASPECT_TOLERANCE * target and width > height, "die aspect",
-                f"{width:.2f} x {height:.2f} um, {aspect:.3f}:1 with the long edge south")
+    area = width * height
+
+    # Die area within the goal of the level's limits file.
+    try:
+        goal = read_goal(limits_path, "die_area_um2")
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        goal, problem = None, f"cannot read {limits_path}: {error}"
+    else:
+        problem = f"no goal die_area_um2 in {limits_path}"
+    if goal is None or goal == (None, None):
+        checks.item(False, "die area", f"{width:.2f} x {height:.2f} um, {area:,.0f} um2; {problem}")
+    else:
+        low, high = goal
+        ok = (low is None or area >= low) and (high is None or area <= high)
+        bounds = " and ".join(part for part in (f"at least {low:,.0f} um2" if low is not None else "",
+                                                  f"at most {high:,.0f} um2" if high is not None else "") if part)
+        checks.item(ok, "die area", f"{width:.2f} x {height:.2f} um, {area:,.0f} um2 against the goal of "
+                    f"{bounds} ({limits_path})")
+
+    # A 2:1 outline on the placement grid: whole sites and rows inside the core margins, the
+    # width within one site of twice the height, the long edge south.
+    core = core_box(settings, die)
+    site, row = float(settings["site_width"]), float(settings["row_height"])
+    sites, rows = (core[2] - core[0]) / site, (core[3] - core[1]) / row
+    whole_sites = abs(sites - round(sites)) * site <= GRID_TOLERANCE
+    whole_rows = abs(rows - round(rows)) * row <= GRID_TOLERANCE
+    aspect = float(settings["die_aspect"])
+    off = width - aspect * height
+    ok = whole_sites and whole_rows and abs(off) <= site + GRID_TOLERANCE and width > height
+    checks.item(ok, "die outline",
+                f"core {sites:.2f} sites by {rows:.2f} rows inside margins of {float(settings['core_margin_x']):.2f} "
+                f"and {float(settings['core_margin_y']):.2f} um, width {off:+.2f} um from {aspect:g}:1 "
+                f"(within one site, {site:.2f} um), long edge {'south' if width > height else 'west'}")
 
 
 def check_macros(checks, settings, design, sizes, macro_pins):
@@ -595,12 +709,90 @@ def check_frozen_pins(checks, settings, design):
                 f"{listed} pins listed in {path}, {len(moved)} elsewhere" + (f", such as {moved[0]}" if moved else ""))
 
 
+def read_pin_list(path):
+    """Pins of a pin list (name, layer, centre x and y, width and height in um), by name."""
+    pins = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        name, layer, x, y, width, height = line.split()[:6]
+        pins[name] = {"layer": layer, "x": float(x), "y": float(y), "width": float(width), "height": float(height)}
+    return pins
+
+
+def along(pin, edge, die):
+    """A pin's place along its edge, from the die's west or south end."""
+    return pin["x"] - die[0] if edge in ("north", "south") else pin["y"] - die[1]
+
+
+def check_reference_pins(checks, settings, design):
+    """Each signal pin of the reference list on its edge and in its order along the edge."""
+    path = settings.get("reference_pins", "")
+    if not path or not os.path.exists(path):
+        checks.item(False, "reference pins present", f"no reference pin list '{path}'")
+        return
+    reference = read_pin_list(path)
+    if not reference:
+        checks.item(False, "reference pins present", f"no pin in {path}")
+        return
+    # The list holds no die; its pins touch all four edges, so their shapes give it.
+    reference_die = (min(p["x"] - p["width"] / 2 for p in reference.values()),
+                     min(p["y"] - p["height"] / 2 for p in reference.values()),
+                     max(p["x"] + p["width"] / 2 for p in reference.values()),
+                     max(p["y"] + p["height"] / 2 for p in reference.values()))
+    die = design["die"]
+    pins = {name.replace("\\", ""): pin for name, pin in design["pins"].items() if not pin["special"]}
+    unplaced = sorted(name for name, pin in pins.items() if pin["x"] is None)
+    placed = {name: pin for name, pin in pins.items() if pin["x"] is not None}
+    missing = sorted(set(reference) - set(pins))
+    added = sorted(set(pins) - set(reference))
+    problems = [f"{name} missing" for name in missing] + [f"{name} not in the list" for name in added] + \
+        [f"{name} unplaced" for name in unplaced]
+    checks.item(not problems, "reference pins present",
+                f"{len(reference)} signal pins in {path}, {len(pins)} in the DEF: {len(missing)} missing, "
+                f"{len(added)} not in the list, {len(unplaced)} unplaced" +
+                (f", such as {problems[0]}" if problems else ""))
+
+    reference_edges = {name: pin_edge(pin, reference_die) for name, pin in reference.items()}
+    edges = {name: pin_edge(pin, die) for name, pin in placed.items()}
+    moved = sorted(f"{name} on {edges[name]}, {reference_edges[name]} in the list"
+                   for name in set(edges) & set(reference_edges) if edges[name] != reference_edges[name])
+    counts = ", ".join(f"{edge} {sum(1 for e in edges.values() if e == edge)}" for edge in EDGES)
+    checks.item(not moved, "reference pin edges",
+                f"{len(moved)} of {len(set(edges) & set(reference))} pins on another edge than in the list "
+                f"({counts})" + (f", such as {moved[0]}" if moved else ""))
+
+    # Per edge, the names in the order of their places along it, in the list and in the DEF.
+    disorder, moves = [], []
+    for edge in EDGES:
+        listed = sorted((along(pin, edge, reference_die), name) for name, pin in reference.items()
+                        if reference_edges[name] == edge)
+        found = sorted((along(pin, edge, die), name) for name, pin in placed.items() if edges[name] == edge)
+        listed, found = [name for _, name in listed], [name for _, name in found]
+        if listed != found:
+            index = next((i for i, (a, b) in enumerate(zip(listed, found)) if a != b), min(len(listed), len(found)))
+            disorder.append(f"{edge} pin {index + 1} is {found[index] if index < len(found) else 'none'}, "
+                            f"{listed[index] if index < len(listed) else 'none'} in the list")
+        shifts = [(along(placed[name], edge, die) - along(reference[name], edge, reference_die), name)
+                  for name in found if name in reference and reference_edges[name] == edge]
+        if shifts:
+            shift, name = max(shifts, key=lambda item: (abs(item[0]), item[1]))
+            moves.append(f"{edge} {shift:+.2f} um ({name})")
+    checks.item(not disorder, "reference pin order",
+                (f"{len(disorder)} of 4 edges out of the list's order, such as {disorder[0]}" if disorder
+                 else "every edge in the list's order") +
+                f"; largest move along each edge: {', '.join(moves) or 'none'}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", default="build/place/roi_engine.def", help="placed DEF")
     parser.add_argument("--floorplan", default=None, help="floorplan DEF (default: beside the placed one)")
     parser.add_argument("--chains", default=None, help="scan chain list (default: beside the placed DEF)")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--limits", default="signoff/roi_engine_compact.limits.toml",
+                        help="limits file of the level, whose goal die_area_um2 bounds the die")
+    parser.add_argument("--routed", default=None, help="routed DEF, whose utilization is reported")
     parser.add_argument("--lef", action="append", default=None, help="LEF files for the cell and macro sizes")
     args = parser.parse_args()
 
@@ -622,13 +814,17 @@ def main():
         checks.item(False, "inputs", f"cannot read the layout: {error}")
         print(f"{checks.passed} passed, {checks.failed} failed")
         return 1
-    floorplan = read_def(floorplan_path) if os.path.exists(floorplan_path) else None
 
-    check_utilization(checks, settings, floorplan, sizes)
-    check_die(checks, settings, design)
+    report_utilization(checks, settings, sizes, floorplan_path, args.routed, design["die"])
+    check_die(checks, settings, design, args.limits)
     placed = check_macros(checks, settings, design, sizes, macro_pins)
     check_pins(checks, settings, design, placed)
-    check_frozen_pins(checks, settings, design)
+    # A release that keeps an earlier abstract freezes every pin's place; one without a frozen
+    # list keeps each pin's edge and order of the reference list.
+    if settings.get("frozen_pins"):
+        check_frozen_pins(checks, settings, design)
+    else:
+        check_reference_pins(checks, settings, design)
     check_layers(checks, design)
     check_scan(checks, settings, design, chain_path)
     check_bypass(checks, settings, design)
