@@ -236,11 +236,12 @@ views-models: $(VIEW_LIBS)
 	$(PYTHON) scripts/model_compare.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) --views $(VIEW_DIR) \
 	  --report $(REPORTS)/views_models.rpt
 
-# Port slack of the timing models, and the LEF, against those of release 2.3, whose model
-# comparison report and LEF are kept in runs/. The chip keeps its floorplan, so the LEF must be
-# 2.3's but for antenna figures.
-RELEASE_MODELS := runs/views_models_2_3.rpt
-RELEASE_LEF    := runs/views_2_3.lef
+# Port slack of the timing models, and the LEF, against those of release 3.0, whose model
+# comparison report and LEF are kept in runs/. Release 4.0 has a new outline, so its LEF must keep
+# 3.0's pins on their edges, in their order, layers and sizes, with a SIZE within the level's
+# die-area goal that is the routed DEF's die; the moves along the edges are reported.
+RELEASE_MODELS := runs/views_models_3_0.rpt
+RELEASE_LEF    := runs/views_3_0.lef
 
 .PHONY: views-diff
 views-diff:
@@ -248,7 +249,7 @@ views-diff:
 	$(PYTHON) scripts/views_diff.py --before $(RELEASE_MODELS) --after $(REPORTS)/views_models.rpt \
 	  --report $(REPORTS)/views_diff.rpt || status=1
 	$(PYTHON) scripts/lef_compare.py --before $(RELEASE_LEF) --after $(VIEW_DIR)/$(TOP).lef \
-	  --report $(REPORTS)/lef_compare.rpt || status=1
+	  --def $(FINAL_DEF) --limits signoff/$(LEVEL).limits.toml --report $(REPORTS)/lef_compare.rpt || status=1
 	exit $$status
 
 # BENCH
