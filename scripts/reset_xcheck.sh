@@ -28,13 +28,22 @@ give_up() {
 
 # RUNS
 # A long reset and a pulse of one cycle with the lanes idle, a pulse of one cycle cut into a
-# frame of lane 0, and a lane reset after a pulse of one cycle (tb/reset_xcheck_tb.sv).
+# frame of lane 0, and a lane reset after a pulse of one cycle (tb/reset_xcheck_tb.sv). Then
+# two pulses of one cycle, each cut into a frame on every lane, with the lane clocks at two
+# phases against core_clk: each lane's rising edge 0.1 core period after the core edge that
+# releases the lane reset requests (phase 1.7) or 0.1 core period before it (phase 1.5), all
+# lanes at one phase with out_ready high, and the lanes at alternate phases with out_ready low
+# through both resets and after them.
 if [ -n "$RUN_LIST" ]; then
   [ -f "$RUN_LIST" ] || give_up "runs: no file $RUN_LIST"
   mapfile -t RUNS < <(grep -v '^\s*$' "$RUN_LIST")
 else
   RUNS=("+rst_cycles=20" "+rst_cycles=1" "+rst_cycles=1 +scenario=cut_frame"
-        "+rst_cycles=1 +scenario=lane_reset")
+        "+rst_cycles=1 +scenario=lane_reset"
+        "+rst_cycles=1 +scenario=all_lanes +phase=1.7"
+        "+rst_cycles=1 +scenario=all_lanes +phase=1.5"
+        "+rst_cycles=1 +scenario=all_lanes +phase=1.7,1.5,1.7,1.5 +out_ready=low"
+        "+rst_cycles=1 +scenario=all_lanes +phase=1.5,1.7,1.5,1.7 +out_ready=low")
 fi
 
 # SOURCES
