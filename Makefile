@@ -369,7 +369,7 @@ path-classes: $(BUILD)/$(CLASS_STAGE)/$(TOP).odb
 # Figures that sign-off does not measure, taken from the routed layout of LAYOUT and its
 # sign-off run. Every check runs, and the target fails at the end if any of them failed.
 STA_CORNERS   = $(PYTHON) scripts/sta_corners.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) --spef-dir $(SIGNOFF_DIR)/parasitics
-CHECK_STEPS  := lane-capture clock-report pointer-skew latency-check current-density reset-xcheck scan-shift
+CHECK_STEPS  := lane-capture clock-report pointer-skew latency-check current-density power-sources-check reset-xcheck scan-shift
 
 .PHONY: checks $(CHECK_STEPS)
 
@@ -390,6 +390,23 @@ current-density:
 	  --current $(SIGNOFF_DIR)/ir/VDD.current.csv --current $(SIGNOFF_DIR)/ir/VSS.current.csv \
 	  --tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --cell-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(MACROS),--cell-lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+# Sign-off feeds the supply grid at the crossings of an assumed 200 um TopMetal2 grid with the
+# TopMetal1 straps, from the committed list in $(POWER_SOURCES). power-sources writes that list
+# again from the routed DEF; power-sources-check fails where the committed list is not the one
+# that the routed DEF gives, so the IR analysis never feeds straps of another floorplan.
+POWER_SOURCES := signoff/$(TOP)_power.toml
+
+.PHONY: power-sources power-sources-check
+power-sources:
+	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --output $(POWER_SOURCES)
+
+power-sources-check:
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --output $(REPORTS)/power_sources.toml
+	cmp $(REPORTS)/power_sources.toml $(POWER_SOURCES) \
+	  || { echo "CHECK FAIL $(POWER_SOURCES) is not the list of the routed DEF's straps (make power-sources)"; exit 1; }
+	echo "pass supply feed points: $(POWER_SOURCES) is the list of the routed DEF's straps"
 
 # The four-state reset check runs on the layout's routed netlist, since the RTL's four-state run
 # can leave known a register that the netlist leaves unknown after a one-cycle rst. With
