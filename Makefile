@@ -249,7 +249,6 @@ views-diff:
 # BENCH
 bench:
 	bash tb/run.sh
-	BENCH_ARGS=+cases=tests/extra bash tb/run.sh queuedcrc
 
 # The same runs in the four-state simulator, from the file list that tb/run.sh writes.
 CORE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')

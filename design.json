@@ -60,14 +60,14 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/extra"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=config",
-      "+test=errors",
+      "+test=config,errors",
       "+test=lanereset",
       "+test=linerate,random",
       "+test=overflow,overlimit",
@@ -75,7 +75,8 @@
       "+test=short",
       "+test=timeout",
       "+test=keepall,keepflag",
-      "+test=keepbank,keepedge"
+      "+test=keepbank,keepedge",
+      "+test=queuedcrc +cases=tests/extra"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,11 +46,6 @@ from = ["u_reset_ctrl.lane_rst_req"]
 to = ["g_lane[*].u_lane_rx.u_reset_sync.stage*"]
 reason = "lane reset request, asserted asynchronously and released in step with the lane clock"
 
-[[extra_bench]]
-top = "roi_engine_tb"
-files = ["tb/roi_engine_tb.sv"]
-plusargs = ["+test=queuedcrc +cases=tests/extra"]
-
 [[coverage.exclude]]
 module = "reassembly"
 text = ["if (copy_fill == 2'd1) begin"]

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Usage: tb/run.sh [RUN ...]   (from the project root; no argument plays the runs of design.json
-# and every other case set; RUN is a case set, or several separated by commas)
+# and every other case set of tests/cases and tests/extra; RUN is a case set of tests/cases, or several separated
+# by commas, and DIR/NAME plays case sets of another folder, as tests/extra/queuedcrc does; a run
+# of another folder is named NAME@FOLDER, as queuedcrc@extra)
 # BENCH_ARGS=+gate_share adds each clock gate's enabled and total cycles to the run's log.
 set -euo pipefail
 
@@ -54,31 +56,49 @@ verilator --binary --timing --timescale 1ns/1ps --top-module roi_engine_tb \
   || { grep -m5 '%Error' "$OUT/logs/build.log"; echo "bench build failed, see $OUT/logs/build.log"; exit 1; }
 
 # RUNS
-# With no argument: the runs of design.json, as sign-off plays them, then every case set of
-# tests/cases that none of them plays, alone. A run names one case set or several separated by
-# commas.
-if [ $# -eq 0 ]; then
-  set -- $(python3 - <<'PY'
-import json, os
+# With no argument: the runs of design.json, as sign-off plays them (an entry is +test= with one
+# case set or several separated by commas, and optionally +cases=DIR), then every case set of
+# tests/cases that none of them plays, alone, and every case set of tests/extra that no entry
+# plays alone. Each run is a line: its name, then its plusargs.
+runs=$(python3 - "$@" <<'PY'
+import json, os, sys
 runs = []
-for entry in json.load(open("design.json"))["bench"]["plusargs"]:
-    arguments = entry.split()
-    tests = [a[len("+test="):] for a in arguments if a.startswith("+test=")]
-    if len(tests) != 1 or len(arguments) != 1:
-        raise SystemExit(f"tb/run.sh plays only runs of one +test argument, not {entry!r}")
-    runs.append(tests[0])
-played = {name for run in runs for name in run.split(",")}
-sets = sorted(f[:-len("_control.hex")] for f in os.listdir("tests/cases") if f.endswith("_control.hex"))
-print(" ".join(runs + [name for name in sets if name not in played]))
+if len(sys.argv) > 1:
+    for run in sys.argv[1:]:
+        folder, name = os.path.split(run)
+        if folder:
+            runs.append((f"{name}@{os.path.basename(folder)}", [f"+test={name}", f"+cases={folder}"]))
+        else:
+            runs.append((run, [f"+test={run}"]))
+else:
+    played = set()
+    for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+        words = entry.split()
+        tests = [w[len("+test="):] for w in words if w.startswith("+test=")]
+        folders = [w[len("+cases="):] for w in words if w.startswith("+cases=")]
+        if len(tests) != 1 or len(folders) > 1 or len(tests) + len(folders) != len(words):
+            raise SystemExit(f"tb/run.sh plays runs of one +test and at most one +cases argument, not {entry!r}")
+        folder = folders[0] if folders else "tests/cases"
+        if folder == "tests/cases":
+            played.update(tests[0].split(","))
+            runs.append((tests[0], words))
+        else:
+            runs.append((f"{tests[0]}@{os.path.basename(folder)}", words))
+    sets = sorted(f[:-len("_control.hex")] for f in os.listdir("tests/cases") if f.endswith("_control.hex"))
+    runs += [(name, [f"+test={name}"]) for name in sets if name not in played]
+    extra = sorted(f[:-len("_control.hex")] for f in os.listdir("tests/extra") if f.endswith("_control.hex"))
+    runs += [(f"{name}@extra", [f"+test={name}", "+cases=tests/extra"]) for name in extra
+             if f"+test={name} +cases=tests/extra" not in json.load(open("design.json"))["bench"]["plusargs"]]
+for name, words in runs:
+    print(name, *words)
 PY
 )
-fi
 
 failed=0
-for run in "$@"; do
+while read -r run arguments; do
   log=$OUT/logs/$run.log
   start=$(date +%s.%N)
-  "$OUT/obj/bench" +verilator+seed+1 "+test=$run" "+period_ns=$PERIOD_NS" ${BENCH_ARGS:-} > "$log" 2>&1 || true
+  "$OUT/obj/bench" +verilator+seed+1 $arguments "+period_ns=$PERIOD_NS" ${BENCH_ARGS:-} > "$log" 2>&1 < /dev/null || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator reports after $finish, so the verdict is the last line before that.
   if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
@@ -88,5 +108,5 @@ for run in "$@"; do
     failed=$((failed + 1))
   fi
   printf '%-19s %-4s %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -m1 'BENCH FAIL\|FIGURE' "$log" || true)"
-done
+done <<< "$runs"
 exit $((failed > 0))
