@@ -61,7 +61,63 @@ def run_queuedcrc():
     return sc
 
 
-RUNS = [run_queuedcrc]
+# BANK SPACE AT ELEVEN ENTRIES FREE
+
+def tight_edge_event(sc, trigger, seed, free, hits_ahead=300):
+    """As bank_edge_event of tests/cases/generate.py for sensor 7 read for
+    long behind sensor 6: KEEP_ALL at 1, the list off, sensor 6 ending free
+    entries before the end of the space and sensor 7 holding hits_ahead hit
+    words ahead of its one row and hit, which are read and dropped. Sensor 6 is also chosen to keep k
+    halfwords with k + 2 a multiple of four, so that its CRC ends its last
+    entry and never waits in the rebuild's hold entry: its last entry then
+    reaches the space count one cycle before its done count does, which is
+    the tightest timing of the count at the change from sensor 6 to sensor 7
+    (the count shows two entries fewer free than the event will leave)."""
+    sc.rng = random.Random(seed)
+    rng = sc.rng
+    words = cases.random_tracks(rng, 6)
+    bank = cases.bank_for(sc, words)
+    space = rm.BANK_ENTRIES - 16
+    frames = cases.event_frames(sc, trigger, bank, 280, lead_hits=1)
+    frames[7] = rm.LaneFrame(rm.make_frame(7, trigger, cases.random_body(rng, [], hits_ahead, lead_hits=hits_ahead)
+                                           + [rm.start_of_row(rng.randint(0, 767)), rm.hit_word(9, 9)]))
+    used = sum(entries for sensor, entries in cases.kept_entries(frames, bank, True).items() if sensor != 6)
+    for draw in range(4000):
+        frames[6] = cases.pixel_frame(rng, 6, trigger, bank, 380 + draw % 80, lead_hits=1)
+        kept = rm.reduce_halfwords(frames[6].body(), bank.rects[6], True)
+        if used + cases.kept_entries({6: frames[6]}, bank, True)[6] == space - free and (len(kept) + 2) % 4 == 0:
+            break
+    else:
+        raise RuntimeError(f"no frame of sensor 6 ends {free} entries before the end with whole entries")
+    assert cases.kept_entries({7: frames[7]}, bank, True)[7] == 0
+    assert max(cases.lane_words(frames)) <= 500
+    sc.configure([(0x00, 0x2)])
+    cases.stored_event(sc, trigger, words, frames)
+
+
+# (trigger, seed, entries of the space left free by the full hit data)
+ELEVEN_CASES = [(0x1230, 2030, 11), (0x1231, 2031, 11), (0x1232, 2032, 10), (0x1233, 2033, 12),
+                (0x1234, 2034, 11)]
+
+
+def run_keepeleven():
+    """Events whose hit data leave exactly eleven entries of the bank space
+    free, at the tightest timing of the engine's space count (sensor 6 ending
+    there with whole entries, sensor 7 read for long behind it), with one
+    event leaving ten free (which the RTL cuts, as 0x1218 of keepedge) and
+    one leaving twelve (never cut). The model's bank space rule allows a cut
+    at eleven; the reassembly's count can show at most two entries fewer free
+    than the event leaves (*Top-level testbench*, section The bank space
+    rule at eleven entries), so the engine never cuts one of these events."""
+    sc = cases.Scenario("keepeleven", 22)
+    sc.engine.window_space = True
+    for trigger, seed, free in ELEVEN_CASES:
+        tight_edge_event(sc, trigger, seed, free)
+    sc.status()
+    return sc
+
+
+RUNS = [run_queuedcrc, run_keepeleven]
 
 
 def main():
