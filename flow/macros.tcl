@@ -61,7 +61,7 @@ foreach stack $macro_stacks {
       set y $core_y0
     }
     above_fifo_west {
-      set x $core_x0
+      set x [snap [expr {$core_x0 + $west_corridor}] $site_width $core_x0]
       set y [snap [expr {[dict get $stack_top fifo_west] + $back_gap + $row_height - 1e-6}] $row_height $core_y0]
     }
     north_east {
@@ -95,6 +95,40 @@ foreach stack $macro_stacks {
 
 # KEEP-OUTS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Soft blockages, which global placement leaves to the wires while legalization can still put
+# repair and hold buffers there: in front of the mouth of each FIFO channel, where the lanes'
+# write wires and clocks enter it, and in the corridor east of the event banks, which carries
+# out_ready and the reassembly's wires past the banks. The placement review of trial c3 found
+# the frame rebuild's cells in the south-east mouth and reassembly cells in the corridor, each
+# under global-route overflow.
+proc soft_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create $::block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $blockage setSoft
+}
+proc stack_boxes {name} {
+  foreach stack $::macro_stacks {
+    lassign $stack stack_name master pattern index_pattern indices
+    if {$stack_name ne $name} continue
+    return [lmap index $indices {
+      set box [[dict get $::found $name $index] getBBox]
+      lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
+    }]
+  }
+}
+foreach {name side} {fifo_west east fifo_east west} {
+  lassign [stack_boxes $name] lower upper
+  set y0 [lindex $lower 3]
+  set y1 [lindex $upper 1]
+  if {$side eq "east"} {
+    soft_blockage [lindex $lower 2] $y0 [expr {[lindex $lower 2] + $mouth_keepout}] $y1
+  } else {
+    soft_blockage [expr {[lindex $lower 0] - $mouth_keepout}] $y0 [lindex $lower 0] $y1
+  }
+}
+lassign [stack_boxes event_bank] lower upper
+soft_blockage [expr {[lindex $lower 2] + $macro_halo}] [lindex $lower 1] $core_x1 [lindex $upper 3]
 
 # REPORT
 set report [open $out/macros.rpt w]

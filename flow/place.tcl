@@ -732,9 +732,21 @@ foreach target $targets {
 # every cell lies within the radius. Free sites on a grid of spare_cover_step count as cells too,
 # because the timing-driven placement moves cells into gaps that the first placement left empty:
 # covering cells alone left 365 cells over the bound after it, up to 230 um. The signal pins
-# count for their port buffers, which come later. Cells in a hard blockage are left out.
+# count for their port buffers, which come later. Cells in a hard blockage are left out, and so
+# are cells that the first placement left off every row (in a macro's halo or a gap without
+# rows, such as the 22 um between the south-east FIFO stack and the event banks in release 4.0):
+# legalization moves them onto a row, whose sites the grid covers.
 set cover [expr {round($spare_cover * $dbu)}]
-set cover_points $cells
+proc on_row {x y} {
+  foreach row_y $::row_ys {
+    if {$y < $row_y || $y >= $row_y + $::row_height_dbu} continue
+    foreach span [dict get $::row_spans $row_y] {
+      if {[lindex $span 0] <= $x && $x < [lindex $span 1]} { return 1 }
+    }
+  }
+  return 0
+}
+set cover_points [lmap point $cells { if {![on_row {*}[lrange $point 1 2]]} continue; set point }]
 set cover_step [expr {round($spare_cover_step * $dbu)}]
 set row_step [expr {max(1, $cover_step / $row_height_dbu)}]
 for {set index 0} {$index < [llength $row_ys]} {incr index $row_step} {

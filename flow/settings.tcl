@@ -54,6 +54,8 @@ set macro_halo 10.0
 set back_gap 20.0                      ;# between the pinless edges of two stacks
 set north_band 120.0                   ;# kept free of macros for the bypass bus
 set east_corridor 40.0                 ;# east of the event banks, for wires along the edge
+set west_corridor 20.16                ;# west of the ROI banks (42 sites), for wires round their west end
+set mouth_keepout 50.0                 ;# soft blockage in front of each FIFO channel's mouth
 
 # Each stack: name, master, instance pattern, pattern of the index in the name, indices from the
 # bottom up, place, channel width (pin edge to pin edge) and what the channel holds. A FIFO
@@ -64,7 +66,7 @@ set macro_stacks {
   {fifo_west  RM_IHPSG13_2P_512x32_c2_bm_bist {*u_lane_rx*u_fifo*u_macro}   {g_lane\W*(\d+)} {0 1} south_west      90.0  cells}
   {fifo_east  RM_IHPSG13_2P_512x32_c2_bm_bist {*u_lane_rx*u_fifo*u_macro}   {g_lane\W*(\d+)} {2 3} south_east      90.0  cells}
   {roi_bank   RM_IHPSG13_1P_256x48_c2_bm_bist {*u_roi_merge*u_bank?*u_macro}  {u_bank(\d+)}     {0 1} above_fifo_west 100.0 routing}
-  {event_bank RM_IHPSG13_1P_512x64_c2_bm_bist {*u_reassembly*u_bank?*u_macro} {u_bank(\d+)}     {0 1} north_east      110.0 cells}
+  {event_bank RM_IHPSG13_1P_512x64_c2_bm_bist {*u_reassembly*u_bank?*u_macro} {u_bank(\d+)}     {0 1} north_east      125.0 cells}
 }
 
 # PINS

@@ -391,8 +391,9 @@ def check_macros(checks, settings, design, sizes, macro_pins):
             ok, where = east and south, "south-east corner of the core"
         elif corner == "above_fifo_west":
             below = tops.get("fifo_west")
-            ok = west and below is not None and lower_box[1] >= below + float(settings["back_gap"]) - 1e-3
-            where = "west edge, above the west FIFO stack"
+            corridor = lower_box[0] - core[0] - float(settings["west_corridor"])
+            ok = 0 <= corridor < site and below is not None and lower_box[1] >= below + float(settings["back_gap"]) - 1e-3
+            where = "west edge behind its corridor, above the west FIFO stack"
         elif corner == "north_east":
             corridor = core[2] - lower_box[2] - float(settings["east_corridor"])
             ok = 0 <= corridor < site and upper_box[3] <= core[3] - float(settings["north_band"]) + 1e-3
