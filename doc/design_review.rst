@@ -663,3 +663,118 @@ Cases worked and found correct:
   eaa4e1c) the lane capture report passed 42 of 42 (capture skew at most
   0.042 ns, spread at most 0.151 ns, windows at least +1.847 ns) and
   sign-off's clock and timing checks passed.
+
+Release 4.0 change
+------------------
+
+Release 4.0 lays out release 3.0's netlist again in a 2:1 outline of at most
+80% of 3.0's die area (specification, section Release 4.0 floorplan). The
+review came from outside the floorplan work and read the requirements, the
+plan note of the compact derivative, the specification's floorplan plan, and
+the first placement of that plan (trial c3): its picture with the cells
+shaded by unit, its placement-stage global-route congestion map and report,
+its worst setup paths and path classes at the slow corner, the macro and pin
+reports, the settings and the power grid stage, with release 3.0's layout
+picture and congestion map beside them. It read part of the spare report and
+of the floorplan check, release 3.0's LEF and the two-port SRAM's LEF for the
+pin order. It read no netlist, no hold report and no routed result, and ran
+nothing. Figures are placement estimates with ideal clocks. Two serious and
+three moderate faults were found; the review stopped at five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Reassembly cells fill the north band above the upper event bank, the
+       37 um gap under the lower one and the 40 um corridor east of both. No
+       wire crosses an SRAM north to south, so their wires reach the bank
+       pins down the corridor or round the upper bank's north-west corner:
+       160 corridor gcells overflow vertically (435 tracks, y 655 to 986 um),
+       the largest overflow of the placement, on the unit of the worst
+       register path (event bank read, +0.271 ns) and on the ``out_ready``
+       wire that the corridor exists for (``out_ready`` to the flags +0.354
+       ns). Release 3.0's corridor and north-east band are nearly empty.
+     - serious
+     - Fix: a soft placement blockage over the corridor beside the event
+       banks, and the lower bank four rows down (next row), so that the gap
+       under it holds no row (commit 28b2bef). The band above the banks stays
+       open to cells: it is where the reassembly's output side meets the
+       flags, and the bypass stage there needs its neighbours' wires no more
+       than in 3.0.
+     - Covered by: trial c4, whose corridor shows no overflow at placement
+       (731 tracks over in all, 929 in c3) and whose ``out_ready`` paths met
+       at sign-off (``--only slack,electrical``: setup +0.235 ns, ``rst`` to
+       ``trk_ready``); the release run's figures in the run record *Compact
+       derivative, release 4.0*.
+   * - The event bank channel's west mouth overflows horizontally (79 gcells
+       at x 1,570 to 1,606 um, y 770 to 864 um, 22 to 26 tracks used of 19 to
+       22) and 61 gcells vertically on its approach, with the rebuild's write
+       data, the reassembly's ROI list copy and merger nets. Merger, sorter
+       and track cells stand in the channel rows that the plan keeps for the
+       reassembly's read registers and multiplexers, on the worst register
+       path (+0.271 ns; an ``a22oi_1`` drove 58 fF over 284 um of this
+       channel in trial c1).
+     - serious
+     - Fix: the channel widened from 110 to 126 um at no cost in area, the
+       lower bank taking the rows of the gap under it (commit 28b2bef). The
+       channel is not fenced to the reassembly: the placer offers no fence
+       that holds through its timing-driven pass here, and the routed
+       database is repaired for setup under 0.1 ns (commit ae9cd2d).
+     - Covered by: trial c4: event bank read path +0.255 ns at sign-off
+       (c3: +0.122 ns). The channel itself still overflows at global route
+       (horizontal, x 1,730 to 2,250 um), which detailed routing closes with
+       no violation; run record *Compact derivative, release 4.0*.
+   * - The frame rebuild's cells reach into the mouth of the south-east
+       FIFO channel (x 1,583 to 1,714 um, y 247 to 566 um), where lanes 2
+       and 3 write their FIFOs and their clocks enter: 15 gcells overflow
+       horizontally at x 1,690 to 1,740 um with ``rx_clk2``, ``rx_clk3``, the
+       lanes' write data and the release synchronizers, against the lane
+       skew and data spread budgets.
+     - moderate
+     - Fix: a 50 um soft placement blockage in front of both FIFO channel
+       mouths (commit 28b2bef).
+     - Covered by: trial c4 and the release run: the lane capture report
+       (skew, data spread and window at both corners) and sign-off's clock
+       checks; the mouths still show a few gcells of horizontal overflow at
+       global route, which detailed routing closes.
+   * - The lane-clock spare flops do not reach the lanes' write logic: one
+       cluster a lane on its clock, all four at y = 39.8 um beside the lane
+       pins, while each lane's write logic fills its FIFO channel along the
+       whole 685 um pin edge, so a lane 0 register at the channel's west end
+       lies about 920 um from the spare flop on its clock. The plan note asks
+       for each lane's spare flops within the bound of that lane's
+       registers, and the spare report bounds only the capture flops.
+     - moderate
+     - Fix: clusters on each lane's clock placed to cover all of the lane's
+       registers, and the spare report fails a lane register beyond the
+       bound (specification, section Spare cells).
+     - Covered by: the spare report and floorplan check of the release run
+       (run record *Compact derivative, release 4.0*, section Spares).
+   * - Wires wrap round the upper ROI bank through the 10 um die margin: 24
+       gcells overflow vertically at x < 15 um beside the bank (y 777 to 906
+       um), and 17 more at its north-east corner, with the merger's nets,
+       because the merger north of the bank reaches the channel round both
+       ends. Release 3.0's congestion map shows the same strip, so the plan's
+       reading of it (overflow only at the east mouth) was not quite right.
+     - moderate
+     - Fix: a 20.16 um corridor between the core's west edge and the ROI
+       banks (commit 28b2bef); the open middle shrinks from 970 to 950 um.
+     - Covered by: trial c4, routed with no violation; its global route
+       still overflows in that corridor, by fewer tracks than the margin
+       did in c3 (run record *Compact derivative, release 4.0*).
+
+Not counted among the five: the first stage of each lane's reset
+acknowledgement synchronizer takes its D through a ``nor2`` whose other input
+is ``scan_en``. The RTL (``lane_rx``) holds the lane reset state off in
+shift, as release 2.3 did, and the same gate stands in release 3.0; in the
+functional mode ``scan_en`` is 0 by case analysis, so the crossing signal is
+the lane reset state alone, and sign-off's crossing check passes on it. The
+review noted it without reading the netlist; the netlist was read afterwards
+(``_50912_``, inputs ``scan_en`` and the lane reset state). It is left as in
+release 3.0, whose RTL 4.0 keeps. The review also found the supply grid
+sound: the corridor beside the event banks has its TopMetal1 straps, and every
+supply shape is connected.

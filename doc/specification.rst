@@ -979,15 +979,15 @@ every stack still fits at full size: the west column holds the FIFO stack of
 lanes 0 and 1 (529.54 um), a 20 um gap and the ROI bank stack (337.56 um), 887
 um of the 1,183 um core height, and leaves 176 um under the north band for the
 track parser and the extrapolator (317 um in 3.0); the east column holds the
-FIFO stack of lanes 2 and 3 and, 37 um above it, the event bank stack (492.68
+FIFO stack of lanes 2 and 3 and, 22 um above it, the event bank stack (508.86
 um) under the north band. Each stack stands against the core edge on which it
 has no pins: the FIFO stacks in the south-west and south-east corners, the ROI
-banks on the west edge, and the event banks behind a 40 um corridor on the
-east edge. In every stack the lower macro is flipped (pins up) and the upper
+banks on the west edge behind a 20 um corridor, and the event banks behind a
+40 um corridor on the east edge. In every stack the lower macro is flipped (pins up) and the upper
 one upright (pins down), so that all pins face the channel between them, and
 the channels open towards the middle of the die (FIFO and ROI stacks) or
 towards the output pins (event banks). What shrinks is the open middle: 1,020
-um between the FIFO stacks (1,308 in 3.0) and 970 um between the ROI and the
+um between the FIFO stacks (1,308 in 3.0) and 950 um between the ROI and the
 event banks (1,258).
 
 .. list-table::
@@ -1009,13 +1009,13 @@ event banks (1,258).
      - (1,715.52, 321.30)
      - upright, pins south
    * - ROI bank 0
-     - (10.08, 563.22)
+     - (30.24, 563.22)
      - flipped, pins north
    * - ROI bank 1
-     - (10.08, 782.46)
+     - (30.24, 782.46)
      - upright, pins south
    * - Event bank 0
-     - (1,576.80, 578.34)
+     - (1,576.80, 563.22)
      - flipped, pins north
    * - Event bank 1
      - (1,576.80, 880.74)
@@ -1024,10 +1024,10 @@ event banks (1,258).
 *Channels and halos.* Each SRAM has all its signal pins on one edge (Metal2),
 376 on a FIFO, 266 on an ROI bank and 348 on an event bank, about half of them
 BIST and bit-mask pins held constant by tie cells. The channels keep 3.0's
-widths, because release 3.0's congestion map (run base30) shows no overflow in
-any channel or at a channel mouth but the east mouth of the ROI banks, and
-because each channel is sized from the wires that cross it, not from its
-cells:
+widths but one, because release 3.0's congestion map (run base30) shows no
+overflow in any channel or at a channel mouth but round the ROI banks, and
+because each channel is sized from the wires that cross it; the event bank
+channel is wider, for the cells that must stand in it:
 
 - FIFO channels, 90 um: the write logic and read registers of both lanes, and
   the lanes' roughly 150 used pins a macro. The read data path from B_DOUT to
@@ -1040,21 +1040,33 @@ cells:
   while the overflow that 3.0 shows sits in vertical wires turning north at
   the upper bank's north-east corner, which a narrower channel would not
   relieve.
-- Event bank channel, 110 um, for the reassembly's read registers and read
-  multiplexers, which must sit at the pins: the event bank read path (6.7 ns
-  of clock to output at the slow corner) is the worst register path of the
-  block. About 140 used pins a bank: write data enter from the west mouth,
-  read data leave to the east mouth and the output pins.
+- Event bank channel, 126 um (110 in 3.0), for the reassembly's read
+  registers and read multiplexers, which must sit at the pins: the event bank
+  read path (6.7 ns of clock to output at the slow corner) is the worst
+  register path of the block. About 140 used pins a bank: write data enter
+  from the west mouth, read data leave to the east mouth and the output pins.
+  The lower bank stands four rows lower than a 110 um channel would put it,
+  which costs nothing: the gap under it was 37 um, and in the first placement
+  it filled with reassembly cells whose wires then had only the east corridor
+  to reach the channel (design review, section Release 4.0 change).
 - Halo 10 um round every macro, and the rows of each channel are cut 10 um
   from the pin edges; hold buffers for the SRAM inputs go in the channel rows
   next to the halo, where the inputs' wires are.
-- Gaps between pinless edges: 20 um between the west stacks, 37 um between
-  the east ones; cells may use them.
+- Gaps between pinless edges: 20 um between the west stacks, 22 um between
+  the east ones, which leaves no row between the halos.
+- Soft blockages, which global placement leaves to the wires and
+  legalization may still use for repair and hold buffers: the ROI bank
+  channel, 50 um in front of each FIFO channel's mouth, where both lanes'
+  write wires and clocks enter, and the east corridor beside the event banks.
+- West corridor, 20 um, between the core's west edge and the ROI banks: the
+  merger north of the upper bank reaches the channel round both ends of the
+  bank, and with the banks on the core edge the wires round the west end had
+  only the 10 um die margin.
 
 *East corridor and north band.* The 40 um corridor east of the event banks
 carries ``out_ready`` from its pin, at the top of the east edge, down past the
 upper event bank to the read logic in the channel, since no wire can cross a
-bank north to south. The north band, 120 um, holds no macro: the bypass bus
+bank north to south; a soft blockage keeps the placement's cells out of it. The north band, 120 um, holds no macro: the bypass bus
 crosses it in three wires of equal length, with its two stages a third and two
 thirds of the way across (797 and 1,594 um from the core's west edge, in
 four columns of 24 flops that take 91 um of the band's height).
