@@ -618,14 +618,12 @@ proc lane_capture_flops {lane} {
   list $pins $flops
 }
 
-set lane_capture {}
 foreach clock $lane_clocks {
   regexp {(\d+)$} $clock -> lane
   lassign [lane_capture_flops $lane] pins flops
   if {[llength $pins] != 9 || [llength $flops] != 18} {
     error "lane $lane: [llength $pins] data and frame pins and [llength $flops] capture flops, 9 and 18 expected"
   }
-  dict set lane_capture $lane $flops
   set pin_middle [middle $pins]
   set flop_middle [middle [lmap inst $flops { location $inst }]]
   lappend targets [list {*}[lmap a $pin_middle b $flop_middle { expr {($a + $b) / 2} }] lane "g_lane\[$lane\]"]
@@ -638,13 +636,95 @@ foreach target $targets {
   lappend clusters [list [llength $clusters] {*}[spare_cluster [llength $clusters] $x $y] $reason $unit]
 }
 
+# Greedy cover
+# The point farthest from its nearest place (of a list of points {name x y}, distances given)
+# gets a cluster in the middle of the points within half the cover radius of it, until every
+# point lies within the radius. Returns the places of the new clusters.
+proc spare_cover_points {points distances radius reason unit} {
+  set places {}
+  while 1 {
+    set far [lindex [lsort -real -decreasing -indices $distances] 0]
+    if {$far eq "" || [lindex $distances $far] <= $radius} break
+    lassign [lindex $points $far] name x y
+    set near {}
+    foreach point $points {
+      if {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) <= $radius / 2} {
+        lappend near [lrange $point 1 2]
+      }
+    }
+    set place [spare_cluster [llength $::clusters] {*}[middle $near]]
+    lappend ::clusters [list [llength $::clusters] {*}$place $reason $unit]
+    lappend places $place
+    lassign $place px py
+    set distances [lmap point $points distance $distances {
+      expr {min($distance, abs([lindex $point 1] - $px) + abs([lindex $point 2] - $py))}
+    }]
+    if {[lindex $distances $far] > $radius} {
+      error [format "spare cover (%s): %s at (%.1f, %.1f) um, nearest cluster at (%.1f, %.1f) um" $reason $name \
+        [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] [expr {double($px) / $::dbu}] \
+        [expr {double($py) / $::dbu}]]
+    }
+  }
+  return $places
+}
+
+# Distance from each point {name x y} to the nearest of a list of places {x y}.
+proc nearest_distances {points places} {
+  lmap point $points {
+    set best Inf
+    foreach place $places {
+      set distance [expr {abs([lindex $point 1] - [lindex $place 0]) + abs([lindex $point 2] - [lindex $place 1])}]
+      if {$distance < $best} { set best $distance }
+    }
+    set best
+  }
+}
+
+# Lane covers
+# A spare flop on rx_clk<lane> serves only the registers of that lane, which reach from the
+# capture flops beside the lane's pins to the FIFO write logic in the channel of its FIFO stack.
+# From the lane's cluster above, the lane gets clusters of its own by the greedy cover, with the
+# cover radius, of its points: its registers of the first placement (every scan flop whose clock
+# traces to rx_clk<lane>) and its data, frame and clock pins, towards which the timing-driven
+# placement pulls the capture flops. The lane clocks go to clusters after placement, by the
+# registers as placed (section SPARE FLOPS ON THE LANE CLOCKS).
+proc lane_points {lane} {
+  set points {}
+  dict for {inst source} $::domain {
+    if {[lindex $source 0] eq "rx_clk$lane"} {
+      lappend points [list [$inst getName] {*}[location $inst]]
+    }
+  }
+  if {![llength $points]} { error "lane $lane: no scan flop traced to rx_clk$lane" }
+  foreach bterm [$::block getBTerms] {
+    if {![regexp "^(rx_data${lane}\\\[\\d+\\\]|rx_frame${lane}|rx_clk${lane})\$" [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend points [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+set cover [expr {round($spare_cover * $dbu)}]
+foreach lane $spare_lane_clocks {
+  set points [lane_points $lane]
+  set places {}
+  foreach cluster $clusters {
+    if {[lindex $cluster 3] eq "lane" && [lindex $cluster 4] eq "g_lane\[$lane\]"} {
+      lappend places [lrange $cluster 1 2]
+    }
+  }
+  set added [spare_cover_points $points [nearest_distances $points $places] $cover lane "g_lane\[$lane\]"]
+  puts [format "lane %d: %d registers and pins, %d lane clusters" $lane [llength $points] \
+    [expr {[llength $places] + [llength $added]}]]
+}
+
 # Cover
 # The farthest cell gets a cluster among the cells within half the cover radius of it, until
 # every cell lies within the radius. Free sites on a grid of spare_cover_step count as cells too,
 # because the timing-driven placement moves cells into gaps that the first placement left empty:
 # covering cells alone left 365 cells over the bound after it, up to 230 um. The signal pins
 # count for their port buffers, which come later. Cells in a hard blockage are left out.
-set cover [expr {round($spare_cover * $dbu)}]
 set cover_points $cells
 set cover_step [expr {round($spare_cover_step * $dbu)}]
 set row_step [expr {max(1, $cover_step / $row_height_dbu)}]
@@ -695,6 +775,60 @@ while 1 {
       [expr {double([lindex $place 1]) / $dbu}]]
   }
 }
+
+# Second cover of the core registers
+# A fix that takes a spare flop on core_clk enables the cluster's clock gate, which clocks the
+# cluster's other flop too, so the fix takes both. A register then needs a second cluster with
+# spare flops on core_clk within the bound: release 3.0's trial fix left a matcher register
+# 284.5 um from a free spare flop (run record Release 3.0, section Spares). Every core_clk
+# register of the first placement lies within the cover radius of spare_flop_depth clusters
+# other than the lane clusters, whose flops go to the lane clocks: the register farthest from
+# the last of its nearest spare_flop_depth such clusters gets a cluster in the middle of the core
+# registers within half the radius of it, until none lies beyond the radius.
+set core_points {}
+dict for {inst source} $domain {
+  if {[lindex $source 0] eq "core_clk"} {
+    lappend core_points [list [$inst getName] {*}[location $inst]]
+  }
+}
+set core_places [lmap cluster $clusters {
+  if {[lindex $cluster 3] eq "lane"} continue
+  lrange $cluster 1 2
+}]
+set depth_distances [lmap point $core_points {
+  lassign $point - px py
+  lrange [lsort -real [lmap place $core_places {
+    expr {abs($px - [lindex $place 0]) + abs($py - [lindex $place 1])}
+  }]] 0 [expr {$spare_flop_depth - 1}]
+}]
+set before [llength $clusters]
+while 1 {
+  set lasts [lmap distances $depth_distances {
+    expr {[llength $distances] < $spare_flop_depth ? Inf : [lindex $distances end]}
+  }]
+  set far [lindex [lsort -real -decreasing -indices $lasts] 0]
+  if {$far eq "" || [lindex $lasts $far] <= $cover} break
+  lassign [lindex $core_points $far] name x y
+  set near {}
+  foreach point $core_points {
+    if {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) <= $cover / 2} {
+      lappend near [lrange $point 1 2]
+    }
+  }
+  set place [spare_cluster [llength $clusters] {*}[middle $near]]
+  lappend clusters [list [llength $clusters] {*}$place depth {}]
+  lassign $place cx cy
+  set depth_distances [lmap point $core_points distances $depth_distances {
+    lassign $point - px py
+    lrange [lsort -real [linsert $distances end [expr {abs($px - $cx) + abs($py - $cy)}]]] 0 \
+      [expr {$spare_flop_depth - 1}]
+  }]
+  if {[llength [lindex $depth_distances $far]] == $spare_flop_depth && [lindex $depth_distances $far end] <= $cover} continue
+  error [format "spare depth cover: register %s at (%.1f, %.1f) um, new cluster at (%.1f, %.1f) um" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+}
+puts [format "core_clk registers %d, %d clusters added for a cover of depth %d" [llength $core_points] \
+  [expr {[llength $clusters] - $before}] $spare_flop_depth]
 
 # Protection
 # The spare flops stay free until the tree is built, because the tree builder stops on a
@@ -778,51 +912,187 @@ detailed_placement
 check_placement -verbose
 
 # SPARE FLOPS ON THE LANE CLOCKS
-# For each lane of spare_lane_clocks, the cluster nearest the middle of the lane's capture flops
-# as placed, one cluster a lane, has its flops moved from its clock gate onto rx_clk<lane>, the
-# port's net, from which the tree builder takes them as sinks of the lane's tree. The gate's
-# output is left open. The flops stay on their tie nets: D, SCD and SCE low, RESET_B high.
-set cluster_clocks {}
-foreach lane $spare_lane_clocks {
-  set flop_middle [middle [lmap inst [dict get $lane_capture $lane] { location $inst }]]
-  set best {}
-  set best_distance Inf
-  foreach cluster $clusters {
-    lassign $cluster index x y
-    if {[dict exists $cluster_clocks $index]} continue
-    set distance [expr {abs($x - [lindex $flop_middle 0]) + abs($y - [lindex $flop_middle 1])}]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { error "lane $lane: no cluster left for its clock" }
-  set lane_net [[$block findBTerm rx_clk$lane] getNet]
-  set prefix $spare_prefix$best
-  set gate [$block findInst ${prefix}_[string map {sg13g2_ {}} $spare_clock_gate]_0]
-  set gated [$block findNet ${prefix}_clock]
-  if {$lane_net eq "NULL" || $gate eq "NULL" || $gated eq "NULL"} {
-    error "lane $lane: cluster $best has no clock gate or clock net, or rx_clk$lane no net"
-  }
+# For each lane of spare_lane_clocks, clusters are chosen to cover the lane's registers as placed,
+# every scan flop whose clock traces to rx_clk<lane>, from the capture flops to the FIFO write
+# logic: greedily, the cluster with a spare flop within spare_flop_reach of the most registers
+# not yet covered, first among the lane's own clusters and then, for registers that these leave,
+# among the clusters that no lane has taken. Each chosen cluster has its flops moved from its
+# clock gate onto rx_clk<lane>, the port's net, from which the tree builder takes them as sinks
+# of the lane's tree. The gate's output is left open. The flops stay on their tie nets: D, SCD,
+# SCE and RESET_B low.
+set flop_reach [expr {round($spare_flop_reach * $dbu)}]
+set cluster_flops {}
+foreach cluster $clusters {
+  set index [lindex $cluster 0]
+  set gated [$block findNet $spare_prefix${index}_clock]
+  if {$gated eq "NULL"} { error "spare cluster $index has no clock net" }
   set flops {}
   foreach iterm [$gated getITerms] {
-    if {[[$iterm getInst] getName] ne [$gate getName]} { lappend flops [$iterm getInst] }
+    if {[[[$iterm getInst] getMaster] getName] eq $spare_flop} { lappend flops [$iterm getInst] }
   }
   if {[llength $flops] != [dict get $spare_cells $spare_flop]} {
-    error "lane $lane: cluster $best has [llength $flops] flops behind its gate"
+    error "spare cluster $index has [llength $flops] flops behind its gate"
   }
-  foreach flop $flops {
+  dict set cluster_flops $index $flops
+}
+
+# Registers of a clock as placed, {name x y}.
+proc clock_registers {clock} {
+  set registers {}
+  dict for {inst source} $::domain {
+    if {[lindex $source 0] eq $clock} {
+      lappend registers [list [$inst getName] {*}[location $inst]]
+    }
+  }
+  return $registers
+}
+
+# Indices (into registers) of the registers within reach of one of a cluster's spare flops.
+proc flop_cover {index registers reach} {
+  set places [lmap flop [dict get $::cluster_flops $index] { location $flop }]
+  set covered {}
+  set position 0
+  foreach register $registers {
+    foreach place $places {
+      if {abs([lindex $register 1] - [lindex $place 0]) + abs([lindex $register 2] - [lindex $place 1]) <= $reach} {
+        lappend covered $position
+        break
+      }
+    }
+    incr position
+  }
+  return $covered
+}
+
+set cluster_clocks {}
+set lane_registers {}
+set lane_left {}
+foreach lane $spare_lane_clocks {
+  set registers [clock_registers rx_clk$lane]
+  if {![llength $registers]} { error "lane $lane: no scan flop traced to rx_clk$lane" }
+  dict set lane_registers $lane $registers
+  dict set lane_left $lane [lsearch -all [lrepeat [llength $registers] 1] 1]
+}
+foreach phase {own other} {
+  foreach lane $spare_lane_clocks {
+    set registers [dict get $lane_registers $lane]
+    set left [dict get $lane_left $lane]
+    while {[llength $left]} {
+      set best {}
+      set best_covered {}
+      foreach cluster $clusters {
+        lassign $cluster index - - reason unit
+        if {[dict exists $cluster_clocks $index]} continue
+        if {$phase eq "own" && ($reason ne "lane" || $unit ne "g_lane\[$lane\]")} continue
+        set covered [flop_cover $index [lmap position $left { lindex $registers $position }] $flop_reach]
+        if {[llength $covered] > [llength $best_covered]} {
+          set best $index
+          set best_covered $covered
+        }
+      }
+      if {$best eq ""} break
+      dict set cluster_clocks $best rx_clk$lane
+      set taken [lmap position $best_covered { lindex $left $position }]
+      set left [lmap position $left {
+        if {$position in $taken} continue
+        set position
+      }]
+    }
+    dict set lane_left $lane $left
+  }
+}
+
+foreach lane $spare_lane_clocks {
+  set left [dict get $lane_left $lane]
+  if {[llength $left]} {
+    lassign [lindex [dict get $lane_registers $lane] [lindex $left 0]] name x y
+    error [format "lane %d: %d registers beyond %.0f um of every cluster left, such as %s at (%.1f, %.1f) um" \
+      $lane [llength $left] $spare_flop_reach $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+
+set lane_net_of {}
+foreach lane $spare_lane_clocks {
+  set lane_net [[$block findBTerm rx_clk$lane] getNet]
+  if {$lane_net eq "NULL"} { error "lane $lane: rx_clk$lane has no net" }
+  dict set lane_net_of rx_clk$lane $lane_net
+}
+dict for {index clock} $cluster_clocks {
+  set prefix $spare_prefix$index
+  set gate [$block findInst ${prefix}_[string map {sg13g2_ {}} $spare_clock_gate]_0]
+  set gated [$block findNet ${prefix}_clock]
+  if {$gate eq "NULL"} { error "spare cluster $index has no clock gate" }
+  foreach flop [dict get $cluster_flops $index] {
     [$flop findITerm CLK] disconnect
-    [$flop findITerm CLK] connect $lane_net
+    [$flop findITerm CLK] connect [dict get $lane_net_of $clock]
   }
   $gate setDoNotTouch 0
   [$gate findITerm GCLK] disconnect
   $gate setDoNotTouch 1
   odb::dbNet_destroy $gated
-  dict set cluster_clocks $best rx_clk$lane
-  puts [format "lane %d: cluster %s, %.1f um from the middle of its capture flops, flops on rx_clk%d" \
-    $lane $prefix [expr {$best_distance / double($dbu)}] $lane]
 }
+
+# Farthest register of a list {name x y} from the spare flops of some clusters, and the
+# register that sets it.
+proc farthest_register {registers indices} {
+  set places {}
+  foreach index $indices {
+    foreach flop [dict get $::cluster_flops $index] { lappend places [location $flop] }
+  }
+  set worst -1
+  set worst_name {}
+  foreach register $registers distance [nearest_distances $registers $places] {
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name [lindex $register 0]
+    }
+  }
+  list [expr {double($worst) / $::dbu}] $worst_name
+}
+
+foreach lane $spare_lane_clocks {
+  set indices [lsort -integer [lmap {index clock} $cluster_clocks {
+    if {$clock ne "rx_clk$lane"} continue
+    set index
+  }]]
+  lassign [farthest_register [dict get $lane_registers $lane] $indices] far far_name
+  puts [format "lane %d: clusters %s on rx_clk%d, %d registers, farthest %.1f um from a spare flop on its clock (%s)" \
+    $lane [join [lmap index $indices { string cat $spare_prefix $index }] {, }] $lane \
+    [llength [dict get $lane_registers $lane]] $far $far_name]
+}
+
+# The core registers from their nearest and second nearest cluster with spare flops on core_clk.
+set core_registers [clock_registers core_clk]
+set core_indices [lmap cluster $clusters {
+  if {[dict exists $cluster_clocks [lindex $cluster 0]]} continue
+  lindex $cluster 0
+}]
+set core_places [lmap index $core_indices {
+  lmap flop [dict get $cluster_flops $index] { location $flop }
+}]
+set first_worst 0
+set second_worst 0
+set second_name {}
+foreach register $core_registers {
+  lassign $register name rx ry
+  set best {}
+  foreach places $core_places {
+    set nearest Inf
+    foreach place $places {
+      set nearest [expr {min($nearest, abs($rx - [lindex $place 0]) + abs($ry - [lindex $place 1]))}]
+    }
+    lappend best $nearest
+  }
+  lassign [lsort -real $best] first second
+  set first_worst [expr {max($first_worst, $first)}]
+  if {$second > $second_worst} {
+    set second_worst $second
+    set second_name $name
+  }
+}
+puts [format "core_clk: %d clusters, %d registers, farthest %.1f um from a spare flop on its clock, %.1f um from the second cluster (%s)" \
+  [llength $core_indices] [llength $core_registers] [expr {double($first_worst) / $dbu}] \
+  [expr {double($second_worst) / $dbu}] $second_name]
 
 # SPARE LIST
 # A tile or cover cluster serves the unit of most registers within spare_unit_reach of it. The

@@ -169,14 +169,21 @@ set spare_cover 240.0                  ;# from any cell to a cluster, at the fir
 set spare_cover_step 10.0              ;# grid of free sites that the cover counts as cells
 set spare_bound 280.0                  ;# from any cell to a spare of each kind, when placed
 set spare_unit_reach 50.0              ;# registers that name the unit a cluster serves
+set spare_flop_reach 260.0             ;# from a lane register to a spare flop on its clock, as placed
+set spare_flop_depth 2                 ;# clusters with core_clk spare flops within the cover of a core register
 
-# Lanes whose spare flops take the lane clock. For each, the cluster nearest the middle of the
-# lane's capture flops (the flops whose D takes a data or frame pin of the lane) as placed has its
-# two spare flops on rx_clk<lane> directly, without the cluster's clock gate: the lanes hold no
-# clock gate, a register of theirs with an enable takes a multiplexer, and a spare flop hung
-# on the lane's tree as one of its sinks is balanced by the tree builder with the capture flops,
-# where a held-off gated branch is balanced only coarsely against the free leaves. The cluster's
-# clock gate stays on core_clk, held off, with its output open.
+# Lanes whose spare flops take the lane clock. Each lane gets clusters of its own at the first
+# placement, by a cover of its registers and pins with the cover radius, and after placement the
+# clusters that cover its registers as placed, every register clocked by rx_clk<lane> within
+# spare_flop_reach of a spare flop, have their two spare flops on rx_clk<lane> directly, without
+# the cluster's clock gate: the lanes hold no clock gate, a register of theirs with an enable
+# takes a multiplexer, and a spare flop hung on the lane's tree as one of its sinks is balanced by
+# the tree builder with the capture flops, where a held-off gated branch is balanced only coarsely
+# against the free leaves. The cluster's clock gate stays on core_clk, held off, with its output
+# open. spare_flop_reach leaves 20 um of the bound to the moves of legalization after placement.
+# A fix on core_clk enables a cluster's gate and so takes both its flops: every core_clk register
+# of the first placement lies within the cover radius of spare_flop_depth clusters whose flops stay
+# on core_clk, so that after one such fix the next cluster is still within the bound.
 set spare_lane_clocks {0 1 2 3}
 
 # TIMING CORNERS

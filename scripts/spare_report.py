@@ -201,14 +201,42 @@ class Tracer:
         return self.port(net) if net else None
 
 
+def cluster_of(name, prefix):
+    found = re.match(rf"{re.escape(prefix)}(\d+)_", name)
+    return int(found.group(1)) if found else None
+
+
+def cluster_depth(registers, flops, prefix, depth, bound):
+    """For registers and the free spare flops of their clock: the largest distance from a register
+    to its depth-th nearest cluster with such a flop (a cluster counts once, at its nearest flop),
+    with the register that sets it, and the fewest clusters that lie within the bound of one
+    register, with that register."""
+    places = defaultdict(list)
+    for name, x, y in flops:
+        places[cluster_of(name, prefix)].append((x, y))
+    if not registers:
+        return None, None, 0, None
+    worst, worst_cell, fewest, fewest_cell = None, None, None, None
+    for name, x, y in registers:
+        distances = sorted(min(abs(px - x) + abs(py - y) for px, py in points) for points in places.values())
+        if len(distances) >= depth and (worst is None or distances[depth - 1] > worst):
+            worst, worst_cell = distances[depth - 1], name
+        within = sum(1 for distance in distances if distance <= bound)
+        if fewest is None or within < fewest:
+            fewest, fewest_cell = within, name
+    return worst, worst_cell, fewest, fewest_cell
+
+
 def clock_reach(design, sizes, settings, used, lanes):
-    """For core_clk and each lane clock: free spare flops on it, and the farthest register from
-    one (all its registers; for a lane its capture flops too, those whose D takes a lane pin)."""
+    """For core_clk and each lane clock: free spare flops on it, the farthest register from one
+    (all its registers; for a lane also its capture flops, those whose D takes a lane pin, and its
+    other registers apart), and each register's second nearest cluster with such a flop."""
     prefix = settings["spare_prefix"]
     flop = settings["spare_flop"]
+    bound = float(settings["spare_bound"])
     pattern = re.compile(settings["scan_flop_pattern"].replace("*", ".*"))
     tracer = Tracer(design)
-    spares, registers, capture = defaultdict(list), defaultdict(list), defaultdict(list)
+    spares, registers, capture, rest = (defaultdict(list) for _ in range(4))
     for instance, component in design["components"].items():
         if component["x"] is None or component["master"] not in sizes:
             continue
@@ -224,12 +252,22 @@ def clock_reach(design, sizes, settings, used, lanes):
             source = tracer.port(d_net, through_gates=False, inverters=False) if d_net else None
             if source and re.fullmatch(r"rx_(data\d+\[\d+\]|frame\d+)", source):
                 capture[clock].append(point)
+            else:
+                rest[clock].append(point)
     clocks = ["core_clk"] + [f"rx_clk{lane}" for lane in lanes]
     result = {}
     for clock in clocks:
-        result[clock] = (spares.get(clock, []), farthest(registers.get(clock, []), spares.get(clock, [])),
-                         farthest(capture.get(clock, []), spares.get(clock, [])), len(registers.get(clock, [])),
-                         len(capture.get(clock, [])))
+        flops = spares.get(clock, [])
+        result[clock] = {
+            "flops": flops,
+            "clusters": sorted({cluster_of(name, prefix) for name, *_ in flops}),
+            "registers": len(registers.get(clock, [])),
+            "capture_count": len(capture.get(clock, [])),
+            "all": farthest(registers.get(clock, []), flops),
+            "capture": farthest(capture.get(clock, []), flops),
+            "rest": farthest(rest.get(clock, []), flops),
+            "second": cluster_depth(registers.get(clock, []), flops, prefix, 2, bound),
+        }
     return result
 
 
@@ -320,31 +358,55 @@ def main():
         lines.append(f"{master:24s} {len(spares[master]):6d} {area(master) * len(spares[master]):10.1f}  not in the plan")
     lines.append("")
 
-    # Spare flops by clock. A fix's register needs a spare flop on its own clock: core_clk within
-    # the spare bound of every core_clk register, and each lane clock of spare_lane_clocks within
-    # the bound of the lane's capture flops. The farthest of the lane's other registers (its FIFO
-    # write logic along the channel) is a figure only, since one cluster a lane cannot reach them.
+    # Spare flops by clock. A fix's register needs a free spare flop on its own clock within the
+    # spare bound: every core_clk register, and every register of each lane clock of
+    # spare_lane_clocks, from the capture flops to the FIFO write logic. A fix on core_clk enables
+    # its cluster's gate and takes both of the cluster's flops, so on a layout that no fix has
+    # touched every core_clk register also lies within the bound of spare_flop_depth clusters with
+    # free flops on core_clk, and the bound still holds after one such fix. second_um is the
+    # farthest register from its second nearest cluster with a free flop on its clock, and depth
+    # the fewest such clusters within the bound of one register: the number of fixes, each taking
+    # one cluster's flops next to that register, after which the bound no longer holds.
     bound = float(settings["spare_bound"])
-    lines.append(f"{'clock':9s} {'spare_flops':>11s} {'registers':>9s} {'farthest_um':>11s} "
-                 f"{'capture':>7s} {'capture_um':>10s}  clusters")
-    for clock, (flops, (far, far_cell), (cap, cap_cell), count, capture_count) in \
-            clock_reach(design, sizes, settings, used, lanes).items():
-        clusters = sorted({int(re.match(rf"{re.escape(settings['spare_prefix'])}(\d+)_", name).group(1))
-                           for name, *_ in flops})
-        shown = ", ".join(f"c{c}" for c in clusters) if clock != "core_clk" else f"{len(clusters)} clusters"
-        lines.append(f"{clock:9s} {len(flops):11d} {count:9d} {far if far is not None else float('nan'):11.1f} "
-                     f"{capture_count:7d} {cap if cap is not None else float('nan'):10.1f}  {shown}")
+    depth = int(settings["spare_flop_depth"])
+    lines.append(f"{'clock':9s} {'spare_flops':>11s} {'clusters':>8s} {'registers':>9s} {'farthest_um':>11s} "
+                 f"{'capture':>7s} {'capture_um':>10s} {'rest_um':>8s} {'second_um':>9s} {'depth':>5s}")
+    notes = []
+
+    def figure(value):
+        return value if value is not None else float("nan")
+
+    for clock, reach in clock_reach(design, sizes, settings, used, lanes).items():
+        flops, count, capture_count = reach["flops"], reach["registers"], reach["capture_count"]
+        far, far_cell = reach["all"]
+        cap, cap_cell = reach["capture"]
+        rest, rest_cell = reach["rest"]
+        second, second_cell, fewest, fewest_cell = reach["second"]
+        lines.append(f"{clock:9s} {len(flops):11d} {len(reach['clusters']):8d} {count:9d} {figure(far):11.1f} "
+                     f"{capture_count:7d} {figure(cap):10.1f} {figure(rest):8.1f} {figure(second):9.1f} {fewest:5d}")
+        notes.append(f"{clock}: farthest {far_cell or '-'}" +
+                     (f"; capture {cap_cell}; rest {rest_cell}" if clock != "core_clk" else "") +
+                     f"; second {second_cell or '-'}; fewest clusters {fewest_cell or '-'}")
+        if clock != "core_clk":
+            notes.append(f"{clock}: clusters " + ", ".join(f"c{c}" for c in reach["clusters"]))
         if not flops:
             failures.append(f"{clock}: no free spare flop on it")
-        elif clock == "core_clk":
-            if not count:
-                failures.append("core_clk: no register traced to it")
-            elif far > bound:
-                failures.append(f"core_clk: register {far_cell} {far:.1f} um from a spare flop on its clock, bound {bound:.0f}")
+            continue
+        if not count:
+            failures.append(f"{clock}: no register traced to it")
+            continue
+        if far > bound:
+            failures.append(f"{clock}: register {far_cell} {far:.1f} um from a spare flop on its clock, bound {bound:.0f}")
+        if clock == "core_clk":
+            if used:
+                notes.append(f"core_clk: fixes have taken spares, so depth {depth} is a figure here, not a check")
+            elif fewest < depth:
+                failures.append(f"core_clk: register {fewest_cell} within the bound of {fewest} "
+                                f"cluster{'' if fewest == 1 else 's'} with free spare flops on its clock, "
+                                f"{depth} needed")
         elif capture_count != 18:
             failures.append(f"{clock}: {capture_count} capture flops traced, 18 expected")
-        elif cap > bound:
-            failures.append(f"{clock}: capture flop {cap_cell} {cap:.1f} um from a spare flop on its clock, bound {bound:.0f}")
+    lines.extend(notes)
     lines.append("")
     lines.append(f"{'unit':20s} {'clusters':>8s} {'cells':>6s}")
     unit_cells = Counter()
