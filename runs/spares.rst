@@ -562,3 +562,232 @@ metal-6 in the run record *Metal-only ECO trial*). Run tie-high-1, which moved
 both ``RESET_B`` pins off the tie-high net, was a case of the earlier layout
 and was not run on the NAND load.
 
+
+Release 4.0: lane covers and a second cluster
+---------------------------------------------
+
+Release 4.0 lays release 3.0's RTL out in a smaller outline and keeps release
+2.2's cluster plan and its 280 um bound for every kind. Release 3.0 left two
+gaps in it (run record *Release 3.0*, section Spares, and section Weaknesses
+above): a lane's spare flops lay in one cluster near its capture flops, far
+from its FIFO write logic, and a fix on ``core_clk`` could leave a register
+beyond the bound of the next free spare flop. Commit 071952f closes both in
+the place stage (``flow/place.tcl``, sections SPARE CELLS and SPARE FLOPS ON
+THE LANE CLOCKS; ``flow/settings.tcl``, section SPARES).
+
+Why the bound failed after a fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that takes a spare flop on ``core_clk`` enables the cluster's clock
+gate, and the gate clocks the cluster's other flop too, so the fix takes both
+flops of the cluster. What the bound rests on after it is the register's
+second nearest cluster with flops on ``core_clk``. The cover of the plan
+places each cell within 240 um of one cluster and says nothing of the second:
+on release 4.0's outline, release 3.0's rule (run sp40-base below) leaves
+``core_clk`` registers up to 369.9 um from their second cluster, and one
+register (``g_lane[1].u_lane_rx.rd_data[10]``) with a single cluster within
+the bound. In run spares-5 the lane clock of lane 3 on a control cluster of
+the matcher (c54) took that cluster's flops from the matcher's registers as
+well.
+
+The rule of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Lane covers, before the timing-driven placement: from the lane's cluster
+  of release 3.0 (half way between its pins and its capture flops), each
+  lane of ``spare_lane_clocks`` gets clusters of its own by the greedy cover
+  of the plan, with its radius (``spare_cover``, 240 um), of the lane's
+  registers as first placed and its data, frame and clock pins, towards
+  which the capture flops move. These clusters hold the plan's cells, named
+  as every cluster.
+- Second cover of the core registers, after the cover of every cell: each
+  ``core_clk`` register as first placed lies within the cover radius of
+  ``spare_flop_depth`` (2) clusters other than the lane clusters; the
+  register farthest from its second such cluster gets a cluster in the
+  middle of the core registers within half the radius of it.
+- Lane clocks, after detailed placement: for each lane, greedily, the
+  cluster with a spare flop within ``spare_flop_reach`` (260 um, the bound
+  less 20 um for the moves of later legalization) of the most registers of
+  ``rx_clk<lane>`` not yet covered takes the lane clock, first among the
+  lane's own clusters, then among the clusters that no lane has taken. A
+  lane register left beyond that reach stops the stage. The chosen clusters'
+  two flops move from the cluster's gate onto the lane's clock net, as in
+  release 3.0: sinks of the lane's tree, no clock gate, the gate held off on
+  ``core_clk`` with its output open, D, SCD, SCE and ``RESET_B`` low.
+
+The names (``spare_c<cluster>_<cell>``), the ties, the gaps, the exclusion
+from repair and the scan treatment are unchanged; the ECO stage needed no
+change, since it already takes any free spare flop whose clock traces to the
+flop's ``clock=``. The cluster cover is driven by the registers' placed
+locations alone, so a change of the macro places or channels moves the
+clusters with it.
+
+Runs
+~~~~
+
+Each at four threads on release 3.0's RTL and release 4.0's first outline
+(commit 1d95606's floorplan):
+
+- sp40-base: ``flow/place.tcl`` of commit 1d95606 (release 3.0's spare rule)
+  and the later stages of that commit, each stage script run into a build
+  folder of its own, then ``signoff run ... -j 4 --only power,timing`` on its
+  final layout (a configuration that names its files).
+- sp40-1: commit 071952f, ``make final THREADS=4`` (about 2 minutes), then ``signoff run signoff/roi_engine_compact.toml -j 4
+  --only power,timing`` (``SIGNOFF PARTIAL``, 9 passed) and ``make
+  lane-capture`` on that sign-off's parasitics (42 passed).
+- metal-7: ``make eco-trial THREADS=4`` on sp40-1's routed database (18
+  minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - sp40-base
+     - sp40-1
+   * - Clusters (spare and tie cells)
+     - 82 (2,542)
+     - 126 (3,906)
+   * - Clusters by rule
+     - tile 32, control 32, lane 4, cover 14
+     - tile 32, control 32, lane 21, cover 14, second cover 27
+   * - Spares' share of the placed cells, of their area (routed)
+     - 4.36%, 3.13%
+     - 6.53%, 4.70%
+   * - Clusters on each lane clock (lanes 0 to 3)
+     - 1, 1, 1, 1
+     - 2, 4, 5, 6 (2 of them tile clusters)
+   * - Farthest cell from a free spare of each kind, placed / routed (um)
+     - 223.4 / 223.4
+     - 196.7 / 196.7
+   * - Farthest ``core_clk`` register from a spare flop on its clock, placed
+       / routed (um)
+     - 221.9 / 216.7
+     - 186.0 / 186.0
+   * - Farthest ``core_clk`` register from its second cluster, placed /
+       routed (um); fewest clusters within the bound of one register
+     - 369.9 / 370.9; 1
+     - 231.5 / 231.5; 2
+   * - Farthest register of lanes 0 to 3 from a spare flop on its clock,
+       routed (um)
+     - 433.6, 562.7, 1,224.7, 829.3
+     - 251.0, 193.1, 256.6, 203.2
+   * - of it the capture flops (um)
+     - 137.1, 276.5, 524.5, 158.5
+     - 146.1, 87.6, 256.6, 133.2
+   * - of it the lane's other registers (um)
+     - 433.6, 562.7, 1,224.7, 829.3
+     - 251.0, 193.1, 252.8, 203.2
+   * - Power, workload run, typical (mW, goal 38.0)
+     - 29.48
+     - 30.33
+   * - Spares' own power (mW): clock gates, lane spare flops
+     - 0.164: 0.146, 0.017
+     - 0.297: 0.225, 0.072
+   * - Clock network, registers, combinational (mW)
+     - 9.818, 14.254, 2.132
+     - 10.395, 14.367, 2.290
+   * - Setup slow / hold fast, sign-off (ns)
+     - +0.068 / +0.113
+     - +0.181 / +0.106
+   * - Clock skew, sign-off figure (ns)
+     - 0.264
+     - 0.282
+   * - Hold cells (named ``hold*``)
+     - 2,463
+     - 2,810
+
+Distances are those of ``spare_report.py`` (Manhattan, cell centre to cell
+centre) on each placed and routed DEF; power is sign-off's power check, the
+spares' share from its instance table. On lanes 0 to 3 of sp40-1 the flow's
+lane capture check at sign-off's parasitics gave capture skew 0.008, 0.010,
+0.017, 0.013 ns slow and 0.011, 0.015, 0.017, 0.011 ns fast (limit 0.5),
+data spread at most 0.177 ns (limit 0.4) and window slack at least 1.915 ns.
+The flow's clock report puts the lane port registers 0.006 to 0.052 ns apart
+at the slow corner (sp40-base: 0.007 to 0.061). Each lane spare flop of
+sp40-1 hangs on a leaf buffer of its lane's tree (all 34, read from the
+routed DEF). The flow's clock report counts
+253 sinks on each lane in both runs, whatever the number of lane spare
+flops, so the spare flops held in reset are not among its sinks; their clock
+arrival is not measured by it.
+
+Of the 0.85 mW that sp40-1 takes over sp40-base, 0.13 mW is the spares' own
+(the 44 more held-off gates on ``core_clk`` and the 26 more spare flops on
+the lane clocks). The rest, mostly in the clock network (0.58 mW) and the
+wire capacitance (751 against 719 pF typical), goes with the placement of
+the design around 44 more clusters; release 3.0's layouts of one RTL spread
+over 0.41 mW (run record *Release 3.0*), so this run alone does not separate
+the clusters' share from that spread. The power stays 7.7 mW inside the
+goal.
+
+The second cover's radius trades clusters for margin. Placement-only trials
+with scratch copies of the place stage, the same rule with the radius raised
+(the lane covers at 240 um), gave 119 clusters and 253.3 um to the second
+cluster at 250 um, and 116 clusters and 260.8 um at 260 um, by the stage's
+own figure; with the lane covers at 260 um as well, 113 clusters, and a lane
+that took a core cluster left one ``core_clk`` register 287.5 um from its
+second cluster. The release rule keeps the plan's radius
+of 240 um for both covers.
+
+Trial fix on release 4.0's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run metal-7 mapped the trial's flop onto ``spare_c17_sdfrbpq_1_1``
+(67.7 um), its inverter onto ``spare_c41_inv_4_0`` and its NOR2 onto
+``spare_c17_nor2_2_0``, took the logic one from ``spare_c17_tiehi`` and
+spliced the flop into chain 7: ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` 0, 15 nets rerouted, 0 violations after
+routing. Sign-off (``--only frozen,equiv,rtl,structure,timing,routing,drc,lvs``):
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL roi_engine_trial (not signed off): 15 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, crossings, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+with setup +0.181 ns (slow) and hold +0.106 ns (fast). The spare report on
+the patched DEF, which the trial now runs, passed: 5 spares taken (two flops,
+the gate, ``inv_4`` and ``nor2_2``), every kind within 221.1 um of every
+cell, every ``core_clk`` register within 217.7 um of a free spare flop on its
+clock, and still two clusters within the bound of every register.
+
+After how many fixes the bound fails: on sp40-1, 19 ``core_clk`` registers
+(in the ROI merger, the track input, the matcher and the FIFO read side of
+lanes 0 and 1, such as ``g_lane[0].u_lane_rx.rd_data[2]``) have two clusters
+with spare flops on ``core_clk`` within the bound, seven pairs of clusters in
+all, and every other register three or more. The bound therefore holds after
+any one fix of the trial's size, wherever it lies; two such fixes that take
+both clusters of one of those pairs leave a register beyond it, the worst
+296.0 um from its third cluster (``g_lane[1].u_lane_rx.rd_data[13]``). A lane fix
+takes one spare flop and leaves the cluster's other flop on the lane clock,
+so the lane bound holds after one fix in any cluster; the second nearest
+lane cluster is up to 657.5 um away (lane 2), so a lane with a cluster's
+two flops taken may lose the bound.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- ``spare_report.py`` on sp40-base's placed and routed DEFs: all four lane
+  clocks (``rx_clk2: register g_lane[2].u_lane_rx.frame_gray[5]$_DFFE_PP0P_
+  1224.7 um from a spare flop on its clock, bound 280``) and ``core_clk``
+  (``register g_lane[1].u_lane_rx.rd_data[10]$_DFF_P_ within the bound of 1
+  cluster with free spare flops on its clock, 2 needed``).
+- On sp40-1's routed DEF with a copy of the settings whose bound is 250 um:
+  ``rx_clk0`` (251.0 um) and ``rx_clk2`` (256.6 um); with
+  ``spare_flop_depth`` 3: ``core_clk``.
+
+Not covered
+~~~~~~~~~~~
+
+- The trial's second patch on a lane (``lane_flop.patch``) and the bench on
+  a netlist with a lane spare in use were not run on sp40-1.
+- No whole sign-off ran on sp40-1; its groups were power and timing, and the
+  trial's groups on metal-7. The floorplan check on sp40-1's placed DEF
+  passed 38 items, its spare item among them (196.7 um), and failed the two
+  items of the outline that fail on sp40-base too (utilization at
+  floorplan 66.2% against 53%, and no frozen pin list).
+- sp40-base's sign-off timing failed the electrical check on one port
+  (``port_buffers: scan_in[1]``); sp40-1 passed it. That layout was built
+  only for the comparison.
+- Both covers are greedy and aimed at the first placement. The lane covers
+  placed 21 clusters, of which 15 took a lane clock after placement and 6
+  stayed on ``core_clk``, while 2 tile clusters took a lane clock; a cover
+  aimed at the placed registers would need fewer, but the clusters must be
+  down before the timing-driven placement.
