@@ -761,9 +761,24 @@ so the lane bound holds after one fix in any cluster; the second nearest
 lane cluster is up to 657.5 um away (lane 2), so a lane with a cluster's
 two flops taken may lose the bound.
 
+Run lane-flop-2, ``make spare-eco ECO_PATCH=tests/eco_trial/lane_flop.patch
+ECO_OUT=build/lane_flop THREADS=4`` on sp40-1's routed database, took
+``spare_c76_sdfrbpq_1_1`` on ``rx_clk2`` (78.1 um; c76 is a lane cluster of
+lane 2) and spliced it into lane chain 2 after
+``g_lane[2].u_lane_rx.publish`` (37.1 um): 0 cells added, 6 nets rerouted, 0
+violations after routing, patched endpoints +18.117 ns setup (slow) and
++0.299 ns hold (fast). The scan shift check on its netlist and chain list
+passed 16 of 16 chains (chain 2 at 251 flops), and the spare report on its DEF passed, with the
+cluster's other flop still on ``rx_clk2`` (lane 2's farthest register
+256.6 um from a free spare flop on its clock, as before the fix).
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
+- The place stage with a copy of the settings whose ``spare_flop_reach`` is
+  100 um stops on lane 0: ``lane 0: 6 registers beyond 100 um of every
+  cluster left, such as g_lane\[0\].u_lane_rx.crc\[0\]$_DFFE_PP0P_ at
+  (926.2, 13.2) um``.
 - ``spare_report.py`` on sp40-base's placed and routed DEFs: all four lane
   clocks (``rx_clk2: register g_lane[2].u_lane_rx.frame_gray[5]$_DFFE_PP0P_
   1224.7 um from a spare flop on its clock, bound 280``) and ``core_clk``
@@ -776,8 +791,10 @@ Checks seen to fail
 Not covered
 ~~~~~~~~~~~
 
-- The trial's second patch on a lane (``lane_flop.patch``) and the bench on
-  a netlist with a lane spare in use were not run on sp40-1.
+- The bench on a netlist with a lane spare in use was not run, and no
+  sign-off check ran on lane-flop-2.
+- The second cover's error (a new cluster that leaves its register beyond
+  the radius) was not reached.
 - No whole sign-off ran on sp40-1; its groups were power and timing, and the
   trial's groups on metal-7. The floorplan check on sp40-1's placed DEF
   passed 38 items, its spare item among them (196.7 um), and failed the two
