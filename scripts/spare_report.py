@@ -319,6 +319,7 @@ def main():
         design = read_def(args.def_path)
         used = used_spares(design["nets"], settings["spare_prefix"])
         lanes = tcl_words(settings["spare_lane_clocks"])
+        depth = int(settings["spare_flop_depth"])
     except (OSError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL  inputs: {error}")
         print("0 passed, 1 failed")
@@ -368,7 +369,6 @@ def main():
     # the fewest such clusters within the bound of one register: the number of fixes, each taking
     # one cluster's flops next to that register, after which the bound no longer holds.
     bound = float(settings["spare_bound"])
-    depth = int(settings["spare_flop_depth"])
     lines.append(f"{'clock':9s} {'spare_flops':>11s} {'clusters':>8s} {'registers':>9s} {'farthest_um':>11s} "
                  f"{'capture':>7s} {'capture_um':>10s} {'rest_um':>8s} {'second_um':>9s} {'depth':>5s}")
     notes = []
