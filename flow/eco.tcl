@@ -54,6 +54,9 @@ proc eco_round {name misses} {
         -buffer_name sram_clock_delay -net_name sram_clock_delay
     }
   }
+  if {"tie" in $misses} {
+    size_tie_tree
+  }
   if {"design" in $misses} {
     repair_design
   }
@@ -91,6 +94,75 @@ proc eco_round {name misses} {
   note [format "%s: %d cells more after repair and fill" $name $added]
 }
 
+# TIE TREE
+# The registers without a reset take RESET_B from one tie-high cell through a buffer tree that
+# placement repair built. The router's timer takes the tree's nets as constant and does not
+# check their slew or load, while sign-off does: in run rel40a one sg13g2_buf_1 drove 0.43 pF
+# over 1,700 um to eight RESET_B pins, 2.696 ns of slew against the limit of 2.507 ns. Every
+# buffer or inverter of the tree whose net carries more than half its master's max_capacitance
+# on extracted wires at the slow corner takes the larger master that tie_tree_sizes gives.
+proc tie_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set front {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::spare_tie_high || [string match $::spare_prefix* [$inst getName]]} continue
+    set net [[$inst findITerm L_HI] getNet]
+    if {$net ne "NULL"} { lappend front $net }
+  }
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $::tie_tree_sizes $master] && $master ni $::tie_tree_terminals} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend front [$out getNet] }
+      }
+    }
+  }
+  dict values $nets
+}
+
+proc net_load {net} {
+  with_output_to_variable text { report_net -corner slow [get_nets [$net getName]] }
+  if {![regexp {Total capacitance:\s+([\d.]+)} $text -> load]} {
+    error "no capacitance reported for net [$net getName]"
+  }
+  return $load
+}
+
+# Drivers of the tie tree over the load limit, as a list of instance and master.
+proc tie_tree_overloads {} {
+  set overloads {}
+  foreach net [tie_tree_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $::tie_tree_sizes $master]} continue
+      lassign [dict get $::tie_tree_sizes $master] larger limit
+      set load [net_load $net]
+      if {$load > $limit} {
+        lappend overloads [list [$inst getName] $larger $load]
+      }
+    }
+  }
+  return $overloads
+}
+
+proc size_tie_tree {} {
+  foreach entry [tie_tree_overloads] {
+    lassign $entry name master load
+    replace_cell [get_cells $name] $master
+    note [format "tie tree: %s to %s for %.3f pF" $name $master $load]
+  }
+}
+
 # SRAM CLOCK PINS ON EXTRACTED WIRES
 # The global routes read the SRAM clock pins 0.16 to 0.28 ns later than extraction does, and the
 # latest registers only 0.1 ns later, so pins that the route stage put inside the window fell out
@@ -109,7 +181,11 @@ for {set round 1} {$round <= $sram_rounds} {incr round} {
 proc electrical_misses {} {
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
     + [sta::max_fanout_violation_count]}]
-  expr {$count ? [list all design] : {}}
+  set misses [expr {$count ? [list all design] : {}}]
+  if {[llength [tie_tree_overloads]]} {
+    lappend misses tie
+  }
+  return $misses
 }
 
 # PORT PATHS IN SHIFT ROUNDS

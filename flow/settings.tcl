@@ -352,6 +352,14 @@ set hold_margin 0.1
 # the first routed layout of release 4.0 (trial c1) kept an a22oi_1 driving 58 fF over 284 um of
 # the event bank channel on a bank read path, which sign-off read at +0.068 ns.
 set eco_setup_margin 0.1
+# Drivers of the tie-high tree of the registers without a reset: each master with the master it
+# takes when its net carries more than half the master's Liberty max_capacitance (pF, slow
+# corner) on extracted wires. The largest buffer and inverter have no larger master.
+set tie_tree_sizes {
+  sg13g2_buf_1 {sg13g2_buf_4 0.15}  sg13g2_buf_2 {sg13g2_buf_4 0.3}  sg13g2_buf_4 {sg13g2_buf_8 0.6}
+  sg13g2_inv_1 {sg13g2_inv_4 0.15}  sg13g2_inv_2 {sg13g2_inv_4 0.3}  sg13g2_inv_4 {sg13g2_inv_8 0.6}
+}
+set tie_tree_terminals {sg13g2_buf_8 sg13g2_inv_8}
 
 # Corners and sides that miss: setup under the floor (the setup margin unless given), or hold
 # short of the margin that repair aims at, as a list of corner and max or min.
