@@ -392,7 +392,7 @@ def check_macros(checks, settings, design, sizes, macro_pins):
         elif corner == "above_fifo_west":
             below = tops.get("fifo_west")
             corridor = lower_box[0] - core[0] - float(settings["west_corridor"])
-            ok = 0 <= corridor < site and below is not None and lower_box[1] >= below + float(settings["back_gap"]) - 1e-3
+            ok = -1e-3 <= corridor < site and below is not None and lower_box[1] >= below + float(settings["back_gap"]) - 1e-3
             where = "west edge behind its corridor, above the west FIFO stack"
         elif corner == "north_east":
             corridor = core[2] - lower_box[2] - float(settings["east_corridor"])

@@ -327,6 +327,14 @@ def main():
                             found = [payload for box, payload in vias.near(layer0, x0, y0)
                                      if payload[1] == ends and inside(box, x0, y0, VIA_REACH)]
                         if not found:
+                            # The two nodes can sit off the via on their own wires, up to 1.2 um,
+                            # where the via joins a strap of one layer to a crossing strap of the
+                            # other (Metal5 over the SRAMs to TopMetal1 in release 4.0): the via
+                            # then stands where the two wires cross.
+                            found = [payload for box, payload in vias.near(layer1, x1, y0)
+                                     if payload[1] == ends and (inside(box, x1, y0, VIA_REACH)
+                                                                or inside(box, x0, y1, VIA_REACH))]
+                        if not found:
                             unmatched.append(number)
                             continue
                         index, _, cuts = found[0]
