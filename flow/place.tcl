@@ -895,6 +895,42 @@ dict for {inst source} $domain {
     lappend core_points [list [$inst getName] {*}[location $inst]]
   }
 }
+# The timing-driven placement pulls the SRAM read registers into the channels between stacked
+# macros, towards the read data pins: in run rel40a the FIFO read registers of lanes 0 and 2
+# ended up to 431 um from their second cluster, although their places of the first placement
+# were covered. The rows of every channel that takes cells (no soft blockage over it) count as
+# core registers too, on the grid of spare_cover_step.
+set channel_boxes {}
+set macro_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+foreach lower $macro_boxes {
+  foreach upper $macro_boxes {
+    lassign $lower lx0 ly0 lx1 ly1
+    lassign $upper ux0 uy0 ux1 uy1
+    if {$lx0 != $ux0 || $uy0 <= $ly1 || $uy0 - $ly1 > round(200 * $dbu)} continue
+    set soft 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$blockage isSoft] && [$box xMin] <= $lx0 && [$box xMax] >= $lx1 && [$box yMin] <= $ly1 && [$box yMax] >= $uy0} {
+        set soft 1
+      }
+    }
+    if {!$soft} { lappend channel_boxes [list $lx0 $ly1 $lx1 $uy0] }
+  }
+}
+set step [expr {round($spare_cover_step * $dbu)}]
+foreach box $channel_boxes {
+  lassign $box x0 y0 x1 y1
+  for {set y [expr {$y0 + $step / 2}]} {$y < $y1} {incr y $step} {
+    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+      if {[on_row $x $y]} { lappend core_points [list channel $x $y] }
+    }
+  }
+}
+puts [format "channels %d with cells, counted in the second cover" [llength $channel_boxes]]
 set core_places [lmap cluster $clusters {
   if {[lindex $cluster 3] eq "lane"} continue
   lrange $cluster 1 2
@@ -1093,7 +1129,38 @@ foreach lane $spare_lane_clocks {
   dict set lane_registers $lane $registers
   dict set lane_left $lane [lsearch -all [lrepeat [llength $registers] 1] 1]
 }
+# A cluster that no lane owns is taken for a lane only where every core_clk register within the
+# bound of its spare flops keeps spare_flop_depth other clusters within the bound, so that the
+# second cover of the core registers holds after the lanes are served. In run rel40a lane 0 took
+# such a cluster and left g_lane[0].u_lane_rx.rd_data[0] with one cluster within the bound.
+set core_registers [clock_registers core_clk]
+set bound [expr {round($spare_bound * $dbu)}]
+set core_cover {}
+set core_count [lrepeat [llength $core_registers] 0]
+foreach cluster $clusters {
+  set index [lindex $cluster 0]
+  set covered [flop_cover $index $core_registers $bound]
+  dict set core_cover $index $covered
+}
+proc count_core_cover {} {
+  set counts [lrepeat [llength $::core_registers] 0]
+  dict for {index covered} $::core_cover {
+    if {[dict exists $::cluster_clocks $index]} continue
+    foreach position $covered { lset counts $position [expr {[lindex $counts $position] + 1}] }
+  }
+  return $counts
+}
+proc core_can_spare {index counts} {
+  foreach position [dict get $::core_cover $index] {
+    if {[lindex $counts $position] <= $::spare_flop_depth} { return 0 }
+  }
+  return 1
+}
+
 foreach phase {own other} {
+  if {$phase eq "other"} {
+    set core_count [count_core_cover]
+  }
   foreach lane $spare_lane_clocks {
     set registers [dict get $lane_registers $lane]
     set left [dict get $lane_left $lane]
@@ -1104,6 +1171,7 @@ foreach phase {own other} {
         lassign $cluster index - - reason unit
         if {[dict exists $cluster_clocks $index]} continue
         if {$phase eq "own" && ($reason ne "lane" || $unit ne "g_lane\[$lane\]")} continue
+        if {$phase eq "other" && ![core_can_spare $index $core_count]} continue
         set covered [flop_cover $index [lmap position $left { lindex $registers $position }] $flop_reach]
         if {[llength $covered] > [llength $best_covered]} {
           set best $index
@@ -1112,6 +1180,11 @@ foreach phase {own other} {
       }
       if {$best eq ""} break
       dict set cluster_clocks $best rx_clk$lane
+      if {$phase eq "other"} {
+        foreach position [dict get $core_cover $best] {
+          lset core_count $position [expr {[lindex $core_count $position] - 1}]
+        }
+      }
       set taken [lmap position $best_covered { lindex $left $position }]
       set left [lmap position $left {
         if {$position in $taken} continue
