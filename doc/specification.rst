@@ -1216,6 +1216,29 @@ the scan chains are stitched:
   does. Free sites count because the timing-driven placement moves cells into
   gaps that the first placement left empty.
 
+Since release 4.0 two rules follow, from the same first placement:
+
+- Each lane gets clusters of its own until every register of the lane (its
+  capture flops, its FIFO write logic and its synchronizers) and each of its
+  pins lies within 240 um of one, in place of the single cluster beside its
+  capture flops. After the timing-driven placement, clusters are taken for
+  the lane's clock, the lane's own first, until every register of the lane
+  lies within 260 um of a spare flop on its clock; a cluster that no lane
+  owns is taken only where every ``core_clk`` register keeps two other
+  clusters within the bound.
+- Every ``core_clk`` register, and every row of the channels between stacked
+  macros that take cells, lies within 240 um of two clusters whose flops stay
+  on ``core_clk``. A fix that takes a spare flop enables its cluster's clock
+  gate, which clocks the cluster's other flop too, so a register needs a
+  second cluster within the bound once a fix has emptied the nearest one
+  (release 3.0's trial fix left a matcher register 284.5 um from a free spare
+  flop). The channel rows count because the timing-driven placement pulls the
+  SRAM read registers into them.
+
+With these rules release 4.0 has 122 clusters (3,782 cells) on a core of 80%
+of release 3.0's, against 91 on 3.0's (run record *Compact derivative,
+release 4.0*, section Spares).
+
 The merger array is covered by the 300 um tiles alone. The bound is stated on
 the final layout: every standard cell has a spare of each kind within 280 um
 (Manhattan, from cell centre to cell centre), which leaves room for the half
