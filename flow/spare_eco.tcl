@@ -919,7 +919,14 @@ proc reroute {nets} {
   set violations [detail_route]
   array unset ::violations_seen
   for {set round 1} {$violations && $round <= $::release_rounds} {incr round} {
-    set names [nets_at_violations $::out/drc.rpt $held]
+    # Where no held wire lies within reach, the reach grows at once: a violation against a pin of
+    # a held net, which no release can move, needs the held wires around it moved instead (the
+    # trial fix on release 4.0's layout, run rel40c: the cluster's tie-low net against a pin of
+    # u_roi_merge.packet_trigger[9] at 0.4 um).
+    set names {}
+    for {set widen 0} {![llength $names] && $widen < [llength $::release_reach]} {incr widen} {
+      set names [nets_at_violations $::out/drc.rpt $held]
+    }
     note "release round $round: $violations violations, [llength $names] held nets near them"
     if {![llength $names]} break
     global_route -start_incremental
