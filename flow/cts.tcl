@@ -71,9 +71,9 @@ set_dont_touch [get_cells unit_clock_*]
 
 # CLOCK TREES
 # One call builds all five trees. The lanes hold no clock gate, and their capture flops share
-# leaf buffers beside the lane pins, so the skew limit of the core serves them too. The two spare
-# flops of one cluster a lane hang on the lane's clock net from placement on (spare_lane_clocks)
-# and are built into its tree as plain sinks.
+# leaf buffers beside the lane pins, so the skew limit of the core serves them too. The spare
+# flops of the clusters chosen for each lane hang on the lane's clock net from placement on
+# (spare_lane_clocks) and are built into its tree as plain sinks.
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew_core
