@@ -5,7 +5,10 @@ The ROI engine is one hard block for the data concentrator top. These notes
 give what the chip integration needs beyond the interface document: the views,
 the pins, the clock and port timing, scan, reset and supply.
 
-Every figure names the run that made it. Release 3.0 (commit 983b964) is a
+Every figure names the run that made it. Release 4.0 (commit 2138e38) is a
+compact derivative of release 3.0, built in the clean run rel40c of commit
+7e7bbfa, and its section gives what changed for the chip against release 3.0.
+Release 3.0 (commit 983b964) is a
 full mask set built from the RTL in the clean run rel30, and its section gives
 what changed for the chip against release 2.3. Release 2.3 (commit 5dfc86b) is
 release 2.2's layout with a metal-only fix, built in the clean run rel23 of
@@ -20,6 +23,141 @@ against release 1.2. The Pins section gives the pins of release 2.0, which
 releases 2.1 to 3.0 keep. The other sections after Release 1.1 give release 1.0's figures (run final-3, clean
 rebuild of commit 1f58d5c), which later releases change only as their own
 sections state. Release 1.2 supersedes release 1.1, which was not signed off.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0's RTL, function, clocks, modes, pin edges and port
+budgets at 8.333 ns, laid out again in a 2:1 outline of 79.8% of release
+3.0's die area for a chip with less room (specification, section Release 4.0
+floorplan). The figures below are from the clean run rel40c of commit 7e7bbfa
+and the release run at commit 2138e38 on its build.
+
+What the chip changes
+~~~~~~~~~~~~~~~~~~~~~
+
+- Outline: 2,411.52 x 1,205.82 um (2,907,859 um2), against 3.0's 2,699.04 x
+  1,349.46 um. The core keeps 3.0's margins (10.08 um east and west, 11.34 um
+  north and south).
+- LEF: new. Every signal pin keeps its edge, its order along the edge, its
+  layer and its shape; pins move along their edges with the outline. ``make
+  views-diff`` compares the LEF pin by pin with release 3.0's, kept in
+  ``runs/views_3_0.lef`` (run rel40c: 341 signal pins on their edges, in
+  their order, shapes unchanged). Largest moves: south edge -288.00 um
+  (lanes 2 and 3; lanes 0 and 1 move -3.84 um or not at all), west edge
+  -143.64 um (``trk_ready``), north edge -287.04 um (the flags), east edge
+  -143.64 um (``out_ready``); the bypass pins move down with the north band.
+  Pin groups in run rel40c, in um from the die's lower left corner:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Pins
+       - Edge
+       - Place along the edge (um)
+     * - ``rx_*0``, ``rx_*1``, ``rx_*2``, ``rx_*3`` (10 each, clock in the middle)
+       - south
+       - x 716.16 to 724.80, 775.68 to 784.32, 1,626.24 to 1,634.88,
+         1,686.72 to 1,695.36
+     * - ``trk_valid``, ``trk_data``; ``trk_ready``; ``byp_in``
+       - west
+       - y 911.40 to 938.28; 1,055.04; 1,081.92 to 1,161.72
+     * - ``out_valid``, ``out_sof``, ``out_eof``, ``out_data``;
+         ``out_ready``; ``byp_out``
+       - east
+       - y 812.28 to 840.84; 1,055.04; 1,082.76 to 1,162.56
+     * - ``rst``; ``core_clk``; ``scan_en``, ``scan_in``, ``scan_out``;
+         flags
+       - north
+       - x 59.52; 1,205.76; 1,237.44 to 1,268.16; 2,292.48 to 2,295.36
+
+- Supply: the same layers and rules, TopMetal1 straps of 2.2 um as the
+  block's supply pins, now 40 pairs at a pitch of 59.52 um (3.0: 60 um), the
+  first VDD strap 20 um east of the core's west edge and the last VSS strap
+  20.32 um west of its east edge; Metal5 straps over the SRAMs. The chip's
+  TopMetal2 straps cross them as before. Static IR drop 0.068% on VDD and
+  0.080% on VSS, fed at an assumed 200 um TopMetal2 grid (3.0: 0.067% and
+  0.128%); worst Metal1 current density 0.242 mA/um against 1.
+- Views: the chip takes the new GDS, netlist, SPEF, Liberty models and SDCs
+  from ``build/final`` and ``build/views``, made in run rel40c (section
+  Hand-off views). The timing models passed their checks (6 of 6 for each
+  mode against the sign-off figures, 50 of 50 against flat timing).
+- Spares: 122 clusters (3,782 cells) in place of 91. Every lane register has
+  a spare flop on its lane clock within 280 um, and every ``core_clk``
+  register two clusters within 280 um (specification, section Spare cells).
+  A metal fix follows the ECO stage as for release 3.0.
+
+What stays
+~~~~~~~~~~
+
+- Function, cycle behaviour, latency and throughput: release 3.0's RTL,
+  unchanged (the specification's section on changes after the RTL freeze has
+  no entry for 4.0); the bench, model, case generator and case files are 3.0's,
+  locked.
+- Clocks and modes: ``core_clk`` at 8.333 ns, the four lane clocks at 20 ns,
+  ``func`` and ``shift``, the same constraints and port budgets.
+- Reset: a one-cycle ``rst`` at power-up, as in 3.0 (section Reset). The
+  four-state reset check on the routed netlist now also cuts a frame on every
+  lane, runs the lane clocks at two phases and holds ``out_ready`` low
+  through the reset (149 of 149 items in run rel40c).
+- Scan: 16 chains, the lanes' four on their own clocks (section Scan).
+
+Port slack of the models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port slack of release 4.0's models moved against release 3.0's as below
+(``make views-diff``, which reads release 3.0's model report kept in
+``runs/views_models_3_0.rpt``; run rel40c, slow corner unless stated). Every
+port meets its budget at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group and check
+     - Change (ns)
+     - Cause
+   * - ``byp_in`` setup / hold, ``byp_out`` clock to output, latest
+     - -0.52 to +0.23 / -0.25 to +0.38, -0.60 to +0.26
+     - the stages stand at a third and two thirds of a narrower core, and
+       the second stage over the event banks' west end, in the busiest part
+       of the band
+   * - ``out_*`` clock to output, latest / earliest
+     - -0.66 to +0.17 / -0.12 to +0.53
+     - output stage placed again in the wider event bank channel
+   * - ``trk_data`` setup / hold
+     - -0.81 to +0.94 / -0.67 to +0.54
+     - track parser placed again in the narrower space above the ROI banks
+   * - lanes, setup / hold
+     - -0.32 to +0.13 / -0.24 to +0.32
+     - capture flops now in blocks beside the pins; lane trees built again
+   * - ``rst`` and ``out_ready``, setup / hold
+     - -0.34 / -0.15 and -0.07 / +0.04
+     - port pairs placed again with their pins; ``rst`` to ``trk_ready``
+       keeps +0.240 ns of setup and +0.103 ns of hold at sign-off
+
+Rebuilding 4.0 and 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is rebuilt on main: ``make signoff`` in a clean clone of 2138e38
+(or a later commit of this line) with an empty ``build`` and the pinned eight
+threads. Release 3.0 is rebuilt from its own commit 983b964 in the same way
+(README, section Releases), where the sign-off command's lock check now fails
+on the one locked file that came after it. Run rel40c wrote these files
+(SHA-256, first 16 hex digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``build/synth/roi_engine.v``
+     - 482176141ccdb8b6 (release 3.0's, unchanged)
+   * - ``build/final/roi_engine.def``
+     - 5e0ebb66b407378e
+   * - ``build/final/roi_engine.v``
+     - 6a631e04fe888df7
+   * - ``build/views/roi_engine.lef``
+     - 7bf42fbf2232247e
 
 Release 3.0
 -----------
@@ -535,9 +673,9 @@ spare inverter whose input sits on the tie-low net, as in release 2.3's fix.
 cells it joins. The stage then does the rest:
 
 - A flop takes only a free spare flop whose clock pin traces to the port of
-  its ``clock=`` (``core_clk`` by default). In each lane one cluster's spare
-  flops hang on ``rx_clkN`` directly, without a clock gate, as the lanes hold
-  none: such a flop is clocked as it stands, and a register with an enable
+  its ``clock=`` (``core_clk`` by default). In each lane the spare flops of
+  one cluster (release 3.0) or of three to eight clusters (release 4.0) hang
+  on ``rx_clkN`` directly, without a clock gate, as the lanes hold none: such a flop is clocked as it stands, and a register with an enable
   takes a ``mux2`` in the patch; ``gate.GATE`` on it stops the stage.
 - On ``core_clk`` the cluster's clock gate takes the ``gate.GATE`` and
   ``gate.SCE`` nets that the flop's line gives (a gated register), or else

@@ -441,6 +441,71 @@ Commit column gives, and reused its synthesized netlist.
      - 0
      - 2,211,981 (62%)
 
+   * - base30
+     - 6973bab, clean clone, eight threads
+     - routed, filled, GDS, views and model comparison (``make gds views views-models``) of release 3.0's layout, kept as ``runs/views_3_0.lef`` and ``runs/views_models_3_0.rpt``; DEF as run rel30's (SHA-256 f288dc207f7cf788)
+     - not read
+     - not read
+     - 148 on 118 edges (0)
+     - 0
+     - as rel30
+   * - c1
+     - 0642bb0, release 4.0's outline, scratch build
+     - routed, filled; ``signoff run --only slack,electrical``: electrical failed (``scan_in[1]`` without its port buffer)
+     - +0.016 (router's timer); +0.068 at sign-off
+     - sign-off +0.113 (fast)
+     - 277 on 210 edges (0); placement 302 on 196
+     - 0
+     - 2,207,911 (78%)
+   * - c2
+     - ae9cd2d (working tree), scratch build
+     - routed, filled; slack and electrical passed
+     - -0.012 (router's timer, ``rst`` to ``trk_ready``); +0.146 at sign-off
+     - sign-off +0.113 (fast)
+     - 516 on 341 edges (0)
+     - 0
+     - 2,207,937 (78%)
+   * - c3
+     - da0364e, scratch build, then read by the placement review
+     - routed, filled; slack and electrical passed; whole sign-off 29 passed, record not yet written
+     - +0.009 (router's timer); +0.122 at sign-off
+     - sign-off +0.109 (fast); power 30.08 mW
+     - 2,203 on 1,203 edges (0); placement 929 on 546
+     - 0
+     - 2,218,305 (78%, from sign-off's cell area)
+   * - c4
+     - 28b2bef (working tree), scratch build
+     - routed, filled; slack and electrical passed
+     - +0.036 (router's timer); +0.235 at sign-off
+     - sign-off +0.106 (fast)
+     - 1,564 on 1,209 edges (4); placement 731 on 562
+     - 0
+     - 2,219,859 (78%)
+   * - rel40a
+     - 9687eaa, clean clone, eight threads
+     - routed, filled, GDS, views; SIGNOFF FAIL (electrical: slew on the tie-high tree, 27 passed); own checks failed current density, supply feed list and the spare report's second cover; stopped in the records
+     - +0.064 (router's timer)
+     - sign-off fast +0.10
+     - 1,351 on 1,042 edges (0)
+     - 0
+     - 2,227,962 (79%)
+   * - sp2
+     - 7e7bbfa (working tree) on rel40a's netlist, scratch build
+     - routed, filled; spare report 1 passed (122 clusters)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+   * - rel40c
+     - 7e7bbfa, clean clone, eight threads; release run at 2138e38
+     - routed, filled, GDS, views; SIGNOFF PASS for ``roi_engine_compact`` (28 passed, lock not applicable outside the project folder), every own and view check passed, exit 0 in 21 minutes; release run at 2138e38 SIGNOFF PASS (30 passed, lock 3 of 3, record 16 of 16, mutants 29 of 30 and 17 of 20); ``make eco-trial`` on its database at 9db3a0d passed (15 checks, 0 cells added, 2 nets released); ``make drc-extra`` on its own GDS PASS (3 of 3 items in 1,895 s, density not checked)
+     - +0.038 (router's timer); +0.233 at sign-off
+     - sign-off +0.310 / +0.103, shift +0.103; power 30.46 mW
+     - 1,273 on 687 edges (17)
+     - 0
+     - 2,234,911 (79%)
+
 Records
 -------
 
@@ -464,8 +529,10 @@ Records
 - *Spare cells and release 2.2* (``spares.rst``)
 - *Metal-only ECO 2 (release 2.3)* (``eco_2.rst``)
 - *Release 3.0* (``release_3_0.rst``)
+- *Compact derivative, release 4.0* (``release_4_0.rst``)
 
-``signoff.csv`` holds the main figures of release 3.0 under
+``signoff.csv`` holds the main figures of release 4.0 under
+``roi_engine_compact``, from run rel40c, those of release 3.0 under
 ``roi_engine_120``, from run rel30, those of release 2.3 under
 ``roi_engine_eco2``, from run rel23 (a level that main no longer builds), and
 those of releases 1.0 and 1.2 under ``roi_engine`` and ``roi_engine_eco1``,
