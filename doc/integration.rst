@@ -91,9 +91,8 @@ What stays
 ~~~~~~~~~~
 
 - Function, cycle behaviour, latency and throughput: release 3.0's RTL,
-  unchanged (the specification's section on changes after the RTL freeze has
-  no entry for 4.0); the bench, model, case generator and case files are 3.0's,
-  locked.
+  unchanged (specification, section Release 4.0 (compact derivative)); the
+  bench, model, case generator and case files are 3.0's, locked.
 - Clocks and modes: ``core_clk`` at 8.333 ns, the four lane clocks at 20 ns,
   ``func`` and ``shift``, the same constraints and port budgets.
 - Reset: a one-cycle ``rst`` at power-up, as in 3.0 (section Reset). The

@@ -898,6 +898,18 @@ without an added cell, and in each lane one cluster clocks its two spare
 flops from the lane's clock. The placement rule's lane cluster now aims half
 way between the lane's pins and its capture flops.
 
+
+Release 4.0 (compact derivative)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 4.0 changes no RTL. It lays out release 3.0's RTL again in a smaller
+outline (section Release 4.0 floorplan); no report, review or failing test of
+its runs gave a reason for an RTL change, and every long path of the smaller
+die closed in the layout (run record *Compact derivative, release 4.0*). The
+first stage of each lane's reset acknowledgement synchronizer keeps the
+``scan_en`` gate in front of its D that releases 2.3 and 3.0 have (design
+review, section Release 4.0 change).
+
 Floorplan
 ---------
 
