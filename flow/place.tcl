@@ -949,6 +949,7 @@ while 1 {
   set far [lindex [lsort -real -decreasing -indices $lasts] 0]
   if {$far eq "" || [lindex $lasts $far] <= $cover} break
   lassign [lindex $core_points $far] name x y
+  set far_before [lindex $lasts $far]
   set near {}
   foreach point $core_points {
     if {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) <= $cover / 2} {
@@ -963,7 +964,12 @@ while 1 {
     lrange [lsort -real [linsert $distances end [expr {abs($px - $cx) + abs($py - $cy)}]]] 0 \
       [expr {$spare_flop_depth - 1}]
   }]
-  if {[llength [lindex $depth_distances $far]] == $spare_flop_depth && [lindex $depth_distances $far end] <= $cover} continue
+  # A register whose first cover is a lane cluster has no core_clk cluster within the radius
+  # and needs two new ones: the loop goes on while each new cluster brings its farthest register
+  # nearer to its last cluster, and stops on one that brings it no nearer.
+  set far_after [expr {[llength [lindex $depth_distances $far]] < $spare_flop_depth ? Inf :
+                       [lindex $depth_distances $far end]}]
+  if {$far_after < $far_before} continue
   error [format "spare depth cover: register %s at (%.1f, %.1f) um, new cluster at (%.1f, %.1f) um" $name \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
 }
