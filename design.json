@@ -76,7 +76,7 @@
       "+test=timeout",
       "+test=keepall,keepflag",
       "+test=keepbank,keepedge",
-      "+test=queuedcrc +cases=tests/extra"
+      "+test=queuedcrc,bankcut +cases=tests/extra"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,7 +59,8 @@ verilator --binary --timing --timescale 1ns/1ps --top-module roi_engine_tb \
 # With no argument: the runs of design.json, as sign-off plays them (an entry is +test= with one
 # case set or several separated by commas, and optionally +cases=DIR), then every case set of
 # tests/cases that none of them plays, alone, and every case set of tests/extra that no entry
-# plays alone. Each run is a line: its name, then its plusargs.
+# plays, alone (an entry with +cases=tests/extra plays each case set that its +test names).
+# Each run is a line: its name, then its plusargs.
 runs=$(python3 - "$@" <<'PY'
 import json, os, sys
 runs = []
@@ -72,6 +73,7 @@ if len(sys.argv) > 1:
             runs.append((run, [f"+test={run}"]))
 else:
     played = set()
+    played_extra = set()
     for entry in json.load(open("design.json"))["bench"]["plusargs"]:
         words = entry.split()
         tests = [w[len("+test="):] for w in words if w.startswith("+test=")]
@@ -83,12 +85,14 @@ else:
             played.update(tests[0].split(","))
             runs.append((tests[0], words))
         else:
+            if folder == "tests/extra":
+                played_extra.update(tests[0].split(","))
             runs.append((f"{tests[0]}@{os.path.basename(folder)}", words))
     sets = sorted(f[:-len("_control.hex")] for f in os.listdir("tests/cases") if f.endswith("_control.hex"))
     runs += [(name, [f"+test={name}"]) for name in sets if name not in played]
     extra = sorted(f[:-len("_control.hex")] for f in os.listdir("tests/extra") if f.endswith("_control.hex"))
     runs += [(f"{name}@extra", [f"+test={name}", "+cases=tests/extra"]) for name in extra
-             if f"+test={name} +cases=tests/extra" not in json.load(open("design.json"))["bench"]["plusargs"]]
+             if name not in played_extra]
 for name, words in runs:
     print(name, *words)
 PY

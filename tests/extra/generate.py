@@ -117,7 +117,164 @@ def run_keepeleven():
     return sc
 
 
-RUNS = [run_queuedcrc, run_keepeleven]
+# A FRAME AFTER A CUT FOR BANK SPACE
+
+def listed_tracks(sc, rois, repeats):
+    """Track words of one ROI each: rois maps a sensor to its number of
+    separate ROIs (rows 20 apart, as concentrated_tracks gives them), and
+    repeats more tracks each repeat the ROI of a track already drawn, so that
+    it merges into that ROI. The words give sum(rois) ROIs from sum(rois) +
+    repeats tracks, in random order."""
+    rng = sc.rng
+    drawn = []
+    for sensor, count in rois.items():
+        first = rng.randrange(10, 40, 2)
+        for index in range(count):
+            column = rng.randint(245, 249) if sensor not in (2, 3) else rng.randint(20, 230)
+            drawn.append((sensor, first + 20 * index, column))
+    places = drawn + [rng.choice(drawn) for _ in range(repeats)]
+    words = [cases.roi_track(sc.engine.config, *place) for place in places]
+    rng.shuffle(words)
+    return words
+
+
+def row_body(rng, length):
+    """length halfwords of rows, each a start-of-row word with one to five hit
+    words behind it (the last row possibly with fewer), so that with KEEP_ALL
+    at 1 every halfword is kept."""
+    body = []
+    while len(body) < length:
+        body.append(rm.start_of_row(rng.randint(0, 767)))
+        body.extend(rm.hit_word(rng.randint(0, 249), rng.randint(0, 127)) for _ in range(rng.randint(1, 5)))
+    body = body[:length]
+    while body[-1] & 0x8000:
+        body[-1] = rm.hit_word(rng.randint(0, 249), rng.randint(0, 127))
+    return body
+
+
+def row_frame(rng, sensor, trigger, length):
+    return rm.LaneFrame(rm.make_frame(sensor, trigger, row_body(rng, length - 4)))
+
+
+def listed_event(sc, trigger, rois, repeats):
+    """Track words and ROI bank of an event whose list is requested: sum(rois)
+    ROIs, none over the limit, so the event has 496 - sum(rois) entries of
+    bank space."""
+    words = listed_tracks(sc, rois, repeats)
+    bank = cases.bank_for(sc, words)
+    assert bank.total == sum(rois.values()) and not bank.over, (bank.total, bank.over)
+    return words, bank, rm.BANK_ENTRIES - 16 - bank.total
+
+
+def stored_listed_event(sc, trigger, words, frames):
+    """KEEP_ALL at 1, TIMEOUT at 65535 and the ROI list requested by the track
+    packet's flag bit 0. The eight frames are in the lane FIFOs before the
+    track packet, so they are read sensor 0 to 7, and the receiver is always
+    ready."""
+    assert max(cases.lane_words(frames)) <= 500
+    sc.configure([(0x05, 0xFFFF), (0x00, 0x2)])
+    cases.stored_event(sc, trigger, words, frames, list_flag=True)
+
+
+def bank_cut_rows_event(sc, trigger, rois, repeats, lengths):
+    """An event whose kept rows need far more than its bank space: lengths
+    gives each sensor's frame in halfwords, rows of hits that are all kept.
+    The frames ahead of the cut sensor leave more than eleven entries free,
+    the cut sensor needs more than is left, so it is surely cut inside its
+    rows (a prefix within the window's bounds, flagged truncated), and every
+    frame behind it, each with rows, is cut from its start: H0, H1 and their
+    CRC, flagged truncated, checked word for word. At least four frames lie
+    behind the cut one. Returns the cut sensor."""
+    words, bank, space = listed_event(sc, trigger, rois, repeats)
+    frames = {sensor: row_frame(sc.rng, sensor, trigger, lengths[sensor]) for sensor in range(8)}
+    entries = cases.kept_entries(frames, bank, True)
+    used = 0
+    for cut_sensor in range(8):
+        if used + entries[cut_sensor] > space:
+            break
+        used += entries[cut_sensor]
+    else:
+        raise RuntimeError(f"event {trigger:04X} fits its bank space")
+    assert space - used > rm.Engine.SPACE_WINDOW and cut_sensor <= 3
+    assert all(entries[sensor] > 0 for sensor in range(cut_sensor + 1, 8))
+    stored_listed_event(sc, trigger, words, frames)
+    return cut_sensor
+
+
+def bank_window_rows_event(sc, trigger, rois, repeats, free, small):
+    """An event at the edge of the bank window: sensors 0 and 1 of 484
+    halfwords, sensor 2 sized so that the three leave free entries of the
+    space (at most eleven), and sensors 3 to 7 of small halfwords, each
+    needing one entry beyond its reserved two and all five fitting in what
+    is left. The count may reach its end while sensor 2 or a later frame is
+    read, so each frame from sensor 2 on may come whole and unflagged or cut
+    where it stands and flagged; once one is flagged, every frame behind it
+    must be cut from its start and flagged (the bench's own check of frames
+    read behind the window)."""
+    rng = sc.rng
+    words, bank, space = listed_event(sc, trigger, rois, repeats)
+    frames = {sensor: row_frame(rng, sensor, trigger, 484 if sensor < 2 else small) for sensor in range(8)}
+    for length in range(400, 900):
+        frames[2] = row_frame(rng, 2, trigger, length)
+        entries = cases.kept_entries(frames, bank, True)
+        if space - entries[0] - entries[1] - entries[2] == free:
+            break
+    else:
+        raise RuntimeError(f"no frame of sensor 2 ends {free} entries before the end of the space")
+    assert 0 <= free <= rm.Engine.SPACE_WINDOW and all(entries[sensor] == 1 for sensor in range(3, 8))
+    assert sum(entries[sensor] for sensor in range(3, 8)) <= free
+    stored_listed_event(sc, trigger, words, frames)
+
+
+# Events cut for bank space: (trigger, seed, separate ROIs of each sensor,
+# tracks that repeat one of them, halfwords of each frame)
+BANKCUT_CASES = [(0x1240, 2040, {0: 11, 1: 11, 2: 10, 3: 10, 4: 10, 5: 10, 6: 10, 7: 10}, 8, [484] * 8),
+                 (0x1241, 2041, {0: 13, 1: 13, 2: 13, 3: 12, 4: 12, 5: 12, 6: 12, 7: 12}, 9, [484] * 8),
+                 (0x1242, 2042, {sensor: 10 for sensor in range(8)}, 6, [900, 900, 484, 484, 90, 90, 484, 484])]
+
+# Events at the edge of the bank window: (trigger, seed, separate ROIs of each
+# sensor, tracks that repeat one, entries left free by sensors 0 to 2,
+# halfwords of sensors 3 to 7)
+BANKWINDOW_CASES = [(0x1243, 2043, {sensor: 10 for sensor in range(8)}, 4, 6, 12),
+                    (0x1244, 2044, {sensor: 10 for sensor in range(8)}, 4, 9, 12)]
+
+
+def run_bankcut():
+    """Frames read after a frame of their event was cut for bank space, with
+    KEEP_ALL at 1 and the ROI list requested. The rule (Interface of the ROI
+    engine, section Event bank limits) cuts every later frame of the event
+    from its start. The engine's count of the space holds two reserved
+    entries for each frame until it is done, and a frame cut from its start
+    writes only one of them, so with each such frame the count shows one
+    entry more free than before; a frame read once the count shows more than
+    eight entries free again would get rows behind the cut.
+
+    0x1240 (90 tracks, 82 ROIs) and 0x1241 (108 tracks, 99 ROIs): eight
+    frames of 484 halfwords, about 950 entries of kept rows against 414 and
+    397 entries of space; sensor 3 is cut inside its rows and sensors 4 to 7
+    must be H0, H1 and their CRC. 0x1242 (86 tracks, 80 ROIs): sensors 0 and
+    1 of 900 halfwords, sensor 1 cut, and six frames behind it, of 484 and 90
+    halfwords, cut from their start. A frame behind the cut that keeps a row
+    fails the word check of its frame or of header word 1.
+
+    0x1243 and 0x1244 (84 tracks, 80 ROIs): sensor 2 ends 6 and 9 entries
+    before the end of the space and five frames of 12 halfwords follow, so
+    any frame from sensor 2 on may be the one cut; a frame behind the first
+    one flagged that keeps a row fails the bench's check of frames read
+    behind the window."""
+    sc = cases.Scenario("bankcut", 23)
+    sc.engine.window_space = True
+    for trigger, seed, rois, repeats, lengths in BANKCUT_CASES:
+        sc.rng = random.Random(seed)
+        bank_cut_rows_event(sc, trigger, rois, repeats, lengths)
+    for trigger, seed, rois, repeats, free, small in BANKWINDOW_CASES:
+        sc.rng = random.Random(seed)
+        bank_window_rows_event(sc, trigger, rois, repeats, free, small)
+    sc.status()
+    return sc
+
+
+RUNS = [run_queuedcrc, run_keepeleven, run_bankcut]
 
 
 def main():
