@@ -357,7 +357,9 @@ Event control
      - event bank free for a new event
    * - ``space_low``
      - reassembly
-     - the admitted space of the filling event is used up; the sorter ends the frame as truncated
+     - the admitted space of the filling event is used up; the sorter ends the frame as truncated,
+       and once it has cut a frame so it cuts every later frame of the event from its start
+       (``space_cut``, held until the next ``ev_open``)
    * - ``bank_done[1:0]``
      - reassembly
      - pulse: the ROI bank is released (last frame matched, list copied)
@@ -909,6 +911,37 @@ die closed in the layout (run record *Compact derivative, release 4.0*). The
 first stage of each lane's reset acknowledgement synchronizer keeps the
 ``scan_en`` gate in front of its D that releases 2.3 and 3.0 have (design
 review, section Release 4.0 change).
+
+Release 4.1 (bank space cut)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 4.1 mends one fault in ``hit_sorter`` and is built again from
+synthesis in release 4.0's outline, floorplan, pins and straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``hit_sorter``
+     - register ``space_cut``: set when a frame of the open event is cut for
+       bank space, cleared by the next event's opening (and by ``rst``); while
+       it is set the sorter ends every frame of the event at its start, as
+       with ``space_low`` high
+     - the case set ``bankcut`` of the testbench (*Top-level testbench*,
+       section A frame after a cut for bank space) failed on release 4.0's
+       RTL: a frame cut from its start gives back both of its reserved
+       entries and takes one, so the space count fell back below its end
+       after three such frames, and the event's last frame was read with rows
+       again
+   * - ``lane_rx``
+     - the comment above the acknowledgement synchronizer (comment only)
+     - it said the first stage had no gate in front of its D
+
+The first frame that is cut keeps its cut point: ``space_cut`` acts only from
+the cycle after a cut, and the count that makes the first cut is unchanged
+(*Interface of the ROI engine*, section Event bank limits, gives that count).
 
 Floorplan
 ---------

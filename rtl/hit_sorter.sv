@@ -260,11 +260,25 @@ module hit_sorter (
   assign read_last    = read_words == 9'd1;
 
   // Reassembly switches its space count to a new event one or two cycles
-  // after ev_open, so space_low is ignored for that long.
-  assign space_apply  = space_low & (read_bank == ev_bank) & ~ev_open & ~open_recent;
+  // after ev_open, so space_low is ignored for that long. Once a frame of the
+  // open event has been cut for space, space_cut holds the cut until the next
+  // event opens, so that every later frame of the event is cut from its start
+  // even where the count falls back (a frame cut from its start gives back
+  // more reserved entries than it takes).
+  logic space_cut;
+
+  assign space_apply  = (space_low | space_cut) & (read_bank == ev_bank) & ~ev_open & ~open_recent;
   assign read_cut     = space_apply & ~read_last;
   assign read_end     = read_valid & (read_last | space_apply);
   assign promote      = next_valid & (next_ready | ~next_load) & (~read_valid | read_end);
+
+  always_ff @(posedge clk) begin
+    if (rst | open_now) begin
+      space_cut <= 1'b0;
+    end else if (read_valid & read_cut) begin
+      space_cut <= 1'b1;
+    end
+  end
 
   // A loaded frame is announced behind unloaded ones, so that its ROIs can
   // load while the frames in front are read.

@@ -348,11 +348,12 @@ module lane_rx #(
 
   // RESET ACKNOWLEDGE
   // The two flops are cleared asynchronously by the registered core reset, so
-  // that a one-cycle rst leaves neither unknown, and the first stage still
-  // samples the lane's reset state alone, with no gate in front of its D. In
-  // shift the clear is held off, as the lane reset is, so that shift data in
-  // the clear register never reaches the reset pins and both flops stay on
-  // their chain.
+  // that a one-cycle rst leaves neither unknown. The first stage samples the
+  // lane's reset state through the AND with ~scan_en at the output of the
+  // lane's reset synchronizer, which is its only gate and is open outside
+  // shift. In shift the clear is held off, as the lane reset is, so that shift
+  // data in the clear register never reaches the reset pins and both flops
+  // stay on their chain.
   logic ack_sync_clear;
 
   assign ack_sync_clear = ack_clear & ~scan_en;
