@@ -1491,9 +1491,10 @@ Reset
    ``out_valid`` stay low until then, and the first transfer can take place in
    the first cycle in which ``trk_ready`` or ``out_valid`` is high.
 
-A lane leaves reset on the edges of its own clock. The testbench keeps each
-lane idle (frame bit low) for eight ``rx_clk`` periods after the reset, and
-that is the sequence that was verified.
+A lane leaves reset on the edges of its own clock. It takes the first frame
+that starts at least four ``rx_clk<i>`` periods after ``trk_ready`` rises,
+behind a halfword with its frame bit low; a frame that starts earlier can be
+lost whole, with no counter and no flag.
 
 Power
 -----

@@ -387,8 +387,9 @@ sets all of its fields, so a write that sets a ``LANE_RESET`` bit must carry
 ``KEEP_ALL`` as well to keep it at 1.
 
 Kept hit words take bank space as section Event bank limits gives it: an
-event has 496 entries (1,984 halfwords) for the rows of its eight frames, less
-one entry for each ROI of a requested list, and an event whose kept hits
+event has a space of 496 entries for the rows of its eight frames, beyond the
+two entries reserved for each frame, less one entry for each ROI of a
+requested list, and an event whose kept hits
 come within eleven entries of the end of that space may have a frame cut. With the bit at 1 an event
 whose hit data exceed that has its frames cut and flagged truncated, where
 the same event with the bit at 0 may fit.
@@ -484,7 +485,7 @@ at the head of a lane, with D = T - E taken modulo 2^16 as a signed number.
      - discarded, counted as late, event flag trigger mismatch
    * - D = 0, sensor not yet received in the event
      - reduced into the event
-   * - D = 0, sensor already received
+   * - D = 0, sensor already received or closed as missing
      - discarded, counted as bad
    * - 0 < D <= ``WINDOW`` and CRC good
      - waits; the lane's sensors not yet received in E are closed as missing
@@ -510,9 +511,12 @@ Lane FIFO limits
 Each lane buffers whole frames in a FIFO of 512 words of 32 bits. A frame takes
 one descriptor word and one word for every two halfwords. One word is always
 kept free. A frame that meets a full FIFO is cut: the halfwords received so far
-are kept, the rest is dropped, and the frame is flagged truncated. A frame that
+are kept, the rest is dropped, and the frame is flagged truncated. A cut
+frame's CRC is still checked over the whole frame as received. A frame that
 finds no room for its descriptor and its first word is lost; the next frame stored carries the
 lost flag, which sets event flag bit 3 and counts in ``lost_frames``.
+``lost_frames`` counts one for each frame that carries the flag, however many
+frames were lost ahead of it.
 
 At the full line rate with the four lanes in phase and equal frames, a lane
 holds up to 1.87 frame lengths before its frame is read (see the specification,
@@ -525,15 +529,18 @@ Event bank limits
 Each event is rebuilt into a bank of 512 entries of 64 bits. When an event
 begins filling, the engine reserves one entry for each ROI of its list (when
 requested) and two entries for the header and trailer of each of its eight
-frames. Hit words are admitted only into the space that remains. While a
-frame is read, the engine stops reading once its count of the space shows
-eight or fewer entries free. For a few cycles at the start and end of each
+frames. Hit words are admitted only into the space that remains. A frame of
+n kept row halfwords takes ceil((n + 4) / 4) entries, since H0, H1 and its
+CRC share entries with its rows, and counts against the space with the
+entries beyond its two reserved ones. While a frame is read, the engine stops
+reading once its count of the space shows eight or fewer entries free. For a few cycles at the start and end of each
 frame that count holds up to three of the frames' header and trailer
 entries both as written and as reserved, so it can stop with up to eleven
 entries of the space truly free, and up to eight entries of words are then
 still on their way to the bank. It ends the frame being read with a CRC over
 what was written, flags it truncated and drops the rest of it from the lane.
-The event's later frames are cut in the same way from their start. The exact
+The event's later frames are cut in the same way from their start, whatever
+the count shows after the cut. The exact
 cut point depends on the timing of the words in flight:
 
 - an event whose hit data leave twelve or more entries of the space free is
@@ -599,15 +606,16 @@ first transfer after the reset can take place in the first cycle in which
 A frame in progress on a lane when ``rst`` is first sampled high is lost
 whole, even where its frame bit stays high after the reset: none of its
 halfwords reaches the output and no status counter counts it. The lane takes
-the first frame that starts after a halfword with its frame bit low, once the
-reset has completed.
+the first frame that starts at least four ``rx_clk<i>`` periods after
+``trk_ready`` rises, behind a halfword with its frame bit low.
 
 A lane is reset alone by setting its bit of ``LANE_RESET``. The engine stops
 choosing frames from that lane, and the reset starts once it has read the
 lane's frames that it had already chosen (the frame in progress and those
 chosen behind it). The engine then resets the lane domain and empties the
-lane. From then on, while the bit is set, the lane is held in reset, its
-frames are ignored, and its sensors are closed as missing in every event. A
+lane. The frames emptied from the lane, and a frame that it is receiving when
+its domain is reset, are lost whole and counted nowhere. From then on, while
+the bit is set, the lane is held in reset, its frames are ignored, and its sensors are closed as missing in every event. A
 lane reset works with ``rx_clk<i>`` stopped. When the bit is cleared after the
 reset has started, the lane accepts the first frame that starts at least four
 ``rx_clk<i>`` periods later. An event that opens after the bit was cleared

@@ -877,11 +877,11 @@ release 2.3's patched RTL, each with its reason:
        netlist too): the synchronizers had no reset, so the lane sequencers
        took their unknown value in the first reset cycles and kept it
 
-Nothing else in the RTL changed. The acknowledgement clear keeps the
-synchronizer's structure: the first stage samples the lane's reset state
-alone, with no gate in front of its D, because the clear acts on the flops'
-reset pins. The clear comes from a register, not from the ``rst`` port, so it
-changes only just after a ``core_clk`` edge and cannot glitch. Its recovery
+Nothing else in the RTL changed. The acknowledgement clear acts on the
+flops' reset pins and adds no gate in front of the first stage's D. That D is
+the lane's reset state as the lane's reset synchronizer gives it, through its
+AND with ``~scan_en``, which is open outside shift. The clear comes from a
+register, not from the ``rst`` port, so it changes only just after a ``core_clk`` edge and cannot glitch. Its recovery
 and removal against ``core_clk`` at the synchronizer flops are timed in the
 functional mode without an exception. In shift ``scan_en`` holds the clear
 off, as it holds off the lane resets (section Reset and crossings), so shift
@@ -907,10 +907,9 @@ Release 4.0 (compact derivative)
 Release 4.0 changes no RTL. It lays out release 3.0's RTL again in a smaller
 outline (section Release 4.0 floorplan); no report, review or failing test of
 its runs gave a reason for an RTL change, and every long path of the smaller
-die closed in the layout (run record *Compact derivative, release 4.0*). The
-first stage of each lane's reset acknowledgement synchronizer keeps the
-``scan_en`` gate in front of its D that releases 2.3 and 3.0 have (design
-review, section Release 4.0 change).
+die closed in the layout (run record *Compact derivative, release 4.0*). Each
+lane's reset acknowledgement synchronizer is release 3.0's (section Release
+3.0; design review, section Release 4.0 change).
 
 Release 4.1 (bank space cut)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
