@@ -73,7 +73,7 @@ synth: $(BUILD)/synth/$(TOP).v
 # LAYOUT
 # Each stage reads the database of the one before it from build/<previous>/ and writes its own.
 LAYOUT_STAGES := floorplan macros pins scan_insert pdn place cts route eco final
-STAGE_FILES_pins := flow/pins_release_2_0.txt
+STAGE_FILES_pins := flow/pins_release_2_0.txt flow/pins_release_4_0.txt
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(2) FORCE
@@ -236,12 +236,14 @@ views-models: $(VIEW_LIBS)
 	$(PYTHON) scripts/model_compare.py --tool "$(ROUTER_RUN)" --layout $(FINAL_DEF) --views $(VIEW_DIR) \
 	  --report $(REPORTS)/views_models.rpt
 
-# Port slack of the timing models, and the LEF, against those of release 3.0, whose model
-# comparison report and LEF are kept in runs/. Release 4.0 has a new outline, so its LEF must keep
-# 3.0's pins on their edges, in their order, layers and sizes, with a SIZE within the level's
-# die-area goal that is the routed DEF's die; the moves along the edges are reported.
-RELEASE_MODELS := runs/views_models_3_0.rpt
-RELEASE_LEF    := runs/views_3_0.lef
+# Port slack of the timing models, and the LEF, against those of release 4.0, whose model
+# comparison report and LEF are kept in runs/ (release 3.0's stay there too, the references of
+# release 4.0). The LEF must keep 4.0's pins on their edges, in their order, layers and sizes, with
+# a SIZE within the level's die-area goal that is the routed DEF's die; the moves along the edges
+# are reported. RELEASE_MODELS=runs/views_models_3_0.rpt RELEASE_LEF=runs/views_3_0.lef compares
+# with release 3.0.
+RELEASE_MODELS ?= runs/views_models_4_0.rpt
+RELEASE_LEF    ?= runs/views_4_0.lef
 
 .PHONY: views-diff
 views-diff:

@@ -73,9 +73,11 @@ set macro_stacks {
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set pin_spacing_tracks 2
-# Release 4.0 places its pins by the groups below, with no frozen list. Each pin keeps the edge
-# and the order along it of release 3.0, whose pins are release 2.0's (reference list).
-set frozen_pins {}
+# Release 4.0 placed its pins by the groups below, with no frozen list. Each pin keeps the edge
+# and the order along it of release 3.0, whose pins are release 2.0's (reference list). From
+# release 4.1 every signal pin is put back at its place in release 4.0's abstract: with the
+# groups alone, the sorter's added register slid whole groups by up to 25.92 um.
+set frozen_pins flow/pins_release_4_0.txt
 set reference_pins flow/pins_release_2_0.txt
 set lane_pin_offset 20.0               ;# from the stack's edge to the lane's first pin
 set lane_pin_span 60.0
