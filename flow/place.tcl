@@ -1032,6 +1032,38 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
 estimate_parasitics -placement
 buffer_ports
 
+# PORT BUFFERS AT THEIR PINS
+# Timing-driven global placement keeps buffers that it chose, and one of them can take a port's
+# net before buffer_ports runs, which then leaves that port alone: in the first run of release
+# 4.1 the net of trk_data[24] reached such a buffer 1,082 um from its pin, and its Metal5 wire
+# broke the antenna rule (ratio 567 against 200) on a net that no repair may touch. Each port's
+# own buffer (the one load of an input, the driver of an output) moves to its pin, where
+# buffer_ports puts its own, and legalization finds it a site. The clock ports and scan_en are
+# left to the tree builder and to repair.
+set core_box [$block getCoreArea]
+set moved_port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in [concat core_clk $lane_clocks scan_en]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$master getHeight])}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) > round(20 * $dbu)} {
+    puts [format "port buffer %s of %s moved %.1f um to its pin" [$inst getName] [$bterm getName] \
+      [expr {double(abs($old_x - $x) + abs($old_y - $y)) / $dbu}]]
+    incr moved_port_buffers
+  }
+  $inst setLocation $x $y
+}
+puts "port buffers moved to their pins: $moved_port_buffers"
+
 # Every net between a port and its buffer is kept as it is from here on, so that no repair takes
 # the buffer off or puts its own in its place. In the first placement of release 4.0 (trial c1)
 # setup repair here replaced the buffer of scan_in[1] by one of its own, which the tree stage's
