@@ -28,19 +28,19 @@ roi_engine_120,synth_cells,41551
 roi_engine_120,timed_endpoints,46350
 roi_engine_120,wire_length_um,4.80582e+06
 roi_engine_compact,bench_lane_words_per_cycle,2
-roi_engine_compact,cell_area_um2,1.19041e+06
+roi_engine_compact,cell_area_um2,1.18769e+06
 roi_engine_compact,core_area_um2,2.82931e+06
 roi_engine_compact,die_area_um2,2.90786e+06
 roi_engine_compact,excepted_endpoints,328
 roi_engine_compact,exceptions,10
-roi_engine_compact,hold_slack_ns,0.102594
+roi_engine_compact,hold_slack_ns,0.105104
 roi_engine_compact,max_delays_ns,2
 roi_engine_compact,period_ns,8.333
-roi_engine_compact,power_mw,30.4565
-roi_engine_compact,setup_slack_ns,0.232947
-roi_engine_compact,synth_cells,41551
-roi_engine_compact,timed_endpoints,46350
-roi_engine_compact,wire_length_um,4.5784e+06
+roi_engine_compact,power_mw,30.0213
+roi_engine_compact,setup_slack_ns,0.230098
+roi_engine_compact,synth_cells,41549
+roi_engine_compact,timed_endpoints,46354
+roi_engine_compact,wire_length_um,4.56004e+06
 roi_engine_eco1,bench_lane_words_per_cycle,2
 roi_engine_eco1,cell_area_um2,1.16391e+06
 roi_engine_eco1,core_area_um2,3.55428e+06
