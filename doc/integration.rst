@@ -5,7 +5,10 @@ The ROI engine is one hard block for the data concentrator top. These notes
 give what the chip integration needs beyond the interface document: the views,
 the pins, the clock and port timing, scan, reset and supply.
 
-Every figure names the run that made it. Release 4.0 (commit 2138e38) is a
+Every figure names the run that made it. Release 4.1 (commit d8386ff) is
+release 4.0 with one fault of the sorter mended, built again from the RTL in
+release 4.0's outline and pins in the clean run rel41b of commit c37e9fc, and
+its section gives what changed for the chip against release 4.0. Release 4.0 (commit 2138e38) is a
 compact derivative of release 3.0, built in the clean run rel40c of commit
 7e7bbfa, and its section gives what changed for the chip against release 3.0.
 Release 3.0 (commit 983b964) is a
@@ -23,6 +26,109 @@ against release 1.2. The Pins section gives the pins of release 2.0, which
 releases 2.1 to 3.0 keep. The other sections after Release 1.1 give release 1.0's figures (run final-3, clean
 rebuild of commit 1f58d5c), which later releases change only as their own
 sections state. Release 1.2 supersedes release 1.1, which was not signed off.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with one RTL change in the sorter, built again
+from synthesis in release 4.0's outline, pins, supply straps and floorplan
+plan (specification, section Release 4.1 (bank space cut)). The figures
+below are from the clean run rel41b of commit c37e9fc and the release run at
+commit d8386ff on its build.
+
+What the chip changes
+~~~~~~~~~~~~~~~~~~~~~
+
+- Function: once a frame of an event is cut for the event bank's space,
+  every later frame of that event is cut from its start (H0, H1 and the CRC)
+  and flagged truncated, as *Interface of the ROI engine*, section Event
+  bank limits, states. Release 4.0 could write rows into a later frame of
+  such an event after some frames cut from their start; no word was
+  overwritten and every cut frame was flagged. Events that need no cut are
+  reduced as before.
+- LEF: the same outline (2,411.52 x 1,205.82 um) and every signal pin at its
+  place in release 4.0's LEF: the pins stage puts each pin back at its
+  place in release 4.0's abstract, and ``make views-diff`` compares the LEF
+  pin by pin with release 4.0's, kept in ``runs/views_4_0.lef`` (run rel41b:
+  341 signal pins on their edges, in their order, shapes unchanged, every
+  move 0.00 um). The supply pins are the same 40 pairs of TopMetal1 straps.
+  Antenna figures and the netlist behind the pins differ.
+- Views: the chip takes the new GDS, netlist, SPEF, Liberty models and SDCs
+  from ``build/final`` and ``build/views``, made in run rel41b (section
+  Hand-off views), each timing model in a session of its own corner. The
+  timing models passed their checks (6 of 6 for each mode against the
+  sign-off figures, 50 of 50 against flat timing).
+- Spares: 118 clusters (3,658 cells), against 122 in release 4.0, placed by
+  the same rules: every lane register has a spare flop on its lane clock
+  within 230 um, and every ``core_clk`` register two clusters within 229 um.
+
+What stays
+~~~~~~~~~~
+
+- Clocks, modes, constraints and port budgets: release 4.0's.
+- Latency and throughput: 7 cycles from FIFO read to bank write (8 through
+  the hold entry), 2.0 lane words a cycle.
+- Reset: a one-cycle ``rst``; the four-state reset check passes 149 of 149
+  items on the routed netlist of run rel41b. The interface now states when a
+  lane takes its first frame after ``rst``: a frame that starts at least four
+  ``rx_clk<i>`` periods after ``trk_ready`` rises, behind a halfword with its
+  frame bit low (section Reset). The engine behaves there as release 4.0.
+- Scan: 16 chains, the lanes' four on their own clocks.
+
+Port slack of the models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port slack of release 4.1's models moved against release 4.0's as below
+(``make views-diff``, which reads release 4.0's model report kept in
+``runs/views_models_4_0.rpt``; run rel41b, slow corner). The logic behind the
+pins was placed again, so the slack moves both ways. Every port meets its
+budget at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group and check
+     - Change (ns)
+   * - ``trk_data`` setup / hold
+     - -1.11 to +0.36 / -0.52 to +0.60
+   * - ``byp_in`` setup / hold, ``byp_out`` clock to output, latest
+     - -0.35 to +0.44 / -0.32 to +0.31, -0.65 to +0.53
+   * - ``out_*`` clock to output, latest / earliest
+     - -0.12 to +0.58 / -0.46 to +0.08
+   * - lanes, setup / hold
+     - -0.33 to +0.34 / -0.19 to +0.18
+   * - flags, clock to output, latest
+     - -0.19 to -0.07
+   * - ``rst``, ``out_ready`` and ``trk_ready``
+     - -0.05 to +0.46
+
+The track inputs' setup moved most. The worst functional setup path of the
+block now runs from ``trk_data[31]`` to the track parser's clock gate of
+unknown packets, whose ends lie 1,934 um apart in this placement (+0.230 ns
+at sign-off; release 4.0's worst was a lane 3 FIFO read at +0.233 ns).
+
+Rebuilding 4.1 and 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 is rebuilt on main: ``make signoff`` in a clean clone of d8386ff
+(or a later commit of this line) with an empty ``build`` and the pinned
+eight threads. Release 4.0 is rebuilt from commit d1cb4f1 in the same way;
+run base40 did so and wrote release 4.0's routed DEF byte for byte. Run
+rel41b wrote these files (SHA-256, first 16 hex digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``build/synth/roi_engine.v``
+     - 1795ee1347dbbf5c
+   * - ``build/final/roi_engine.def``
+     - 3d2db6fcf94d7460
+   * - ``build/final/roi_engine.v``
+     - 19a2a0271544a47b
+   * - ``build/views/roi_engine.lef``
+     - bb4406a4b874a555
 
 Release 4.0
 -----------

@@ -1126,7 +1126,12 @@ top of the east edge under the bypass outputs; ``rst`` at the west end of the
 north edge, the flags at its east end, ``core_clk`` and the scan pins in its
 middle. The floorplan check compares every pin's edge and order with release
 2.0's pin list, and the LEF comparison reports each pin's move against release
-3.0's LEF.
+3.0's LEF. From release 4.1 the pins stage puts every signal pin back at its
+place in release 4.0's abstract (``flow/pins_release_4_0.txt``), the
+floorplan check holds each pin to that list, and the LEF comparison reports
+the moves against release 4.0's LEF. After the ports are buffered, each
+port's own buffer goes to its pin, also where the timing-driven placement
+had already put a buffer of its own on the port's net.
 
 *Capture regions.* Each lane's capture flops, the 18 flops whose D takes a
 data or frame pin of the lane, stand in a block of three columns by six rows
@@ -1281,7 +1286,10 @@ Since release 4.0 two rules follow, from the same first placement:
 
 With these rules release 4.0 has 122 clusters (3,782 cells) on a core of 80%
 of release 3.0's, against 91 on 3.0's (run record *Compact derivative,
-release 4.0*, section Spares).
+release 4.0*, section Spares), and release 4.1, placed again on the same
+core, has 118 (3,658 cells; run record *Bank space cut, release 4.1*). A
+register whose first cover is a lane cluster can need two new clusters for
+the second cover, and gets them.
 
 The merger array is covered by the 300 um tiles alone. The bound is stated on
 the final layout: every standard cell has a spare of each kind within 280 um

@@ -505,6 +505,38 @@ Commit column gives, and reused its synthesized netlist.
      - 1,273 on 687 edges (17)
      - 0
      - 2,234,911 (79%)
+   * - r41a
+     - the mended RTL in the working tree of 47f3bb5, then 6a85c0f; eight threads
+     - first try stopped in placement (second spare cover); then routed, filled, GDS, views; ``make signoff`` SIGNOFF PASS (29 passed), every own and view check passed; pins slid along their edges against release 4.0's
+     - +0.123 at sign-off
+     - sign-off +0.108 (fast); power 30.08 mW
+     - not read
+     - 0
+     - 2,225,895 (79%, from sign-off's cell area)
+   * - base40
+     - d1cb4f1, clean clone, eight threads
+     - routed, filled, GDS, views and model comparison (``make gds views views-models``) of release 4.0's layout, kept as ``runs/views_4_0.lef`` and ``runs/views_models_4_0.rpt``; DEF as run rel40c's (SHA-256 5e0ebb66b407378e)
+     - as rel40c
+     - as rel40c
+     - 1,273 on 687 edges (17)
+     - 0
+     - as rel40c
+   * - rel41
+     - c98e5da, clean clone, eight threads
+     - routed, filled, GDS, views; SIGNOFF FAIL (antenna: ``trk_data[24]`` on Metal5, ratio 566.84 against 200; 28 passed); every own and view check passed
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+   * - rel41b
+     - c37e9fc, clean clone, eight threads; release run at d8386ff
+     - routed, filled, GDS, views; SIGNOFF PASS for ``roi_engine_compact`` (29 passed), every own and view check passed, exit 0 in 22 minutes; release run at d8386ff SIGNOFF PASS (30 passed, lock 3 of 3, record 16 of 16, mutants 29 of 30 and 17 of 20); ``make eco-trial`` on the same layout passed (15 checks, 0 cells added, 0 nets released); ``make drc-extra`` on its own GDS PASS (3 of 3 items in 1,745 s, density not checked)
+     - +0.040 (router's timer); +0.230 at sign-off
+     - sign-off +0.317 / +0.105, shift +0.105; power 30.02 mW
+     - 37 on 37 edges (0)
+     - 0
+     - 2,232,199 (79%)
 
 Records
 -------
@@ -530,9 +562,11 @@ Records
 - *Metal-only ECO 2 (release 2.3)* (``eco_2.rst``)
 - *Release 3.0* (``release_3_0.rst``)
 - *Compact derivative, release 4.0* (``release_4_0.rst``)
+- *Bank space cut, release 4.1* (``release_4_1.rst``)
 
-``signoff.csv`` holds the main figures of release 4.0 under
-``roi_engine_compact``, from run rel40c, those of release 3.0 under
+``signoff.csv`` holds the main figures of release 4.1 under
+``roi_engine_compact``, from run rel41b (release 4.0's, from run rel40c, are
+in commit 2138e38), those of release 3.0 under
 ``roi_engine_120``, from run rel30, those of release 2.3 under
 ``roi_engine_eco2``, from run rel23 (a level that main no longer builds), and
 those of releases 1.0 and 1.2 under ``roi_engine`` and ``roi_engine_eco1``,
